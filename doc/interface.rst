@@ -1,0 +1,320 @@
+Edgestack-QAM interface
+=======================
+
+The engine is a single clocked block with two clock domains. ``clk`` (1.0 GHz in
+functional mode) runs the datapath, the eight ``qam_tile`` partitions and all
+SRAMs. ``ring_clk`` (50 MHz, asynchronous to ``clk``) runs the register ring
+node. Every port is registered at the boundary. The only logic between a port
+and its flops is a handshake input (``tvalid`` in, ``tready`` in, ``ready`` in)
+driving the load enables of its interface's port and skid registers.
+
+Top-level ports
+---------------
+
+=========================  ====  =====  ==========  =============================================
+Port                       Dir   Width  Clock       Function
+=========================  ====  =====  ==========  =============================================
+``clk``                    in    1      --          datapath clock
+``rst_n``                  in    1      async       ``clk`` domain reset, active low
+``ring_clk``               in    1      --          register ring clock
+``ring_rst_n``             in    1      async       ring domain reset, active low
+``s_axis_frame_tdata``     in    32     ``clk``     32 binary pixels of one row half
+``s_axis_frame_tvalid``    in    1      ``clk``     beat valid
+``s_axis_frame_tready``    out   1      ``clk``     beat accepted when high with ``tvalid``
+``s_axis_frame_tlast``     in    1      ``clk``     last beat of a frame
+``s_axis_frame_tuser``     in    2      ``clk``     bit 0 first beat of a pass, bit 1 merge pass
+``m_axis_merge_tdata``     out   48     ``clk``     four 12-bit counts
+``m_axis_merge_tvalid``    out   1      ``clk``     beat valid
+``m_axis_merge_tready``    in    1      ``clk``     beat accepted when high with ``tvalid``
+``m_axis_merge_tlast``     out   1      ``clk``     last beat of a tile (beat 1,023)
+``m_axis_merge_tuser``     out   1      ``clk``     first beat of a tile (beat 0)
+``ring_in_valid``          in    1      ring        access present
+``ring_in_ready``          out   1      ring        access taken when high with ``valid``
+``ring_in_write``          in    1      ring        1 write, 0 read
+``ring_in_done``           in    1      ring        access already executed upstream
+``ring_in_hops``           in    4      ring        nodes still to pass before the target
+``ring_in_addr``           in    4      ring        register address in the target node
+``ring_in_data``           in    16     ring        write data, or read data once done
+``ring_out_valid``         out   1      ring        access present
+``ring_out_ready``         in    1      ring        downstream node takes the access
+``ring_out_write``         out   1      ring        as ``ring_in_write``
+``ring_out_done``          out   1      ring        as ``ring_in_done``
+``ring_out_hops``          out   4      ring        as ``ring_in_hops``
+``ring_out_addr``          out   4      ring        as ``ring_in_addr``
+``ring_out_data``          out   16     ring        as ``ring_in_data``
+``test_mode``              in    1      static      scan test mode (ring flops on ``clk``)
+``scan_en``                in    1      ``clk``     scan shift enable
+``scan_in``                in    16     ``clk``     scan chain inputs
+``scan_out``               out   16     ``clk``     scan chain outputs
+=========================  ====  =====  ==========  =============================================
+
+In functional mode ``test_mode`` and ``scan_en`` are 0. ``scan_out`` is 0 in the
+RTL, and the chains are stitched after synthesis.
+
+Frame input
+-----------
+
+The DMA sends a sensor tile as a burst of ``B`` temporal blocks (15 ``B``
+binary frames) twice: an align pass (``tuser[1]`` = 0) and then a merge pass
+(``tuser[1]`` = 1). A frame is 64 rows of 64 pixels, two beats a row, 128 beats.
+Beat ``2y`` carries pixels x = 0 to 31 of row y, with pixel x in bit x, and beat
+``2y+1`` carries x = 32 to 63, with pixel x in bit x - 32. A beat is taken on a
+rising ``clk`` edge with ``tvalid`` and ``tready`` both high.
+
+=====================  ==========================================================
+Field                  Expected value
+=====================  ==========================================================
+``tuser[0]``           1 on beat 0 of frame 0 of a pass, 0 on every other beat
+``tuser[1]``           constant through a pass
+``tlast``              1 on beat 127 of every frame, 0 elsewhere
+=====================  ==========================================================
+
+Burst length and search radii are sampled on the first beat of each align pass
+and stay with that burst through alignment, warp and readout. A commit that
+arrives during a burst therefore applies from the next align pass on.
+
+``tready`` is low in these cases, and high otherwise:
+
+- from the reset edges given below until the configuration has been reloaded
+  from the ring domain after ``rst_n``,
+- at the first beat of an align pass while the previous burst's alignment is
+  still running (it cannot overwrite the reference pyramid in use),
+- at the first beat of a block whose current-pyramid buffer is still being
+  aligned,
+- at the first beat of a merge pass while the accumulator buffer that it will
+  use is still being read out,
+- at the first beat of a merge-pass frame whose frame-buffer slot still holds
+  a frame that the warp has not finished,
+- while an abort completes (at most 8 cycles).
+
+In the sustained workload none of these occurs after the configuration load,
+and ``tready`` stays high.
+
+Framing errors and abort
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A beat whose ``tlast`` or ``tuser`` differs from the expected value is a framing
+error. The first beat of an align pass (``tuser`` = 2'b01) is always taken as the
+start of a new burst, and ends any burst in progress as an error. After an error
+``frame_rx`` keeps ``tready`` high and drops every beat up to the next first beat
+of an align pass. A merge pass whose align pass was not completed is dropped
+whole.
+
+Every burst whose align pass starts produces exactly one output tile, so the
+denoiser's tile count stays correct. A burst that meets a framing error in
+either pass is aborted: alignment, vectors, warp and accumulation of that burst
+are cancelled, status bit ``ABORTED`` is set, and its output tile is 1,024
+beats of zero counts, sent in its normal place in the output order.
+
+Merged output
+-------------
+
+A tile leaves as 64 rows of 16 beats in raster order. Beat ``16y + k`` carries
+the counts of pixels x = 4k to 4k+3 of row y, pixel 4k+i in bits
+``[12i+11:12i]``. ``tuser`` marks beat 0 and ``tlast`` beat 1,023. ``tdata``,
+``tlast`` and ``tuser`` hold while ``tvalid`` is high and ``tready`` is low.
+
+Function
+--------
+
+Pyramid
+~~~~~~~
+
+For block n of a burst (frames 15n to 15n+14), L0(x, y) is the number of frames
+with pixel (x, y) set (0 to 15, 4 bits, 64 x 64). L1 is the sum of 2 x 2 L0
+pixels (0 to 60, 6 bits, 32 x 32) and L2 the sum of 2 x 2 L1 pixels (0 to 240,
+8 bits, 16 x 16). Block 0 is the reference block.
+
+Alignment
+~~~~~~~~~
+
+The tile is divided into sixteen 16 x 16 patches, patch p in patch row p div 4
+and patch column p mod 4. At level L the patch has size P (4, 8, 16 at L2, L1,
+L0) and origin (P (p mod 4), P (p div 4)). For each block n >= 1 and patch p the
+vector is found coarse to fine:
+
+=====  ============  ==================  ====================
+Level  Image         Search centre       Radius (default)
+=====  ============  ==================  ====================
+L2     16 x 16       (0, 0)              ``RADIUS_L2`` (5)
+L1     32 x 32       2 v2                ``RADIUS_L1`` (3)
+L0     64 x 64       2 v1                ``RADIUS_L0`` (3)
+=====  ============  ==================  ====================
+
+A candidate u = c + (i, j), with |i| and |j| at most the radius, scores
+SAD(u) = sum over the patch pixels q of | cur(q + u) - ref(q) |, with cur the
+block's level image and ref the reference block's. A candidate whose displaced
+patch leaves the level's image is not evaluated. The chosen vector has the
+smallest SAD, then the smallest |ux| + |uy|, then comes first in raster order
+(j outer, i inner, both from -radius upwards). The search centre is always a
+valid candidate. The L0 vector is the block's vector for patch p, within
++/-29 pixels. Block 0's vectors are zero.
+
+Interpolation
+~~~~~~~~~~~~~
+
+Block n's centre is frame 15n + 7. Frame f at or before frame 7 takes v(0) = 0,
+and frame f at or after 15(B-1) + 7 takes v(B-1). Any other frame takes
+v(a) + round((v(b) - v(a)) w / 15) per component, with a = (f - 7) div 15,
+b = a + 1 and w = (f - 7) mod 15. The quotient is never exactly half an
+integer, so the rounding is to the nearest integer.
+
+Warp and counts
+~~~~~~~~~~~~~~~
+
+The count of output pixel (x, y) is the sum over the burst's frames f of
+frame_f(x + dx, y + dy), with (dx, dy) the interpolated vector of frame f for
+the patch that contains (x, y). Every such source pixel lies inside the tile.
+Counts saturate at 4,095.
+
+Register ring
+-------------
+
+The ring is a chain of nodes that passes accesses from ``ring_in_*`` to
+``ring_out_*`` with a valid/ready handshake on each hop, and returns them to the
+ring master. An access with ``done`` = 0 and ``hops`` = 0 is executed by the
+node that receives it, and leaves with ``done`` = 1 (and the read data). Any
+other access leaves unchanged except that ``hops`` is decremented while
+``done`` = 0 and ``hops`` > 0. An access takes at least two ``ring_clk`` cycles
+through the node, and at most one access is taken per cycle. ``ring_in_ready``
+and every ``ring_out_*`` output are registers.
+
+=======  ====================  ======  =========  ===============================================
+Address  Register              Access  Reset      Fields
+=======  ====================  ======  =========  ===============================================
+0x0      ``CONTROL``           W       0          bit 0 ``COMMIT``: copy the staged settings to the committed set and send them to the ``clk`` domain; reads 0
+0x1      ``BURST_BLOCKS``      RW      4          bits 5:0 blocks per burst, 1 to 48
+0x2      ``SEARCH_RADIUS``     RW      0x0335     bits 2:0 ``RADIUS_L2`` (0 to 5), bits 5:4 ``RADIUS_L1`` (0 to 3), bits 9:8 ``RADIUS_L0`` (0 to 3)
+0x3      ``STATUS``            R/W1C   0          bit 0 ``FRAME_ERROR``, bit 1 ``MERGE_DROPPED``, bit 2 ``ABORTED``, bit 3 ``REFUSED``, bit 4 ``COMMIT_PENDING`` (read only), bit 5 ``LOADED`` (read only)
+0x4      ``ALIGN_CYCLES``      R/W1C   0          bits 15:0 longest block alignment since the last clear, in ``clk`` cycles
+0x5      ``HANDOFF_CYCLES``    R/W1C   0          bits 3:0 longest level hand-off without contention since the last clear, in ``clk`` cycles
+=======  ====================  ======  =========  ===============================================
+
+Writes to ``BURST_BLOCKS`` and ``SEARCH_RADIUS`` change the staged settings. A
+value outside its range is refused: the register keeps its value and ``REFUSED``
+is set. ``COMMIT`` copies the staged settings into the committed set in the ring
+domain and sends the committed set to the ``clk`` domain by handshake.
+``COMMIT_PENDING`` is high until the ``clk`` domain has taken it. Reads of
+``BURST_BLOCKS`` and ``SEARCH_RADIUS`` return the staged settings. A write of 1 to
+a W1C bit clears it (any non-zero write clears ``ALIGN_CYCLES`` and
+``HANDOFF_CYCLES``). ``STATUS`` bits 0 to 2 and the two cycle registers are kept
+in the ``clk`` domain and copied to the ring domain continuously by handshake,
+so a read can show a value up to about 0.2 us old.
+
+``ALIGN_CYCLES`` counts from the cycle in which the tiles are started on a
+block to the cycle in which its last vector is written. ``HANDOFF_CYCLES``
+counts, for one tile, from its last SAD cycle of a level to its first SAD cycle
+of the next, for every hand-off whose window request was served without waiting
+for another tile.
+
+Reset
+-----
+
+``rst_n`` and ``ring_rst_n`` each pass a three-stage synchronizer in their own
+domain and then reset every flop synchronously. ``rst_n`` must stay low for at
+least four ``clk`` cycles.
+
+Let E1 be the first rising ``clk`` edge after ``rst_n`` falls, and E2, E3, E4 the
+edges after it. The synchronizer stages go low at E1, E2 and E3. The handshake
+registers ``s_axis_frame_tready`` and ``m_axis_merge_tvalid`` are cleared from the
+second stage and are low from E3. A beat taken at E3 enters the input register
+and is lost at E4, when every other flop takes its reset from the third stage. On
+release, let R1 be the first rising edge after ``rst_n`` rises. The stages go high
+at R1, R2 and R3, and the datapath runs from R3 on. ``tready`` then stays low
+until the configuration has been reloaded from the ring domain (about 10
+``ring_clk`` cycles), and the first beat is taken at least one edge after it rises.
+
+``rst_n`` alone leaves the ring registers, staged and committed, as they are. The
+``clk`` domain requests the committed set after the reset and applies it before
+it raises ``tready``. Every clock gate is held open while the reset is pending and
+until two cycles after each tile's reset register releases, so that gated flops
+see the reset.
+
+``ring_rst_n`` alone returns the staged and committed settings to their reset
+values, holds ``ring_in_ready`` and ``ring_out_valid`` low from the second
+synchronizer stage on, and drops the node's accesses in flight. The ``clk``
+domain keeps its configuration until the ring commits a new one. A handshake in
+flight when either domain is reset ends cleanly: a transfer whose data the
+``clk`` domain has not taken is lost, and the ring domain raises
+``COMMIT_PENDING`` again only for a new commit. A commit is taken by the ``clk``
+domain only while it is out of reset.
+
+Ordering where requests meet
+----------------------------
+
+======================================  =============================================================================
+Resource                                Outcome
+======================================  =============================================================================
+pyramid bank                            the summer first, then the window fetch, then the vector store; a loser waits and repeats its request
+fetch arbiter, tiles                    round robin over the tiles with a pending request, one window at a time on each window bus
+frame-buffer file, read and write       a read and a write in one cycle use different frames of the file, so the order is free
+accumulator row                         the warp reads, adds and writes one row at a time; the readout reads only a finished buffer
+accumulator buffer switch               a merge pass starts in the buffer whose readout has finished; otherwise ``tready`` stays low
+warp and vector store word              the warp waits until the word of every block that it needs is marked valid
+ring write and ``clk`` commit           a write changes only the staged set; the committed set changes on ``COMMIT`` alone
+transfer against a reset                no handshake completes into logic in reset (see Reset)
+======================================  =============================================================================
+
+Tile ports
+----------
+
+Each ``qam_tile`` faces the top's band with its port edge. All signals are on
+``clk`` and registered inside the tile on both sides.
+
+===================  ====  =====  ================================================================
+Port                 Dir   Width  Function
+===================  ====  =====  ================================================================
+``clk``              in    1      clock, into the root clock gate
+``rst_n``            in    1      synchronous reset from a top register
+``tile_en``          in    1      root clock gate enable
+``test_mode``        in    1      scan test mode
+``scan_en``          in    1      scan shift enable, also on the clock gate's test pin
+``scan_in``          in    2      chain inputs
+``scan_out``         out   2      chain outputs
+``cfg_patch_row``    in    2      patch row of this tile's two patches
+``cfg_patch_half``   in    1      0 for patch columns 0 and 1, 1 for columns 2 and 3
+``cfg_radius_l2``    in    3      L2 radius
+``cfg_radius_l1``    in    2      L1 radius
+``cfg_radius_l0``    in    2      L0 radius
+``cmd_start``        in    1      one-cycle pulse: align both patches of the current block
+``win0_valid``       in    1      window row on bus 0
+``win0_row``         in    5      window row index
+``win0_data``        in    128    window row
+``win1_valid``       in    1      window row on bus 1
+``win1_row``         in    5      window row index
+``win1_data``        in    128    window row
+``pat_valid``        in    1      patch beat
+``pat_beat``         in    3      patch beat index
+``pat_data``         in    128    patch rows
+``req_valid``        out   1      one-cycle pulse: request or vector
+``req_kind``         out   2      0 L2 window, 1 L1 window, 2 L0 window, 3 final vector
+``req_patch``        out   1      0 for the first patch, 1 for the second
+``req_dx``           out   8      vector x of the finished level (two's complement)
+``req_dy``           out   8      vector y of the finished level
+``req_handoff``      out   4      cycles of this tile's previous hand-off (0 if none)
+===================  ====  =====  ================================================================
+
+The cfg inputs are static while the tile is enabled. A tile aligns patch
+4 ``cfg_patch_row`` + 2 ``cfg_patch_half`` (``req_patch`` = 0) and then the
+patch to its right (``req_patch`` = 1), each at L2, L1 and L0.
+It sends one request for each window, and after L0 a final vector. A window
+request carries the vector of the level just finished (zero for L2). The tile
+has at most one window outstanding, and every window row and patch beat of it
+arrives before the tile requests the next.
+
+For a window at level L with search centre c, window row i and column j hold
+the level's pixel at (P (p mod 4) + cx - Rmax + j, P (p div 4) + cy - Rmax + i),
+zero outside the image, with Rmax 5, 3, 3 and window size 14, 14, 22 at L2, L1,
+L0. Pixel j occupies bits ``[j B + B-1 : j B]``, with B 8, 6, 4 bits. A row whose
+image row is even comes on ``win0``, odd on ``win1``, each row once, rows in
+increasing order on each bus. The patch comes on ``pat``: at L2 one beat with
+patch row r in bits ``[32r+31:32r]``, at L1 four and at L0 eight beats, beat k
+with patch row 2k in bits ``[63:0]`` and row 2k+1 in bits ``[127:64]``, pixels
+packed from bit 0 as for the window. A tile takes every beat offered, with no
+backpressure.
+
+The top serves a request without contention as follows: ``req_valid`` high in
+the cycle after edge t gives the first window rows and the first patch beat on
+the buses in the cycle after edge t+3. A tile must reach its first SAD of the
+next level within 9 cycles of its last SAD of the level before, without
+contention.
