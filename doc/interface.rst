@@ -14,9 +14,9 @@ Top-level ports
 =========================  ====  =====  ==========  =============================================
 Port                       Dir   Width  Clock       Function
 =========================  ====  =====  ==========  =============================================
-``clk``                    in    1      --          datapath clock
+``clk``                    in    1                  datapath clock
 ``rst_n``                  in    1      async       ``clk`` domain reset, active low
-``ring_clk``               in    1      --          register ring clock
+``ring_clk``               in    1                  register ring clock
 ``ring_rst_n``             in    1      async       ring domain reset, active low
 ``s_axis_frame_tdata``     in    32     ``clk``     32 binary pixels of one row half
 ``s_axis_frame_tvalid``    in    1      ``clk``     beat valid
@@ -102,9 +102,9 @@ whole.
 
 Every burst whose align pass starts produces exactly one output tile, so the
 denoiser's tile count stays correct. A burst that meets a framing error in
-either pass is aborted: alignment, vectors, warp and accumulation of that burst
-are cancelled, status bit ``ABORTED`` is set, and its output tile is 1,024
-beats of zero counts, sent in its normal place in the output order.
+either pass is aborted. Its alignment, vectors, warp and accumulation are
+cancelled, status bit ``ABORTED`` is set, and its output tile is 1,024 beats of
+zero counts, sent in its normal place in the output order.
 
 Merged output
 -------------
@@ -141,11 +141,11 @@ L1     32 x 32       2 v2                ``RADIUS_L1`` (3)
 L0     64 x 64       2 v1                ``RADIUS_L0`` (3)
 =====  ============  ==================  ====================
 
-A candidate u = c + (i, j), with |i| and |j| at most the radius, scores
-SAD(u) = sum over the patch pixels q of | cur(q + u) - ref(q) |, with cur the
+A candidate u = c + (i, j), with \|i\| and \|j\| at most the radius, scores
+SAD(u) = sum over the patch pixels q of \| cur(q + u) - ref(q) \|, with cur the
 block's level image and ref the reference block's. A candidate whose displaced
 patch leaves the level's image is not evaluated. The chosen vector has the
-smallest SAD, then the smallest |ux| + |uy|, then comes first in raster order
+smallest SAD, then the smallest \|ux\| + \|uy\|, then comes first in raster order
 (j outer, i inner, both from -radius upwards). The search centre is always a
 valid candidate. The L0 vector is the block's vector for patch p, within
 +/-29 pixels. Block 0's vectors are zero.
@@ -182,7 +182,7 @@ and every ``ring_out_*`` output are registers.
 =======  ====================  ======  =========  ===============================================
 Address  Register              Access  Reset      Fields
 =======  ====================  ======  =========  ===============================================
-0x0      ``CONTROL``           W       0          bit 0 ``COMMIT``: copy the staged settings to the committed set and send them to the ``clk`` domain; reads 0
+0x0      ``CONTROL``           W       0          bit 0 ``COMMIT`` copies the staged settings to the committed set and sends them to the ``clk`` domain, reads 0
 0x1      ``BURST_BLOCKS``      RW      4          bits 5:0 blocks per burst, 1 to 48
 0x2      ``SEARCH_RADIUS``     RW      0x0335     bits 2:0 ``RADIUS_L2`` (0 to 5), bits 5:4 ``RADIUS_L1`` (0 to 3), bits 9:8 ``RADIUS_L0`` (0 to 3)
 0x3      ``STATUS``            R/W1C   0          bit 0 ``FRAME_ERROR``, bit 1 ``MERGE_DROPPED``, bit 2 ``ABORTED``, bit 3 ``REFUSED``, bit 4 ``COMMIT_PENDING`` (read only), bit 5 ``LOADED`` (read only)
@@ -191,13 +191,17 @@ Address  Register              Access  Reset      Fields
 =======  ====================  ======  =========  ===============================================
 
 Writes to ``BURST_BLOCKS`` and ``SEARCH_RADIUS`` change the staged settings. A
-value outside its range is refused: the register keeps its value and ``REFUSED``
+value outside its range is refused. The register keeps its value and ``REFUSED``
 is set. ``COMMIT`` copies the staged settings into the committed set in the ring
 domain and sends the committed set to the ``clk`` domain by handshake.
 ``COMMIT_PENDING`` is high until the ``clk`` domain has taken it. Reads of
-``BURST_BLOCKS`` and ``SEARCH_RADIUS`` return the staged settings. A write of 1 to
-a W1C bit clears it (any non-zero write clears ``ALIGN_CYCLES`` and
-``HANDOFF_CYCLES``). ``STATUS`` bits 0 to 2 and the two cycle registers are kept
+``BURST_BLOCKS`` and ``SEARCH_RADIUS`` return the staged settings. Only the
+fields are range-checked, and bits outside them are ignored. Addresses 0x6 to 0xF
+read 0, and writes to them have no effect. A ``COMMIT`` while ``COMMIT_PENDING``
+is high updates the committed set at once, and that set is sent when the transfer
+in flight has ended. A write of 1 to a W1C bit clears it (any non-zero write
+clears ``ALIGN_CYCLES`` and ``HANDOFF_CYCLES``). The clear reaches the ``clk``
+domain about 0.2 us later, so an event recorded in that time can be cleared too. ``STATUS`` bits 0 to 2 and the two cycle registers are kept
 in the ``clk`` domain and copied to the ring domain continuously by handshake,
 so a read can show a value up to about 0.2 us old.
 
@@ -211,8 +215,10 @@ Reset
 -----
 
 ``rst_n`` and ``ring_rst_n`` each pass a three-stage synchronizer in their own
-domain and then reset every flop synchronously. ``rst_n`` must stay low for at
-least four ``clk`` cycles.
+domain and then reset every flop synchronously, apart from the synchronizer
+stages themselves and the data registers that a crossing holds stable (their
+values are used only once their handshake has completed). ``rst_n`` must stay low
+for at least four ``clk`` cycles.
 
 Let E1 be the first rising ``clk`` edge after ``rst_n`` falls, and E2, E3, E4 the
 edges after it. The synchronizer stages go low at E1, E2 and E3. The handshake
@@ -234,7 +240,7 @@ see the reset.
 values, holds ``ring_in_ready`` and ``ring_out_valid`` low from the second
 synchronizer stage on, and drops the node's accesses in flight. The ``clk``
 domain keeps its configuration until the ring commits a new one. A handshake in
-flight when either domain is reset ends cleanly: a transfer whose data the
+flight when either domain is reset ends cleanly. A transfer whose data the
 ``clk`` domain has not taken is lost, and the ring domain raises
 ``COMMIT_PENDING`` again only for a new commit. A commit is taken by the ``clk``
 domain only while it is out of reset.
@@ -245,13 +251,13 @@ Ordering where requests meet
 ======================================  =============================================================================
 Resource                                Outcome
 ======================================  =============================================================================
-pyramid bank                            the summer first, then the window fetch, then the vector store; a loser waits and repeats its request
+pyramid bank                            the summer first, then the window fetch, then the vector store, and a loser waits and repeats its request
 fetch arbiter, tiles                    round robin over the tiles with a pending request, one window at a time on each window bus
 frame-buffer file, read and write       a read and a write in one cycle use different frames of the file, so the order is free
-accumulator row                         the warp reads, adds and writes one row at a time; the readout reads only a finished buffer
-accumulator buffer switch               a merge pass starts in the buffer whose readout has finished; otherwise ``tready`` stays low
+accumulator row                         the warp reads, adds and writes one row at a time, and the readout reads only a finished buffer
+accumulator buffer switch               a merge pass starts in the buffer whose readout has finished, and until then ``tready`` stays low
 warp and vector store word              the warp waits until the word of every block that it needs is marked valid
-ring write and ``clk`` commit           a write changes only the staged set; the committed set changes on ``COMMIT`` alone
+ring write and ``clk`` commit           a write changes only the staged set, and the committed set changes on ``COMMIT`` alone
 transfer against a reset                no handshake completes into logic in reset (see Reset)
 ======================================  =============================================================================
 
@@ -307,14 +313,15 @@ the level's pixel at (P (p mod 4) + cx - Rmax + j, P (p div 4) + cy - Rmax + i),
 zero outside the image, with Rmax 5, 3, 3 and window size 14, 14, 22 at L2, L1,
 L0. Pixel j occupies bits ``[j B + B-1 : j B]``, with B 8, 6, 4 bits. A row whose
 image row is even comes on ``win0``, odd on ``win1``, each row once, rows in
-increasing order on each bus. The patch comes on ``pat``: at L2 one beat with
-patch row r in bits ``[32r+31:32r]``, at L1 four and at L0 eight beats, beat k
+increasing order on each bus. The patch comes on ``pat``. At L2 it is one beat with
+patch row r in bits ``[32r+31:32r]``. At L1 it is four and at L0 eight beats, beat k
 with patch row 2k in bits ``[63:0]`` and row 2k+1 in bits ``[127:64]``, pixels
 packed from bit 0 as for the window. A tile takes every beat offered, with no
 backpressure.
 
-The top serves a request without contention as follows: ``req_valid`` high in
+Without contention the top serves a request as follows. ``req_valid`` high in
 the cycle after edge t gives the first window rows and the first patch beat on
 the buses in the cycle after edge t+3. A tile must reach its first SAD of the
 next level within 9 cycles of its last SAD of the level before, without
-contention.
+contention, at the default radii. At an L1 or L0 radius below 3 the first
+candidate row starts lower in the window, and the hand-off takes up to 11 cycles.

@@ -1,0 +1,215 @@
+Edgestack-QAM design review
+===========================
+
+The plan was reviewed before any design work by reviewers who had no part in it
+and were given only the specification and the plan. They worked concrete cases
+through it and reported faults that they could show. Each row below is one such
+fault with its failing case, the fix taken into the plan, and the run that
+covers it. Runs are named by their testbench plusargs (``+test=NAME``) or by the
+script that makes them, and "planned" marks a run that has not been made yet.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - high
+     - At power-up ``tile_en`` resets to 0, so the tile's root gate stays shut
+       and its synchronously reset flops never see a reset edge. A ``rst_n``
+       alone in mid-L0 leaves ``tile_ctrl`` in L0 with a stale request on
+       ``req_*``, the freshly reset fetch serves it and the next block hangs.
+       Every gated top group and any scan data left in a gated group behave
+       the same way.
+     - Every clock gate's enable includes a reset-pending term, held until two
+       cycles after the tile's ``rst_n`` register releases. ``rst_n`` has a
+       minimum width of four cycles.
+     - Four-state reset run in the simulator from all-X with every group idle,
+       no X on a control output or tile port. ``+test=rst`` with ``rst_n``
+       alone during L0 search, next burst bit-exact. Functional reset right
+       after a random scan load in the scan shift run. Planned.
+   * - DR-2
+     - high
+     - Counted by the plan's own stages, the level hand-off took 10 to 11
+       cycles. The window store was written in cycle 8, L1's first
+       candidate-cycle needs two rows, and a pipelined shifter adds a stage.
+     - Best-select's vector register is the ``req_*`` output flop, the
+       shifter is fed from the tile input register while the store is
+       written, and two window buses bring L1's two rows together. The
+       hand-off takes 8 stages and keeps one spare.
+     - ``+test=workload`` prints ``handoff_cycles_max``, at most 9. The tile
+       bench checks every hand-off, L2 to L1 and L1 to L0, both patches.
+       Planned.
+   * - DR-3
+     - high
+     - The stream did not mark its pass. A ``rst_n`` alone at beat 5,000 of an
+       align pass left ``frame_rx`` unable to tell the rest of the align pass
+       from the merge pass, and every later tile stayed swapped. A
+       ``ring_rst_n`` alone (default burst length) or a short frame did the
+       same.
+     - ``tuser`` marks the first beat of a pass and the merge pass. After a
+       reset or an unexpected ``tlast`` or ``tuser``, ``frame_rx`` drops beats
+       with ``tready`` high up to the first beat of an align pass, drops a merge
+       pass whose align pass it missed, and flags both. A ``ring_rst_n`` alone
+       leaves the ``clk`` domain's settings until the next commit.
+     - ``+test=rst`` at random beats of both passes, ``+test=ring_rst`` in
+       mid-burst, ``+test=malformed`` with a short frame. The first complete
+       tile after recovery and every later tile bit-exact, dropped tiles
+       flagged. Planned.
+   * - DR-4
+     - high
+     - A one-block burst has 15 frames. With frames warped in pairs, frame 14
+       had no partner, the accumulator never completed, the readout never
+       started and a later merge pass stalled the input for good.
+     - The last frame of an odd count is warped alone with a zero partner, in
+       the normal slot.
+     - ``+test=bursts`` with bursts of 1, 2, 3 and 48 blocks back to back,
+       every tile bit-exact and ``input_stall_cycles`` 0. Planned.
+   * - DR-5
+     - high
+     - With about 540 ps of balanced insertion, a 500 ps output delay counted
+       from the ``clk`` pin left about -180 ps on ``m_axis_merge_*``, -80 ps on
+       ``s_axis_frame_tready`` and a hold miss on the frame input.
+     - Port delays count from the mean clock arrival at the port registers,
+       because the DMA and the denoiser hang on the same balanced root. The
+       integration notes state the assumption, and port registers sit at their
+       pins.
+     - Sign-off timing at SS and FF after the clock tree, with the port budgets
+       and the skew at port registers. The flat timing script lists every port
+       path. Planned.
+   * - DR-6
+     - medium
+     - A registered ``m_axis_merge_tready`` alone cannot drive an AXI4-Stream
+       source. When ready drops for one cycle, the output register loads the
+       next beat and a beat is lost or reordered.
+     - A handshake input drives the load enables of its interface's port and
+       skid registers. This is the only logic allowed between a port and its
+       flops.
+     - ``+test=backpressure`` with random single-cycle ``tready`` drops,
+       ``tdata`` and ``tvalid`` held while stalled, exactly 1,024 beats a tile
+       in order. Stream assertions in every run. Planned.
+   * - DR-7
+     - medium
+     - Through a two-stage synchronizer the handshake flops stayed high up to
+       the edge at which the datapath reset, so a transfer completed into logic
+       that was being reset.
+     - A three-stage reset synchronizer. The handshake flops are cleared from
+       the second stage, one edge before the datapath's reset acts, with the
+       edges given in the interface. Asynchronously cleared handshake flops were
+       not taken, because they would leave flops off the scan chains.
+     - ``+test=rst`` at random phases with ``tvalid`` and ``tready`` high, an
+       assertion that no handshake completes while the internal reset is
+       active, and an access in the first cycle after release. Planned.
+   * - DR-8
+     - medium
+     - The power ratios were estimated at TT, but the targets' corner is SS
+       0.63 V 100 C, where leakage rises about sevenfold and logic dynamic power
+       falls to about 0.81 of its TT value. That put the merge pass over its 40% limit with
+       SLVT at its cap.
+     - Ratios are judged at SS and reported at TT, and SLVT is kept well under
+       its cap. If the first estimate leaves under 3 points at SS, the warp
+       takes four frames per read-modify-write.
+     - Power script on the ``workload``, ``merge`` and ``idle`` runs at SS and
+       TT with the specification's SRAM rule, from the first placed netlist
+       on. Planned.
+   * - DR-9
+     - medium
+     - With one window bus, alignment was bus-bound. A cycle model gave about
+       900 cycles at C = 4 and about 1,430 at C = 2, over the 1,400-cycle
+       gate. The plan also counted 800 rows a block where the L2 broadcast
+       makes it 592.
+     - Two window buses, one per current-pyramid bank, at the cost of about 130
+       more tile pins. Row count corrected.
+     - ``+test=workload`` prints ``align_cycles_max`` at the chosen C. The
+       parameter runs at C = 2, 4 and 8 with all tiles starting together.
+       Planned.
+   * - DR-10
+     - medium
+     - The last block is aligned during the merge pass. In a two-block burst at
+       C = 2 the warp of frames 8 and 9 needed v(1) before it was written and
+       read a stale word. The plan also had the tiles gated through the whole
+       merge pass, which is not true then.
+     - A valid bit on each vector-store word, which the warp waits for, while
+       the frame buffer absorbs the lag. Tiles are gated once the last block is
+       aligned, and the merge-only power window starts there.
+     - ``+test=edge`` with a two-block burst and non-zero motion at the chosen
+       C, bit-exact, with the worst warp lag reported. The same in the
+       parameter run at C = 2. Planned.
+
+Two smaller corrections were taken without a finding. The bus reach was
+measured to the far end of an outer tile's port edge, and the kit was found to
+ship LEF and typical Liberty for ``fakeram7_64x256`` but no simulation model.
+
+Second review
+-------------
+
+A second review of the plan found the four faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-11
+     - high
+     - New settings committed between two back-to-back bursts. The plan
+       applied settings "between bursts", but in a sustained stream the next
+       align pass overlaps the previous readout and the last block's alignment
+       overlaps the merge pass, so no such cycle exists. Applied at the
+       boundary of the passes, a new burst length changed the frame count of
+       the merge pass in progress and corrupted that tile. Held for an idle
+       gap, it never took effect.
+     - Burst length and radii are sampled at the first beat of each align pass
+       and travel with the burst through alignment, warp and readout. A commit
+       during a burst applies from the next align pass.
+     - ``+test=bursts`` with new length and radii committed between
+       back-to-back bursts, every tile bit-exact on its own settings.
+       ``+test=ring`` for the commit. Planned.
+   * - DR-12
+     - high
+     - ``rst_n`` alone after software had committed non-default settings. The
+       ``clk`` domain's copy returned to its defaults and the plan gave no way
+       to reload it, so the DMA's next burst ran at the default length and
+       radii, and its frames ended in framing errors.
+     - The ring domain keeps a committed copy that ``rst_n`` does not touch.
+       After ``rst_n`` the ``clk`` domain asks for it, and ``tready`` stays low
+       until it has been applied.
+     - ``+test=rst`` with non-default committed settings, the next burst
+       bit-exact on them, and a beat offered in the first cycle ``tready`` is
+       high. Planned.
+   * - DR-13
+     - high
+     - A short frame in an align pass. ``frame_rx`` dropped beats up to the
+       next align pass, but the sequencer, the tiles and ``vector_unit`` kept
+       the burst's partial state, the merge side waited for a merge pass that
+       ``frame_rx`` had dropped, and no tile went out for the burst. Every later
+       tile then reached the denoiser one place early.
+     - One abort cancels the burst's alignment, vectors, warp and
+       accumulation, sets ``ABORTED`` and sends a tile of zero counts in the
+       burst's place, so the denoiser's count stays correct.
+     - ``+test=malformed`` with a short frame and a misplaced ``tuser`` in each
+       pass. Aborted tiles are zero tiles in order and flagged, and the first
+       complete tile after recovery and every later tile are bit-exact.
+       Planned.
+   * - DR-14
+     - medium
+     - ``ring_rst_n`` alone while the ring master sends an access through the
+       node. The ring had no flow control, so the node in reset lost or
+       corrupted the access, and the master could not tell an executed access
+       from one that had passed unexecuted.
+     - Valid and ready on each ring hop, with ``ring_in_ready`` a register held
+       low from the second synchronizer stage while the node is in reset. The
+       ``done`` bit marks an executed access.
+     - ``+test=ring_rst`` with an access held off during the reset and another
+       in the first ``ring_clk`` cycle after release. ``+test=ring``. Planned.

@@ -1,0 +1,573 @@
+Edgestack-QAM design plan
+=========================
+
+The engine aligns and merges bursts of binary frames from a 1,024 x 512
+single-photon sensor, one 64 x 64-pixel sensor tile at a time. The chip carries
+two engines, and each takes half of the sensor tiles. The frame DMA streams a
+tile's burst twice. On the align pass we sum every 15 frames into a temporal
+block, build a three-level pyramid of it and find one motion vector for each
+16 x 16 patch and block. On the merge pass we shift every binary frame by an
+interpolated vector per patch and add it into 12-bit counts, which leave as
+beats of four pixels. What is seen at the ports and registers is specified in
+Edgestack-QAM interface, and what chip integration needs is in Edgestack-QAM
+integration notes.
+
+The clock follows from the sensor. At 61,035 frames/s of 524,288 pixels the
+sensor gives 32.0 Gpixel/s. Every frame is streamed twice and the tiles are
+split over two engines, so each engine takes 32.0 Gpixel/s, which is one
+32-pixel beat per cycle at 1.0 GHz. The input must accept a beat on every cycle
+of the sustained workload, and a block of 15 frames (1,920 beats) arrives in
+1,920 cycles. The sizes below are derived from that rate.
+
+Every area, delay and power figure in this plan is an estimate made before
+synthesis. Measured figures replace them as the runs come in.
+
+Levels and units
+----------------
+
+=====  ============  ==================================  ======================  =============
+Level  Module        Copies                              Cells (estimate)        Signal layers
+=====  ============  ==================================  ======================  =============
+top    ``qam_top``   1                                   16,000 own, 16 SRAMs    M1 to M7
+tile   ``qam_tile``  8, ``u_tile_0`` to ``u_tile_7``     21,000 each             M1 to M6
+=====  ============  ==================================  ======================  =============
+
+The design has about 184,000 placed instances. M8 and M9 carry power only. The
+tile is hardened once and placed eight times. Its parameter ``CANDIDATES`` (the
+candidate positions evaluated per cycle, 2 to 8) is 4 in the RTL and is revised
+once synthesis gives the tile's area.
+
+=====  =====================  ========================================================================
+Level  Unit                   Job
+=====  =====================  ========================================================================
+top    ``frame_rx``           input register, row assembly, frame, block and pass counters, ``tready``, burst settings, abort
+top    ``block_summer``       L0 read-modify-write, L1 and L2 build, reference block
+top    ``pyramid_banks``      six pyramid SRAMs and their arbitration
+top    ``window_fetch``       tile requests, row addresses, cut to window or patch, bus registers
+top    ``align_sequencer``    block start, ``cmd_start`` and ``tile_en``, completion, align time
+top    ``vector_unit``        vector store, per-frame interpolation
+top    ``frame_buffer``       four two-port register files
+top    ``warp_accumulate``    shift and add, accumulator read-modify-write
+top    ``accumulator_banks``  six accumulator SRAMs as buffers X and Y
+top    ``merge_readout``      output beats, skid register, output port
+top    ``ring_node``          ring protocol and registers on ``ring_clk``
+top    ``config_cdc``         configuration and status crossings between ``ring_clk`` and ``clk``
+tile   ``tile_ctrl``          patch and level sequencing, requests, hand-off count
+tile   ``window_store``       the level's window, 22 x 22 pixels at most
+tile   ``patch_store``        the level's patch, 16 x 16 pixels at most
+tile   ``window_shifter``     for each candidate, the 16 window pixels facing this cycle's patch pixels
+tile   ``sad_array``          ``CANDIDATES`` lanes of 16 absolute differences, adder trees, accumulators
+tile   ``best_select``        running minimum with the tie rule, level vector
+=====  =====================  ========================================================================
+
+SRAMs, clock gates, the test clock mux, synchronizers and reset synchronizers
+sit behind wrappers (``sram_64x256``, ``regfile_128x64``, ``clock_gate``,
+``clock_mux``, ``sync_cell``, ``reset_sync``).
+
+Align pass
+----------
+
+``frame_rx`` registers each beat, builds 64-pixel rows from two beats and counts
+frames, blocks and passes. At the first beat of every align pass it samples the
+committed burst length and search radii and hands them on with the burst, so
+alignment, warp and readout of a burst all use that burst's own settings.
+
+``block_summer`` adds each row into the L0 sums of the current pyramid buffer by
+read-modify-write. The first frame of a block writes without reading. After the
+15th frame it builds L1 and L2 from L0 in about 100 cycles. Block 0 of a burst
+goes to the reference pyramid. Block n >= 1 goes to buffer A for odd n and B for
+even n. The tiles align block n while the summer fills block n+1.
+
+Each of the six pyramid banks holds one row parity of every level. Row y of a
+level lies in bank y mod 2, at the level's base word plus y div 2.
+
+=========  ==============================
+Words      Contents
+=========  ==============================
+0 to 31    L0 rows, 256 bits
+32 to 47   L1 rows, 192 of 256 bits
+48 to 55   L2 rows, 128 of 256 bits
+56 to 63   vector store
+=========  ==============================
+
+The vector store thus has 48 words over the six banks, one per block, which is
+why a burst holds at most 48 blocks (720 frames). Block n >= 1 keeps its 16
+vectors in bank n mod 6, word 56 + n div 6. Block 0 has zero vectors and is not
+stored. Each bank serves the summer first, then the window fetch, then the
+vector store.
+
+``align_sequencer`` starts all eight tiles on a block once its pyramid is
+complete and the tiles are idle, and holds each tile's ``tile_en`` high from the
+start until that tile's last final vector is out. ``window_fetch`` serves the
+tiles' requests round robin, computes row addresses from the vector and patch
+origin, cuts each row down to the tile's window or patch and drives the buses.
+Final vectors go to ``vector_unit``, which collects a block's 16 vectors into
+one 256-bit word and marks the word valid.
+
+Tile t aligns patches 2t and 2t+1, the left or right half of patch row t div 2.
+In the tile, ``tile_ctrl`` runs both patches through L2, L1 and L0 and sends a
+request for each window. ``window_store`` and ``patch_store`` hold the level's
+window and patch, ``window_shifter`` presents each candidate's pixels,
+``sad_array`` sums the absolute differences and ``best_select`` keeps the best
+candidate by the rules of Edgestack-QAM interface, section Alignment.
+
+Align schedule
+~~~~~~~~~~~~~~
+
+A candidate-cycle is 16 absolute differences for one candidate. That is one
+16-pixel row at L0, two 8-pixel rows at L1 and the whole 4 x 4 patch at L2, so a
+candidate takes 16, 4 and 1 candidate-cycles at L0, L1 and L2. L2 has 11 x 11
+candidates and L1 and L0 have 7 x 7 each. With C candidates a cycle, one patch
+takes this many SAD cycles::
+
+    ceil(121 / C) + 4 ceil(49 / C) + 16 ceil(49 / C)
+
+==  ==============  =============  =================================
+C   SAD cycles a    SAD cycles a   Block alignment, cycle model
+    patch           tile           (estimate)
+==  ==============  =============  =================================
+2   561             1,122          about 1,240
+4   291             582            about 730
+8   156             312            not modelled
+==  ==============  =============  =================================
+
+Because L2 windows do not depend on a vector, the L2 rows of both pyramids are
+broadcast to all tiles in 16 cycles. L1 and L0 windows are served on request,
+one window at a time on each of the two window buses (one for each bank of the
+current pyramid), one row a cycle on each bus. A block takes 592 rows on the
+window buses (16 L2 rows, 16 L1 windows of 14 rows and 16 L0 windows of 22 rows)
+and 400 reference rows on the patch bus (16, 128 and 256 at L2, L1 and L0). The
+cycle model above adds this bus contention to the SAD cycles, with all tiles
+starting together.
+
+The bench reports the worst block alignment as ``FIGURE align_cycles_max``, and
+it must stay at or under 1,400 cycles. Two limits set that gate:
+
+- Block n+2 cannot start filling block n's buffer until block n is aligned.
+  Block n's pyramid is ready about 100 cycles after its last beat, and block n+2
+  starts 1,920 cycles after that beat. Alignment therefore has about 1,820
+  cycles.
+- The last block of a burst is aligned during the merge pass. In a two-block
+  burst the warp needs v(1) about 1,214 cycles into the pass (for frames 8 and
+  9), and the frame buffer absorbs about 640 cycles of lag (section Merge pass).
+  After the pyramid's 100 cycles, alignment has about 1,750 cycles.
+
+The gate leaves about 350 cycles against the nearer limit.
+
+Level hand-off
+~~~~~~~~~~~~~~
+
+From a level's last SAD cycle to the first SAD cycle with the next window's
+first row, the hand-off must take at most 9 cycles without contention. It runs
+out through the tile port, into the top's pyramid SRAMs and back, and none of it
+can be pipelined away.
+
+=====  =====================================================================
+Cycle  Stage
+=====  =====================================================================
+1      last candidate group summed into its accumulator
+2      best-select, whose vector register is the ``req_*`` output flop
+3      top request register and arbitration
+4      row address from vector and patch origin, presented to the SRAM
+5      SRAM read, cut to the window, bus register
+6      tile input register (``win0_*`` and ``win1_*`` together)
+7      first window-shifter stage, fed from the input register while the store is written
+8      first SAD with that row
+9      spare, for a second shifter stage if timing needs it
+=====  =====================================================================
+
+L1's first candidate-cycle needs two rows, which come together on the two window
+buses. A tile may prefetch its next level's patch rows while it computes. The
+one spare cycle is kept for the shifter, and the bus from the band centre to the
+tiles (cycle 6) must make its reach in one cycle (section Bus reach and timing).
+
+Merge pass
+----------
+
+``frame_buffer`` writes each 64-pixel row of the merge pass into one of four
+two-port files. Frame f goes to file f mod 4 at word 64 ((f div 4) mod 2) + y,
+so a file holds two frames. ``vector_unit`` interpolates a vector for every
+frame and patch from the vector-store words (Edgestack-QAM interface, section
+Interpolation).
+
+``warp_accumulate`` takes frames in pairs. For output row y it reads, in four
+cycles, source row y + dy of each patch column from both frames' files, shifts
+each by dx, adds the two frames' bits into the 64 counts of row y and writes the
+row back. With one read-modify-write every four cycles a pair takes 256 cycles,
+exactly the time in which two frames arrive. The warp has no spare throughput
+and must keep streaming. The first pair of a burst writes without reading. An
+odd frame count (a burst of an odd number of blocks) ends with its last frame
+warped alone, with a zero partner, in the normal slot.
+
+The eight frame slots hold the pair in the warp, the frame being written and
+five more frames, so the warp can fall about 640 cycles behind the input before
+``tready`` drops. That slack covers the wait for the last block's vectors,
+because the warp waits until every vector-store word that it needs is valid.
+
+``accumulator_banks`` holds buffers X and Y of three SRAMs each. Row y of a
+buffer is word y of its three banks, 768 bits with pixel x in bits [12x+11:12x].
+Bursts take X and Y in turn in output order, aborted bursts included.
+``merge_readout`` reads a finished buffer and sends 16 beats a row, 1,024 beats
+a tile, while the next tile's align pass runs. The input stalls only when a
+merge pass would start in a buffer whose readout has not finished, or when the
+warp lags by more than the frame buffer holds.
+
+A framing error in either pass aborts the burst. ``frame_rx`` cancels the
+alignment (``align_abort`` to the sequencer and ``vector_unit``, and a reset
+pulse on each tile's ``rst_n`` register) or the warp (``merge_abort``), and the
+merge side sends a zero tile in the burst's place, so the denoiser's tile count
+stays correct. The rules are in Edgestack-QAM interface, section Framing errors
+and abort.
+
+Memories
+--------
+
+======================  ========================  =====  ===============  =====================================
+Group                   Macro                     Count  Size (um)        Use
+======================  ========================  =====  ===============  =====================================
+current pyramid A, B    ``fakeram7_64x256``       4      33.25 x 46.8     banks 0 and 1 of each buffer
+reference pyramid       ``fakeram7_64x256``       2      33.25 x 46.8     banks 0 and 1
+accumulator X, Y        ``fakeram7_64x256``       6      33.25 x 46.8     bits 0 to 255, 256 to 511, 512 to 767 of a row
+frame buffer            ``fakeregfile_128x64``    4      8.36 x 33.6      frame f in file f mod 4, 1R1W
+======================  ========================  =====  ===============  =====================================
+
+The kit ships LEF and typical Liberty for both macros, no simulation model for
+``fakeram7_64x256`` and a model with the wrong ports for ``fakeregfile_128x64``.
+We write both models. Because their Liberty is typical only, every timing and
+power figure that rests on it is an estimate, and timing derates these views by
+a further 10%. The activity of each group is derived in section Power.
+
+Clocking, reset and test
+------------------------
+
+================  ========================  ======  ===========================================
+Clock             Period                    Modes   Domain
+================  ========================  ======  ===========================================
+``clk``           1.0 ns, 10.0 ns in shift  func,   datapath, tiles, SRAMs, and in test mode the ring flops
+                                            shift
+``ring_clk``      20.0 ns, asynchronous     func    ring node and configuration registers
+================  ========================  ======  ===========================================
+
+``clk`` enters at the middle of the south edge. A top-level H-tree runs 155 um
+north up the centre channel to the band centre, then east and west to four taps
+(130 um to each tap), and each tap drives the clock pins of a north and a south
+tile, 68 um away at the middle of their port edges. The pin-to-tile path is thus
+about 354 um. The top's flops and the 16 SRAM clock pins hang on the same trunk,
+balanced to the tiles' internal latency. The SRAM clock pins are taken off the
+macro tree and balanced with the registers.
+
+===========================================  ===============  ========================
+Insertion delay at SS                        Budget           Estimate
+===========================================  ===============  ========================
+``clk`` pin to a tile clock pin (top spine)  300 ps           about 250 ps
+tile clock pin to its flops (gate and tree)  240 ps
+margin                                       50 ps
+total, against the specification's limit     590 ps
+===========================================  ===============  ========================
+
+Skew is planned at 70 ps flat, against the specification's 100 ps, with 30 ps
+inside a tile and 40 ps between the taps, the SRAM pins and the top's flops. The
+tile's latency is fixed first and the top is balanced to it. Insertion delay and
+skew are measured flat over both levels, in both modes, by our own script.
+
+Each tile's root clock gate (``clock_gate``) is the first cell after the tile's
+clock pin, and ``tile_en`` opens it from a tile's start until its last vector is
+out. A tile is therefore gated between blocks, when idle, and in the merge pass
+once the burst's last block is aligned. At the top the summer and pyramid group,
+the fetch, the frame buffer, the warp and accumulator group and the readout each
+have a gate, and each SRAM group's clock is gated with its group. ``frame_rx``,
+``align_sequencer``, ``vector_unit`` and the ``clk`` side of ``config_cdc`` run
+ungated, and together with the spine they set the idle power.
+
+Because ASAP7 scan flops have no asynchronous reset, ``rst_n`` and
+``ring_rst_n`` are synchronized in their own domains and reset every flop
+synchronously. The handshake flops take their reset one stage early, so that no
+transfer completes into logic that is being reset. Every clock gate's enable
+includes a reset-pending term, held until two cycles after the tile's ``rst_n``
+register releases, so that every gated flop sees the reset. Each tile's
+``rst_n`` comes from a top register, which also pulses on an abort. The edges
+and the behaviour of each reset alone are in Edgestack-QAM interface, section
+Reset.
+
+Configuration crosses from ``ring_clk`` to ``clk`` by a synchronized handshake
+on an explicit commit, and status crosses back the same way. The ``clk`` domain
+takes new settings at the first beat of an align pass.
+
+Both levels have full scan with muxed-D flops, swapped in and stitched by our
+own script, since the router has no scan commands. A tile has two chains and the
+top has 16, each running through one tile chain and a share of the top's flops
+(Edgestack-QAM integration notes, section Scan). In test mode the clock mux
+gives the ring flops ``clk``, and every chain shifts on ``clk``. Clock gates
+take ``scan_en`` on their test-enable pin.
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+We estimate the tile at about 4,500 flops (window store, patch store, bus input
+registers, shifter stages and accumulators) and 16,500 other cells. As scan
+flops (``SDFHx1``, 0.36 um2) the flops take 1,640 um2, and the other cells at
+about 0.08 um2 each take 1,320 um2. A tile thus has about 3,000 um2 of cells.
+
+At 58% utilization a square outline has the side sqrt(3,000 / 0.58) = 72 um. We
+plan 75 um (278 rows of 0.27 um), which holds 3,260 um2 at 58%, to cover the
+clock tree and repair buffers that placement adds. The side is set again from
+the first scan netlist's area.
+
+The tile has 444 signal pins, all on M5 along its port edge.
+
+=============================================  =====
+Pin group                                      Pins
+=============================================  =====
+``clk``, ``rst_n``, ``tile_en``                3
+test and scan                                  6
+``cfg_*``                                      10
+``cmd_start``                                  1
+``win0_*``, ``win1_*``                         268
+``pat_*``                                      132
+``req_*``                                      24
+total                                          444
+=============================================  =====
+
+A 75 um edge has 1,562 M5 tracks at the 48 nm pitch, and the pins take fewer
+than one track in three. ``clk`` sits at the middle of the edge beside the root
+gate. The north-row tiles face the band with their south edge and the mirrored
+south-row tiles with their north edge.
+
+Top
+~~~
+
+Four tiles stand in a north row and four in a south row, with 12 um channels
+between them (the specification's maximum) and a band between the rows for the
+SRAMs and the top's logic. The south-row tiles are mirrored (MX) to turn every
+port edge towards the band.
+
+- The width is 12 um + 4 x 75 um + 3 x 12 um + 12 um = 360 um.
+- The height is 12 um + 75 um + 136 um + 75 um + 12 um = 310 um.
+- The band's 136 um are two rows of upright 64x256 macros (2 x 46.8 um) and
+  42.4 um of logic channels.
+
+The outline is about 360 x 310 um (0.112 mm2). A macro row holds at most seven
+64x256 macros and four pin channels of 14 um, about 289 um. The band is
+therefore set by its height and not by its width.
+
+The band follows the data flow from west to east:
+
+- the frame input pins, ``frame_rx`` and ``block_summer`` at the west end,
+- the six pyramid SRAMs and ``window_fetch`` in the middle, equidistant from the
+  eight port edges, with the bus registers at the band centre,
+- the frame-buffer files, ``vector_unit`` and ``warp_accumulate`` next,
+- the six accumulator SRAMs, ``merge_readout`` and the output pins at the east
+  end.
+
+SRAMs stand upright (R0 or MY) in facing pairs, so that their M4 pin edges face
+a logic channel with room for hold buffers on every input. The SRAMs' typical-
+only view asks for 50 ps of hold on every input at every corner.
+
+=======  ======================================  ====
+Edge     Ports                                   Pins
+=======  ======================================  ====
+west     ``s_axis_frame_*``                      37
+east     ``m_axis_merge_*``                      52
+south    clocks, resets, ring, test              94
+=======  ======================================  ====
+
+On every other M5 track the south pins take 9 um and fit the 12 um centre
+channel at the middle of the south edge. The west and east pins stand at the
+band's height beside their port registers.
+
+Bus reach and timing
+~~~~~~~~~~~~~~~~~~~~
+
+The bus registers sit at the band centre, 68 um from the port edges of both
+rows. The far end of an outer tile's port edge is 168 um away along the band, so
+the bus reaches about 236 um. With no spare register, each cycle of the
+SRAM-to-tile path must close on its own.
+
+==============================================  ==============
+Cycle 5, SRAM to bus register, at SS            Budget (ps)
+==============================================  ==============
+clock period                                    1,000
+SRAM clock to output, derated                   251
+wire from the SRAM pins to the cut logic        40
+flop setup                                      20
+setup uncertainty                               30
+skew between SRAM clock pin and bus register    60
+left for the cut to the window or patch         about 600
+==============================================  ==============
+
+==============================================  ==============
+Cycle 6, bus register to tile input, at SS      Budget (ps)
+==============================================  ==============
+clock to output of the bus register             60
+236 um of buffered wire on M5 and M6            130
+tile pin to its input register                  20
+flop setup                                      20
+setup uncertainty                               30
+skew (planned flat figure)                      70
+total, against 1,000                            330
+==============================================  ==============
+
+The SRAM's typical 218 ps takes the 5% derate and the further 10% for a
+typical-only view. The wire and cell figures are estimates from the kit's layer
+resistance and buffer tables.
+
+Power grid and IR drop
+----------------------
+
+The specification allows 3% static drop per rail at 1.25 times full-load power.
+Static drop is proportional to current, so at the full-load workload the limit
+is 3% / 1.25 = 2.4%. The drops of the two levels add. We give the tile 0.6% and
+the top 1.8% (3.8 mV and 11.3 mV at 0.63 V), because the top carries the whole
+block's current from the bumps through the M9, M8 and M7 straps and their vias,
+while a tile carries only its own current over half its width to its M6 pins.
+
+- The tile has M1 and M2 rails, M5 and M6 straps and its supply pins on M6.
+- The top has M1 and M2 rails and M5 and M6 straps in its own areas, M7 straps
+  over the whole die joining the tiles' M6 pins, and an M8 and M9 mesh aligned
+  to the bumps.
+
+At full load a tile draws about 3.0 mW at SS (estimate), 4.7 mA at 0.63 V, which
+is about 0.53 W/mm2 over its 75 um square against about 0.31 W/mm2 over the
+whole block. Because all eight tiles switch together under the bumps in the
+align pass, the IR run uses the full-load workload's activity. It feeds the M9
+straps under each bump's pad and never all straps. The bump grid and the current
+per bump are in Edgestack-QAM integration notes, section Bumps.
+
+Power
+-----
+
+The specification counts each 64x256 SRAM as 3.0 mW and each 128x64 file as
+1.5 mW at one access per cycle, scaled by its enable activity. For the two-port
+files we count the enables of both ports. The SRAM figures are therefore the
+same at every corner.
+
+======================================  ======  =============  =============  =========  =========
+SRAM group                              Macros  Accesses a     Accesses a     Full load  Merge
+                                                cycle, align   cycle, merge   (mW)       only (mW)
+======================================  ======  =============  =============  =========  =========
+current buffer being filled             2       0.52 each      0              3.1
+current buffer being aligned            2       0.15 each      0              0.9
+reference pyramid                       2       0.10 each      0              0.6
+accumulator buffer in the warp          3       0              0.50 each                 4.5
+frame-buffer files                      4       0              0.625 each                3.75
+total                                                                         4.7        8.25
+======================================  ======  =============  =============  =========  =========
+
+- The summer makes 14 x 64 read-modify-writes and 64 plain writes a block, plus
+  about 144 accesses for the L1 and L2 build, which is 2,000 accesses in 1,920
+  cycles over two macros.
+- The fetch reads 592 window rows and 400 reference rows a block.
+- The warp reads and writes each accumulator bank once every four cycles.
+- Every four frames (512 cycles) a file takes 64 writes and 256 reads, since
+  each row is read once for each patch column.
+- The previous tile's readout and the vector store add under 0.1 mW and are left
+  out.
+
+For the logic we start from a first estimate of the dynamic power at TT (0.70 V,
+25 C). At full load the tiles take 26.5 mW and the top 8.0 mW. In the merge
+pass, with the tiles gated, the top takes 4.5 mW. Idle, the spine and the
+ungated units take 2.5 mW. Dynamic power scales to SS by (0.63 / 0.70)^2 = 0.81.
+Leakage comes from the kit's Liberty, averaged over each library's cells by
+area. LVT leaks about 6.0 nW/um2 at TT and SLVT ten times as much, and from TT
+to SS LVT rises 9.7 times and SLVT 6.1 times. We apply these to about 26,400 um2
+of logic.
+
+========================================  =========  =========  =========  =========  ===========
+Workload, 10% SLVT (estimate)             TT (mW)    TT ratio   SS (mW)    SS ratio   Limit at SS
+========================================  =========  =========  =========  =========  ===========
+full load                                 39.5                  35.0
+merge only, frames in pairs               13.1       33%        14.3       40.8%      40%
+merge only, four frames a write           10.8       27%        12.0       34.3%      40%
+idle                                      2.8        7.1%       4.4        12.5%      15%
+========================================  =========  =========  =========  =========  ===========
+
+The ratios are judged at SS 0.63 V 100 C, the targets' corner, and reported at
+TT. At SS the logic's dynamic power falls while the SRAM figures stay and
+leakage rises, so both ratios are worse at SS. With SLVT at its cap of 28% of
+instances the SS ratios become 43.2% (pairs), 37.0% (four frames) and 16.1%
+(idle).
+
+- With frames in pairs the merge pass misses its limit at SS by this estimate.
+  That is under the 3 points of margin at which the warp takes four frames per
+  read-modify-write (Edgestack-QAM design review, DR-8), and we expect to take
+  it. The decision is made on the power script's first figure from the placed
+  netlist.
+- With four frames a write the frame buffer has only about 70 cycles of slack.
+  The warp of frames 8 to 11 then needs v(1) about 1,470 cycles into a two-block
+  burst's merge pass, and must start by about 1,536 to avoid a stall. Block 1's
+  vectors are written about 100 cycles plus the alignment time into the pass.
+  The cycle model's 730 cycles at C = 4 meet that easily, but an alignment at
+  the 1,400-cycle gate leaves only about 36 cycles.
+- The idle ratio reaches its limit at about 22% SLVT, so we keep SLVT at or
+  under 10% of instances at each level and use it only on paths that need it.
+  LVT is the default Vt for flops and clock buffers.
+- No unit is left clocking to raise full load.
+
+Timing budgets
+--------------
+
+Setup is closed at SS with 30 ps uncertainty and a 5% derate on every path, and
+hold at FF and SS with 8 ps. Every port is registered at its pin. Port budgets
+count from the mean clock arrival at the port registers, which is an assumption
+about the DMA and the denoiser that chip integration must keep (Edgestack-QAM
+integration notes, section Port timing).
+
+The only logic between a port and its flops is a handshake input driving the
+load enables of its interface's port and skid registers. For
+``m_axis_merge_tready`` that leaves about 420 ps, after the 500 ps input delay
+and the uncertainty, for the buffer tree and the mux.
+
+The crossings between ``ring_clk`` and ``clk`` are synchronized handshakes, each
+bounded by a maximum delay with a written reason, and no clock pair is cut as a
+whole.
+
+Verification
+------------
+
+A reference model and a self-checking top-level testbench are written from
+Edgestack-QAM interface by someone other than the RTL's author. The tile is
+tested where it stands, by the top's bench, and a second bench of the tile alone
+checks every vector against the model outside sign-off. The runs below are
+planned names. Every output beat is compared with the model, and protocol
+assertions run on both stream ports and on the ring in every run.
+
+===================  ===================================================================
+Run (``+test=``)     What it does
+===================  ===================================================================
+``workload``         sustained full load, a burst of four or more blocks at the widest search with motion, ``tvalid`` every cycle, then its merge pass. Prints ``input_stall_cycles`` (0), ``align_cycles_max`` (at most 1,400) and ``handoff_cycles_max`` (at most 9), and gives the activity for power
+``merge``            merge pass alone with the tiles idle, activity for the merge ratio
+``idle``             clock running with no frames, activity for the idle ratio
+``backpressure``     random single-cycle drops of ``m_axis_merge_tready``
+``bursts``           bursts of 1, 2, 3 and 48 blocks back to back, with new settings committed between bursts
+``edge``             edge patches with the widest vectors, and a two-block burst with motion
+``malformed``        short frame and misplaced ``tuser`` in each pass
+``rst``              ``rst_n`` alone in mid-traffic, during L0 search and at random phases with both handshakes high
+``ring_rst``         ``ring_rst_n`` alone in mid-traffic and during a ring access
+``ring``             register access, refused values, commit, W1C
+random seeds         random traffic and settings
+===================  ===================================================================
+
+A parameter run builds a copy of the RTL at C = 2, 4 and 8 outside the source
+tree and runs the top bench on each. Our own scripts cover the scan shift
+through every chain, a short four-state reset run in the simulator, flat timing
+across both levels, insertion delay and skew, the SLVT share, the idle and merge
+power ratios, IR drop at 1.25 times full load, and the floorplan and scan
+targets. The findings of the design review and the run that covers each are
+listed in Edgestack-QAM design review.
+
+Risks
+-----
+
+- The hand-off loop has one spare cycle and the bus none. The bus registers must
+  sit at the band centre, and the farthest tile sets the wire budget.
+- The window shifter feeds every candidate from the whole window and is the
+  densest logic in a tile. It is pipelined in the first RTL, before the cell
+  count is trusted.
+- The merge-pass ratio has no margin at SS with frames in pairs, and the idle
+  ratio depends on keeping SLVT low.
+- All eight tiles switch together under the bumps in the align pass.
+- The 590 ps insertion budget is shared by the top's spine, the root gate and
+  the tile's tree.
