@@ -6,7 +6,21 @@ module clock_mux (
   output logic clk_out
 );
 
-  // The select is a static mode pin, so the mux needs no glitch protection.
-  assign clk_out = select ? clk_b : clk_a;
+  logic select_n;
+
+  // Kit cells are instantiated so that synthesis cannot merge the select into
+  // a wider gate, which left both clocks reaching the ring flops in one mode.
+  INVx2_ASAP7_75t_L u_select_inv (
+    .A (select),
+    .Y (select_n)
+  );
+
+  AO22x2_ASAP7_75t_L u_mux (
+    .A1 (select_n),
+    .A2 (clk_a),
+    .B1 (select),
+    .B2 (clk_b),
+    .Y  (clk_out)
+  );
 
 endmodule

@@ -1,0 +1,348 @@
+// Temporal block summer and pyramid build.
+module block_summer (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              cancel,
+
+  // rows of the align pass
+  input  logic              row_valid,
+  input  logic [63:0]       row_data,
+  input  logic [5:0]        row_y,
+  input  logic              row_first,      // frame 0 of the block
+  input  logic              row_last,       // row 63 of frame 14
+  input  logic [5:0]        row_block,
+
+  // pyramid banks
+  output logic [5:0]        summer_ce,
+  output logic [5:0]        summer_we,
+  output logic [5:0][5:0]   summer_addr,
+  output logic [5:0][255:0] summer_wdata,
+  input  logic [5:0][255:0] bank_rdata,
+
+  output logic              pyramid_done,
+  output logic [5:0]        pyramid_block,
+  output logic              busy
+);
+
+  // L0 read, add and write stages
+  logic        a_valid_q;
+  logic [63:0] a_data_q;
+  logic [5:0]  a_y_q;
+  logic        a_first_q;
+  logic        a_last_q;
+  logic [1:0]  a_buffer_q;
+  logic [5:0]  a_block_q;
+  logic        b_valid_q;
+  logic [63:0] b_data_q;
+  logic [5:0]  b_y_q;
+  logic        b_first_q;
+  logic        b_last_q;
+  logic [1:0]  b_buffer_q;
+  logic [5:0]  b_block_q;
+  logic        c_valid_q;
+  logic [255:0] c_wdata_q;
+  logic [5:0]  c_y_q;
+  logic        c_last_q;
+  logic [1:0]  c_buffer_q;
+  logic [5:0]  c_block_q;
+  logic [255:0] b_old;
+  logic [255:0] rmw_rdata;
+  logic [255:0] build_rdata0;
+  logic [255:0] build_rdata1;
+  logic [255:0] b_sum;
+
+  // build sequencer
+  logic        build_q;
+  logic [1:0]  build_buffer_q;
+  logic [5:0]  build_block_q;
+  logic [5:0]  step_q;
+  logic [1:0]  group;
+  logic [3:0]  phase;
+  logic        build_read;
+  logic        build_write;
+  logic        build_to_a;       // read result goes to l1_a
+  logic [5:0]  build_addr;
+  logic [255:0] build_wdata0;
+  logic [255:0] build_wdata1;
+  logic        load_valid_q;
+  logic        load_to_a_q;
+  logic [191:0] l1_a_q;
+  logic [191:0] l1_b_q;
+  logic [191:0] l1_next;
+  logic [127:0] l2_next;
+  logic [3:0][127:0] l2_q;
+  logic        l2_load;
+  logic [1:0]  l2_index;
+
+  function automatic logic [1:0] buffer_of(input logic [5:0] block);
+    if (block == 6'd0) begin
+      return 2'd0;
+    end
+    return block[0] ? 2'd1 : 2'd2;
+  endfunction
+
+  // STAGE A
+  always_ff @(posedge clk) begin
+    if (!rst_n || cancel) begin
+      a_valid_q <= 1'b0;
+    end else begin
+      a_valid_q <= row_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (row_valid) begin
+      a_data_q <= row_data;
+      a_y_q <= row_y;
+      a_first_q <= row_first;
+      a_last_q <= row_last;
+      a_buffer_q <= buffer_of(row_block);
+      a_block_q <= row_block;
+    end
+  end
+
+  // STAGE B
+  always_ff @(posedge clk) begin
+    if (!rst_n || cancel) begin
+      b_valid_q <= 1'b0;
+    end else begin
+      b_valid_q <= a_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (a_valid_q) begin
+      b_data_q <= a_data_q;
+      b_y_q <= a_y_q;
+      b_first_q <= a_first_q;
+      b_last_q <= a_last_q;
+      b_buffer_q <= a_buffer_q;
+      b_block_q <= a_block_q;
+    end
+  end
+
+  // READ DATA
+  always_comb begin
+    case (b_buffer_q)
+      2'd1: rmw_rdata = b_y_q[0] ? bank_rdata[3] : bank_rdata[2];
+      2'd2: rmw_rdata = b_y_q[0] ? bank_rdata[5] : bank_rdata[4];
+      default: rmw_rdata = b_y_q[0] ? bank_rdata[1] : bank_rdata[0];
+    endcase
+    case (build_buffer_q)
+      2'd1: begin
+        build_rdata0 = bank_rdata[2];
+        build_rdata1 = bank_rdata[3];
+      end
+      2'd2: begin
+        build_rdata0 = bank_rdata[4];
+        build_rdata1 = bank_rdata[5];
+      end
+      default: begin
+        build_rdata0 = bank_rdata[0];
+        build_rdata1 = bank_rdata[1];
+      end
+    endcase
+  end
+
+  // The first frame of a block writes without reading.
+  assign b_old = b_first_q ? 256'd0 : rmw_rdata;
+
+  always_comb begin
+    for (int x = 0; x < 64; x++) begin
+      b_sum[4*x +: 4] = b_old[4*x +: 4] + {3'd0, b_data_q[x]};
+    end
+  end
+
+  // STAGE C
+  always_ff @(posedge clk) begin
+    if (!rst_n || cancel) begin
+      c_valid_q <= 1'b0;
+    end else begin
+      c_valid_q <= b_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (b_valid_q) begin
+      c_wdata_q <= b_sum;
+      c_y_q <= b_y_q;
+      c_last_q <= b_last_q;
+      c_buffer_q <= b_buffer_q;
+      c_block_q <= b_block_q;
+    end
+  end
+
+  // BUILD SEQUENCE
+  // A group of four L2 rows takes 16 steps. L0 words are read into the two L1 registers, an L1 pair is
+  // written after every second read, and two L2 words are written at the end. Each L2 word also carries
+  // the L2 row two below it in bits 255:128, so that a patch's four L2 rows come from one read of each bank.
+  assign group = step_q[5:4];
+  assign phase = step_q[3:0];
+
+  always_comb begin
+    build_read = 1'b0;
+    build_write = 1'b0;
+    build_to_a = 1'b0;
+    build_addr = 6'd0;
+    l2_load = 1'b0;
+    l2_index = 2'd0;
+    build_wdata0 = {64'd0, l1_a_q};
+    build_wdata1 = {64'd0, l1_b_q};
+    case (phase)
+      4'd0, 4'd1, 4'd2: begin
+        build_read = 1'b1;
+        build_to_a = ~phase[0];
+        build_addr = {1'b0, group, 1'b0, phase[1:0]};
+      end
+      4'd3: begin
+        build_write = 1'b1;
+        build_addr = {2'b10, group, 2'd0};
+        l2_load = 1'b1;
+        l2_index = 2'd0;
+      end
+      4'd4: begin
+        build_read = 1'b1;
+        build_addr = {1'b0, group, 3'd3};
+      end
+      4'd6: begin
+        build_write = 1'b1;
+        build_addr = {2'b10, group, 2'd1};
+        l2_load = 1'b1;
+        l2_index = 2'd1;
+      end
+      4'd7, 4'd8, 4'd9: begin
+        build_read = 1'b1;
+        build_to_a = phase[0];
+        build_addr = {1'b0, group, phase[2:0] - 3'd3};
+      end
+      4'd10: begin
+        build_write = 1'b1;
+        build_addr = {2'b10, group, 2'd2};
+        l2_load = 1'b1;
+        l2_index = 2'd2;
+      end
+      4'd11: begin
+        build_read = 1'b1;
+        build_addr = {1'b0, group, 3'd7};
+      end
+      4'd13: begin
+        build_write = 1'b1;
+        build_addr = {2'b10, group, 2'd3};
+        l2_load = 1'b1;
+        l2_index = 2'd3;
+      end
+      4'd14: begin
+        build_write = 1'b1;
+        build_addr = {3'b110, group, 1'b0};
+        build_wdata0 = {l2_q[2], l2_q[0]};
+        build_wdata1 = {l2_q[3], l2_q[1]};
+      end
+      4'd15: begin
+        build_write = 1'b1;
+        build_addr = {3'b110, group, 1'b1};
+        build_wdata0 = {128'd0, l2_q[2]};
+        build_wdata1 = {128'd0, l2_q[3]};
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || cancel) begin
+      build_q <= 1'b0;
+      step_q <= 6'd0;
+    end else if (c_valid_q && c_last_q) begin
+      build_q <= 1'b1;
+      step_q <= 6'd0;
+      build_buffer_q <= c_buffer_q;
+      build_block_q <= c_block_q;
+    end else if (build_q) begin
+      build_q <= (step_q != 6'd63);
+      step_q <= step_q + 6'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || cancel) begin
+      pyramid_done <= 1'b0;
+      pyramid_block <= 6'd0;
+    end else begin
+      pyramid_done <= build_q && (step_q == 6'd63);
+      pyramid_block <= build_block_q;
+    end
+  end
+
+  // L1 AND L2 SUMS
+  always_ff @(posedge clk) begin
+    if (!rst_n || cancel) begin
+      load_valid_q <= 1'b0;
+    end else begin
+      load_valid_q <= build_q && build_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    load_to_a_q <= build_to_a;
+  end
+
+  always_comb begin
+    for (int x = 0; x < 32; x++) begin
+      l1_next[6*x +: 6] = {2'd0, build_rdata0[8*x +: 4]}
+                        + {2'd0, build_rdata0[8*x+4 +: 4]}
+                        + {2'd0, build_rdata1[8*x +: 4]}
+                        + {2'd0, build_rdata1[8*x+4 +: 4]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_valid_q && load_to_a_q) begin
+      l1_a_q <= l1_next;
+    end
+    if (load_valid_q && !load_to_a_q) begin
+      l1_b_q <= l1_next;
+    end
+  end
+
+  always_comb begin
+    for (int x = 0; x < 16; x++) begin
+      l2_next[8*x +: 8] = {2'd0, l1_a_q[12*x +: 6]}
+                        + {2'd0, l1_a_q[12*x+6 +: 6]}
+                        + {2'd0, l1_b_q[12*x +: 6]}
+                        + {2'd0, l1_b_q[12*x+6 +: 6]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (build_q && l2_load) begin
+      l2_q[l2_index] <= l2_next;
+    end
+  end
+
+  // BANK ACCESSES
+  // The L0 pipeline and the build always work on different buffers.
+  always_comb begin
+    for (int b = 0; b < 6; b++) begin
+      summer_ce[b] = 1'b0;
+      summer_we[b] = 1'b0;
+      summer_addr[b] = 6'd0;
+      summer_wdata[b] = c_wdata_q;
+      if (c_valid_q && {c_buffer_q, c_y_q[0]} == b[2:0]) begin
+        summer_ce[b] = 1'b1;
+        summer_we[b] = 1'b1;
+        summer_addr[b] = {1'b0, c_y_q[5:1]};
+      end else if (a_valid_q && !a_first_q && {a_buffer_q, a_y_q[0]} == b[2:0]) begin
+        summer_ce[b] = 1'b1;
+        summer_addr[b] = {1'b0, a_y_q[5:1]};
+      end else if (build_q && (build_read || build_write) && build_buffer_q == b[2:1]) begin
+        summer_ce[b] = 1'b1;
+        summer_we[b] = build_write;
+        summer_addr[b] = build_addr;
+        summer_wdata[b] = b[0] ? build_wdata1 : build_wdata0;
+      end
+    end
+  end
+
+  assign busy = a_valid_q | b_valid_q | c_valid_q | build_q | pyramid_done;
+
+endmodule
