@@ -1,0 +1,69 @@
+include = "signoff/qam_tile.limits.toml"
+design = "designs/qam_tile.json"
+
+[files]
+synth = "build/qam_tile/synth.v"
+def = "build/qam_tile/results/asap7/qam_tile/base/6_final.def"
+gds = "build/qam_tile/results/asap7/qam_tile/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/qam_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/qam_tile_shift.sdc"]
+
+# PORT BUDGETS
+# The top's band keeps 600 ps of each cycle for its register, up to 236 um of wire and the skew between the levels.
+[[timing.port]]
+name = ["rst_n", "tile_en", "cfg_*", "cmd_*", "win0_*", "win1_*", "pat_*", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["req_*", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.6]
+
+# The top's chains and test controls reach the tile on clk at 100 MHz.
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# The top's repeaters drive and load every port.
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+# UNREAD PORTS
+[[allow]]
+what = "unread_input"
+names = ["test_mode",
+         "win0_data[112]", "win0_data[113]", "win0_data[114]", "win0_data[115]", "win0_data[116]", "win0_data[117]",
+         "win0_data[118]", "win0_data[119]", "win0_data[120]", "win0_data[121]", "win0_data[122]", "win0_data[123]",
+         "win0_data[124]", "win0_data[125]", "win0_data[126]", "win0_data[127]", "win1_data[112]", "win1_data[113]",
+         "win1_data[114]", "win1_data[115]", "win1_data[116]", "win1_data[117]", "win1_data[118]", "win1_data[119]",
+         "win1_data[120]", "win1_data[121]", "win1_data[122]", "win1_data[123]", "win1_data[124]", "win1_data[125]",
+         "win1_data[126]", "win1_data[127]"]
+reason = "a window row holds 112 bits at most (14 pixels of 8 bits at L2), while the window buses keep the 128 bits of a pyramid row, and the tile's flops need scan_en alone in test"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the muxed-D scan flops are swapped in and stitched after placement, so the RTL leaves scan_out low and scan_in unread"
+
+# MEMORIES OF THE TOP'S BENCH
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
