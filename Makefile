@@ -1,0 +1,157 @@
+PROJECT_DIR := $(CURDIR)
+BUILD       ?= build
+LEVELS       = qam_tile qam_top
+
+# Runs are pinned to a set of cores, so that parallel jobs on one machine do not share them.
+CPUS      ?= 0-5
+NUM_CORES ?= 6
+PIN        = taskset -c $(CPUS)
+
+include tools/tools.mk
+include flow/common.mk
+
+.PHONY: all ci synth floorplan global_place place abstract-qam_tile lock_design_bench clean FORCE
+all: place
+
+# PLATFORM FILES
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+LIB_DIR      = $(PLATFORM_DIR)/lib/NLDM
+TECH_LEF     = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS    = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+SLOW_LIBS    = $(foreach vt,LVT SLVT,$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
+SRAM_LIBS    = $(LIB_DIR)/fakeram7_64x256.lib $(LIB_DIR)/fakeregfile_128x64.lib
+TILE_VIEWS   = $(BUILD)/qam_tile/results/asap7/qam_tile/base
+
+# DESIGN FILES
+# The file lists come from each level's design description. Simulation models of the macros stay out of
+# synthesis, which takes the macros from their Liberty views.
+design_files = $(filter-out rtl/models/%,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json 2>/dev/null))
+RTL_qam_tile     ?= $(call design_files,qam_tile)
+RTL_qam_top      ?= $(call design_files,qam_top)
+SDC_qam_tile     ?= constraints/qam_tile_func.sdc
+SDC_qam_top      ?= constraints/qam_top_func.sdc
+SIGNOFF_SDC_DIR  ?= /opt/signoff
+MACRO_LIBS_qam_top = $(SRAM_LIBS) $(TILE_VIEWS)/qam_tile_slow.lib
+BLACKBOXES_qam_top = qam_tile
+
+# CONTENT SIGNATURES
+# A stage reruns only when the content of its inputs changes. Its signature file is rewritten only then, so
+# its date tells make whether the stage is out of date.
+# $(call signature,FILES,WORDS)
+define signature
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1) | cut -c1-64; echo '$(strip $(2))'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs changed: $(notdir $(basename $@))"; fi
+endef
+
+# $(call orfs,LEVEL,STEPS,VARIABLES)
+define orfs
+	(cd $(BUILD)/$(1) && for step in $(2); do \
+	  $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile do-$$step \
+	    DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/config.mk PROJECT_DIR=$(PROJECT_DIR) WORK_HOME=. \
+	    NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' FLOW_SDC=$(abspath $(SDC_$(1))) \
+	    SDC_FILE=$(abspath $(SDC_$(1))) VERILOG_FILES=$(abspath $(BUILD)/$(1)/synth.v) \
+	    TILE_VIEWS=$(abspath $(TILE_VIEWS)) $(PNR_VARS) $(3) || exit 1; \
+	done)
+endef
+
+# STAGES OF EACH LEVEL
+FLOORPLAN_SCRIPTS_qam_tile = flow/tile_size.tcl flow/scan_cells.tcl flow/scan_swap.tcl flow/tile_pdn.tcl
+FLOORPLAN_SCRIPTS_qam_top  = flow/scan_cells.tcl flow/scan_swap.tcl flow/top_size.tcl flow/top_macros.tcl flow/top_pdn.tcl
+PLACE_SCRIPTS_qam_tile     = flow/tile_clock_root.tcl flow/tile_pins.tcl flow/scan_stitch.tcl flow/placement_checks.tcl
+PLACE_SCRIPTS_qam_top      = flow/top_pins.tcl flow/scan_stitch.tcl flow/placement_checks.tcl
+FLOORPLAN_DEPS_qam_top     = $(TILE_VIEWS)/qam_tile.lef $(TILE_VIEWS)/qam_tile_slow.lib
+SYNTH_DEPS_qam_top         = $(TILE_VIEWS)/qam_tile_slow.lib
+
+define level_rules
+R_$(1) = $(BUILD)/$(1)/results/asap7/$(1)/base
+
+$(BUILD)/$(1)/synth.sig: FORCE $(SYNTH_DEPS_$(1))
+	$$(call signature,$$(RTL_$(1)) $$(SDC_$(1)) $$(wildcard flow/$(1)/synthesis.sdc) tools/synth.tcl flow/common.mk $$(MACRO_LIBS_$(1)),$$(RTL_$(1)) $$(FLOW_DONT_USE))
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sig
+	$$(call synthesize,$(1))
+	cp $(BUILD)/$(1)/synth/synth.v $$@
+
+$(BUILD)/$(1)/floorplan.sig: FORCE $(BUILD)/$(1)/synth.v
+	$$(call signature,$$(filter-out FORCE,$$^) $$(SDC_$(1)) flow/common.mk flow/$(1)/config.mk flow/$(1)/floorplan.mk $$(FLOORPLAN_SCRIPTS_$(1)) $$(FLOORPLAN_DEPS_$(1)),$$(FLOW_DONT_USE))
+$$(R_$(1))/2_floorplan.odb: $(BUILD)/$(1)/floorplan.sig
+	mkdir -p $$(R_$(1))
+	cp $(BUILD)/$(1)/synth.v $$(R_$(1))/1_2_yosys.v
+	cp $$(SDC_$(1)) $$(R_$(1))/1_2_yosys.sdc
+	$$(call orfs,$(1),1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn 2_floorplan 2_floorplan.sdc)
+
+$(BUILD)/$(1)/global_place.sig: FORCE $$(R_$(1))/2_floorplan.odb
+	$$(call signature,$$(filter-out FORCE,$$^) flow/$(1)/place.mk $$(PLACE_SCRIPTS_$(1)),)
+$$(R_$(1))/3_3_place_gp.odb: $(BUILD)/$(1)/global_place.sig
+	$$(call orfs,$(1),3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp)
+
+$(BUILD)/$(1)/place.sig: FORCE $$(R_$(1))/3_3_place_gp.odb
+	$$(call signature,$$(filter-out FORCE,$$^) flow/$(1)/place.mk flow/report_place.tcl,)
+$$(R_$(1))/3_place.odb: $(BUILD)/$(1)/place.sig
+	$$(call orfs,$(1),3_4_place_resized 3_5_place_dp 3_place 3_place.sdc)
+
+$(BUILD)/$(1)/equivalence.sig: FORCE $$(R_$(1))/3_3_place_gp.odb
+	$$(call signature,$$(RTL_$(1)) $$(R_$(1))/3_3_place_gp.v $(EQUIV_INPUTS),)
+$(BUILD)/$(1)/equivalence/passed: $(BUILD)/$(1)/equivalence.sig
+	$$(call equivalence,$(1),$$(R_$(1))/3_3_place_gp.v)
+	touch $$@
+
+.PHONY: synth-$(1) floorplan-$(1) global_place-$(1) place-$(1) equivalence-$(1) early-$(1) layout_check-$(1)
+synth-$(1): $(BUILD)/$(1)/synth.v
+floorplan-$(1): $$(R_$(1))/2_floorplan.odb
+global_place-$(1): $$(R_$(1))/3_3_place_gp.odb
+place-$(1): $$(R_$(1))/3_place.odb
+equivalence-$(1): $(BUILD)/$(1)/equivalence/passed
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# TILE ABSTRACT
+# The top is floorplanned on the placed tile's LEF and slow Liberty, so its figures are estimates until the
+# routed tile's views replace them. Each corner's view is written in a session of its own, since one
+# session with several corners gives the fast view the slow clock-to-output. The step names its one view
+# typ, whatever the corner.
+$(TILE_VIEWS)/qam_tile.lef $(TILE_VIEWS)/qam_tile_slow.lib: $(R_qam_tile)/3_place.odb
+	for corner in WC:slow TC:typ BC:fast; do \
+	  $(call orfs,qam_tile,generate_abstract,ABSTRACT_SOURCE=3_place CORNER=$${corner%:*}) && \
+	  mv $(TILE_VIEWS)/qam_tile_typ.lib $(TILE_VIEWS)/qam_tile_$${corner#*:}.lib.new || exit 1; \
+	done
+	for view in slow typ fast; do mv $(TILE_VIEWS)/qam_tile_$$view.lib.new $(TILE_VIEWS)/qam_tile_$$view.lib; done
+abstract-qam_tile: $(TILE_VIEWS)/qam_tile.lef
+
+synth: $(foreach level,$(LEVELS),synth-$(level))
+floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
+global_place: $(foreach level,$(LEVELS),global_place-$(level))
+place: $(foreach level,$(LEVELS),place-$(level))
+
+# CHECKS
+# Sign-off's early run of the tile reads the DEF of its global placement, and the top is judged on its
+# netlist, with the placed tile's views.
+early-qam_tile: $(R_qam_tile)/3_3_place_gp.odb
+	signoff run signoff/qam_tile.toml -j 2 --early $(R_qam_tile)/3_3_place_gp.def --out $(BUILD)/signoff/qam_tile.early
+early-qam_top: synth-qam_top $(TILE_VIEWS)/qam_tile_slow.lib
+	signoff run signoff/qam_top.toml -j 2 -D tile_views=$(TILE_VIEWS) --early $(BUILD)/qam_top/synth.v \
+	  --out $(BUILD)/signoff/qam_top.early
+
+layout_check-qam_tile: $(R_qam_tile)/3_3_place_gp.odb
+	LEVEL=qam_tile DEF=$(R_qam_tile)/3_3_place_gp.def TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
+	  openroad -no_init -no_splash -exit scripts/check_layout.tcl
+layout_check-qam_top: $(R_qam_top)/3_place.odb
+	LEVEL=qam_top DEF=$(R_qam_top)/3_place.def TECH_LEF=$(TECH_LEF) \
+	  CELL_LEFS="$(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(TILE_VIEWS)/qam_tile.lef" \
+	  openroad -no_init -no_splash -exit scripts/check_layout.tcl
+
+# Both levels run even when the first fails, so one CI run shows every failure.
+lock_design_bench:
+	status=0; for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j 2 --only lock,design,bench --out $(BUILD)/signoff/$$level.ldb || status=1; \
+	done; exit $$status
+
+# CI
+# Sign-off's source checks on both levels, the tile through global placement with its checks, equivalence
+# of that netlist with the RTL, sign-off's early run on both levels and the layout check.
+ci: tools_check lock_design_bench global_place-qam_tile equivalence-qam_tile early-qam_tile early-qam_top layout_check-qam_tile
+
+clean:
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
+
+FORCE:

@@ -1,0 +1,11 @@
+export PLACE_DENSITY = 0.66
+
+# SCAN
+export SCAN_CHAINS = 2
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# CHECKS AND REPORTS
+export MACRO_ORIENTATIONS  =
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/placement_checks.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/report_place.tcl
+export NETLIST_REMOVE_CELLS  = TAPCELL* FILLER* DECAP*

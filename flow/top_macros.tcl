@@ -1,0 +1,84 @@
+set block [ord::get_db_block]
+set dbu [expr { double([$block getDbUnitsPerMicron]) }]
+set core [$block getCoreArea]
+
+proc um { value } { return [expr { round($value * $::dbu) }] }
+
+# Snaps a location to the site grid and fixes the instance there, its bounding box starting at x y.
+proc place { inst x y orient } {
+  set site [um 0.054]
+  set row [um 0.27]
+  set core $::core
+  set x [expr { [$core xMin] + round(([um $x] - [$core xMin]) / double($site)) * $site }]
+  set y [expr { [$core yMin] + round(([um $y] - [$core yMin]) / double($row)) * $row }]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+}
+
+# Brackets in the settings' names are literal, and the database escapes them in instance names.
+proc find_one { pattern } {
+  set pattern [string map {[ \\[ ] \\]} $pattern]
+  set found {}
+  foreach inst [$::block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if { [[$inst getMaster] isBlock] && [string match $pattern $name] } { lappend found $inst }
+  }
+  if { [llength $found] != 1 } { error "[llength $found] macros match $pattern" }
+  return [lindex $found 0]
+}
+
+# TILES
+# Tiles 0 to 3 form the north row and 4 to 7 the mirrored south row, both in name order from west to east.
+set tiles {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "qam_tile" } { lappend tiles [list [$inst getName] $inst] }
+}
+set tiles [lmap entry [lsort -dictionary -index 0 $tiles] { lindex $entry 1 }]
+set left [expr { [$core xMin] / $dbu }]
+set bottom [expr { [$core yMin] / $dbu }]
+set top [expr { [$core yMax] / $dbu }]
+set tile_width [expr { [[[lindex $tiles 0] getMaster] getWidth] / $dbu }]
+set tile_height [expr { [[[lindex $tiles 0] getMaster] getHeight] / $dbu }]
+# The tile pitch is rounded down to whole sites, so no channel grows past its setting.
+set site 0.054
+set pitch [expr { floor(($tile_width + $::env(TILE_CHANNEL)) / $site + 1e-6) * $site }]
+foreach inst $tiles index [lsearch -all $tiles *] {
+  set x [expr { $left + $::env(SIDE_COLUMN) + ($index % 4) * $pitch }]
+  if { $index < 4 } {
+    place $inst $x [expr { $top - $tile_height }] R0
+  } else {
+    place $inst $x $bottom MX
+  }
+}
+
+# SRAM ROWS
+# The north row hangs from the band's top edge and the south row stands on its bottom edge, each a port
+# channel away from the tiles.
+set band_top [expr { $top - $tile_height - $::env(PORT_CHANNEL) }]
+set band_bottom [expr { $bottom + $tile_height + $::env(PORT_CHANNEL) }]
+foreach { row patterns } [list north $::env(NORTH_SRAMS) south $::env(SOUTH_SRAMS)] {
+  set x [expr { $left + $::env(BAND_START) }]
+  foreach { west east } $patterns {
+    set pair {}
+    foreach pattern [list $west $east] orient { MY R0 } {
+      set inst [find_one $pattern]
+      set width [expr { [[$inst getMaster] getWidth] / $dbu }]
+      set height [expr { [[$inst getMaster] getHeight] / $dbu }]
+      set y [expr { $row eq "north" ? $band_top - $height : $band_bottom }]
+      place $inst $x $y $orient
+      set x [expr { $x + $width + ($orient eq "MY" ? $::env(PAIR_CHANNEL) : $::env(PAIR_GAP)) }]
+    }
+  }
+}
+
+# KEEP-OUTS
+# A hard blockage around each SRAM keeps cells off its pin edge, since global placement does not see the
+# rows that are cut there.
+set halo [um $::env(MACRO_HALO)]
+foreach inst [$block getInsts] {
+  if { ![string match fake* [[$inst getMaster] getName]] } { continue }
+  set box [$inst getBBox]
+  odb::dbBlockage_create $block [expr { [$box xMin] - $halo }] [expr { [$box yMin] - $halo }] \
+    [expr { [$box xMax] + $halo }] [expr { [$box yMax] + $halo }]
+}
