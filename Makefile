@@ -10,7 +10,7 @@ PIN        = taskset -c $(CPUS)
 include tools/tools.mk
 include flow/common.mk
 
-.PHONY: all ci synth floorplan global_place place abstract-qam_tile lock_design_bench clean FORCE
+.PHONY: all ci pictures synth floorplan global_place place abstract-qam_tile lock_design_bench clean FORCE
 all: place
 
 # PLATFORM FILES
@@ -150,6 +150,15 @@ lock_design_bench:
 # Sign-off's source checks on both levels, the tile through global placement with its checks, equivalence
 # of that netlist with the RTL, sign-off's early run on both levels and the layout check.
 ci: tools_check lock_design_bench global_place-qam_tile equivalence-qam_tile early-qam_tile early-qam_top layout_check-qam_tile
+
+# PICTURES
+# The committed pictures in doc/images are made by this target from the placed DEFs.
+picture = QT_QPA_PLATFORM=offscreen DEF=$(2) OUT=$(3) WIDTH=$(4) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS) $(5)" \
+	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl
+pictures: $(BUILD)/qam_tile/results/asap7/qam_tile/base/3_place.odb $(BUILD)/qam_top/results/asap7/qam_top/base/3_place.odb
+	mkdir -p doc/images
+	$(call picture,qam_tile,$(BUILD)/qam_tile/results/asap7/qam_tile/base/3_place.def,doc/images/qam_tile_place.png,480,)
+	$(call picture,qam_top,$(BUILD)/qam_top/results/asap7/qam_top/base/3_place.def,doc/images/qam_top_place.png,720,$(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(TILE_VIEWS)/qam_tile.lef)
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
