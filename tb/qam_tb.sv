@@ -601,7 +601,8 @@ module qam_tb;
     $display("FIGURE input_stall_cycles %0d", stall_cycles);
     $display("FIGURE align_cycles_max %0d", align_cycles);
     $display("FIGURE handoff_cycles_max %0d", handoff_cycles[3:0]);
-    $display("FIGURE full_load_start_ns %0d", longint'(start_time + 15.0 * BEATS_PER_FRAME * period_ns));
+    // Full load starts with block 2, the first block that arrives while the tiles align the one before.
+    $display("FIGURE full_load_start_ns %0d", longint'(start_time + 30.0 * BEATS_PER_FRAME * period_ns));
     $display("FIGURE full_load_end_ns %0d", longint'(last_align_beat_time));
     $display("FIGURE merge_only_start_ns %0d",
              longint'(last_align_beat_time + (300.0 + real'(align_cycles)) * period_ns));
@@ -618,6 +619,13 @@ module qam_tb;
     $display("FIGURE idle_start_ns %0d", longint'($realtime));
     wait_cycles(3000);
     $display("FIGURE idle_end_ns %0d", longint'($realtime));
+
+    // clear of recorded maxima
+    ring_write(ADDRESS_ALIGN, 16'h0001);
+    ring_write(ADDRESS_HANDOFF, 16'h0001);
+    wait_cycles(600);
+    ring_expect(ADDRESS_ALIGN, 16'hffff, 16'h0, "ALIGN_CYCLES after clearing a recorded value");
+    ring_expect(ADDRESS_HANDOFF, 16'h000f, 16'h0, "HANDOFF_CYCLES after clearing a recorded value");
   endtask
 
   task automatic test_merge_only();
@@ -896,9 +904,11 @@ module qam_tb;
     ring_read(ADDRESS_ALIGN, data);
     if (data == 0)
       fail("ALIGN_CYCLES still 0 after an aligned block");
+    // At these radii the eight tiles keep the window buses busy, so every L1 and L0 request waits and no
+    // hand-off is recorded.
     ring_read(ADDRESS_HANDOFF, data);
-    if (data[3:0] == 0)
-      fail("HANDOFF_CYCLES still 0 after an aligned block");
+    if (data[3:0] != 0)
+      fail($sformatf("HANDOFF_CYCLES %0d after a burst whose windows all waited", data[3:0]));
     ring_write(ADDRESS_ALIGN, 16'h0001);
     ring_write(ADDRESS_HANDOFF, 16'h0100);
     wait_cycles(600);
