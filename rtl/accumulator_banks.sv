@@ -21,8 +21,8 @@ module accumulator_banks (
   logic [1:0]         bank_we;
   logic [1:0][5:0]    bank_addr;
   logic [1:0][767:0]  bank_rdata;
-  logic [2:0]         warp_select;     // one copy per bank
-  logic [2:0]         read_select;     // one copy per bank
+  logic [23:0]        warp_select;     // one copy per 32 bits of the row
+  logic [11:0]        read_select;     // one copy per 64 bits of the row
 
   // PORT SELECT
 
@@ -43,18 +43,22 @@ module accumulator_banks (
 
   // READ DATA SELECT
 
-  // Each output mux has 768 select loads and sits between the SRAM output and the accumulator or beat
-  // registers, so its select is copied into one register per bank to start that path early. The copies lag
-  // the buffer inputs by a cycle, which is never seen: the warp changes buffer only at a burst start, and
-  // the readout reads its first row in the cycle after it changes buffer.
+  // Each output mux has 768 select loads and sits between the SRAM output and the sum or beat registers,
+  // so its select is copied into one register per 32 bits (warp) or 64 bits (readout) to start that path
+  // early. Synthesis keeps every register under its own name, so the copies are not merged back into one
+  // net. The copies lag the buffer inputs by a cycle, which is never seen: the warp changes buffer only at
+  // a burst start, and the readout reads its first row in the cycle after it changes buffer.
   always_ff @(posedge clk) begin
-    warp_select <= {3{warp_buffer}};
-    read_select <= {3{read_buffer}};
+    warp_select <= {24{warp_buffer}};
+    read_select <= {12{read_buffer}};
   end
 
-  for (genvar bank = 0; bank < 3; bank++) begin : g_select
-    assign warp_rdata[256 * bank +: 256] = bank_rdata[warp_select[bank]][256 * bank +: 256];
-    assign read_rdata[256 * bank +: 256] = bank_rdata[read_select[bank]][256 * bank +: 256];
+  for (genvar slice = 0; slice < 24; slice++) begin : g_warp_select
+    assign warp_rdata[32 * slice +: 32] = bank_rdata[warp_select[slice]][32 * slice +: 32];
+  end
+
+  for (genvar slice = 0; slice < 12; slice++) begin : g_read_select
+    assign read_rdata[64 * slice +: 64] = bank_rdata[read_select[slice]][64 * slice +: 64];
   end
 
   // BANKS

@@ -56,14 +56,22 @@ module block_summer (
   logic [1:0]  build_buffer_q;
   logic [5:0]  build_block_q;
   logic [5:0]  step_q;
-  logic [1:0]  group;
+  logic        build_next;
+  logic [1:0]  build_buffer_next;
+  logic [5:0]  step_next;
+  logic [1:0]  group;            // of the next step
   logic [3:0]  phase;
+  logic        build_read_next;
+  logic        build_write_next;
+  logic        build_to_a_next;
+  logic [5:0]  build_addr_next;
+  logic        l2_load_next;
+  logic [1:0]  l2_index_next;
+  logic [1:0]  build_source_next;
   logic        build_read;
-  logic        build_write;
   logic        build_to_a;       // read result goes to l1_a
-  logic [5:0]  build_addr;
-  logic [255:0] build_wdata0;
-  logic [255:0] build_wdata1;
+  logic        l2_load;
+  logic [1:0]  l2_index;
   logic        load_valid_q;
   logic        load_to_a_q;
   logic [191:0] l1_a_q;
@@ -71,8 +79,20 @@ module block_summer (
   logic [191:0] l1_next;
   logic [127:0] l2_next;
   logic [3:0][127:0] l2_q;
-  logic        l2_load;
-  logic [1:0]  l2_index;
+
+  // bank accesses of the next cycle
+  logic        a_valid_next;
+  logic        c_valid_next;
+  logic [5:0]  ce_next;
+  logic [5:0]  we_next;
+  logic [5:0][5:0] addr_next;
+  logic [5:0][1:0] source_next;
+  logic [5:0][1:0] summer_source; // write data source per bank
+
+  localparam logic [1:0] SOURCE_L0 = 2'd0;
+  localparam logic [1:0] SOURCE_L1 = 2'd1;
+  localparam logic [1:0] SOURCE_L2_PAIR = 2'd2;
+  localparam logic [1:0] SOURCE_L2_LAST = 2'd3;
 
   function automatic logic [1:0] buffer_of(input logic [5:0] block);
     if (block == 6'd0) begin
@@ -176,72 +196,96 @@ module block_summer (
   // A group of four L2 rows takes 16 steps. L0 words are read into the two L1 registers, an L1 pair is
   // written after every second read, and two L2 words are written at the end. Each L2 word also carries
   // the L2 row two below it in bits 255:128, so that a patch's four L2 rows come from one read of each bank.
-  assign group = step_q[5:4];
-  assign phase = step_q[3:0];
+  // The step is decoded one cycle ahead into registers, so that the bank accesses leave as registers.
+  always_comb begin
+    build_next = build_q;
+    build_buffer_next = build_buffer_q;
+    step_next = step_q;
+    if (!rst_n || cancel) begin
+      build_next = 1'b0;
+      step_next = 6'd0;
+    end else if (c_valid_q && c_last_q) begin
+      build_next = 1'b1;
+      build_buffer_next = c_buffer_q;
+      step_next = 6'd0;
+    end else if (build_q) begin
+      build_next = (step_q != 6'd63);
+      step_next = step_q + 6'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    build_q <= build_next;
+    build_buffer_q <= build_buffer_next;
+    step_q <= step_next;
+    if (rst_n && !cancel && c_valid_q && c_last_q) begin
+      build_block_q <= c_block_q;
+    end
+  end
+
+  assign group = step_next[5:4];
+  assign phase = step_next[3:0];
 
   always_comb begin
-    build_read = 1'b0;
-    build_write = 1'b0;
-    build_to_a = 1'b0;
-    build_addr = 6'd0;
-    l2_load = 1'b0;
-    l2_index = 2'd0;
-    build_wdata0 = {64'd0, l1_a_q};
-    build_wdata1 = {64'd0, l1_b_q};
+    build_read_next = 1'b0;
+    build_write_next = 1'b0;
+    build_to_a_next = 1'b0;
+    build_addr_next = 6'd0;
+    l2_load_next = 1'b0;
+    l2_index_next = 2'd0;
+    build_source_next = SOURCE_L1;
     case (phase)
       4'd0, 4'd1, 4'd2: begin
-        build_read = 1'b1;
-        build_to_a = ~phase[0];
-        build_addr = {1'b0, group, 1'b0, phase[1:0]};
+        build_read_next = 1'b1;
+        build_to_a_next = ~phase[0];
+        build_addr_next = {1'b0, group, 1'b0, phase[1:0]};
       end
       4'd3: begin
-        build_write = 1'b1;
-        build_addr = {2'b10, group, 2'd0};
-        l2_load = 1'b1;
-        l2_index = 2'd0;
+        build_write_next = 1'b1;
+        build_addr_next = {2'b10, group, 2'd0};
+        l2_load_next = 1'b1;
+        l2_index_next = 2'd0;
       end
       4'd4: begin
-        build_read = 1'b1;
-        build_addr = {1'b0, group, 3'd3};
+        build_read_next = 1'b1;
+        build_addr_next = {1'b0, group, 3'd3};
       end
       4'd6: begin
-        build_write = 1'b1;
-        build_addr = {2'b10, group, 2'd1};
-        l2_load = 1'b1;
-        l2_index = 2'd1;
+        build_write_next = 1'b1;
+        build_addr_next = {2'b10, group, 2'd1};
+        l2_load_next = 1'b1;
+        l2_index_next = 2'd1;
       end
       4'd7, 4'd8, 4'd9: begin
-        build_read = 1'b1;
-        build_to_a = phase[0];
-        build_addr = {1'b0, group, phase[2:0] - 3'd3};
+        build_read_next = 1'b1;
+        build_to_a_next = phase[0];
+        build_addr_next = {1'b0, group, phase[2:0] - 3'd3};
       end
       4'd10: begin
-        build_write = 1'b1;
-        build_addr = {2'b10, group, 2'd2};
-        l2_load = 1'b1;
-        l2_index = 2'd2;
+        build_write_next = 1'b1;
+        build_addr_next = {2'b10, group, 2'd2};
+        l2_load_next = 1'b1;
+        l2_index_next = 2'd2;
       end
       4'd11: begin
-        build_read = 1'b1;
-        build_addr = {1'b0, group, 3'd7};
+        build_read_next = 1'b1;
+        build_addr_next = {1'b0, group, 3'd7};
       end
       4'd13: begin
-        build_write = 1'b1;
-        build_addr = {2'b10, group, 2'd3};
-        l2_load = 1'b1;
-        l2_index = 2'd3;
+        build_write_next = 1'b1;
+        build_addr_next = {2'b10, group, 2'd3};
+        l2_load_next = 1'b1;
+        l2_index_next = 2'd3;
       end
       4'd14: begin
-        build_write = 1'b1;
-        build_addr = {3'b110, group, 1'b0};
-        build_wdata0 = {l2_q[2], l2_q[0]};
-        build_wdata1 = {l2_q[3], l2_q[1]};
+        build_write_next = 1'b1;
+        build_addr_next = {3'b110, group, 1'b0};
+        build_source_next = SOURCE_L2_PAIR;
       end
       4'd15: begin
-        build_write = 1'b1;
-        build_addr = {3'b110, group, 1'b1};
-        build_wdata0 = {128'd0, l2_q[2]};
-        build_wdata1 = {128'd0, l2_q[3]};
+        build_write_next = 1'b1;
+        build_addr_next = {3'b110, group, 1'b1};
+        build_source_next = SOURCE_L2_LAST;
       end
       default: begin
       end
@@ -249,18 +293,10 @@ module block_summer (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || cancel) begin
-      build_q <= 1'b0;
-      step_q <= 6'd0;
-    end else if (c_valid_q && c_last_q) begin
-      build_q <= 1'b1;
-      step_q <= 6'd0;
-      build_buffer_q <= c_buffer_q;
-      build_block_q <= c_block_q;
-    end else if (build_q) begin
-      build_q <= (step_q != 6'd63);
-      step_q <= step_q + 6'd1;
-    end
+    build_read <= build_read_next;
+    build_to_a <= build_to_a_next;
+    l2_load <= l2_load_next;
+    l2_index <= l2_index_next;
   end
 
   always_ff @(posedge clk) begin
@@ -320,26 +356,48 @@ module block_summer (
   end
 
   // BANK ACCESSES
-  // The L0 pipeline and the build always work on different buffers.
+  // The L0 pipeline and the build always work on different buffers. Each access is decided a cycle ahead
+  // from the stage registers' inputs and leaves from registers, with a write data source per bank.
+  assign a_valid_next = rst_n && !cancel && row_valid;
+  assign c_valid_next = rst_n && !cancel && b_valid_q;
+
   always_comb begin
     for (int b = 0; b < 6; b++) begin
-      summer_ce[b] = 1'b0;
-      summer_we[b] = 1'b0;
-      summer_addr[b] = 6'd0;
-      summer_wdata[b] = c_wdata_q;
-      if (c_valid_q && {c_buffer_q, c_y_q[0]} == b[2:0]) begin
-        summer_ce[b] = 1'b1;
-        summer_we[b] = 1'b1;
-        summer_addr[b] = {1'b0, c_y_q[5:1]};
-      end else if (a_valid_q && !a_first_q && {a_buffer_q, a_y_q[0]} == b[2:0]) begin
-        summer_ce[b] = 1'b1;
-        summer_addr[b] = {1'b0, a_y_q[5:1]};
-      end else if (build_q && (build_read || build_write) && build_buffer_q == b[2:1]) begin
-        summer_ce[b] = 1'b1;
-        summer_we[b] = build_write;
-        summer_addr[b] = build_addr;
-        summer_wdata[b] = b[0] ? build_wdata1 : build_wdata0;
+      ce_next[b] = 1'b0;
+      we_next[b] = 1'b0;
+      addr_next[b] = 6'd0;
+      source_next[b] = SOURCE_L0;
+      if (c_valid_next && {b_buffer_q, b_y_q[0]} == b[2:0]) begin
+        ce_next[b] = 1'b1;
+        we_next[b] = 1'b1;
+        addr_next[b] = {1'b0, b_y_q[5:1]};
+      end else if (a_valid_next && !row_first && {buffer_of(row_block), row_y[0]} == b[2:0]) begin
+        ce_next[b] = 1'b1;
+        addr_next[b] = {1'b0, row_y[5:1]};
+      end else if (build_next && (build_read_next || build_write_next) && build_buffer_next == b[2:1]) begin
+        ce_next[b] = 1'b1;
+        we_next[b] = build_write_next;
+        addr_next[b] = build_addr_next;
+        source_next[b] = build_source_next;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    summer_ce <= ce_next;
+    summer_we <= we_next;
+    summer_addr <= addr_next;
+    summer_source <= source_next;
+  end
+
+  always_comb begin
+    for (int b = 0; b < 6; b++) begin
+      case (summer_source[b])
+        SOURCE_L1: summer_wdata[b] = {64'd0, b[0] ? l1_b_q : l1_a_q};
+        SOURCE_L2_PAIR: summer_wdata[b] = b[0] ? {l2_q[3], l2_q[1]} : {l2_q[2], l2_q[0]};
+        SOURCE_L2_LAST: summer_wdata[b] = {128'd0, b[0] ? l2_q[3] : l2_q[2]};
+        default: summer_wdata[b] = c_wdata_q;
+      endcase
     end
   end
 

@@ -63,6 +63,10 @@ module frame_rx (
   logic        port_last_q;
   logic [1:0]  port_user_q;
   logic        skid_valid_q;
+  logic        skid_open_q;   // a beat accepted now moves the port beat to the skid register
+  logic        tready_next;
+  logic        port_valid_next;
+  logic        skid_valid_next;
   logic [31:0] skid_data_q;
   logic        skid_last_q;
   logic [1:0]  skid_user_q;
@@ -113,36 +117,46 @@ module frame_rx (
 
   assign accept = s_axis_frame_tvalid & tready_q;
 
-  // The handshake input only enables these loads, and the beat goes straight into the port register.
+  // The handshake input only enables these loads, and the beat goes straight into the port register. The
+  // skid register takes the port beat whenever a beat arrives while the skid is empty, even if the port
+  // beat is taken in the same cycle, since skid_valid_q alone says whether it holds a beat. Its load enable
+  // is then tvalid and one register, which holds ready, port valid and skid empty for this cycle.
   always_ff @(posedge clk) begin
     if (accept) begin
       port_data_q <= s_axis_frame_tdata;
       port_last_q <= s_axis_frame_tlast;
       port_user_q <= s_axis_frame_tuser;
     end
-    if (accept && port_valid_q && !skid_valid_q && !take) begin
+    if (s_axis_frame_tvalid && skid_open_q) begin
       skid_data_q <= port_data_q;
       skid_last_q <= port_last_q;
       skid_user_q <= port_user_q;
     end
   end
 
+  assign port_valid_next = accept | (port_valid_q & ~(take & ~skid_valid_q));
+  assign skid_valid_next = (accept & port_valid_q & ~skid_valid_q & ~take) | (skid_valid_q & ~take);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_valid_q <= 1'b0;
       skid_valid_q <= 1'b0;
     end else begin
-      port_valid_q <= accept | (port_valid_q & ~(take & ~skid_valid_q));
-      skid_valid_q <= (accept & port_valid_q & ~skid_valid_q & ~take) | (skid_valid_q & ~take);
+      port_valid_q <= port_valid_next;
+      skid_valid_q <= skid_valid_next;
     end
   end
 
   // Ready assumes a beat is taken this cycle, so the skid register never overflows.
+  assign tready_next = cfg_loaded & rst_n & (~port_valid_q | take);
+
   always_ff @(posedge clk) begin
     if (!rst_early_n) begin
       tready_q <= 1'b0;
+      skid_open_q <= 1'b0;
     end else begin
-      tready_q <= cfg_loaded & rst_n & (~port_valid_q | take);
+      tready_q <= tready_next;
+      skid_open_q <= tready_next & port_valid_next & ~skid_valid_next;
     end
   end
 

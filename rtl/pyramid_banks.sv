@@ -10,6 +10,7 @@ module pyramid_banks (
   input  logic [5:0][255:0] summer_wdata,
 
   // window fetch, reads only
+  input  logic              cur_buffer,     // 0 buffer A, 1 buffer B
   input  logic [5:0]        fetch_ce,
   input  logic [5:0][5:0]   fetch_addr,
   output logic              fetch_grant,
@@ -31,13 +32,17 @@ module pyramid_banks (
   logic [5:0][5:0]   bank_addr;
   logic [5:0][255:0] bank_wdata;
   logic [5:0]        vs_select;
+  logic [5:0]        fetch_banks;
   logic [2:0]        vs_read_bank_q;
 
   // FETCH AND VECTOR GRANTS
-  // The fetch moves all its banks together, so it loses the whole cycle when the summer holds any of them.
-  // Its reads of the banks that it does get still go ahead and are dropped, which keeps the grant off the
-  // address path.
-  assign fetch_grant = ~|(fetch_ce & summer_ce);
+  // The fetch moves all its banks together, so it loses the whole cycle when the summer holds any bank
+  // that it may read (both reference banks and the buffer being aligned). The grant therefore comes from
+  // registers and not from the fetch's own enables. Its reads of the banks that it does get still go
+  // ahead and are dropped. The summer fills another buffer while a block is aligned, so in normal
+  // operation the fetch is never refused.
+  assign fetch_banks = cur_buffer ? 6'b110011 : 6'b001111;
+  assign fetch_grant = ~|(fetch_banks & summer_ce);
   assign vs_select = vs_req ? (6'b000001 << vs_bank) : 6'b000000;
   assign vs_grant = vs_req & ~|(vs_select & (summer_ce | fetch_ce));
 

@@ -381,6 +381,7 @@ module qam_top (
     .summer_we    (summer_we),
     .summer_addr  (summer_addr),
     .summer_wdata (summer_wdata),
+    .cur_buffer   (cur_buffer),
     .fetch_ce     (fetch_ce),
     .fetch_addr   (fetch_addr),
     .fetch_grant  (fetch_grant),

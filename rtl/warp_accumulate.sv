@@ -101,6 +101,9 @@ module warp_accumulate #(
 
   logic                  increment_first;
 
+  logic                  accumulate_valid;
+  logic [5:0]            accumulate_row;
+
   logic [LANES-1:0][63:0]          lane_data;
   logic [15:0][COUNT_BITS-1:0]     segment_count;
   logic [63:0][COUNT_BITS-1:0]     increment;
@@ -175,8 +178,8 @@ module warp_accumulate #(
       burst_done <= 1'b0;
     end else begin
       merge_idle <= !running && !merge_begin && !merge_abort && !burst_done;
-      burst_done <= running && issue_finished && !burst_done && !merge_abort && !issue_valid && !address_valid
-                    && !read_valid && !acc_ce;
+      burst_done <= running && issue_finished && !burst_done && !merge_abort && !issue_valid
+                    && !address_valid && !read_valid && !accumulate_valid && !acc_ce;
     end
   end
 
@@ -360,35 +363,66 @@ module warp_accumulate #(
 
   // ACCUMULATE STAGE
 
-  // The row is read in the cycle after its last segment is addressed and written one cycle later, with the
-  // sum formed from the SRAM output and the increment without a register, which saves 768 flops. The first
-  // group of a burst writes without reading.
+  // A row is read in the cycle after its last segment is addressed, summed into a register while the
+  // next row's segments are shifted, and written in the cycle after that, so every SRAM input comes from
+  // a register. The read of the next row follows the write by at least two cycles, and a row is read
+  // again only by the next group, 64 rows later. The first group of a burst writes without reading.
   always_ff @(posedge clk) begin
     if (!rst_n || merge_abort) begin
-      acc_ce <= 1'b0;
-      acc_we <= 1'b0;
+      accumulate_valid <= 1'b0;
     end else begin
-      acc_ce <= (address_valid && address_column == 2'd3 && !address_first) || (read_valid && read_column == 2'd3);
-      acc_we <= read_valid && read_column == 2'd3;
+      accumulate_valid <= read_valid && read_column == 2'd3;
     end
   end
 
   always_ff @(posedge clk) begin
     if (read_valid && read_column == 2'd3) begin
-      acc_addr <= read_row;
-    end else if (address_valid && address_column == 2'd3) begin
-      acc_addr <= address_row;
+      accumulate_row <= read_row;
     end
   end
 
-  always_comb begin
-    for (int pixel = 0; pixel < 64; pixel++) begin
-      logic [12:0] sum;
-      sum = 13'(increment[pixel]);
-      if (!increment_first) begin
-        sum = sum + {1'b0, acc_rdata[12 * pixel +: 12]};
+  // The upper bits of a count are incremented beside the low add, and the low carry only selects, which
+  // keeps the path from the SRAM output to the sum register short.
+  function automatic logic [11:0] saturating_sum(input logic [11:0] count, input logic [COUNT_BITS-1:0] add);
+    logic [COUNT_BITS:0]    low;
+    logic [11-COUNT_BITS:0] high;
+    low = {1'b0, count[COUNT_BITS-1:0]} + {1'b0, add};
+    high = count[11:COUNT_BITS];
+    if (!low[COUNT_BITS]) begin
+      return {high, low[COUNT_BITS-1:0]};
+    end
+    if (&high) begin
+      return 12'd4095;
+    end
+    return {high + 1'b1, low[COUNT_BITS-1:0]};
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (accumulate_valid) begin
+      for (int pixel = 0; pixel < 64; pixel++) begin
+        acc_wdata[12 * pixel +: 12] <= saturating_sum(increment_first ? 12'd0 : acc_rdata[12 * pixel +: 12],
+                                                      increment[pixel]);
       end
-      acc_wdata[12 * pixel +: 12] = sum[12] ? 12'd4095 : sum[11:0];
+    end
+  end
+
+  // WRITE STAGE
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || merge_abort) begin
+      acc_ce <= 1'b0;
+      acc_we <= 1'b0;
+    end else begin
+      acc_ce <= (address_valid && address_column == 2'd3 && !address_first) || accumulate_valid;
+      acc_we <= accumulate_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accumulate_valid) begin
+      acc_addr <= accumulate_row;
+    end else if (address_valid && address_column == 2'd3) begin
+      acc_addr <= address_row;
     end
   end
 

@@ -71,6 +71,7 @@ module window_fetch (
   logic [7:0]      grant_upper;
   logic [7:0]      grant_any;
   logic [7:0]      grant;
+  logic [7:0]      win_l0;        // pending window is at L0
   logic            seen_upper;
   logic            seen_any;
   logic [2:0]      winner;
@@ -95,8 +96,9 @@ module window_fetch (
   logic            go;
   logic [2:0]      acc_tile;
   logic [1:0]      acc_kind;
-  logic [7:0]      acc_half0;
-  logic [7:0]      acc_half1;
+  logic [7:0]      next_half0;
+  logic [7:0]      next_half1;
+  logic [5:0]      next_ref_word;
   logic [3:0]      acc_left;
   logic [2:0]      acc_beat;
   logic [5:0]      acc_ref_word;
@@ -114,9 +116,8 @@ module window_fetch (
   logic [7:0][5:0] tile_addr1;
   logic [2:0]      cur_bank0;
   logic [1:0]      start_column;
-  logic [7:0][7:0] tile_x;
-  logic [7:0][7:0] tile_limit;
-  logic [7:0][6:0] tile_shift;
+  logic [7:0][7:0] tile_x1;       // window's first column at L1 and L0
+  logic [7:0][7:0] tile_x0;
   logic [7:0][8:0] tile_bits;
   logic [3:0]      start_left;
   logic [7:0][5:0] tile_ref_word;
@@ -130,7 +131,8 @@ module window_fetch (
   logic            d_patch_q;
   logic [2:0]      d_beat_q;
   logic [4:0]      d_row_q;
-  logic [8:0]      d_shift_q;
+  logic [8:0]      d_shift0_q;     // one copy per bus for the cut
+  logic [8:0]      d_shift1_q;
   logic [255:0]    row_mask;
   logic [111:0]    cut_mask;
   logic [1:0]      d_column_q;
@@ -183,10 +185,10 @@ module window_fetch (
                               && req_handoff[t] != 4'd0 && clean_q[t];
         if (req_valid[t] && req_kind[t] != KIND_VECTOR) begin
           win_pending_q[t] <= 1'b1;
-        end else if (go && start && winner == t[2:0]) begin
+        end else if (go && start && grant[t]) begin
           win_pending_q[t] <= 1'b0;
         end
-        if (go && start && winner == t[2:0]) begin
+        if (go && start && grant[t]) begin
           clean_q[t] <= win_first_q[t];
         end
         if (req_valid[t] && req_kind[t] == KIND_VECTOR) begin
@@ -245,44 +247,48 @@ module window_fetch (
       above_q <= 8'hfe;
     end else if (go && start) begin
       for (int t = 0; t < 8; t++) begin
-        above_q[t] <= t[2:0] > winner;
+        above_q[t] <= |(grant & ~(8'hff << t));
       end
     end
   end
 
   // CUT SHIFT PER TILE
-  // Worked out for every tile in parallel with the arbitration, so that only a mux follows the winner.
-  // A window wholly left or right of the image cuts to zeros with a shift of 0. The cut shifts in bits,
-  // with the row 112 bits up in the padded word for every level.
+  // Worked out for every tile and level in parallel with the arbitration, so that only a mux follows the
+  // winner. A window wholly left or right of the image cuts to zeros with a shift of 0. The cut shifts in
+  // bits, with the row 112 bits up in the padded word for every level. The shift in bits is formed from
+  // dx beside the range check of the first column, which is exact because 4, 6 and 8 times 256 are all
+  // multiples of 512. An L2 window always starts inside the image.
   always_comb begin
     for (int t = 0; t < 8; t++) begin
+      tile_x1[t] = 8'(8 * (2 * (t % 2) + int'(win_patch_q[t]))) + {win_dx_q[t][6:0], 1'b0} + 8'd11;
+      tile_x0[t] = 8'(16 * (2 * (t % 2) + int'(win_patch_q[t]))) + {win_dx_q[t][6:0], 1'b0} + 8'd19;
       case (win_kind_q[t])
         KIND_L2: begin
-          tile_x[t] = 8'(4 * (2 * (t % 2) + int'(win_patch_q[t]))) + 8'd9;
-          tile_limit[t] = 8'd30;
+          tile_bits[t] = 9'(32 * (2 * (t % 2) + int'(win_patch_q[t])) + 72);
         end
         KIND_L1: begin
-          tile_x[t] = 8'(8 * (2 * (t % 2) + int'(win_patch_q[t]))) + {win_dx_q[t][6:0], 1'b0} + 8'd11;
-          tile_limit[t] = 8'd46;
+          tile_bits[t] = (tile_x1[t] > 8'd46) ? 9'd28
+                       : 9'({win_dx_q[t][6:0], 3'd0}) + 9'({win_dx_q[t][6:0], 2'd0})
+                         + 9'(48 * (2 * (t % 2) + int'(win_patch_q[t])) + 94);
         end
         default: begin
-          tile_x[t] = 8'(16 * (2 * (t % 2) + int'(win_patch_q[t]))) + {win_dx_q[t][6:0], 1'b0} + 8'd19;
-          tile_limit[t] = 8'd86;
+          tile_bits[t] = (tile_x0[t] > 8'd86) ? 9'd24
+                       : 9'({win_dx_q[t][6:0], 3'd0}) + 9'(64 * (2 * (t % 2) + int'(win_patch_q[t])) + 100);
         end
-      endcase
-      tile_shift[t] = (tile_x[t][7] || tile_x[t] > tile_limit[t]) ? 7'd0 : tile_x[t][6:0];
-      case (win_kind_q[t])
-        KIND_L2: tile_bits[t] = {tile_shift[t][5:0], 3'd0};
-        KIND_L1: tile_bits[t] = {tile_shift[t], 2'd0} + {1'b0, tile_shift[t], 1'd0} + 9'd28;
-        default: tile_bits[t] = {tile_shift[t], 2'd0} + 9'd24;
       endcase
     end
   end
 
   // FIRST ACCESS OF A WINDOW
-  assign start_column = {winner[0], win_patch_q[winner]};
+  always_comb begin
+    for (int t = 0; t < 8; t++) begin
+      win_l0[t] = win_kind_q[t] == KIND_L0;
+    end
+  end
 
-  assign start_left = (win_kind_q[winner] == KIND_L0) ? 4'd11 : 4'd7;
+  assign start_column = {|(grant & 8'haa), |(grant & win_patch_q)};
+
+  assign start_left = |(grant & win_l0) ? 4'd11 : 4'd7;
 
   // FIRST ROWS PER TILE
   // The first access of a window takes its addresses from here, so that the arbitration is followed by a
@@ -322,8 +328,6 @@ module window_fetch (
     if (svc_active_q) begin
       acc_tile = svc_tile_q;
       acc_kind = svc_kind_q;
-      acc_half0 = svc_half0_q;
-      acc_half1 = svc_half1_q;
       acc_in0 = in_image(svc_kind_q, svc_half0_q);
       acc_in1 = in_image(svc_kind_q, svc_half1_q);
       acc_addr0 = row_word(svc_kind_q, svc_half0_q[4:0]);
@@ -336,9 +340,10 @@ module window_fetch (
       acc_column = svc_column_q;
     end else begin
       acc_tile = winner;
-      acc_kind = win_kind_q[winner];
-      acc_half0 = half_row[winner] + 8'd1;
-      acc_half1 = half_row[winner];
+      acc_kind = 2'd0;
+      for (int t = 0; t < 8; t++) begin
+        acc_kind = acc_kind | (win_kind_q[t] & {2{grant[t]}});
+      end
       acc_in0 = |(tile_in0 & grant);
       acc_in1 = |(tile_in1 & grant);
       acc_addr0 = 6'd0;
@@ -354,8 +359,31 @@ module window_fetch (
         acc_ref_word = acc_ref_word | (tile_ref_word[t] & {6{grant[t]}});
       end
       acc_row = 5'd0;
-      acc_shift = tile_bits[winner];
+      acc_shift = 9'd0;
+      for (int t = 0; t < 8; t++) begin
+        acc_shift = acc_shift | (tile_bits[t] & {9{grant[t]}});
+      end
       acc_column = start_column;
+    end
+  end
+
+  // NEXT SERVICE ROWS
+  // The first rows of a window are incremented per tile before the grant picks them, so that the service
+  // registers see a mux after the arbitration and no adder.
+  always_comb begin
+    if (svc_active_q) begin
+      next_half0 = svc_half0_q + 8'd1;
+      next_half1 = svc_half1_q + 8'd1;
+      next_ref_word = svc_ref_word_q + 6'd1;
+    end else begin
+      next_half0 = 8'd0;
+      next_half1 = 8'd0;
+      next_ref_word = 6'd0;
+      for (int t = 0; t < 8; t++) begin
+        next_half0 = next_half0 | ((half_row[t] + 8'd2) & {8{grant[t]}});
+        next_half1 = next_half1 | ((half_row[t] + 8'd1) & {8{grant[t]}});
+        next_ref_word = next_ref_word | ((tile_ref_word[t] + 6'd1) & {6{grant[t]}});
+      end
     end
   end
 
@@ -398,11 +426,11 @@ module window_fetch (
     if (go) begin
       svc_tile_q <= acc_tile;
       svc_kind_q <= acc_kind;
-      svc_half0_q <= acc_half0 + 8'd1;
-      svc_half1_q <= acc_half1 + 8'd1;
+      svc_half0_q <= next_half0;
+      svc_half1_q <= next_half1;
       svc_left_q <= acc_left - 4'd1;
       svc_beat_q <= acc_beat + 3'd1;
-      svc_ref_word_q <= acc_ref_word + 6'd1;
+      svc_ref_word_q <= next_ref_word;
       svc_row_q <= acc_row + 5'd2;
       svc_shift_q <= acc_shift;
       svc_column_q <= acc_column;
@@ -427,7 +455,8 @@ module window_fetch (
       d_patch_q <= acc_patch;
       d_beat_q <= acc_beat;
       d_row_q <= acc_row;
-      d_shift_q <= acc_shift;
+      d_shift0_q <= acc_shift;
+      d_shift1_q <= acc_shift;
       d_column_q <= acc_column;
       d_buffer0_q <= cur_buffer;
       d_buffer1_q <= cur_buffer;
@@ -471,8 +500,8 @@ module window_fetch (
     endcase
   end
 
-  assign cut0 = {16'd0, cut_row(cur_rdata0 & row_mask, d_shift_q) & cut_mask};
-  assign cut1 = {16'd0, cut_row(cur_rdata1 & row_mask, d_shift_q) & cut_mask};
+  assign cut0 = {16'd0, cut_row(cur_rdata0 & row_mask, d_shift0_q) & cut_mask};
+  assign cut1 = {16'd0, cut_row(cur_rdata1 & row_mask, d_shift1_q) & cut_mask};
 
   // BUS REGISTERS
   // These sit at the band centre and reach the far end of an outer tile in one cycle.
@@ -490,14 +519,26 @@ module window_fetch (
     end
   end
 
+  // The rows and data are reset too, so that no tile port is unknown after a reset.
   always_ff @(posedge clk) begin
-    if (d_valid_q) begin
+    if (!rst_n) begin
+      win0_row <= 5'd0;
+      win0_data <= 128'd0;
+      win1_row <= 5'd0;
+      win1_data <= 128'd0;
+    end else if (d_valid_q) begin
       win0_row <= d_row_q + 5'd1;
       win0_data <= d_in0_q ? cut0 : 128'd0;
       win1_row <= d_row_q;
       win1_data <= d_in1_q ? cut1 : 128'd0;
     end
-    if (d_valid_q && d_patch_q) begin
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pat_beat <= 3'd0;
+      pat_data <= 128'd0;
+    end else if (d_valid_q && d_patch_q) begin
       pat_beat <= d_beat_q;
       pat_data <= patch_beat;
     end
