@@ -10,7 +10,7 @@ PIN        = taskset -c $(CPUS)
 include tools/tools.mk
 include flow/common.mk
 
-.PHONY: all ci pictures synth floorplan global_place place abstract-qam_tile lock_design_bench clean FORCE
+.PHONY: all ci pictures tile_bench param_runs reset_x synth floorplan global_place place abstract-qam_tile lock_design_bench clean FORCE
 all: place
 
 # PLATFORM FILES
@@ -150,6 +150,16 @@ lock_design_bench:
 # Sign-off's source checks on both levels, the tile through global placement with its checks, equivalence
 # of that netlist with the RTL, sign-off's early run on both levels and the layout check.
 ci: tools_check lock_design_bench global_place-qam_tile equivalence-qam_tile early-qam_tile early-qam_top layout_check-qam_tile
+
+# OWN TESTS
+# The tile bench compares every vector, the parameter runs cover CANDIDATES 2, 4 and 8, and the reset run
+# starts the top from all-X.
+tile_bench:
+	OUT=$(BUILD)/tile_bench scripts/tile_bench.sh
+param_runs:
+	OUT=$(BUILD)/param_runs scripts/param_runs.sh
+reset_x:
+	scripts/reset_x.sh . $(BUILD)/reset_x
 
 # PICTURES
 # The committed pictures in doc/images are made by this target from the placed DEFs.
