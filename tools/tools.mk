@@ -36,7 +36,7 @@ define equivalence
 	cp -r $(BUILD)/$(1)/synth/stages $(BUILD)/$(1)/equivalence/in/st
 	sed -e 's|@TOP@|$(1)|g' -e 's|@LIBS@|$(subst $(space),$(comma) ,$(patsubst %,"%",$(SLOW_LIBS) $(MACRO_LIBS_$(1))))|' \
 	  tools/eqcheck.yml > $(BUILD)/$(1)/equivalence/job.yml
-	cd $(realpath $(BUILD))/$(1)/eqcheck && $(PIN) $(EQUIV_TOOL) --config job.yml > eqcheck.log 2>&1; \
+	cd $(realpath $(BUILD))/$(1)/equivalence && $(PIN) $(EQUIV_TOOL) --config job.yml > eqcheck.log 2>&1; \
 	  status=$$?; tail -5 eqcheck.log; exit $$status
 endef
 
