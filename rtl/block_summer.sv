@@ -56,6 +56,9 @@ module block_summer (
   logic [1:0]  build_buffer_q;
   logic [5:0]  build_block_q;
   logic [5:0]  step_q;
+  logic        slot_q;           // second cycle of a build step
+  logic        slot_next;
+  logic        issue_next;       // first cycle of the next step
   logic        build_next;
   logic [1:0]  build_buffer_next;
   logic [5:0]  step_next;
@@ -74,6 +77,10 @@ module block_summer (
   logic [1:0]  l2_index;
   logic        load_valid_q;
   logic        load_to_a_q;
+  logic        sum_valid_q;
+  logic        sum_to_a_q;
+  logic [255:0] build_rdata0_q;
+  logic [255:0] build_rdata1_q;
   logic [191:0] l1_a_q;
   logic [191:0] l1_b_q;
   logic [191:0] l1_next;
@@ -193,6 +200,8 @@ module block_summer (
   end
 
   // BUILD SEQUENCE
+  // Each step takes two cycles and issues its access in the first, so that the read data can be
+  // registered beside the SRAMs before the L1 adders and every step keeps its distance to the next.
   // A group of four L2 rows takes 16 steps. L0 words are read into the two L1 registers, an L1 pair is
   // written after every second read, and two L2 words are written at the end. Each L2 word also carries
   // the L2 row two below it in bits 255:128, so that a patch's four L2 rows come from one read of each bank.
@@ -201,6 +210,7 @@ module block_summer (
     build_next = build_q;
     build_buffer_next = build_buffer_q;
     step_next = step_q;
+    slot_next = 1'b0;
     if (!rst_n || cancel) begin
       build_next = 1'b0;
       step_next = 6'd0;
@@ -209,15 +219,19 @@ module block_summer (
       build_buffer_next = c_buffer_q;
       step_next = 6'd0;
     end else if (build_q) begin
-      build_next = (step_q != 6'd63);
-      step_next = step_q + 6'd1;
+      build_next = !(step_q == 6'd63 && slot_q);
+      step_next = slot_q ? step_q + 6'd1 : step_q;
+      slot_next = ~slot_q;
     end
   end
+
+  assign issue_next = build_next && !slot_next;
 
   always_ff @(posedge clk) begin
     build_q <= build_next;
     build_buffer_q <= build_buffer_next;
     step_q <= step_next;
+    slot_q <= slot_next;
     if (rst_n && !cancel && c_valid_q && c_last_q) begin
       build_block_q <= c_block_q;
     end
@@ -290,6 +304,11 @@ module block_summer (
       default: begin
       end
     endcase
+    if (!issue_next) begin
+      build_read_next = 1'b0;
+      build_write_next = 1'b0;
+      l2_load_next = 1'b0;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -304,7 +323,7 @@ module block_summer (
       pyramid_done <= 1'b0;
       pyramid_block <= 6'd0;
     end else begin
-      pyramid_done <= build_q && (step_q == 6'd63);
+      pyramid_done <= build_q && (step_q == 6'd63) && slot_q;
       pyramid_block <= build_block_q;
     end
   end
@@ -322,20 +341,36 @@ module block_summer (
     load_to_a_q <= build_to_a;
   end
 
-  always_comb begin
-    for (int x = 0; x < 32; x++) begin
-      l1_next[6*x +: 6] = {2'd0, build_rdata0[8*x +: 4]}
-                        + {2'd0, build_rdata0[8*x+4 +: 4]}
-                        + {2'd0, build_rdata1[8*x +: 4]}
-                        + {2'd0, build_rdata1[8*x+4 +: 4]};
+  always_ff @(posedge clk) begin
+    if (!rst_n || cancel) begin
+      sum_valid_q <= 1'b0;
+    end else begin
+      sum_valid_q <= load_valid_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load_valid_q && load_to_a_q) begin
+    sum_to_a_q <= load_to_a_q;
+    if (load_valid_q) begin
+      build_rdata0_q <= build_rdata0;
+      build_rdata1_q <= build_rdata1;
+    end
+  end
+
+  always_comb begin
+    for (int x = 0; x < 32; x++) begin
+      l1_next[6*x +: 6] = {2'd0, build_rdata0_q[8*x +: 4]}
+                        + {2'd0, build_rdata0_q[8*x+4 +: 4]}
+                        + {2'd0, build_rdata1_q[8*x +: 4]}
+                        + {2'd0, build_rdata1_q[8*x+4 +: 4]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sum_valid_q && sum_to_a_q) begin
       l1_a_q <= l1_next;
     end
-    if (load_valid_q && !load_to_a_q) begin
+    if (sum_valid_q && !sum_to_a_q) begin
       l1_b_q <= l1_next;
     end
   end
