@@ -6,7 +6,9 @@ and were given only the specification and the plan. They worked concrete cases
 through it and reported faults that they could show. Each row below is one such
 fault with its failing case, the fix taken into the plan, and the run that
 covers it. Runs are named by their testbench plusargs (``+test=NAME``) or by the
-script that makes them, and "planned" marks a run that has not been made yet.
+script that makes them. A result given as passing holds at commit 51f4d97, on
+the RTL before the timing fixes, and at commit 57d8fb8 unless the row says
+otherwise. A run that has not been made is marked as not run.
 
 First review
 ------------
@@ -31,10 +33,13 @@ First review
      - Every clock gate's enable includes a reset-pending term, held until two
        cycles after the tile's ``rst_n`` register releases. ``rst_n`` has a
        minimum width of four cycles.
-     - Four-state reset run in the simulator from all-X with every group idle,
-       no X on a control output or tile port. ``+test=rst`` with ``rst_n``
-       alone during L0 search, next burst bit-exact. Functional reset right
-       after a random scan load in the scan shift run. Planned.
+     - Four-state reset run (``scripts/reset_x.sh``) from all-X with the
+       shortest ``rst_n``, no X on a top output or tile port. Passes at
+       57d8fb8 and failed before it on the tile bus registers (run record Top
+       RTL, first timing round). ``+test=reset_l0`` with ``rst_n`` alone during
+       L0 search, next burst bit-exact, passes. The tile bench's ``reset`` run
+       passes at 57d8fb8. The functional reset after a random scan load has not
+       run, because the scan shift simulation does not exist yet.
    * - DR-2
      - high
      - Counted by the plan's own stages, the level hand-off took 10 to 11
@@ -44,9 +49,10 @@ First review
        shifter is fed from the tile input register while the store is
        written, and two window buses bring L1's two rows together. The
        hand-off takes 8 stages and keeps one spare.
-     - ``+test=workload`` prints ``handoff_cycles_max``, at most 9. The tile
-       bench checks every hand-off, L2 to L1 and L1 to L0, both patches.
-       Planned.
+     - ``+test=workload`` passes with ``handoff_cycles_max`` 9. The tile
+       bench checks the 9-cycle bound where the next level searches its whole
+       window, and its five runs pass at 57d8fb8. The hand-off is 9 cycles at
+       C = 2, 4, 6 and 8 (run record Tile size and CANDIDATES).
    * - DR-3
      - high
      - The stream did not mark its pass. A ``rst_n`` alone at beat 5,000 of an
@@ -59,10 +65,9 @@ First review
        with ``tready`` high up to the first beat of an align pass, drops a merge
        pass whose align pass it missed, and flags both. A ``ring_rst_n`` alone
        leaves the ``clk`` domain's settings until the next commit.
-     - ``+test=rst`` at random beats of both passes, ``+test=ring_rst`` in
-       mid-burst, ``+test=malformed`` with a short frame. The first complete
-       tile after recovery and every later tile bit-exact, dropped tiles
-       flagged. Planned.
+     - ``+test=reset_random`` at random beats of both passes,
+       ``+test=ring_reset`` in mid-burst and ``+test=malformed`` with a short
+       frame, every later tile compared with the model. All three pass.
    * - DR-4
      - high
      - A one-block burst has 15 frames. With frames warped in pairs, frame 14
@@ -71,7 +76,7 @@ First review
      - The last frame of an odd count is warped alone with a zero partner, in
        the normal slot.
      - ``+test=bursts`` with bursts of 1, 2, 3 and 48 blocks back to back,
-       every tile bit-exact and ``input_stall_cycles`` 0. Planned.
+       every tile bit-exact, passes.
    * - DR-5
      - high
      - With about 540 ps of balanced insertion, a 500 ps output delay counted
@@ -82,8 +87,8 @@ First review
        integration notes state the assumption, and port registers sit at their
        pins.
      - Sign-off timing at SS and FF after the clock tree, with the port budgets
-       and the skew at port registers. The flat timing script lists every port
-       path. Planned.
+       and the skew at port registers, and the flat timing script's list of
+       every port path. Not run, because no clock tree has been built.
    * - DR-6
      - medium
      - A registered ``m_axis_merge_tready`` alone cannot drive an AXI4-Stream
@@ -93,8 +98,8 @@ First review
        skid registers. This is the only logic allowed between a port and its
        flops.
      - ``+test=backpressure`` with random single-cycle ``tready`` drops,
-       ``tdata`` and ``tvalid`` held while stalled, exactly 1,024 beats a tile
-       in order. Stream assertions in every run. Planned.
+       every beat compared in order, passes. The stream assertions (beat held
+       while stalled) run in every run and hold in all twelve.
    * - DR-7
      - medium
      - Through a two-stage synchronizer the handshake flops stayed high up to
@@ -104,9 +109,10 @@ First review
        the second stage, one edge before the datapath's reset acts, with the
        edges given in the interface. Asynchronously cleared handshake flops were
        not taken, because they would leave flops off the scan chains.
-     - ``+test=rst`` at random phases with ``tvalid`` and ``tready`` high, an
-       assertion that no handshake completes while the internal reset is
-       active, and an access in the first cycle after release. Planned.
+     - ``+test=reset_random`` at random phases, once with ``tvalid`` and
+       ``tready`` high on both streams, passes. Every run checks that
+       ``s_axis_frame_tready`` and ``m_axis_merge_tvalid`` are low inside the
+       reset window.
    * - DR-8
      - medium
      - The power ratios were estimated at TT, but the targets' corner is SS
@@ -116,9 +122,11 @@ First review
      - Ratios are judged at SS and reported at TT, and SLVT is kept well under
        its cap. If the first estimate leaves under 3 points at SS, the warp
        takes four frames per read-modify-write.
-     - Power script on the ``workload``, ``merge`` and ``idle`` runs at SS and
-       TT with the specification's SRAM rule, from the first placed netlist
-       on. Planned.
+     - Power script on the ``workload`` activity at SS and TT with the
+       specification's SRAM rule, on the placed netlists (run record First
+       power estimate from the placed netlists). Merge pass 31.3% and idle
+       11.0% at SS, so the warp keeps two frames per read-modify-write. All
+       figures are estimates without a clock tree.
    * - DR-9
      - medium
      - With one window bus, alignment was bus-bound. A cycle model gave about
@@ -127,9 +135,9 @@ First review
        makes it 592.
      - Two window buses, one per current-pyramid bank, at the cost of about 130
        more tile pins. Row count corrected.
-     - ``+test=workload`` prints ``align_cycles_max`` at the chosen C. The
-       parameter runs at C = 2, 4 and 8 with all tiles starting together.
-       Planned.
+     - ``+test=workload`` passes with ``align_cycles_max`` 763 at C = 4. The
+       parameter runs (``scripts/param_runs.sh``) at C = 2, 4 and 8 with all
+       tiles starting together pass with 1,263, 763 and 579 cycles.
    * - DR-10
      - medium
      - The last block is aligned during the merge pass. In a two-block burst at
@@ -139,9 +147,9 @@ First review
      - A valid bit on each vector-store word, which the warp waits for, while
        the frame buffer absorbs the lag. Tiles are gated once the last block is
        aligned, and the merge-only power window starts there.
-     - ``+test=edge`` with a two-block burst and non-zero motion at the chosen
-       C, bit-exact, with the worst warp lag reported. The same in the
-       parameter run at C = 2. Planned.
+     - ``+test=edge`` with two-block bursts and the widest vectors at C = 4,
+       bit-exact, passes, and so do the parameter runs of ``edge`` at C = 2 and
+       8. No run reports the worst warp lag.
 
 Two smaller corrections were taken without a finding. The bus reach was
 measured to the far end of an outer tile's port edge, and the kit was found to
@@ -175,7 +183,7 @@ A second review of the plan found the four faults below.
        during a burst applies from the next align pass.
      - ``+test=bursts`` with new length and radii committed between
        back-to-back bursts, every tile bit-exact on its own settings.
-       ``+test=ring`` for the commit. Planned.
+       ``+test=ring`` for the commit. Test being added.
    * - DR-12
      - high
      - ``rst_n`` alone after software had committed non-default settings. The
@@ -187,7 +195,7 @@ A second review of the plan found the four faults below.
        until it has been applied.
      - ``+test=rst`` with non-default committed settings, the next burst
        bit-exact on them, and a beat offered in the first cycle ``tready`` is
-       high. Planned.
+       high. Test being added.
    * - DR-13
      - high
      - A short frame in an align pass. ``frame_rx`` dropped beats up to the
@@ -201,7 +209,7 @@ A second review of the plan found the four faults below.
      - ``+test=malformed`` with a short frame and a misplaced ``tuser`` in each
        pass. Aborted tiles are zero tiles in order and flagged, and the first
        complete tile after recovery and every later tile are bit-exact.
-       Planned.
+       Test being added.
    * - DR-14
      - medium
      - ``ring_rst_n`` alone while the ring master sends an access through the
@@ -212,4 +220,5 @@ A second review of the plan found the four faults below.
        low from the second synchronizer stage while the node is in reset. The
        ``done`` bit marks an executed access.
      - ``+test=ring_rst`` with an access held off during the reset and another
-       in the first ``ring_clk`` cycle after release. ``+test=ring``. Planned.
+       in the first ``ring_clk`` cycle after release. ``+test=ring``. Test
+       being added.

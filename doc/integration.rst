@@ -6,6 +6,7 @@ The engine is delivered as one hard block, ``qam_top``, with eight hardened
 the sensor's 64 x 64-pixel tiles. The frame input faces the DMA on the west
 edge, the merged output faces the route to the denoiser on the east edge, and
 clocks, resets, the register ring and the test ports are on the south edge. The
+first placed outline is 421.74 x 313.74 um, with each tile 82.89 um square. The
 block uses every metal layer up to M9, and M8 and M9 carry its power mesh under
 the bumps, so the chip routes no signal across it. The design, its outline and
 its budgets are in Edgestack-QAM design plan, and the ports and registers in
@@ -29,12 +30,12 @@ SPEF     parasitics of each level                              SS and FF
 SDC      constraints of each level                             ``func`` and ``shift``
 =======  ====================================================  ==================================
 
-The tile's own views are used inside the block only. Its LEF has the square
-outline and the port-edge pins on M5 that the design plan derives, supply pins on
-M6 straps and obstructions on M1 to M6, which leaves M7 free for the top's
-straps. The top places it as R0 in the north row and MX in the south row. The
-top's sign-off times the tiles from their Liberty, so we also time both levels
-flat from their netlists and parasitics.
+The tile's own views are used inside the block only. Its LEF has the 82.89 um
+square outline and the port-edge pins on M5 that the design plan derives, supply
+pins on M6 straps and obstructions on M1 to M6, which leaves M7 free for the
+top's straps. The top places it as R0 in the north row and MX in the south row.
+The top's sign-off times the tiles from their Liberty, so we also time both
+levels flat from their netlists and parasitics.
 
 Clocks
 ------
@@ -56,17 +57,32 @@ SDC views carry the clock uncertainties.
 Port timing
 -----------
 
-================================  ===============  ===============  ========================================
-Interface                         Input delay      Output delay     Counted from
-================================  ===============  ===============  ========================================
-``s_axis_frame_*`` (west)         400 ps           400 ps           mean ``clk`` arrival at the port registers
-``m_axis_merge_*`` (east)         500 ps           500 ps           mean ``clk`` arrival at the port registers
-``ring_in_*``, ``ring_out_*``     9 ns             9 ns             ``ring_clk``
-================================  ===============  ===============  ========================================
+=====================================  =====  ============  ============  ========================================
+Ports                                  Mode   Input delay   Output delay  Counted from
+=====================================  =====  ============  ============  ========================================
+``s_axis_frame_*`` (west)              func   400 ps        400 ps        mean ``clk`` arrival at the port registers
+``m_axis_merge_*`` (east)              func   500 ps        500 ps        mean ``clk`` arrival at the port registers
+``ring_in_*``, ``ring_out_*``          func   9 ns          9 ns          ``ring_clk``
+``scan_in``, ``scan_out``              func   400 ps        400 ps        mean ``clk`` arrival at the port registers
+every data port                        shift  4 ns          4 ns          mean ``clk`` arrival at the port registers
+=====================================  =====  ============  ============  ========================================
 
 Both directions of each stream interface take its budget, because
 ``s_axis_frame_tready`` goes back to the DMA and ``m_axis_merge_tready`` comes
-from the denoiser. Every port is registered at its pin.
+from the denoiser. In the same way ``ring_in_ready`` goes back upstream and
+``ring_out_ready`` comes from downstream, and each takes the ring's 9 ns. The
+specification's port limits give the ring's budget only to its inputs on
+``ring_in_*`` and its outputs on ``ring_out_*``, so the top's sign-off
+configuration sets these two. The scan ports take the frame input's budget in
+functional mode, because the first and last flops of each chain are functional
+flops. In shift mode the tester drives and reads every data port on ``clk`` at
+100 MHz. Every port is registered at its pin.
+
+Inside the block every band port of a tile takes 600 ps of input and output
+delay in functional mode and 4 ns in shift mode. Of the 1,000 ps cycle from a
+top register to a tile register, the top's share (clock to output, the bus wire
+and 70 ps of skew) is about 260 ps and the tile's about 40 ps, so both sides
+keep a similar margin (Edgestack-QAM design plan, section Bus reach and timing).
 
 We count the port delays from the mean clock arrival at the port registers, not
 from the ``clk`` pin. This rests on an assumption that the chip must keep:
@@ -125,14 +141,16 @@ Bumps
 
 Supply comes from bumps on a 50 um grid over the whole block, alternating VDD and
 VSS as a checkerboard, so bumps of one rail are 70.7 um apart. Site (i, j) is at
-(25 + 50 i, 25 + 50 j) um from the block's lower-left corner, for i from 0 to 6
-and j from 0 to 5, and carries VDD where i + j is even. That gives 42 sites, 21
-for each rail.
+(25 + 50 i, 25 + 50 j) um from the block's lower-left corner, and carries VDD
+where i + j is even. Over the 421.74 x 313.74 um outline, i runs from 0 to 7 and
+j from 0 to 5, which gives 48 sites, 24 for each rail.
 
 The block's M9 straps run under every site, and its IR figures assume a source
 at each bump's pad. The chip's bump map must keep this grid and phase over the
-block. At 1.25 times full-load power the block draws about 69 mA at 0.63 V, about
-3.3 mA per bump of each rail (estimate). The drop inside the block is held to the
+block. The first power estimate gives 63.5 mW at full load at SS, before the
+clock tree (Edgestack-QAM design plan, section Power). At 1.25 times that the
+block draws about 126 mA at 0.63 V, about 5.3 mA per bump of each rail
+(estimate). The drop inside the block is held to the
 specification's 3% per rail at that power, shared between the tile and the top
 as the design plan derives, and the drop in the chip's bumps and package comes
 on top.

@@ -77,18 +77,21 @@ arrives during a burst therefore applies from the next align pass on.
 
 - from the reset edges given below until the configuration has been reloaded
   from the ring domain after ``rst_n``,
-- at the first beat of an align pass while the previous burst's alignment is
+- after the first beat of an align pass while the previous burst's alignment is
   still running (it cannot overwrite the reference pyramid in use),
-- at the first beat of a block whose current-pyramid buffer is still being
+- after the first beat of a block whose current-pyramid buffer is still being
   aligned,
-- at the first beat of a merge pass while the accumulator buffer that it will
+- after the first beat of a merge pass while the accumulator buffer that it will
   use is still being read out,
-- at the first beat of a merge-pass frame whose frame-buffer slot still holds
+- after the first beat of a merge-pass frame whose frame-buffer slot still holds
   a frame that the warp has not finished,
-- while an abort completes (at most 8 cycles).
+- while an abort completes.
 
-In the sustained workload none of these occurs after the configuration load,
-and ``tready`` stays high.
+A first beat that must wait is taken into the input register and waits there,
+and ``tready`` falls after it. An abort takes about 6 cycles. After an abort in
+a merge pass it also waits until the merge side is idle, so it can take longer
+than 8 cycles. In the sustained workload none of these occurs after the
+configuration load, and ``tready`` stays high.
 
 Framing errors and abort
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -209,7 +212,8 @@ so a read can show a value up to about 0.2 us old.
 block to the cycle in which its last vector is written. ``HANDOFF_CYCLES``
 counts, for one tile, from its last SAD cycle of a level to its first SAD cycle
 of the next, for every hand-off whose window request was served without waiting
-for another tile.
+for another tile. When every window request since the last clear has waited
+behind another tile, no hand-off is recorded and ``HANDOFF_CYCLES`` reads 0.
 
 Reset
 -----
@@ -227,8 +231,10 @@ second stage and are low from E3. A beat taken at E3 enters the input register
 and is lost at E4, when every other flop takes its reset from the third stage. On
 release, let R1 be the first rising edge after ``rst_n`` rises. The stages go high
 at R1, R2 and R3, and the datapath runs from R3 on. ``tready`` then stays low
-until the configuration has been reloaded from the ring domain (about 10
-``ring_clk`` cycles), and the first beat is taken at least one edge after it rises.
+until the configuration has been reloaded from the ring domain, and the first
+beat is taken at least one edge after it rises. The reload takes at most about
+10 ``ring_clk`` cycles. When the ring domain's request is already waiting at the
+release, it can complete in the first cycle after the release.
 
 ``rst_n`` alone leaves the ring registers, staged and committed, as they are. The
 ``clk`` domain requests the committed set after the reset and applies it before
@@ -253,7 +259,7 @@ Resource                                Outcome
 ======================================  =============================================================================
 pyramid bank                            the summer first, then the window fetch, then the vector store, and a loser waits and repeats its request
 fetch arbiter, tiles                    round robin over the tiles with a pending request, one window at a time on each window bus
-frame-buffer file, read and write       a read and a write in one cycle use different frames of the file, so the order is free
+frame-buffer file, read and write       frames take consecutive positions across bursts, position p in file p mod 4, and a read and a write in one cycle use different frames of the file, so the order is free
 accumulator row                         the warp reads, adds and writes one row at a time, and the readout reads only a finished buffer
 accumulator buffer switch               a merge pass starts in the buffer whose readout has finished, and until then ``tready`` stays low
 warp and vector store word              the warp waits until the word of every block that it needs is marked valid

@@ -19,23 +19,40 @@ split over two engines, so each engine takes 32.0 Gpixel/s, which is one
 of the sustained workload, and a block of 15 frames (1,920 beats) arrives in
 1,920 cycles. The sizes below are derived from that rate.
 
-Every area, delay and power figure in this plan is an estimate made before
-synthesis. Measured figures replace them as the runs come in.
+The plan was written before synthesis. Where a run has since measured a
+figure, the plan gives it with the run record or commit that made it, and every
+other figure stays an estimate. No clock tree, routing or extracted parasitics
+exist yet, so every timing and power figure below is still an estimate.
 
 Levels and units
 ----------------
 
-=====  ============  ==================================  ======================  =============
-Level  Module        Copies                              Cells (estimate)        Signal layers
-=====  ============  ==================================  ======================  =============
-top    ``qam_top``   1                                   16,000 own, 16 SRAMs    M1 to M7
-tile   ``qam_tile``  8, ``u_tile_0`` to ``u_tile_7``     21,000 each             M1 to M6
-=====  ============  ==================================  ======================  =============
+=====  ============  ==================================  ========================  =============
+Level  Module        Copies                              Cells after synthesis     Signal layers
+=====  ============  ==================================  ========================  =============
+top    ``qam_top``   1                                   about 35,000 own,         M1 to M7
+                                                         16 SRAMs
+tile   ``qam_tile``  8, ``u_tile_0`` to ``u_tile_7``     20,422 each               M1 to M6
+=====  ============  ==================================  ========================  =============
 
-The design has about 184,000 placed instances. M8 and M9 carry power only. The
-tile is hardened once and placed eight times. Its parameter ``CANDIDATES`` (the
-candidate positions evaluated per cycle, 2 to 8) is 4 in the RTL and is revised
-once synthesis gives the tile's area.
+M8 and M9 carry power only. The tile is hardened once and placed eight times.
+Its parameter ``CANDIDATES`` (the candidate positions evaluated per cycle, 2 to
+8) was set by the first synthesis of the tile (run record Tile size and
+CANDIDATES). At 2, 4, 6 and 8 the tile came to 17,345, 21,195, 24,833 and 28,649
+instances, so it stays at 4, the value nearest the planned 21,000. The project's
+synthesis script, which keeps registers and applies its don't-use list, gives
+20,422 instances at 4.
+
+The top's own logic came to about 35,000 cells in synthesis with the tiles as
+black boxes (commit 57d8fb8, run record Top RTL, first timing round), against
+the 16,000 planned. Most of it is the band's 256-bit multiplexing around the 16
+SRAMs and the two shifters that cut rows to a window. With the hierarchy kept,
+``window_fetch`` has about 10,700 cells and ``block_summer`` about 8,300. We
+take the measured figure as the top's size. The sizing parameter is set, and
+no logic is added or removed to move either level towards its planned count.
+With these figures the design has about 198,000 instances after synthesis,
+against the specification's 184,000 placed, before the clock tree and repair
+buffers are added.
 
 =====  =====================  ========================================================================
 Level  Unit                   Job
@@ -81,20 +98,27 @@ even n. The tiles align block n while the summer fills block n+1.
 Each of the six pyramid banks holds one row parity of every level. Row y of a
 level lies in bank y mod 2, at the level's base word plus y div 2.
 
-=========  ==============================
+=========  ==========================================================
 Words      Contents
-=========  ==============================
+=========  ==========================================================
 0 to 31    L0 rows, 256 bits
 32 to 47   L1 rows, 192 of 256 bits
-48 to 55   L2 rows, 128 of 256 bits
+48 to 55   L2 row y in bits 127:0 and L2 row y + 2 in bits 255:128
 56 to 63   vector store
-=========  ==============================
+=========  ==========================================================
+
+Each L2 word also holds the L2 row two below its own, so that a patch's four L2
+rows come from one read of each bank. The last L2 word of each bank has zeros
+in bits 255:128.
 
 The vector store thus has 48 words over the six banks, one per block, which is
 why a burst holds at most 48 blocks (720 frames). Block n >= 1 keeps its 16
 vectors in bank n mod 6, word 56 + n div 6. Block 0 has zero vectors and is not
 stored. Each bank serves the summer first, then the window fetch, then the
-vector store.
+vector store. The fetch's grant is refused whenever the summer holds any bank
+that the fetch may read, which keeps the grant off the arbitration path (run
+record Top RTL, first timing round). In normal traffic the summer and the fetch
+never share a buffer, so the grant is not refused.
 
 ``align_sequencer`` starts all eight tiles on a block once its pyramid is
 complete and the tiles are idle, and holds each tile's ``tile_en`` high from the
@@ -122,14 +146,21 @@ takes this many SAD cycles::
 
     ceil(121 / C) + 4 ceil(49 / C) + 16 ceil(49 / C)
 
-==  ==============  =============  =================================
-C   SAD cycles a    SAD cycles a   Block alignment, cycle model
-    patch           tile           (estimate)
-==  ==============  =============  =================================
-2   561             1,122          about 1,240
-4   291             582            about 730
-8   156             312            not modelled
-==  ==============  =============  =================================
+==  ============  ============  ==============  ============  ============
+C   SAD cycles    SAD cycles    Cycle model     Tile bench    Top bench
+    a patch       a tile        (estimate)      alone         (cycles)
+                                                (cycles)
+==  ============  ============  ==============  ============  ============
+2   561           1,122         about 1,240     1,174         1,263
+4   291           582           about 730       634           763
+6   201           402           not modelled    454           not run
+8   156           312           not modelled    364           579
+==  ============  ============  ==============  ============  ============
+
+The measured block alignments are those of the run record Tile size and
+CANDIDATES. The tile bench serves the tile at the top's minimum latency without
+contention. The top bench runs all eight tiles together, at C = 2 and 8 through
+the parameter runs.
 
 Because L2 windows do not depend on a vector, the L2 rows of both pyramids are
 broadcast to all tiles in 16 cycles. L1 and L0 windows are served on request,
@@ -152,7 +183,9 @@ it must stay at or under 1,400 cycles. Two limits set that gate:
   9), and the frame buffer absorbs about 640 cycles of lag (section Merge pass).
   After the pyramid's 100 cycles, alignment has about 1,750 cycles.
 
-The gate leaves about 350 cycles against the nearer limit.
+The gate leaves about 350 cycles against the nearer limit. The sustained
+workload measures 763 cycles at C = 4 (``align_cycles_max`` at commits 51f4d97
+and 57d8fb8), about 990 cycles inside that limit.
 
 Level hand-off
 ~~~~~~~~~~~~~~
@@ -172,23 +205,29 @@ Cycle  Stage
 5      SRAM read, cut to the window, bus register
 6      tile input register (``win0_*`` and ``win1_*`` together)
 7      first window-shifter stage, fed from the input register while the store is written
-8      first SAD with that row
-9      spare, for a second shifter stage if timing needs it
+8      second window-shifter stage
+9      first SAD with that row
 =====  =====================================================================
 
 L1's first candidate-cycle needs two rows, which come together on the two window
 buses. A tile may prefetch its next level's patch rows while it computes. The
-one spare cycle is kept for the shifter, and the bus from the band centre to the
-tiles (cycle 6) must make its reach in one cycle (section Bus reach and timing).
+tile's RTL uses the spare cycle for a second shifter stage (commit 8ce32b7), so
+the hand-off takes exactly 9 cycles without contention and none is left. The
+sustained workload measures ``handoff_cycles_max`` 9, and the hand-off was 9
+cycles at every value of ``CANDIDATES`` (run record Tile size and CANDIDATES).
+The bus from the band centre to the tiles (cycle 6) must make its reach in one
+cycle (section Bus reach and timing).
 
 Merge pass
 ----------
 
 ``frame_buffer`` writes each 64-pixel row of the merge pass into one of four
-two-port files. Frame f goes to file f mod 4 at word 64 ((f div 4) mod 2) + y,
-so a file holds two frames. ``vector_unit`` interpolates a vector for every
-frame and patch from the vector-store words (Edgestack-QAM interface, section
-Interpolation).
+two-port files. Frames take consecutive positions in the frame buffer across
+bursts, and the frame at position p goes to file p mod 4 at word 64 ((p div 4)
+mod 2) + y, so a file holds two frames. Frame f of a burst whose first frame
+took position p0 is therefore in file (p0 + f) mod 4. None of this is seen at
+the ports. ``vector_unit`` interpolates a vector for every frame and patch from
+the vector-store words (Edgestack-QAM interface, section Interpolation).
 
 ``warp_accumulate`` takes frames in pairs. For output row y it reads, in four
 cycles, source row y + dy of each patch column from both frames' files, shifts
@@ -228,7 +267,7 @@ Group                   Macro                     Count  Size (um)        Use
 current pyramid A, B    ``fakeram7_64x256``       4      33.25 x 46.8     banks 0 and 1 of each buffer
 reference pyramid       ``fakeram7_64x256``       2      33.25 x 46.8     banks 0 and 1
 accumulator X, Y        ``fakeram7_64x256``       6      33.25 x 46.8     bits 0 to 255, 256 to 511, 512 to 767 of a row
-frame buffer            ``fakeregfile_128x64``    4      8.36 x 33.6      frame f in file f mod 4, 1R1W
+frame buffer            ``fakeregfile_128x64``    4      8.36 x 33.6      position p in file p mod 4, 1R1W
 ======================  ========================  =====  ===============  =====================================
 
 The kit ships LEF and typical Liberty for both macros, no simulation model for
@@ -248,12 +287,14 @@ Clock             Period                    Modes   Domain
 ``ring_clk``      20.0 ns, asynchronous     func    ring node and configuration registers
 ================  ========================  ======  ===========================================
 
-``clk`` enters at the middle of the south edge. A top-level H-tree runs 155 um
-north up the centre channel to the band centre, then east and west to four taps
-(130 um to each tap), and each tap drives the clock pins of a north and a south
-tile, 68 um away at the middle of their port edges. The pin-to-tile path is thus
-about 354 um. The top's flops and the 16 SRAM clock pins hang on the same trunk,
-balanced to the tiles' internal latency. The SRAM clock pins are taken off the
+``clk`` enters at the middle of the south edge. A top-level H-tree runs about
+157 um north up the centre channel to the band centre, then east and west to
+four taps (about 142 um to each outer tap), and each tap drives the clock pins
+of a north and a south tile, 73 um away at the middle of their port edges. At
+the placed outline (section Top) the pin-to-tile path is thus about 372 um,
+against the 354 um for which the spine estimate below was made. The top's flops
+and the 16 SRAM clock pins hang on the same trunk, balanced to the tiles'
+internal latency. The SRAM clock pins are taken off the
 macro tree and balanced with the registers.
 
 ===========================================  ===============  ========================
@@ -265,6 +306,7 @@ margin                                       50 ps
 total, against the specification's limit     590 ps
 ===========================================  ===============  ========================
 
+No clock tree has been built yet, so none of these figures has been measured.
 Skew is planned at 70 ps flat, against the specification's 100 ps, with 30 ps
 inside a tile and 40 ps between the taps, the SRAM pins and the top's flops. The
 tile's latency is fixed first and the top is balanced to it. Insertion delay and
@@ -273,11 +315,17 @@ skew are measured flat over both levels, in both modes, by our own script.
 Each tile's root clock gate (``clock_gate``) is the first cell after the tile's
 clock pin, and ``tile_en`` opens it from a tile's start until its last vector is
 out. A tile is therefore gated between blocks, when idle, and in the merge pass
-once the burst's last block is aligned. At the top the summer and pyramid group,
-the fetch, the frame buffer, the warp and accumulator group and the readout each
-have a gate, and each SRAM group's clock is gated with its group. ``frame_rx``,
-``align_sequencer``, ``vector_unit`` and the ``clk`` side of ``config_cdc`` run
-ungated, and together with the spine they set the idle power.
+once the burst's last block is aligned. Below the root gate the tile has a
+second level of clock gates, one for each of the 22 window-store rows and one
+for each of the 8 patch-store beats. The tile's clock tree must balance the
+flops behind these 30 gates with the flops on the root gate's own output.
+
+At the top four group gates exist: one for ``block_summer`` and
+``pyramid_banks`` with the six pyramid SRAMs, one for ``window_fetch``, one for
+``frame_buffer`` with its four files, and one for ``warp_accumulate``.
+``frame_rx``, ``align_sequencer``, ``vector_unit``, ``accumulator_banks`` with
+the six accumulator SRAMs, ``merge_readout`` and the ``clk`` side of
+``config_cdc`` run ungated, and together with the spine they set the idle power.
 
 Because ASAP7 scan flops have no asynchronous reset, ``rst_n`` and
 ``ring_rst_n`` are synchronized in their own domains and reset every flop
@@ -306,15 +354,18 @@ Floorplan
 Tile
 ~~~~
 
-We estimate the tile at about 4,500 flops (window store, patch store, bus input
-registers, shifter stages and accumulators) and 16,500 other cells. As scan
-flops (``SDFHx1``, 0.36 um2) the flops take 1,640 um2, and the other cells at
-about 0.08 um2 each take 1,320 um2. A tile thus has about 3,000 um2 of cells.
+Before synthesis we estimated the tile at about 3,000 um2 of cells (about 4,500
+scan flops and 16,500 other cells) and planned a 75 um square. The floorplan now
+sizes the tile from its synthesized netlist, with every flop counted at the area
+of its scan twin, since the scan swap comes after the floorplan. At the first
+floorplan (commit c1d1707) that area is 3,779 um2.
 
-At 58% utilization a square outline has the side sqrt(3,000 / 0.58) = 72 um. We
-plan 75 um (278 rows of 0.27 um), which holds 3,260 um2 at 58%, to cover the
-clock tree and repair buffers that placement adds. The side is set again from
-the first scan netlist's area.
+- At 58% utilization a square core has the side sqrt(3,779 / 0.58) = 80.72 um.
+- Rounded up to whole rows, the core is 299 rows of 0.27 um, 80.73 um square.
+- A 1.08 um margin on each side makes the tile outline 82.89 um square.
+
+The outline is thus 82.89 um, not the 75 um planned. It sits at 58% at the
+floorplan, and the clock tree and repair buffers come on top of that.
 
 The tile has 444 signal pins, all on M5 along its port edge.
 
@@ -331,36 +382,47 @@ test and scan                                  6
 total                                          444
 =============================================  =====
 
-A 75 um edge has 1,562 M5 tracks at the 48 nm pitch, and the pins take fewer
-than one track in three. ``clk`` sits at the middle of the edge beside the root
-gate. The north-row tiles face the band with their south edge and the mirrored
+An 82.89 um edge has about 1,726 M5 tracks at the 48 nm pitch, and the pins
+take about one track in four. ``clk`` sits at the middle of the edge beside the
+root gate. The north-row tiles face the band with their south edge and the mirrored
 south-row tiles with their north edge.
 
 Top
 ~~~
 
 Four tiles stand in a north row and four in a south row, with 12 um channels
-between them (the specification's maximum) and a band between the rows for the
-SRAMs and the top's logic. The south-row tiles are mirrored (MX) to turn every
-port edge towards the band.
+between them (the specification's maximum), a 26 um logic column at each end of
+a row, and a band between the rows for the SRAMs and the top's logic. The
+south-row tiles are mirrored (MX) to turn every port edge towards the band. The
+floorplan scripts derive the outline from the tile's and the SRAM's views:
 
-- The width is 12 um + 4 x 75 um + 3 x 12 um + 12 um = 360 um.
-- The height is 12 um + 75 um + 136 um + 75 um + 12 um = 310 um.
-- The band's 136 um are two rows of upright 64x256 macros (2 x 46.8 um) and
-  42.4 um of logic channels.
+- The width is 2 x 26 um + 4 x 82.89 um + 3 x 12 um = 419.56 um, rounded up to
+  whole sites (419.58 um).
+- The height is 2 x 82.89 um + 145.6 um = 311.38 um, rounded up to whole rows
+  (311.58 um).
+- The band's 145.6 um are two rows of upright 64x256 macros (2 x 46.8 um), a
+  16 um port channel along each row of tiles and a 20 um middle channel.
 
-The outline is about 360 x 310 um (0.112 mm2). A macro row holds at most seven
-64x256 macros and four pin channels of 14 um, about 289 um. The band is
-therefore set by its height and not by its width.
+With a 1.08 um margin on each side the first placed outline (commit c1d1707) is
+421.74 x 313.74 um (0.132 mm2), against the 360 x 310 um planned. Each macro row
+starts 90 um from the west edge of the core and holds four facing pairs, three
+of 64x256 macros and one of 128x64 files, about 296 um with their pin
+channels. The band is therefore set by its height and not by its width.
 
 The band follows the data flow from west to east:
 
 - the frame input pins, ``frame_rx`` and ``block_summer`` at the west end,
-- the six pyramid SRAMs and ``window_fetch`` in the middle, equidistant from the
-  eight port edges, with the bus registers at the band centre,
+- current-pyramid buffers A (north) and B (south) beside the summer, which
+  reads them for the L1 and L2 build, and the reference pair further east, next
+  to ``window_fetch`` in the middle, with the bus registers at the band centre,
 - the frame-buffer files, ``vector_unit`` and ``warp_accumulate`` next,
 - the six accumulator SRAMs, ``merge_readout`` and the output pins at the east
   end.
+
+The first placement had the reference pair at the west end beside the summer,
+and the summer's reads of buffers A and B crossed it (WNS -193.9 ps at SS with
+ideal clocks). With A and B beside the summer the next placement gave -45.1 ps
+(run record Top floorplan, pyramid SRAM order).
 
 SRAMs stand upright (R0 or MY) in facing pairs, so that their M4 pin edges face
 a logic channel with room for hold buffers on every input. The SRAMs' typical-
@@ -381,10 +443,13 @@ band's height beside their port registers.
 Bus reach and timing
 ~~~~~~~~~~~~~~~~~~~~
 
-The bus registers sit at the band centre, 68 um from the port edges of both
-rows. The far end of an outer tile's port edge is 168 um away along the band, so
-the bus reaches about 236 um. With no spare register, each cycle of the
-SRAM-to-tile path must close on its own.
+The bus registers sit at the band centre. At the planned outline they were
+68 um from the port edges of both rows and 168 um along the band from the far
+end of an outer tile's port edge, so the bus reached about 236 um. At the
+placed outline these become 72.8 um and about 184 um, a reach of about 257 um.
+The budgets below and the tile's port budgets were set from 236 um, and the bus
+has not yet been timed with a clock tree. With no spare register, each cycle of
+the SRAM-to-tile path must close on its own.
 
 ==============================================  ==============
 Cycle 5, SRAM to bus register, at SS            Budget (ps)
@@ -414,6 +479,14 @@ The SRAM's typical 218 ps takes the 5% derate and the further 10% for a
 typical-only view. The wire and cell figures are estimates from the kit's layer
 resistance and buffer tables.
 
+The tile's constraints give every band port 600 ps of input and output delay
+in functional mode, counted from the mean clock arrival at the port registers.
+From cycle 6, the top's share (clock to output, 236 um of wire and 70 ps of
+skew) is about 260 ps and the tile's share (pin to its register and setup)
+about 40 ps, so 600 ps for the top leaves both sides a similar margin. The
+first and last flops of each scan chain are functional flops, so ``scan_in``
+and ``scan_out`` take the same 600 ps.
+
 Power grid and IR drop
 ----------------------
 
@@ -429,12 +502,14 @@ while a tile carries only its own current over half its width to its M6 pins.
   over the whole die joining the tiles' M6 pins, and an M8 and M9 mesh aligned
   to the bumps.
 
-At full load a tile draws about 3.0 mW at SS (estimate), 4.7 mA at 0.63 V, which
-is about 0.53 W/mm2 over its 75 um square against about 0.31 W/mm2 over the
-whole block. Because all eight tiles switch together under the bumps in the
-align pass, the IR run uses the full-load workload's activity. It feeds the M9
-straps under each bump's pad and never all straps. The bump grid and the current
-per bump are in Edgestack-QAM integration notes, section Bumps.
+At full load the eight tiles draw 46.9 mW at SS (estimate, run record First
+power estimate from the placed netlists), 5.9 mW a tile on average and about 14
+mW while a tile aligns. The average is 9.3 mA at 0.63 V and about 0.85 W/mm2
+over the 82.89 um square, against about 0.48 W/mm2 for the whole block's 63.5 mW
+over 421.74 x 313.74 um. Because all eight tiles switch together under the bumps
+in the align pass, the IR run uses the full-load workload's activity. It feeds
+the M9 straps under each bump's pad and never all straps. The bump grid and the
+current per bump are in Edgestack-QAM integration notes, section Bumps.
 
 Power
 -----
@@ -466,45 +541,47 @@ total                                                                         4.
 - The previous tile's readout and the vector store add under 0.1 mW and are left
   out.
 
-For the logic we start from a first estimate of the dynamic power at TT (0.70 V,
-25 C). At full load the tiles take 26.5 mW and the top 8.0 mW. In the merge
-pass, with the tiles gated, the top takes 4.5 mW. Idle, the spine and the
-ungated units take 2.5 mW. Dynamic power scales to SS by (0.63 / 0.70)^2 = 0.81.
-Leakage comes from the kit's Liberty, averaged over each library's cells by
-area. LVT leaks about 6.0 nW/um2 at TT and SLVT ten times as much, and from TT
-to SS LVT rises 9.7 times and SLVT 6.1 times. We apply these to about 26,400 um2
-of logic.
+The simulated enable activities of the sustained workload confirm the table.
+In the merge pass each accumulator bank runs at 0.50 and each frame-buffer file
+at 0.62 to 0.63, which gives 8.33 mW. In full load the current-pyramid banks
+run at 0.35 and the reference banks at 0.11.
 
-========================================  =========  =========  =========  =========  ===========
-Workload, 10% SLVT (estimate)             TT (mW)    TT ratio   SS (mW)    SS ratio   Limit at SS
-========================================  =========  =========  =========  =========  ===========
-full load                                 39.5                  35.0
-merge only, frames in pairs               13.1       33%        14.3       40.8%      40%
-merge only, four frames a write           10.8       27%        12.0       34.3%      40%
-idle                                      2.8        7.1%       4.4        12.5%      15%
-========================================  =========  =========  =========  =========  ===========
+The logic's power comes from the placed netlists of both levels, with the
+activity of the testbench's sustained workload simulated on the RTL, ideal
+clocks and parasitics estimated from placement (run record First power estimate
+from the placed netlists). Every figure is an estimate.
 
-The ratios are judged at SS 0.63 V 100 C, the targets' corner, and reported at
-TT. At SS the logic's dynamic power falls while the SRAM figures stay and
-leakage rises, so both ratios are worse at SS. With SLVT at its cap of 28% of
-instances the SS ratios become 43.2% (pairs), 37.0% (four frames) and 16.1%
-(idle).
+=============================  ===========  ===========  ===========  ===========  ===========
+Workload (estimate)            SS (mW)      SS ratio     TT (mW)      TT ratio     Limit at SS
+=============================  ===========  ===========  ===========  ===========  ===========
+full load                      63.54                     71.06
+merge only, frames in pairs    19.86        31.3%        17.05        24.0%        40%
+idle                           7.00         11.0%        3.11         4.4%         15%
+=============================  ===========  ===========  ===========  ===========  ===========
 
-- With frames in pairs the merge pass misses its limit at SS by this estimate.
-  That is under the 3 points of margin at which the warp takes four frames per
-  read-modify-write (Edgestack-QAM design review, DR-8), and we expect to take
-  it. The decision is made on the power script's first figure from the placed
-  netlist.
-- With four frames a write the frame buffer has only about 70 cycles of slack.
-  The warp of frames 8 to 11 then needs v(1) about 1,470 cycles into a two-block
-  burst's merge pass, and must start by about 1,536 to avoid a stall. Block 1's
-  vectors are written about 100 cycles plus the alignment time into the pass.
-  The cycle model's 730 cycles at C = 4 meet that easily, but an alignment at
-  the 1,400-cycle gate leaves only about 36 cycles.
-- The idle ratio reaches its limit at about 22% SLVT, so we keep SLVT at or
-  under 10% of instances at each level and use it only on paths that need it.
-  LVT is the default Vt for flops and clock buffers.
+The hand estimate before synthesis gave 35.0, 14.3 and 4.4 mW at SS, with
+ratios of 40.8% and 12.5%. The ratios improve because the tiles draw far more
+than the 3.0 mW a tile that it assumed, while the merge pass's SRAM figure is
+as predicted.
+
+- The ratios are judged at SS 0.63 V 100 C, the targets' corner, and reported at
+  TT. Leakage is 70% of idle power at SS.
+- The merge pass leaves 8.7 points at SS, more than the 3 points at which the
+  warp would take four frames per read-modify-write (Edgestack-QAM design
+  review, DR-8). The warp therefore keeps two frames per read-modify-write.
+- Full load is counted from block 2 of the workload, the first block that
+  arrives while the tiles align the one before, as the testbench has done
+  since commit 51f4d97. Counted from block 1, the merge pass came to 37.2%.
+- The clock tree is missing. It can add up to 5.8 mW at SS to the merge pass
+  before the margin falls under 3 points, and up to 3.0 mW to idle before the
+  idle limit is reached.
+- SLVT is 5.2% of the tile's cells and 7.4% of the top's in these netlists. We
+  keep it at or under 10% of instances at each level and use it only on paths
+  that need it. LVT is the default Vt for flops and clock buffers.
 - No unit is left clocking to raise full load.
+
+No figure after the clock tree or routing, with extracted parasitics, or at FF
+has been made.
 
 Timing budgets
 --------------
@@ -514,6 +591,29 @@ hold at FF and SS with 8 ps. Every port is registered at its pin. Port budgets
 count from the mean clock arrival at the port registers, which is an assumption
 about the DMA and the denoiser that chip integration must keep (Edgestack-QAM
 integration notes, section Port timing).
+
+=================================  =====  ===========  ===========  ===============================
+Ports                              Mode   Input        Output       Source
+=================================  =====  ===========  ===========  ===============================
+``s_axis_frame_*``                 func   400 ps       400 ps       specification
+``m_axis_merge_*``                 func   500 ps       500 ps       specification
+``ring_in_*``, ``ring_out_*``      func   9 ns         9 ns         specification
+``ring_in_ready``                  func                9 ns         top sign-off configuration
+``ring_out_ready``                 func   9 ns                      top sign-off configuration
+``scan_in``, ``scan_out`` (top)    func   400 ps       400 ps       top constraints
+every tile band port               func   600 ps       600 ps       tile constraints
+every data port, both levels       shift  4 ns         4 ns         constraints of each level
+=================================  =====  ===========  ===========  ===============================
+
+Each stream interface takes its budget in both directions, because its
+``tready`` runs against the data. The two ready ports of the ring run against
+their hop's data in the same way and take the ring's 9 ns. The specification's
+port limits give the ring's budget only to its inputs on ``ring_in_*`` and its
+outputs on ``ring_out_*``, so the top's sign-off configuration sets these two.
+The first and last flops of each scan chain are functional flops, so the top's
+scan ports take the frame input's 400 ps in functional mode. In shift mode the
+tester drives and reads every data port on ``clk`` at 100 MHz, with 4 ns each
+way. The tile's 600 ps is derived in section Bus reach and timing.
 
 The only logic between a port and its flops is a handshake input driving the
 load enables of its interface's port and skid registers. For
@@ -530,44 +630,67 @@ Verification
 A reference model and a self-checking top-level testbench are written from
 Edgestack-QAM interface by someone other than the RTL's author. The tile is
 tested where it stands, by the top's bench, and a second bench of the tile alone
-checks every vector against the model outside sign-off. The runs below are
-planned names. Every output beat is compared with the model, and protocol
-assertions run on both stream ports and on the ring in every run.
+checks every vector against the model outside sign-off. Every output beat is
+compared with the model, and protocol assertions run on both stream ports and
+on the ring in every run. All twelve runs of the top bench pass at commit
+51f4d97, on the RTL before the timing fixes, and at commit 57d8fb8.
 
-===================  ===================================================================
-Run (``+test=``)     What it does
-===================  ===================================================================
-``workload``         sustained full load, a burst of four or more blocks at the widest search with motion, ``tvalid`` every cycle, then its merge pass. Prints ``input_stall_cycles`` (0), ``align_cycles_max`` (at most 1,400) and ``handoff_cycles_max`` (at most 9), and gives the activity for power
-``merge``            merge pass alone with the tiles idle, activity for the merge ratio
-``idle``             clock running with no frames, activity for the idle ratio
-``backpressure``     random single-cycle drops of ``m_axis_merge_tready``
-``bursts``           bursts of 1, 2, 3 and 48 blocks back to back, with new settings committed between bursts
-``edge``             edge patches with the widest vectors, and a two-block burst with motion
-``malformed``        short frame and misplaced ``tuser`` in each pass
-``rst``              ``rst_n`` alone in mid-traffic, during L0 search and at random phases with both handshakes high
-``ring_rst``         ``ring_rst_n`` alone in mid-traffic and during a ring access
-``ring``             register access, refused values, commit, W1C
-random seeds         random traffic and settings
-===================  ===================================================================
+=======================  ====================================================================
+Run (``+test=``)         What it does
+=======================  ====================================================================
+``workload``             sustained full load, a six-block burst at radii 5, 3 and 3 with motion, ``tvalid`` every cycle, then its merge pass. Gives the activity for power and prints the figures below
+``merge_only``           merge passes with the tiles idle, activity for the merge ratio
+``idle``                 clock running with no frames, activity for the idle ratio
+``backpressure``         random single-cycle drops of ``m_axis_merge_tready``
+``bursts``               bursts of 1, 2, 3 and 48 blocks back to back
+``edge``                 two-block bursts with the widest vectors (``vector_max`` at least 24)
+``malformed``            short frame and misplaced ``tuser`` in each pass
+``reset_l0``             ``rst_n`` alone during L0 search of either patch
+``reset_random``         ``rst_n`` alone at random phases, once with both handshakes high
+``ring_reset``           ``ring_rst_n`` alone in mid-traffic and during a ring access, and ``rst_n`` alone with committed settings
+``ring``                 register access, refused values, commit, W1C
+``random``               random traffic and settings (``+seed=5``)
+=======================  ====================================================================
 
-A parameter run builds a copy of the RTL at C = 2, 4 and 8 outside the source
-tree and runs the top bench on each. Our own scripts cover the scan shift
-through every chain, a short four-state reset run in the simulator, flat timing
-across both levels, insertion delay and skew, the SLVT share, the idle and merge
-power ratios, IR drop at 1.25 times full load, and the floorplan and scan
-targets. The findings of the design review and the run that covers each are
-listed in Edgestack-QAM design review.
+==========================  ===========  =====================================
+Workload figure             Measured     Limit
+==========================  ===========  =====================================
+``input_stall_cycles``      0            0
+``align_cycles_max``        763          at most 1,400
+``handoff_cycles_max``      9            at most 9
+==========================  ===========  =====================================
+
+These runs also stand outside sign-off:
+
+- The five runs of the tile bench (``random``, ``widest``, ``ties``,
+  ``contention`` and ``reset``) pass at commit 57d8fb8, as commit 4d2d08e
+  records.
+- The parameter runs build a copy of the RTL at C = 2, 4 and 8 outside the
+  source tree and run the ``workload`` and ``edge`` runs of the top bench on
+  each. All pass, with 1,263, 763 and 579 align cycles.
+- The four-state reset run of the top and its eight tiles passes at commit
+  57d8fb8 and failed before it on the tile bus registers of the window fetch
+  (run record Top RTL, first timing round).
+
+The layout check holds the placed design and the flow's settings to the
+floorplan and scan targets in CI (commit c1d1707). The power ratios have run on
+the placed netlists only (section Power). Our own scripts for the scan shift
+through every chain, flat timing across both levels, insertion delay and skew,
+and IR drop at 1.25 times full load have not run yet, because no clock tree or
+routing exists. The findings of the design review and the run that covers each
+are listed in Edgestack-QAM design review.
 
 Risks
 -----
 
-- The hand-off loop has one spare cycle and the bus none. The bus registers must
-  sit at the band centre, and the farthest tile sets the wire budget.
+- The hand-off loop and the bus have no spare cycle. The bus registers must sit
+  at the band centre, and the farthest tile sets the wire budget, which grew
+  with the placed outline.
 - The window shifter feeds every candidate from the whole window and is the
   densest logic in a tile. It is pipelined in the first RTL, before the cell
   count is trusted.
-- The merge-pass ratio has no margin at SS with frames in pairs, and the idle
-  ratio depends on keeping SLVT low.
+- The merge-pass margin of 8.7 points at SS must survive the clock tree, and the
+  idle ratio depends on keeping SLVT low.
 - All eight tiles switch together under the bumps in the align pass.
 - The 590 ps insertion budget is shared by the top's spine, the root gate and
-  the tile's tree.
+  the tile's tree, which must also balance the tile's 30 second-level gates.
