@@ -156,6 +156,11 @@ module qam_tb;
   realtime last_merge_beat_time;
   int mark_beats;                      // counts beats for the markers of the current burst
   int mark_frames;
+  int pass_beats;                      // beats taken in the current pass
+  int align_passes;
+  int merge_passes;
+  longint align_start_cycle;           // edge of the last first beat of an align pass
+  longint ready_rise_cycle;            // first edge with tready high after a reset
 
   always @(posedge clk) begin
     cycle++;
@@ -167,10 +172,16 @@ module qam_tb;
       presenting = 0;
       input_beats++;
       last_progress = cycle;
-      if (beat.user == 2'b01)
+      if (beat.user == 2'b01) begin
         mark_beats = 0;
-      if (beat.user == 2'b11)
+        align_start_cycle = cycle;
+        align_passes++;
+      end
+      if (beat.user == 2'b11) begin
         first_merge_beat_time = $realtime;
+        merge_passes++;
+      end
+      pass_beats = beat.user[0] ? 1 : pass_beats + 1;
       mark_beats++;
       if (!beat.user[1] && mark_beats == mark_frames * BEATS_PER_FRAME)
         last_align_beat_time = $realtime;
@@ -181,6 +192,8 @@ module qam_tb;
       void'(input_queue.pop_front());
       presenting = 0;
     end
+    if (s_tready === 1'b1 && rst_n && !loaded_seen)
+      ready_rise_cycle = cycle;
     if (s_tready === 1'b1 && rst_n)
       loaded_seen = 1;
     if (s_tvalid && !s_tready && loaded_seen)
@@ -366,8 +379,22 @@ module qam_tb;
   bit ring_stage2_last;
   bit ring_reset_armed;
   int ring_epoch;
+  int ring_outstanding;                 // accesses taken by the node and not yet returned
+  realtime ring_edge_time;
 
   always @(posedge ring_clk) begin
+    ring_edge_time = $realtime;
+
+    // Every access taken leaves the node exactly once, unless a ring reset drops it.
+    if (ring_out_valid === 1'b1 && ring_out_ready === 1'b1) begin
+      if (ring_outstanding == 0)
+        fail("ring response with no access outstanding");
+      else
+        ring_outstanding--;
+    end
+    if (ring_in_valid && ring_in_ready === 1'b1)
+      ring_outstanding++;
+
     if (!ring_stage2_last) begin
       reset_window_checks++;
       if (ring_in_ready !== 1'b0)
@@ -377,6 +404,7 @@ module qam_tb;
     end
     if (!ring_stage[2] && !ring_reset_armed) begin
       ring_epoch++;
+      ring_outstanding = 0;
       staged_blocks = DEFAULT_BLOCKS;
       staged_radius = DEFAULT_RADIUS;
       committed_blocks = DEFAULT_BLOCKS;
@@ -399,6 +427,11 @@ module qam_tb;
                    (ring_in_valid && !ring_in_ready) |=> (ring_in_valid
                    && $stable({ring_in_write, ring_in_done, ring_in_hops, ring_in_addr, ring_in_data})))
     else fail("bench ring input changed while stalled");
+
+  // The margin allows for clock insertion in a netlist run.
+  always @(ring_in_ready or ring_out_valid)
+    if ($realtime > 0 && $realtime - ring_edge_time > 2.0)
+      fail($sformatf("ring handshake output moved %0.1f ns after a ring_clk edge", $realtime - ring_edge_time));
 
   always @(posedge ring_clk)
     if (ring_stage == 3'b111 && loaded_seen && ($isunknown(ring_in_ready) || $isunknown(ring_out_valid)))
@@ -571,6 +604,32 @@ module qam_tb;
     ring_rst_n = 1'b1;
   endtask
 
+  // The new burst waits at the input through the reset, so its first beat is taken at the first edge
+  // with tready high. The old beats are dropped after E4, so low_cycles must be at least five.
+  task automatic reset_into_burst(int low_cycles, qam_scene scene, int blocks);
+    #(period_ns * real'(random.range(1, 99)) / 100.0);
+    rst_n = 1'b0;
+    repeat (4) @(posedge clk);
+    @(negedge clk);
+    input_queue.delete();
+    presenting = 0;
+    s_tvalid <= 1'b0;
+    queue_burst(scene, blocks, PASS_CLEAN, PASS_CLEAN, 0);
+    repeat (low_cycles - 4) @(posedge clk);
+    #(period_ns * real'(random.range(1, 99)) / 100.0);
+    rst_n = 1'b1;
+  endtask
+
+  // Release at a fixed time after a ring_clk edge.
+  task automatic ring_reset_at_phase(realtime phase);
+    @(posedge ring_clk);
+    #(phase);
+    ring_rst_n = 1'b0;
+    repeat (3) @(posedge ring_clk);
+    #(phase);
+    ring_rst_n = 1'b1;
+  endtask
+
   task automatic wait_loaded();
     int count;
     count = 0;
@@ -674,6 +733,58 @@ module qam_tb;
     if (tiles_out != 4)
       fail($sformatf("%0d tiles out, expected 4", tiles_out));
     $display("FIGURE input_stall_cycles %0d", stall_cycles);
+    test_commit_in_merge();
+  endtask
+
+  // Three-block bursts back to back, with five blocks and new radii committed late in the second
+  // merge pass. The commit is started 320 beats before the pass ends so that it reaches the clk domain
+  // near beat 5,500, while the last frames still wait for the warp.
+  task automatic test_commit_in_merge();
+    longint stalls_before;
+    int tiles_before;
+    int align_target;
+    int merge_target;
+    int write_beat;
+    int clear_beat;
+    bit [15:0] status;
+    int polls;
+    configure(3, 5, 3, 3);
+    write_blocks(5);
+    write_radius(16'h0124);
+    tiles_before = tiles_out;
+    stalls_before = stall_cycles;
+    align_target = align_passes + 2;
+    merge_target = merge_passes + 2;
+    queue_burst(moving_scene(4, -3, 1), 3, PASS_CLEAN, PASS_CLEAN, 0);
+    queue_burst(moving_scene(-5, 2, 1), 3, PASS_CLEAN, PASS_CLEAN, 0);
+    queue_burst(moving_scene(3, 5, 1), 5, PASS_CLEAN, PASS_CLEAN, 0);
+
+    while (!(align_passes == align_target && merge_passes == merge_target && pass_beats >= 5440))
+      @(posedge clk);
+    ring_write(ADDRESS_CONTROL, 16'h0001);
+    committed_blocks = staged_blocks;
+    committed_radius = staged_radius;
+    clk_blocks = committed_blocks;
+    clk_radius = committed_radius;
+    write_beat = pass_beats;
+    if (align_passes != align_target)
+      fail("the commit write returned after the next align pass started");
+
+    polls = 0;
+    do begin
+      ring_read(ADDRESS_STATUS, status);
+      polls++;
+    end while (status[STATUS_COMMIT_PENDING] && polls < 400);
+    if (status[STATUS_COMMIT_PENDING])
+      fail("COMMIT_PENDING never cleared");
+    clear_beat = (align_passes == align_target) ? pass_beats : 5760 + pass_beats;
+    $display("commit written by merge beat %0d, COMMIT_PENDING read low by beat %0d", write_beat, clear_beat);
+
+    wait_idle();
+    if (tiles_out != tiles_before + 3)
+      fail($sformatf("%0d tiles out around the commit, expected 3", tiles_out - tiles_before));
+    if (stall_cycles != stalls_before)
+      fail($sformatf("input stalled %0d cycles around the commit", stall_cycles - stalls_before));
   endtask
 
   task automatic test_edge();
@@ -751,6 +862,31 @@ module qam_tb;
       fail($sformatf("%0d zero tiles, expected 4", zero_tiles_out));
     if (tiles_out != 9)
       fail($sformatf("%0d tiles out, expected 9", tiles_out));
+    clear_status();
+
+    // tlast one beat early in frame 20 of the merge pass
+    queue_burst(moving_scene(5, 1, 1), 2, PASS_CLEAN, PASS_SHORT_FRAME, 20 * BEATS_PER_FRAME + 126);
+    queue_burst(moving_scene(-3, -4, 1), 2, PASS_CLEAN, PASS_CLEAN, 0);
+    queue_burst(moving_scene(2, -5, 0), 2, PASS_CLEAN, PASS_CLEAN, 0);
+    wait_idle();
+    wait_cycles(600);
+    check_status(3'b101, "short frame in the merge pass", 3'b101);
+    clear_status();
+
+    // A short first frame ends the align pass 41 beats after the previous merge pass, while that
+    // burst's last frames are still being warped. The rest of the burst is not sent.
+    queue_burst(moving_scene(-4, 3, 1), 2, PASS_CLEAN, PASS_CLEAN, 0);
+    queue_burst(moving_scene(3, 3, 0), 2, PASS_SHORT_FRAME, PASS_CLEAN, 40);
+    repeat (2 * 30 * BEATS_PER_FRAME - 87 - 41)
+      void'(input_queue.pop_back());
+    queue_burst(moving_scene(1, -2, 1), 2, PASS_CLEAN, PASS_CLEAN, 0);
+    wait_idle();
+    wait_cycles(600);
+    check_status(3'b101, "short frame at the start of an align pass");
+    if (zero_tiles_out != 6)
+      fail($sformatf("%0d zero tiles, expected 6", zero_tiles_out));
+    if (tiles_out != 15)
+      fail($sformatf("%0d tiles out, expected 15", tiles_out));
   endtask
 
   // L0 search of patch 0 starts about 200 cycles after a block's last beat, and patch 1's about 500.
@@ -825,6 +961,13 @@ module qam_tb;
       fail($sformatf("BURST_BLOCKS %0d after ring reset", data));
     ring_expect(ADDRESS_RADIUS, 16'hffff, DEFAULT_RADIUS, "SEARCH_RADIUS after ring reset");
 
+    // a write valid at the first edge after the release, then a read valid from the second
+    ring_reset_at_phase(5.0);
+    write_blocks(7);
+    ring_expect(ADDRESS_BLOCKS, 16'h003f, 16'd7, "BURST_BLOCKS written across the ring reset release");
+    ring_reset_at_phase(15.0);
+    ring_expect(ADDRESS_BLOCKS, 16'h003f, DEFAULT_BLOCKS, "BURST_BLOCKS read across the ring reset release");
+
     // the clk domain keeps blocks 2 and radii 4, 2, 2
     queue_burst(moving_scene(-3, 5, 1), 2, PASS_CLEAN, PASS_CLEAN, 0);
     wait_idle();
@@ -847,6 +990,22 @@ module qam_tb;
     wait_idle();
     if (tiles_out != 5)
       fail($sformatf("%0d tiles out, expected 5", tiles_out));
+
+    // rst_n in mid-traffic with another set staged, and a burst waiting at the input
+    configure(2, 4, 2, 2);
+    queue_burst(moving_scene(5, -2, 1), 2, PASS_CLEAN, PASS_CLEAN, 0);
+    wait_cycles(2500);
+    write_blocks(3);
+    write_radius(16'h0135);
+    reset_into_burst(6, moving_scene(-2, -4, 1), 2);
+    wait_idle();
+    if (align_start_cycle != ready_rise_cycle)
+      fail($sformatf("first beat after rst_n taken %0d edges after tready rose",
+                     align_start_cycle - ready_rise_cycle));
+    ring_expect(ADDRESS_BLOCKS, 16'h003f, 16'd3, "staged BURST_BLOCKS kept over rst_n in traffic");
+    ring_expect(ADDRESS_RADIUS, 16'h0337, 16'h0135, "staged SEARCH_RADIUS kept over rst_n in traffic");
+    if (tiles_out != 6)
+      fail($sformatf("%0d tiles out, expected 6", tiles_out));
   endtask
 
   task automatic test_ring();
@@ -990,6 +1149,13 @@ module qam_tb;
     ring_reset_armed = 0;
     ring_epoch = 0;
     ring_ready_percent = 0;
+    ring_outstanding = 0;
+    ring_edge_time = 0;
+    pass_beats = 0;
+    align_passes = 0;
+    merge_passes = 0;
+    align_start_cycle = 0;
+    ready_rise_cycle = 0;
     mark_beats = 0;
     mark_frames = 0;
     last_align_beat_time = 0;
