@@ -188,9 +188,15 @@ module vector_unit (
     end
   end
 
+  // Every write to part of a word selects it by a loop constant. A part-select with a variable base is
+  // netlisted as a select that can start below bit 0, and the simulator reads that select wrongly.
   always_ff @(posedge clk) begin
     if (vec_valid && armed) begin
-      vs_wdata[16 * vec_patch +: 16] <= {vec_dy, vec_dx};
+      for (int patch = 0; patch < 16; patch++) begin
+        if (vec_patch == 4'(patch)) begin
+          vs_wdata[16 * patch +: 16] <= {vec_dy, vec_dx};
+        end
+      end
     end
   end
 
@@ -446,11 +452,15 @@ module vector_unit (
 
   always_ff @(posedge clk) begin
     if (stage3_valid) begin
-      for (int component = 0; component < 2; component++) begin
-        if (stage3_negative[component]) begin
-          interp_vectors[16 * stage3_column + 8 * component +: 8] <= stage3_base[component] - 8'(stage3_rounded[component]);
-        end else begin
-          interp_vectors[16 * stage3_column + 8 * component +: 8] <= stage3_base[component] + 8'(stage3_rounded[component]);
+      for (int column = 0; column < 4; column++) begin
+        if (stage3_column == 2'(column)) begin
+          for (int component = 0; component < 2; component++) begin
+            if (stage3_negative[component]) begin
+              interp_vectors[16 * column + 8 * component +: 8] <= stage3_base[component] - 8'(stage3_rounded[component]);
+            end else begin
+              interp_vectors[16 * column + 8 * component +: 8] <= stage3_base[component] + 8'(stage3_rounded[component]);
+            end
+          end
         end
       end
     end

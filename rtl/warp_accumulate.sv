@@ -354,9 +354,15 @@ module warp_accumulate #(
     end
   end
 
+  // Each segment is written through a constant select. A variable base reaches the netlist as a select
+  // that starts below bit 0, which the simulator reads wrongly.
   always_ff @(posedge clk) begin
     if (read_valid) begin
-      increment[16 * read_column +: 16] <= segment_count;
+      for (int segment = 0; segment < 4; segment++) begin
+        if (read_column == 2'(segment)) begin
+          increment[16 * segment +: 16] <= segment_count;
+        end
+      end
       increment_first <= read_first;
     end
   end
