@@ -10,7 +10,7 @@ PIN        = taskset -c $(CPUS)
 include tools/tools.mk
 include flow/common.mk
 
-.PHONY: all ci pictures tile_bench param_runs reset_x synth floorplan global_place place abstract-qam_tile lock_design_bench clean FORCE
+.PHONY: all ci mutants pictures tile_bench param_runs reset_x synth floorplan global_place place abstract-qam_tile lock_design_bench clean FORCE
 all: place
 
 # PLATFORM FILES
@@ -141,15 +141,23 @@ layout_check-qam_top: $(R_qam_top)/3_place.odb
 	  openroad -no_init -no_splash -exit scripts/check_layout.tcl
 
 # Both levels run even when the first fails, so one CI run shows every failure.
+# The mutant draws of the two levels take about half an hour each, so the levels run side by side.
 lock_design_bench:
 	status=0; for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j 2 --only lock,design,bench --out $(BUILD)/signoff/$$level.ldb || status=1; \
 	done; exit $$status
+mutants:
+	mkdir -p $(BUILD)/signoff
+	pids=""; for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j 4 --only mutants --out $(BUILD)/signoff/$$level.mutants \
+	    > $(BUILD)/signoff/$$level.mutants.log 2>&1 & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for level in $(LEVELS); do tail -6 $(BUILD)/signoff/$$level.mutants.log; done; exit $$status
 
 # CI
 # Sign-off's source checks on both levels, the tile through global placement with its checks, equivalence
 # of that netlist with the RTL, sign-off's early run on both levels and the layout check.
-ci: tools_check lock_design_bench global_place-qam_tile equivalence-qam_tile early-qam_tile early-qam_top layout_check-qam_tile
+ci: tools_check lock_design_bench mutants global_place-qam_tile equivalence-qam_tile early-qam_tile early-qam_top layout_check-qam_tile
 
 # OWN TESTS
 # The tile bench compares every vector, the parameter runs cover CANDIDATES 2, 4 and 8, and the reset run

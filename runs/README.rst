@@ -1,0 +1,26 @@
+Runs
+====
+
+One row per run that decided something. Timing is at SS (0.63 V, 100 C) with ideal
+clocks, 5% derate and 30 ps setup uncertainty; overflow is the global placement's
+final density overflow. No run has reached the clock tree yet, so hold and DRC are
+not measured.
+
+=========  ====================  ==========  ========  ==========  ====  ========  =====  ==================  =================================
+Commit     Run                   Stage       WNS (ps)  TNS (ps)    Hold  Overflow  DRC    Area (um2)          Record
+=========  ====================  ==========  ========  ==========  ====  ========  =====  ==================  =================================
+8ce32b7    tile, C = 2 to 8      synthesis   met       --          --    --        --     2,615 to 3,972      Tile size and CANDIDATES
+(tree)     top, reference west   placement   -193.9    --          --    --        --     --                  Top floorplan, pyramid SRAM order
+(tree)     top, buffers west     placement   -45.1     -107        --    0.100     --     82,395              Top floorplan, pyramid SRAM order
+eb884c6    top RTL round 1       synthesis   -64       --          --    --        --     23,614              Top RTL, first timing round
+57d8fb8    qam_tile              placement   +61.7     0           --    0.0986    --     3,941 (60%)         Top placement, summer read register
+57d8fb8    qam_top               placement   -79.5     -1,134.6    --    0.0989    --     82,472 (63%)        Top placement, summer read register
+bee87e9    qam_tile              placement   +61.7     0           --    0.0986    --     3,941 (60%)         Top placement, summer read register
+bee87e9    qam_top               placement   +9.6      0           --    0.0990    --     82,763 (63%)        Top placement, summer read register
+(tree)     power, both levels    placement   --        --          --    --        --     --                  First power estimate
+=========  ====================  ==========  ========  ==========  ====  ========  =====  ==================  =================================
+
+"(tree)" marks trial runs on the working tree between commits, whose figures are
+not tied to one commit. Area of a placed level is the cell area with its
+utilization (the top's includes SRAMs and tiles). Hold, DRC and overflow after
+routing are open until the clock tree and routing exist.
