@@ -1,4 +1,5 @@
 PROJECT_DIR := $(CURDIR)
+FLOW_HOME   ?= /opt/orfs/flow
 BUILD       ?= build
 LEVELS       = qam_tile qam_top
 
