@@ -181,9 +181,10 @@ A second review of the plan found the four faults below.
      - Burst length and radii are sampled at the first beat of each align pass
        and travel with the burst through alignment, warp and readout. A commit
        during a burst applies from the next align pass.
-     - ``+test=bursts`` with new length and radii committed between
-       back-to-back bursts, every tile bit-exact on its own settings.
-       ``+test=ring`` for the commit. Test being added.
+     - ``+test=bursts``: two three-block bursts and a five-block burst back
+       to back, with five blocks and radii 4, 2, 1 committed during the second
+       burst's merge pass. Every tile is bit-exact on its own settings, with no
+       stall. Passes at 4aa4c58.
    * - DR-12
      - high
      - ``rst_n`` alone after software had committed non-default settings. The
@@ -193,9 +194,10 @@ A second review of the plan found the four faults below.
      - The ring domain keeps a committed copy that ``rst_n`` does not touch.
        After ``rst_n`` the ``clk`` domain asks for it, and ``tready`` stays low
        until it has been applied.
-     - ``+test=rst`` with non-default committed settings, the next burst
-       bit-exact on them, and a beat offered in the first cycle ``tready`` is
-       high. Test being added.
+     - ``+test=ring_reset``: settings committed, others staged, ``rst_n``
+       alone in mid-traffic, and the next align pass offered in the first cycle
+       that ``tready`` is high. That burst is bit-exact on the committed set and
+       the staged values read back unchanged. Passes at 4aa4c58.
    * - DR-13
      - high
      - A short frame in an align pass. ``frame_rx`` dropped beats up to the
@@ -206,10 +208,11 @@ A second review of the plan found the four faults below.
      - One abort cancels the burst's alignment, vectors, warp and
        accumulation, sets ``ABORTED`` and sends a tile of zero counts in the
        burst's place, so the denoiser's count stays correct.
-     - ``+test=malformed`` with a short frame and a misplaced ``tuser`` in each
-       pass. Aborted tiles are zero tiles in order and flagged, and the first
-       complete tile after recovery and every later tile are bit-exact.
-       Test being added.
+     - ``+test=malformed``: a short frame and a misplaced ``tuser`` in each
+       pass, ``tlast`` one beat early in frame 20 of a two-block merge pass, and
+       an align-pass error next to a finishing burst. Aborted tiles are zero
+       tiles in order and flagged, and every other tile is bit-exact. Passes at
+       4aa4c58.
    * - DR-14
      - medium
      - ``ring_rst_n`` alone while the ring master sends an access through the
@@ -219,6 +222,7 @@ A second review of the plan found the four faults below.
      - Valid and ready on each ring hop, with ``ring_in_ready`` a register held
        low from the second synchronizer stage while the node is in reset. The
        ``done`` bit marks an executed access.
-     - ``+test=ring_rst`` with an access held off during the reset and another
-       in the first ``ring_clk`` cycle after release. ``+test=ring``. Test
-       being added.
+     - ``+test=ring_reset``: a write and a read presented in the first
+       ``ring_clk`` cycles after release are held while ``ring_in_ready`` is low
+       and executed exactly once, and every run checks that no response comes
+       without an access outstanding. Passes at 4aa4c58.
