@@ -788,6 +788,12 @@ module qam_tb;
   endtask
 
   task automatic test_edge();
+    // motion past the search range, where the last candidate group of a level is partly empty
+    configure(3, 5, 3, 3);
+    queue_burst(moving_scene(-11, 30, 1), 3, PASS_CLEAN, PASS_CLEAN, 0);
+    queue_burst(moving_scene(30, -11, 1), 3, PASS_CLEAN, PASS_CLEAN, 0);
+    wait_idle();
+
     configure(2, 5, 3, 3);
     queue_burst(moving_scene(32, -32, 0), 2, PASS_CLEAN, PASS_CLEAN, 0);
     queue_burst(moving_scene(-32, 32, 0), 2, PASS_CLEAN, PASS_CLEAN, 0);
@@ -1008,6 +1014,65 @@ module qam_tb;
       fail($sformatf("%0d tiles out, expected 6", tiles_out));
   endtask
 
+  // PIPELINED RING ACCESSES
+  typedef struct packed {
+    logic        write;
+    logic        done;
+    logic [3:0]  hops;
+    logic [3:0]  addr;
+    logic [15:0] data;
+  } ring_item_t;
+
+  // Accesses are offered back to back while ring_out_ready is held low for the first cycles, so the
+  // node fills its output skid, its input register and its input skid before the first one leaves.
+  task automatic ring_pipeline(ring_item_t items[$], ring_item_t expected[$], int hold_cycles);
+    int count;
+    count = items.size();
+    ring_ready_percent = 100;
+    fork
+      begin
+        foreach (items[index]) begin
+          int wait_cycles;
+          @(negedge ring_clk);
+          ring_in_valid <= 1'b1;
+          {ring_in_write, ring_in_done, ring_in_hops, ring_in_addr, ring_in_data} <= items[index];
+          wait_cycles = 0;
+          do begin
+            @(posedge ring_clk);
+            wait_cycles++;
+          end while (ring_in_ready !== 1'b1 && wait_cycles < 200);
+          if (ring_in_ready !== 1'b1)
+            fail("ring_in_ready stayed low in a pipelined sequence");
+        end
+        @(negedge ring_clk);
+        ring_in_valid <= 1'b0;
+      end
+      begin
+        repeat (hold_cycles) @(posedge ring_clk);
+        ring_ready_percent = 0;
+      end
+      begin
+        int wait_cycles;
+        wait_cycles = 0;
+        for (int index = 0; index < count && wait_cycles < 400; ) begin
+          @(posedge ring_clk);
+          wait_cycles++;
+          if (ring_out_valid === 1'b1 && ring_out_ready === 1'b1) begin
+            ring_item_t seen;
+            seen = {ring_out_write, ring_out_done, ring_out_hops, ring_out_addr, ring_out_data};
+            if (seen !== expected[index])
+              fail($sformatf("pipelined ring access %0d returned write %b done %b hops %0d addr %h data %h, expected %b %b %0d %h %h",
+                             index, seen.write, seen.done, seen.hops, seen.addr, seen.data, expected[index].write,
+                             expected[index].done, expected[index].hops, expected[index].addr, expected[index].data));
+            index++;
+          end
+        end
+        if (wait_cycles >= 400)
+          fail("pipelined ring accesses did not all return");
+      end
+    join
+  endtask
+
   task automatic test_ring();
     bit [15:0] data;
     bit ok;
@@ -1018,6 +1083,22 @@ module qam_tb;
     ring_expect(ADDRESS_STATUS, 16'h003f, 16'h0020, "STATUS after reset");
     ring_expect(ADDRESS_ALIGN, 16'hffff, 16'h0, "ALIGN_CYCLES reset");
     ring_expect(ADDRESS_HANDOFF, 16'h000f, 16'h0, "HANDOFF_CYCLES reset");
+
+    // back-to-back accesses through the skid registers, every address even
+    begin
+      ring_item_t items [$];
+      ring_item_t expected [$];
+      items = '{{1'b0, 1'b0, 4'd0, ADDRESS_RADIUS, 16'h0}, {1'b0, 1'b0, 4'd0, ADDRESS_CONTROL, 16'h0},
+                {1'b1, 1'b0, 4'd3, 4'hA, 16'h1234}, {1'b0, 1'b0, 4'd0, ADDRESS_ALIGN, 16'h0},
+                {1'b0, 1'b0, 4'd0, 4'h6, 16'hffff}, {1'b0, 1'b0, 4'd0, ADDRESS_RADIUS, 16'h0},
+                {1'b0, 1'b1, 4'd0, 4'hC, 16'hbeef}, {1'b1, 1'b0, 4'd1, 4'h8, 16'h00f0}};
+      expected = '{{1'b0, 1'b1, 4'd0, ADDRESS_RADIUS, DEFAULT_RADIUS}, {1'b0, 1'b1, 4'd0, ADDRESS_CONTROL, 16'h0},
+                   {1'b1, 1'b0, 4'd2, 4'hA, 16'h1234}, {1'b0, 1'b1, 4'd0, ADDRESS_ALIGN, 16'h0},
+                   {1'b0, 1'b1, 4'd0, 4'h6, 16'h0}, {1'b0, 1'b1, 4'd0, ADDRESS_RADIUS, DEFAULT_RADIUS},
+                   {1'b0, 1'b1, 4'd0, 4'hC, 16'hbeef}, {1'b1, 1'b0, 4'd0, 4'h8, 16'h00f0}};
+      ring_pipeline(items, expected, 12);
+    end
+    ring_ready_percent = 30;
 
     // refused values
     write_blocks(0);
