@@ -1178,6 +1178,37 @@ module qam_tb;
     wait_idle();
     if (tiles_out != bursts)
       fail($sformatf("%0d tiles out, expected %0d", tiles_out, bursts));
+    test_narrow_radii();
+  endtask
+
+  // Fixed narrow radii with leftward motion, so that the first and the closing groups of a level
+  // decide the vectors of the top-left patches.
+  task automatic test_narrow_radii();
+    int radii [6][3];
+    int velocity [6];
+    bit [15:0] handoff_cycles;
+    int tiles_before;
+    radii = '{'{0, 2, 0}, '{0, 3, 0}, '{2, 0, 0}, '{1, 1, 1}, '{1, 1, 0}, '{5, 0, 3}};
+    velocity = '{-34, -34, -68, -17, -17, -34};
+    tiles_before = tiles_out;
+    for (int index = 0; index < 6; index++) begin
+      configure(2, radii[index][0], radii[index][1], radii[index][2]);
+      ring_write(ADDRESS_HANDOFF, 16'h0001);
+      wait_cycles(400);
+      queue_burst(moving_scene(velocity[index], 0, 0), 2, PASS_CLEAN, PASS_CLEAN, 0);
+      wait_idle();
+      wait_cycles(400);
+      ring_read(ADDRESS_HANDOFF, handoff_cycles);
+      $display("radii %0d %0d %0d: HANDOFF_CYCLES %0d", radii[index][0], radii[index][1], radii[index][2],
+               handoff_cycles[3:0]);
+
+      // An L1 radius of 0 starts the first L1 candidate row at window row 3, past the nine cycles of
+      // the default radii, so the longest hand-off is the L2 to L1 one.
+      if (radii[index][1] == 0 && radii[index][2] == 3 && (handoff_cycles[3:0] < 10 || handoff_cycles[3:0] > 11))
+        fail($sformatf("HANDOFF_CYCLES %0d at L1 radius 0, expected 10 or 11", handoff_cycles[3:0]));
+    end
+    if (tiles_out != tiles_before + 6)
+      fail($sformatf("%0d tiles out at narrow radii, expected 6", tiles_out - tiles_before));
   endtask
 
   // WATCHDOG
