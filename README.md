@@ -60,7 +60,7 @@ Closed at commit bee87e9 (layout figures) and 5a20827 (bench and mutants):
 
 Open:
 
-- The tile level's mutant check catches 23 of 30 mutants over all modules, against
+- The tile level's mutant check catches 24 of 30 mutants over all modules, against
   85%; it stands in `signoff/pending`. The top's passes (26 of 30, and 17 of 20 in
   control logic) at commit 5a20827.
 - Clock trees, hold, routing, GDS and the whole sign-off run of both levels, with
