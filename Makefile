@@ -51,7 +51,7 @@ define orfs
 	  $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile do-$$step \
 	    DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/config.mk PROJECT_DIR=$(PROJECT_DIR) WORK_HOME=. \
 	    NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' FLOW_SDC=$(abspath $(SDC_$(1))) \
-	    SDC_FILE=$(abspath $(SDC_$(1))) VERILOG_FILES=$(abspath $(BUILD)/$(1)/synth.v) \
+	    SDC_FILE=$(abspath $(SDC_$(1))) LEVEL_SDC=$(abspath $(SDC_$(1))) VERILOG_FILES=$(abspath $(BUILD)/$(1)/synth.v) \
 	    TILE_VIEWS=$(abspath $(TILE_VIEWS)) $(PNR_VARS) $(3) || exit 1; \
 	done)
 endef
@@ -91,29 +91,57 @@ $(BUILD)/$(1)/place.sig: FORCE $$(R_$(1))/3_3_place_gp.odb
 $$(R_$(1))/3_place.odb: $(BUILD)/$(1)/place.sig
 	$$(call orfs,$(1),3_4_place_resized 3_5_place_dp 3_place 3_place.sdc)
 
+$(BUILD)/$(1)/cts.sig: FORCE $$(R_$(1))/3_place.odb
+	$$(call signature,$$(filter-out FORCE,$$^) $$(SDC_$(1)) flow/$(1)/route.mk flow/cts_setup.tcl flow/cts_repair.tcl $$(CTS_SCRIPTS_$(1)),)
+$$(R_$(1))/4_cts.odb: $(BUILD)/$(1)/cts.sig
+	$$(call orfs,$(1),4_1_cts 4_cts)
+
+$(BUILD)/$(1)/grt.sig: FORCE $$(R_$(1))/4_cts.odb
+	$$(call signature,$$(filter-out FORCE,$$^) flow/$(1)/route.mk $$(GRT_SCRIPTS_$(1)),)
+$$(R_$(1))/5_1_grt.odb: $(BUILD)/$(1)/grt.sig
+	$$(call orfs,$(1),5_1_grt)
+
+$(BUILD)/$(1)/route.sig: FORCE $$(R_$(1))/5_1_grt.odb
+	$$(call signature,$$(filter-out FORCE,$$^) flow/$(1)/route.mk,)
+$$(R_$(1))/5_route.odb: $(BUILD)/$(1)/route.sig
+	$$(call orfs,$(1),5_2_route 5_3_fillcell 5_route 5_route.sdc)
+
+$(BUILD)/$(1)/final.sig: FORCE $$(R_$(1))/5_route.odb
+	$$(call signature,$$(filter-out FORCE,$$^) flow/$(1)/route.mk $$(FINAL_SCRIPTS_$(1)),)
+$$(R_$(1))/6_final.gds: $(BUILD)/$(1)/final.sig
+	$$(call orfs,$(1),6_1_fill 6_1_fill.sdc 6_final.sdc 6_report gds)
+
 $(BUILD)/$(1)/equivalence.sig: FORCE $$(R_$(1))/3_3_place_gp.odb
 	$$(call signature,$$(RTL_$(1)) $$(R_$(1))/3_3_place_gp.v $(EQUIV_INPUTS),)
 $(BUILD)/$(1)/equivalence/passed: $(BUILD)/$(1)/equivalence.sig
 	$$(call equivalence,$(1),$$(R_$(1))/3_3_place_gp.v)
 	touch $$@
 
-.PHONY: synth-$(1) floorplan-$(1) global_place-$(1) place-$(1) equivalence-$(1) early-$(1) layout_check-$(1)
+.PHONY: synth-$(1) floorplan-$(1) global_place-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) equivalence-$(1) early-$(1) layout_check-$(1)
 synth-$(1): $(BUILD)/$(1)/synth.v
 floorplan-$(1): $$(R_$(1))/2_floorplan.odb
 global_place-$(1): $$(R_$(1))/3_3_place_gp.odb
 place-$(1): $$(R_$(1))/3_place.odb
+cts-$(1): $$(R_$(1))/4_cts.odb
+grt-$(1): $$(R_$(1))/5_1_grt.odb
+route-$(1): $$(R_$(1))/5_route.odb
+final-$(1): $$(R_$(1))/6_final.gds
 equivalence-$(1): $(BUILD)/$(1)/equivalence/passed
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # TILE ABSTRACT
-# The top is floorplanned on the placed tile's LEF and slow Liberty, so its figures are estimates until the
-# routed tile's views replace them. Each corner's view is written in a session of its own, since one
-# session with several corners gives the fast view the slow clock-to-output. The step names its one view
-# typ, whatever the corner.
-$(TILE_VIEWS)/qam_tile.lef $(TILE_VIEWS)/qam_tile_slow.lib: $(R_qam_tile)/3_place.odb
+# The top is built on the routed tile's LEF and Liberty views, timed on its extracted parasitics. Each
+# corner's view is written in a session of its own, since one session with several corners gives the fast
+# view the slow clock-to-output. The views are written from the tile's final constraints without the
+# driving cell of its inputs, which the timing model would count into every arc; the step names its one
+# view typ, whatever the corner.
+$(TILE_VIEWS)/qam_tile.lef $(TILE_VIEWS)/qam_tile_slow.lib: $(R_qam_tile)/6_final.gds
+	grep -v '^set_driving_cell' $(R_qam_tile)/6_final.sdc > $(R_qam_tile)/6_abstract.sdc
+	cp $(R_qam_tile)/6_final.odb $(R_qam_tile)/6_abstract.odb
+	cp $(R_qam_tile)/6_final.spef $(R_qam_tile)/6_abstract.spef
 	for corner in WC:slow TC:typ BC:fast; do \
-	  $(call orfs,qam_tile,generate_abstract,ABSTRACT_SOURCE=3_place CORNER=$${corner%:*}) && \
+	  $(call orfs,qam_tile,generate_abstract,ABSTRACT_SOURCE=6_abstract CORNERS= CORNER=$${corner%:*}) && \
 	  mv $(TILE_VIEWS)/qam_tile_typ.lib $(TILE_VIEWS)/qam_tile_$${corner#*:}.lib.new || exit 1; \
 	done
 	for view in slow typ fast; do mv $(TILE_VIEWS)/qam_tile_$$view.lib.new $(TILE_VIEWS)/qam_tile_$$view.lib; done

@@ -4,15 +4,10 @@ set core [$block getCoreArea]
 
 proc um { value } { return [expr { round($value * $::dbu) }] }
 
-# Snaps a location to the site grid and fixes the instance there, its bounding box starting at x y.
+# Places a macro with its bounding box starting at x y. The placer moves it onto the site grid and puts its
+# pins on the routing tracks, which a mirrored copy would otherwise miss.
 proc place { inst x y orient } {
-  set site [um 0.054]
-  set row [um 0.27]
-  set core $::core
-  set x [expr { [$core xMin] + round(([um $x] - [$core xMin]) / double($site)) * $site }]
-  set y [expr { [$core yMin] + round(([um $y] - [$core yMin]) / double($row)) * $row }]
-  $inst setOrient $orient
-  $inst setLocation $x $y
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   $inst setPlacementStatus FIRM
 }
 

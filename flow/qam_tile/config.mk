@@ -4,3 +4,4 @@ export DESIGN_NICKNAME = qam_tile
 include $(PROJECT_DIR)/flow/common.mk
 include $(PROJECT_DIR)/flow/qam_tile/floorplan.mk
 include $(PROJECT_DIR)/flow/qam_tile/place.mk
+include $(PROJECT_DIR)/flow/qam_tile/route.mk

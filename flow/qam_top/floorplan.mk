@@ -9,8 +9,8 @@ export GDS_ALLOW_EMPTY = fake.*
 export CORE_MARGIN     = 1.08
 export TILE_CHANNEL    = 12
 export SIDE_COLUMN     = 26
-export PORT_CHANNEL    = 16
-export MIDDLE_CHANNEL  = 20
+export PORT_CHANNEL    = 24
+export MIDDLE_CHANNEL  = 36
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/top_size.tcl
 
 # SRAM ROWS
@@ -18,9 +18,9 @@ export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/top_size.tcl
 # pin edge, which is the left edge in R0, faces the channel. Rows run west to east with the data flow.
 # Buffers A (banks 2 and 3) and B (banks 4 and 5) stand one above the other at the west end of the
 # pyramid group, so the summer's L1 and L2 builds reach all four from the middle channel between them.
-export PAIR_CHANNEL = 14
+export PAIR_CHANNEL = 24
 export PAIR_GAP     = 6
-export BAND_START   = 90
+export BAND_START   = 60
 export NORTH_SRAMS  = u_pyramid_banks.g_bank[2].* u_pyramid_banks.g_bank[3].* \
                       u_pyramid_banks.g_bank[0].* u_pyramid_banks.g_bank[1].* \
                       u_frame_buffer.g_file[0].* u_frame_buffer.g_file[1].* \

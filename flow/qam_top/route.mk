@@ -1,0 +1,25 @@
+# CORNERS
+# Timing repair sees setup at SS and hold at FF. The SRAMs have one view for both.
+export CORNERS        = slow fast
+export SRAM_VIEWS     = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_VIEWS) $(TILE_VIEWS)/qam_tile_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_VIEWS) $(TILE_VIEWS)/qam_tile_fast.lib
+
+# CLOCK TREE
+# An H-tree from the clock pin to the eight tiles and a delayed root for the top's own registers, with the
+# tree builder below that root and the clock gates. The SRAM clock pins join the register tree's leaves.
+export HTREE_BUFFER           = BUFx16f_ASAP7_75t_L
+export REGISTER_DELAY_BUFFER  = BUFx4f_ASAP7_75t_L
+export REGISTER_DELAY_STAGES  = 2
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# The tree builder spends skew on data paths unless a limit bounds it, and the clock budget leaves little.
+export CTS_ARGS               = -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -max_skew 40
+export PRE_CTS_TCL            = $(FLOW_DIR)/top_clock_tree.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/top_clock_attach.tcl
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 0
+
+# ROUTING
+export SKIP_INCREMENTAL_REPAIR = 0
+export FASTROUTE_TCL = $(FLOW_DIR)/top_fastroute.tcl

@@ -1,0 +1,70 @@
+# SRAM CLOCK PINS
+# An SRAM clock pin loads a net like 50 flops, so each gets a buffer of its own at the level of the leaf
+# buffers of its own tree. The buffer stands at the pin and is fed from the net that feeds the nearest leaf
+# buffer, so that the SRAM is clocked with the registers around it.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set count 0
+foreach entry $::sram_clock_pins {
+  lassign $entry inst_name pin_name root
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set driver [[$block findInst [lindex $root 0]] findITerm [lindex $root 1]]
+
+  # Leaf buffers of the tree below the pin's old driver
+  set leaves {}
+  set queue [list [$driver getNet]]
+  while { [llength $queue] } {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach load [$net getITerms] {
+      if { ![$load isInputSignal] } { continue }
+      set inst [$load getInst]
+      if { ![string match BUF* [[$inst getMaster] getName]] || [string match clk_sram_buffer_* [$inst getName]] } { continue }
+      set below 0
+      foreach output [$inst getITerms] {
+        if { [$output isOutputSignal] } {
+          lappend queue [$output getNet]
+          foreach sink [[$output getNet] getITerms] {
+            if { [$sink isInputSignal] && ![string match BUF* [[[$sink getInst] getMaster] getName]] } { set below 1 }
+          }
+        }
+      }
+      if { $below } { lappend leaves $inst }
+    }
+  }
+
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 1e18
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] x y
+    set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
+    if { $distance < $best_distance } {
+      set best_distance $distance
+      set best $leaf
+    }
+  }
+  if { $best eq "" } {
+    error "SRAM clock $inst_name/$pin_name: no leaf buffer below [lindex $root 0]"
+  }
+
+  set feed ""
+  foreach input [$best getITerms] {
+    if { [$input isInputSignal] } { set feed [$input getNet] }
+  }
+  set net [odb::dbNet_create $block clk_sram_$count]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block [$best getMaster] clk_sram_buffer_$count]
+  $buffer setLocation [expr { $pin_x - [[$best getMaster] getWidth] }] $pin_y
+  $buffer setPlacementStatus PLACED
+  foreach pin [$buffer getITerms] {
+    if { [$pin isInputSignal] } { $pin connect $feed }
+    if { [$pin isOutputSignal] } { $pin connect $net }
+  }
+  $iterm connect $net
+  puts "SRAM clock $inst_name/$pin_name fed beside leaf [$best getName], [expr { $best_distance / $dbu }] um away"
+  incr count
+}
+detailed_placement
+
+source $::env(FLOW_DIR)/cts_repair.tcl
