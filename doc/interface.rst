@@ -327,7 +327,19 @@ backpressure.
 
 Without contention the top serves a request as follows. ``req_valid`` high in
 the cycle after edge t gives the first window rows and the first patch beat on
-the buses in the cycle after edge t+3. A tile must reach its first SAD of the
-next level within 9 cycles of its last SAD of the level before, without
-contention, at the default radii. At an L1 or L0 radius below 3 the first
-candidate row starts lower in the window, and the hand-off takes up to 11 cycles.
+the buses in the cycle after edge t+3. The rows then follow in consecutive
+cycles, one on each bus, and the patch beats one a cycle. A tile must reach its
+first SAD of the next level within 9 cycles of its last SAD of the level before,
+without contention, at the default radii. At a smaller radius the first
+candidate row starts lower in the window and waits for later rows, so the
+hand-off takes the cycles below. ``HANDOFF_CYCLES`` shows the longest of those
+recorded.
+
+========================  ==========  ==========
+Radius of the next level  L2 to L1    L1 to L0
+========================  ==========  ==========
+3                         9           9
+2                         10          9
+1                         10          10
+0                         11          10
+========================  ==========  ==========

@@ -67,3 +67,14 @@ model = ["rtl/models/fakeram7_64x256.sv"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
+
+# COVERAGE EXCLUSIONS
+[[coverage.exclude]]
+module = "tile_ctrl"
+text = ["if (two_rows && group_end >= span + span) begin"]
+reason = "at CANDIDATES = 4 a group ends a second whole candidate row only at span 3 from column 2 on, and at span 3 the groups start at columns 0, 0 and 1"
+
+[[coverage.exclude]]
+module = "tile_ctrl"
+text = ["if (state == DRAIN && level_last_e && level != LEVEL_L0 && !window_complete) begin"]
+reason = "the top sends a window's rows two a cycle without a gap, and the last candidate-cycle of an L2 or L1 level needs row 8 or later, so rows 12 and 13 are in before that level ends four cycles later"

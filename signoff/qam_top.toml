@@ -95,3 +95,30 @@ name = "qam_tile"
 lef = "$tile_views/qam_tile.lef"
 gds = "$tile_views/6_final.gds"
 lib = { slow = "$tile_views/qam_tile_slow.lib", typical = "$tile_views/qam_tile_typ.lib", fast = "$tile_views/qam_tile_fast.lib" }
+
+# COVERAGE EXCLUSIONS
+[[coverage.exclude]]
+module = "tile_ctrl"
+text = ["if (two_rows && group_end >= span + span) begin"]
+reason = "at CANDIDATES = 4 a group ends a second whole candidate row only at span 3 from column 2 on, and at span 3 the groups start at columns 0, 0 and 1"
+
+[[coverage.exclude]]
+module = "tile_ctrl"
+text = ["if (state == DRAIN && level_last_e && level != LEVEL_L0 && !window_complete) begin"]
+reason = "the top sends a window's rows two a cycle without a gap, and the last candidate-cycle of an L2 or L1 level needs row 8 or later, so rows 12 and 13 are in before that level ends four cycles later"
+
+
+[[coverage.exclude]]
+module = "merge_readout"
+text = ["if (buffer_state[fill_buffer] == FILLING) begin"]
+reason = "burst_done and merge_abort come only from a merge pass that has begun and not ended, and the buffer that it fills stays FILLING until one of them"
+
+[[coverage.exclude]]
+module = "vector_unit"
+text = ["default: begin"]
+reason = "the interpolation state has seven codes in three bits, and no input leads to the eighth"
+
+[[coverage.exclude]]
+module = "window_fetch"
+text = ["tile_bits[t] = (tile_x1[t] > 8'd46) ? 9'd28", "tile_bits[t] = (tile_x0[t] > 8'd86) ? 9'd24"]
+reason = "a window request carries a vector whose patch lies inside the image at the level before, so an L1 or L0 window reaches at most 3 pixels past an edge and always overlaps the image"

@@ -148,7 +148,7 @@ module qam_tb;
   qam_stream_model stream;
   longint input_beats;
   longint stall_cycles;
-  bit loaded_seen;
+  bit loaded_seen = 1'b0;
   longint cycle;
   longint last_progress;
   realtime last_align_beat_time;
@@ -275,8 +275,9 @@ module qam_tb;
   int tready_mode;                      // 0 always, 1 single-cycle drops, 2 random
   int vector_max;
 
+  // Outputs are judged from the first load after reset, since a netlist starts from any state.
   always @(posedge clk) begin
-    if (m_tvalid && m_tready) begin
+    if (loaded_seen && m_tvalid && m_tready) begin
       last_progress = cycle;
       if (stream.closed.size() == 0) begin
         fail("output beat with no tile expected");
@@ -344,11 +345,16 @@ module qam_tb;
   realtime reset_rise_time;
   int reset_window_checks;
 
-  always @(posedge rst_n)
+  // A netlist starts from any state, so the windows are judged from the first release of rst_n on.
+  bit clk_started = 1'b0;
+
+  always @(posedge rst_n) begin
     reset_rise_time = $realtime;
+    clk_started = 1;
+  end
 
   always @(posedge clk) begin
-    if (!clk_stage2_last) begin
+    if (!clk_stage2_last && clk_started) begin
       reset_window_checks++;
       if (s_tready !== 1'b0)
         fail($sformatf("s_axis_frame_tready %b inside the reset window", s_tready));
@@ -382,11 +388,17 @@ module qam_tb;
   int ring_outstanding;                 // accesses taken by the node and not yet returned
   realtime ring_edge_time;
 
+  // A netlist starts from any state, so the ring's outputs are judged from the first release of ring_rst_n.
+  bit ring_started = 1'b0;
+
+  always @(posedge ring_rst_n)
+    ring_started = 1;
+
   always @(posedge ring_clk) begin
     ring_edge_time = $realtime;
 
     // Every access taken leaves the node exactly once, unless a ring reset drops it.
-    if (ring_out_valid === 1'b1 && ring_out_ready === 1'b1) begin
+    if (ring_started && ring_out_valid === 1'b1 && ring_out_ready === 1'b1) begin
       if (ring_outstanding == 0)
         fail("ring response with no access outstanding");
       else
@@ -395,7 +407,7 @@ module qam_tb;
     if (ring_in_valid && ring_in_ready === 1'b1)
       ring_outstanding++;
 
-    if (!ring_stage2_last) begin
+    if (!ring_stage2_last && ring_started) begin
       reset_window_checks++;
       if (ring_in_ready !== 1'b0)
         fail($sformatf("ring_in_ready %b inside the ring reset window", ring_in_ready));
@@ -671,8 +683,9 @@ module qam_tb;
       fail("the input stalled in the sustained workload");
     if (align_cycles == 0 || align_cycles > 1400)
       fail($sformatf("ALIGN_CYCLES %0d outside 1 to 1,400", align_cycles));
-    if (handoff_cycles[3:0] == 0 || handoff_cycles[3:0] > 9)
-      fail($sformatf("HANDOFF_CYCLES %0d outside 1 to 9", handoff_cycles[3:0]));
+    if (handoff_cycles[3:0] != 4'(handoff_expected(1, 3)))
+      fail($sformatf("HANDOFF_CYCLES %0d at the default radii, expected %0d", handoff_cycles[3:0],
+                     handoff_expected(1, 3)));
     if (vector_max < 4)
       fail("workload vectors are trivial");
     $display("FIGURE idle_start_ns %0d", longint'($realtime));
@@ -1181,15 +1194,25 @@ module qam_tb;
     test_narrow_radii();
   endtask
 
+  // Hand-off of a window served without waiting, into level 1 (L1) or 0 (L0) at the given radius. The
+  // first candidate row needs window rows up to 3 - radius, one more at L1, and the rows come two a cycle.
+  function automatic int handoff_expected(int level, int radius);
+    return 9 + (3 - radius + (level == 1 ? 1 : 0)) / 2;
+  endfunction
+
   // Fixed narrow radii with leftward motion, so that the first and the closing groups of a level
   // decide the vectors of the top-left patches.
   task automatic test_narrow_radii();
     int radii [6][3];
     int velocity [6];
+    bit recorded [6];
+    int into_l1;
+    int into_l0;
     bit [15:0] handoff_cycles;
     int tiles_before;
     radii = '{'{0, 2, 0}, '{0, 3, 0}, '{2, 0, 0}, '{1, 1, 1}, '{1, 1, 0}, '{5, 0, 3}};
     velocity = '{-34, -34, -68, -17, -17, -34};
+    recorded = '{0, 1, 0, 0, 0, 1};
     tiles_before = tiles_out;
     for (int index = 0; index < 6; index++) begin
       configure(2, radii[index][0], radii[index][1], radii[index][2]);
@@ -1202,10 +1225,14 @@ module qam_tb;
       $display("radii %0d %0d %0d: HANDOFF_CYCLES %0d", radii[index][0], radii[index][1], radii[index][2],
                handoff_cycles[3:0]);
 
-      // An L1 radius of 0 starts the first L1 candidate row at window row 3, past the nine cycles of
-      // the default radii, so the longest hand-off is the L2 to L1 one.
-      if (radii[index][1] == 0 && radii[index][2] == 3 && (handoff_cycles[3:0] < 10 || handoff_cycles[3:0] > 11))
-        fail($sformatf("HANDOFF_CYCLES %0d at L1 radius 0, expected 10 or 11", handoff_cycles[3:0]));
+      // The register holds one of the two hand-off figures, or 0 where every window waited. In the
+      // second and the last setting some windows are served at once, so the longer figure must show.
+      into_l1 = handoff_expected(1, radii[index][1]);
+      into_l0 = handoff_expected(0, radii[index][2]);
+      if (handoff_cycles[3:0] != 0 && handoff_cycles[3:0] != 4'(into_l1) && handoff_cycles[3:0] != 4'(into_l0))
+        fail($sformatf("HANDOFF_CYCLES %0d, expected 0, %0d or %0d", handoff_cycles[3:0], into_l1, into_l0));
+      if (recorded[index] && handoff_cycles[3:0] != 4'(into_l1 > into_l0 ? into_l1 : into_l0))
+        fail($sformatf("HANDOFF_CYCLES %0d, expected the longer hand-off", handoff_cycles[3:0]));
     end
     if (tiles_out != tiles_before + 6)
       fail($sformatf("%0d tiles out at narrow radii, expected 6", tiles_out - tiles_before));
