@@ -31,6 +31,7 @@ RTL_qam_tile     ?= $(call design_files,qam_tile)
 RTL_qam_top      ?= $(call design_files,qam_top)
 SDC_qam_tile     ?= constraints/qam_tile_func.sdc
 SDC_qam_top      ?= constraints/qam_top_func.sdc
+SHIFT_SDC_qam_top = constraints/qam_top_shift.sdc
 SIGNOFF_SDC_DIR  ?= /opt/signoff
 MACRO_LIBS_qam_top = $(SRAM_LIBS) $(TILE_VIEWS)/qam_tile_slow.lib
 BLACKBOXES_qam_top = qam_tile
@@ -51,7 +52,7 @@ define orfs
 	  $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile do-$$step \
 	    DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/config.mk PROJECT_DIR=$(PROJECT_DIR) WORK_HOME=. \
 	    NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' FLOW_SDC=$(abspath $(SDC_$(1))) \
-	    SDC_FILE=$(abspath $(SDC_$(1))) LEVEL_SDC=$(abspath $(SDC_$(1))) VERILOG_FILES=$(abspath $(BUILD)/$(1)/synth.v) \
+	    SDC_FILE=$(abspath $(SDC_$(1))) LEVEL_SDC=$(abspath $(SDC_$(1))) LEVEL_SHIFT_SDC=$(abspath $(SHIFT_SDC_$(1))) VERILOG_FILES=$(abspath $(BUILD)/$(1)/synth.v) \
 	    TILE_VIEWS=$(abspath $(TILE_VIEWS)) $(PNR_VARS) $(3) || exit 1; \
 	done)
 endef
@@ -61,6 +62,10 @@ FLOORPLAN_SCRIPTS_qam_tile = flow/tile_size.tcl flow/scan_cells.tcl flow/scan_sw
 FLOORPLAN_SCRIPTS_qam_top  = flow/scan_cells.tcl flow/scan_swap.tcl flow/top_size.tcl flow/top_macros.tcl flow/top_pdn.tcl
 PLACE_SCRIPTS_qam_tile     = flow/tile_clock_root.tcl flow/tile_pins.tcl flow/scan_stitch.tcl flow/placement_checks.tcl
 PLACE_SCRIPTS_qam_top      = flow/top_pins.tcl flow/scan_stitch.tcl flow/placement_checks.tcl
+# Sign-off extracts the top afresh, and the flow's own extraction stops on any short that routing leaves, so
+# the top's final step writes its layout without parasitics. The GDS merge takes in the routed tile.
+FINAL_VARS_qam_top         = RCX_RULES= ADDITIONAL_GDS=$(abspath $(TILE_VIEWS))/6_final.gds
+CTS_SCRIPTS_qam_top        = flow/top_clock_tree.tcl flow/top_clock_attach.tcl
 FLOORPLAN_DEPS_qam_top     = $(TILE_VIEWS)/qam_tile.lef $(TILE_VIEWS)/qam_tile_slow.lib
 SYNTH_DEPS_qam_top         = $(TILE_VIEWS)/qam_tile_slow.lib
 
@@ -92,7 +97,7 @@ $$(R_$(1))/3_place.odb: $(BUILD)/$(1)/place.sig
 	$$(call orfs,$(1),3_4_place_resized 3_5_place_dp 3_place 3_place.sdc)
 
 $(BUILD)/$(1)/cts.sig: FORCE $$(R_$(1))/3_place.odb
-	$$(call signature,$$(filter-out FORCE,$$^) $$(SDC_$(1)) flow/$(1)/route.mk flow/cts_setup.tcl flow/cts_repair.tcl $$(CTS_SCRIPTS_$(1)),)
+	$$(call signature,$$(filter-out FORCE,$$^) $$(SDC_$(1)) $$(SHIFT_SDC_$(1)) flow/$(1)/route.mk flow/cts_setup.tcl flow/cts_repair.tcl $$(CTS_SCRIPTS_$(1)),)
 $$(R_$(1))/4_cts.odb: $(BUILD)/$(1)/cts.sig
 	$$(call orfs,$(1),4_1_cts 4_cts)
 
@@ -109,7 +114,7 @@ $$(R_$(1))/5_route.odb: $(BUILD)/$(1)/route.sig
 $(BUILD)/$(1)/final.sig: FORCE $$(R_$(1))/5_route.odb
 	$$(call signature,$$(filter-out FORCE,$$^) flow/$(1)/route.mk $$(FINAL_SCRIPTS_$(1)),)
 $$(R_$(1))/6_final.gds: $(BUILD)/$(1)/final.sig
-	$$(call orfs,$(1),6_1_fill 6_1_fill.sdc 6_final.sdc 6_report gds)
+	$$(call orfs,$(1),6_1_fill 6_1_fill.sdc 6_final.sdc 6_report gds,$$(FINAL_VARS_$(1)))
 
 $(BUILD)/$(1)/equivalence.sig: FORCE $$(R_$(1))/3_3_place_gp.odb
 	$$(call signature,$$(RTL_$(1)) $$(R_$(1))/3_3_place_gp.v $(EQUIV_INPUTS),)
@@ -173,7 +178,7 @@ layout_check-qam_top: $(R_qam_top)/3_place.odb
 # The mutant draws of the two levels take about half an hour each, so the levels run side by side.
 lock_design_bench:
 	status=0; for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j 2 --only lock,design,bench --out $(BUILD)/signoff/$$level.ldb || status=1; \
+	  signoff run signoff/$$level.toml -j 2 --only lock,design,bench,coverage --out $(BUILD)/signoff/$$level.ldb || status=1; \
 	done; exit $$status
 mutants:
 	mkdir -p $(BUILD)/signoff
@@ -184,7 +189,7 @@ mutants:
 	for level in $(LEVELS); do tail -6 $(BUILD)/signoff/$$level.mutants.log; done; exit $$status
 
 # CI
-# Sign-off's source checks on both levels, the tile through global placement with its checks, equivalence
+# Sign-off's source checks and coverage on both levels, the tile through global placement with its checks, equivalence
 # of that netlist with the RTL, sign-off's early run on both levels and the layout check.
 ci: tools_check lock_design_bench mutants global_place-qam_tile equivalence-qam_tile early-qam_tile early-qam_top layout_check-qam_tile
 
@@ -197,6 +202,78 @@ param_runs:
 	OUT=$(BUILD)/param_runs scripts/param_runs.sh
 reset_x:
 	scripts/reset_x.sh . $(BUILD)/reset_x
+
+# OWN LAYOUT CHECKS
+# Scan shift through every chain of the final netlists, SLVT share, floorplan figures, the bump plan that
+# sign-off feeds the top's grid from, and static IR at 1.25 times full load from sign-off's drop figures.
+TOP_LEFS = $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(TILE_VIEWS)/qam_tile.lef
+.PHONY: scan_shift-qam_tile scan_shift-qam_top vt_share floorplan_figures-qam_tile floorplan_figures-qam_top bumps ir_scaled
+scan_shift-qam_tile:
+	$(PIN) scripts/scan_shift.sh qam_tile $(BUILD)/scan_shift/qam_tile $(R_qam_tile)/6_final.v
+scan_shift-qam_top:
+	$(PIN) scripts/scan_shift.sh qam_top $(BUILD)/scan_shift/qam_top $(R_qam_top)/6_final.v $(R_qam_tile)/6_final.v
+vt_share:
+	python3 scripts/vt_share.py $(R_qam_tile)/6_final.def $(R_qam_top)/6_final.def
+floorplan_figures-qam_tile:
+	LEVEL=qam_tile DEF=$(R_qam_tile)/6_final.def TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
+	  openroad -no_init -no_splash -exit scripts/floorplan_figures.tcl
+floorplan_figures-qam_top:
+	LEVEL=qam_top DEF=$(R_qam_top)/6_final.def TECH_LEF=$(TECH_LEF) CELL_LEFS="$(TOP_LEFS)" \
+	  openroad -no_init -no_splash -exit scripts/floorplan_figures.tcl
+bumps:
+	python3 scripts/bump_plan.py $(R_qam_top)/6_final.def signoff/qam_top.bumps.toml
+ir_scaled:
+	python3 scripts/ir_scaled.py $(BUILD)/signoff/qam_tile/report.json $(BUILD)/signoff/qam_top/report.json
+
+# FLAT TIMING
+# Both levels' netlists and sign-off's parasitics, each tile copy by its own path, at SS and FF in both
+# modes, with the clock insertion and skew over every flop and SRAM of both levels.
+SIGNOFF_OUT = $(BUILD)/signoff
+flat_timing = CORNER=$(1) MODE=$(2) TOP_NETLIST=$(SIGNOFF_OUT)/qam_top/layout/final.v \
+	  TILE_NETLIST=$(SIGNOFF_OUT)/qam_tile/layout/final.v \
+	  TOP_SPEF=$(SIGNOFF_OUT)/qam_top/parasitics/$(shell echo $(1) | tr a-z A-Z).spef \
+	  TILE_SPEF=$(SIGNOFF_OUT)/qam_tile/parasitics/$(shell echo $(1) | tr a-z A-Z).spef \
+	  $(PIN) $(TIMING_TOOL) -no_init -exit scripts/flat_timing.tcl > $(BUILD)/flat_timing/$(1)_$(2).log 2>&1; \
+	  status=$$?; grep -E "^(FAIL|FLAT TIMING|setup|hold|insertion|skew)" $(BUILD)/flat_timing/$(1)_$(2).log; exit $$status
+.PHONY: flat_timing
+flat_timing:
+	mkdir -p $(BUILD)/flat_timing
+	status=0; \
+	for run in ss:func ss:shift ff:func ff:shift; do \
+	  $(MAKE) --no-print-directory flat_timing-$${run%:*}-$${run#*:} || status=1; \
+	done; exit $$status
+flat_timing-%:
+	mkdir -p $(BUILD)/flat_timing
+	$(call flat_timing,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)))
+
+TIMING_TOOL ?= sta
+
+# POWER
+# Activity of the workload's three windows on the RTL, applied to both levels' final netlists with sign-off's
+# parasitics, at SS and TT, with the SRAMs by the specification's rule.
+.PHONY: power
+power:
+	$(PIN) scripts/power_activity.sh $(BUILD)/power/activity
+	FLOW_HOME=$(FLOW_HOME) $(PIN) python3 scripts/power_estimate.py --activity $(BUILD)/power/activity \
+	  --scope power_top.u_bench.dut --top-sdc constraints/qam_top_func.sdc \
+	  --top-netlist $(SIGNOFF_OUT)/qam_top/layout/final.v --tile-netlist $(SIGNOFF_OUT)/qam_tile/layout/final.v \
+	  --top-spef $(SIGNOFF_OUT)/qam_top/parasitics/TT.spef --tile-spef $(SIGNOFF_OUT)/qam_tile/parasitics/TT.spef \
+	  --tool "$(TIMING_TOOL)" --out $(BUILD)/power/final
+
+# SIGN-OFF
+# Every level from this checkout to GDS, a whole sign-off run on each level, tile first, and then the
+# project's own checks. Each step runs even when one before it fails, so that one run shows every miss.
+OWN_CHECKS = scan_shift-qam_tile scan_shift-qam_top reset_x flat_timing power ir_scaled vt_share \
+	     floorplan_figures-qam_tile floorplan_figures-qam_top
+.PHONY: signoff own_checks
+signoff:
+	$(MAKE) --no-print-directory final-qam_top
+	status=0; \
+	signoff run signoff/qam_tile.toml -j 4 || status=1; \
+	signoff run signoff/qam_top.toml -j 4 -D tile_views=$(TILE_VIEWS) || status=1; \
+	$(MAKE) --no-print-directory -k own_checks || status=1; \
+	exit $$status
+own_checks: $(OWN_CHECKS)
 
 # PICTURES
 # The committed pictures in doc/images are made by this target from the placed DEFs.

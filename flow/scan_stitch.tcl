@@ -49,7 +49,7 @@ proc chain_head { block tiles chain } {
   set latch [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_LOCKUP)] scan_lockup_$chain]
   [$latch findITerm D] connect $net
   [$latch findITerm CLK] connect [[$tile findITerm clk] getNet]
-  set net [odb::dbNet_create $block scan_lockup_$chain]
+  set net [odb::dbNet_create $block scan_lockup_${chain}_q]
   [$latch findITerm Q] connect $net
   return $net
 }

@@ -139,7 +139,7 @@ foreach x $column_x index { 0 1 2 3 } {
 # The chain makes up the tiles' own insertion, so that the top's registers meet the tiles' flops.
 set input $centre
 for { set stage 0 } { $stage < $::env(REGISTER_DELAY_STAGES) } { incr stage } {
-  set output [odb::dbNet_create $block clk_register_delay_$stage]
+  set output [odb::dbNet_create $block clk_register_delay_${stage}_out]
   lappend htree_nets $output
   lappend htree_insts [clock_buffer clk_register_delay_$stage $delay_master $input $output $centre_x [expr { $centre_y + round(2 * $dbu) }]]
   set input $output

@@ -35,9 +35,10 @@ set bottom [expr { [$core yMin] / $dbu }]
 set top [expr { [$core yMax] / $dbu }]
 set tile_width [expr { [[[lindex $tiles 0] getMaster] getWidth] / $dbu }]
 set tile_height [expr { [[[lindex $tiles 0] getMaster] getHeight] / $dbu }]
-# The tile pitch is rounded down to whole sites, so no channel grows past its setting.
-set site 0.054
-set pitch [expr { floor(($tile_width + $::env(TILE_CHANNEL)) / $site + 1e-6) * $site }]
+# The tile pitch is rounded down to 0.432 um, a whole number of sites (0.054) and of the pin layer's tracks
+# (0.048), so that the placer's snap to tracks moves every tile alike and no channel grows past its setting.
+set grid 0.432
+set pitch [expr { floor(($tile_width + $::env(TILE_CHANNEL)) / $grid + 1e-6) * $grid }]
 foreach inst $tiles index [lsearch -all $tiles *] {
   set x [expr { $left + $::env(SIDE_COLUMN) + ($index % 4) * $pitch }]
   if { $index < 4 } {
@@ -56,13 +57,13 @@ foreach { row patterns } [list north $::env(NORTH_SRAMS) south $::env(SOUTH_SRAM
   set x [expr { $left + $::env(BAND_START) }]
   foreach { west east } $patterns {
     set pair {}
-    foreach pattern [list $west $east] orient { MY R0 } {
+    foreach pattern [list $west $east] orient $::env(PAIR_ORIENTS) gap [list $::env(PAIR_CHANNEL) $::env(PAIR_GAP)] {
       set inst [find_one $pattern]
       set width [expr { [[$inst getMaster] getWidth] / $dbu }]
       set height [expr { [[$inst getMaster] getHeight] / $dbu }]
       set y [expr { $row eq "north" ? $band_top - $height : $band_bottom }]
       place $inst $x $y $orient
-      set x [expr { $x + $width + ($orient eq "MY" ? $::env(PAIR_CHANNEL) : $::env(PAIR_GAP)) }]
+      set x [expr { $x + $width + $gap }]
     }
   }
 }

@@ -1,4 +1,4 @@
-include = "signoff/qam_top.limits.toml"
+include = ["signoff/qam_top.limits.toml", "signoff/qam_top.bumps.toml"]
 design = "designs/qam_top.json"
 
 [vars]

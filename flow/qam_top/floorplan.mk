@@ -10,7 +10,7 @@ export CORE_MARGIN     = 1.08
 export TILE_CHANNEL    = 12
 export SIDE_COLUMN     = 26
 export PORT_CHANNEL    = 24
-export MIDDLE_CHANNEL  = 36
+export MIDDLE_CHANNEL  = 40
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/top_size.tcl
 
 # SRAM ROWS
@@ -18,9 +18,10 @@ export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/top_size.tcl
 # pin edge, which is the left edge in R0, faces the channel. Rows run west to east with the data flow.
 # Buffers A (banks 2 and 3) and B (banks 4 and 5) stand one above the other at the west end of the
 # pyramid group, so the summer's L1 and L2 builds reach all four from the middle channel between them.
-export PAIR_CHANNEL = 24
+export PAIR_ORIENTS = MY R0
+export PAIR_CHANNEL = 30
 export PAIR_GAP     = 6
-export BAND_START   = 60
+export BAND_START   = 50
 export NORTH_SRAMS  = u_pyramid_banks.g_bank[2].* u_pyramid_banks.g_bank[3].* \
                       u_pyramid_banks.g_bank[0].* u_pyramid_banks.g_bank[1].* \
                       u_frame_buffer.g_file[0].* u_frame_buffer.g_file[1].* \
@@ -32,7 +33,7 @@ export SOUTH_SRAMS  = u_pyramid_banks.g_bank[4].* u_pyramid_banks.g_bank[5].* \
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/top_macros.tcl
 
 # KEEP-OUTS
-export MACRO_HALO          = 2
+export MACRO_HALO          = 3
 export MACRO_ROWS_HALO_X   = $(MACRO_HALO)
 export MACRO_ROWS_HALO_Y   = $(MACRO_HALO)
 export MACRO_PLACE_HALO    = $(MACRO_HALO) $(MACRO_HALO)

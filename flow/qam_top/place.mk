@@ -1,4 +1,4 @@
-export PLACE_DENSITY = 0.6
+export PLACE_DENSITY = 0.55
 
 # SCAN
 # Each top chain k runs through chain k mod 2 of tile k div 2 first, so the top's own flops follow a

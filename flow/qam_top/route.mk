@@ -23,3 +23,4 @@ export SETUP_SLACK_MARGIN     = 0
 # ROUTING
 export SKIP_INCREMENTAL_REPAIR = 0
 export FASTROUTE_TCL = $(FLOW_DIR)/top_fastroute.tcl
+
