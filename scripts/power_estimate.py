@@ -5,6 +5,7 @@ import os
 import re
 import subprocess
 import sys
+import time
 
 WORKLOADS = ("full", "merge", "idle")
 TILES = tuple(f"u_tile_{index}" for index in range(8))
@@ -123,6 +124,12 @@ def window(nets, scope, clock, period):
     return (values["TC"] // 2) * period
 
 
+def write_lines(name, lines):
+    with open(name, "w") as stream:
+        stream.write("\n".join(lines) + "\n")
+    return name
+
+
 def top_key(key):
     # Inside a tile only its ports count at the top, where the tile is a block.
     parts = key.split(".")
@@ -131,6 +138,7 @@ def top_key(key):
 
 # TOOL RUN
 def run_level(arguments, level, design, sdc, lefs, activity_files, macro_libs, blocks, log):
+    # design maps the tool's variables to the netlist files, a DEF or the final netlists and their SPEFs.
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
     library = os.path.join(platform, "lib", "NLDM")
 
@@ -151,7 +159,6 @@ def run_level(arguments, level, design, sdc, lefs, activity_files, macro_libs, b
         "POWER_LEFS": " ".join([os.path.join(platform, "lef", "asap7_tech_1x_201209.lef"),
                                 os.path.join(platform, "lef", "asap7sc7p5t_28_L_1x_220121a.lef"),
                                 os.path.join(platform, "lef", "asap7sc7p5t_28_SL_1x_220121a.lef")] + lefs),
-        "POWER_DEF": design,
         "POWER_SDC": sdc,
         "POWER_RC": os.path.join(platform, "setRC.tcl"),
         "POWER_SRAM_CELLS": " ".join(SRAM_RULE),
@@ -161,14 +168,18 @@ def run_level(arguments, level, design, sdc, lefs, activity_files, macro_libs, b
         "POWER_VOLTAGES": " ".join(f"{corner} {VOLTAGES[corner]}" for corner in CORNERS),
         "POWER_ACTIVITY": " ".join(activity_files),
         "POWER_RESULT": result,
+        "POWER_TOP_MODULE": "qam_top",
+        "POWER_TILE_MODULE": "qam_tile",
     })
-    for name in [design, sdc] + lefs + macro_libs:
+    environment.update(design)
+    for name in list(design.values()) + [sdc] + lefs + macro_libs:
         if not os.path.isfile(name):
             raise PowerError(f"missing input {name}")
     if os.path.exists(result):
         os.remove(result)
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "power_estimate.tcl")
-    command = arguments.tool.split() + ["-no_init", "-exit", script]
+    tool = arguments.tool or ("sta" if "POWER_TOP_NETLIST" in design else "openroad")
+    command = tool.split() + ["-no_init", "-exit", script]
     with open(log, "w") as stream:
         status = subprocess.run(command, env=environment, stdout=stream, stderr=subprocess.STDOUT).returncode
     if status != 0 or not os.path.isfile(result):
@@ -184,6 +195,7 @@ def read_result(path):
     power = {}
     matches = {}
     srams = []
+    steps = []
     with open(path) as stream:
         for line in stream:
             fields = line.split()
@@ -196,7 +208,9 @@ def read_result(path):
                 matches[fields[1]] = tuple(int(value) for value in fields[2:5])
             elif fields[0] == "sram":
                 srams.append((fields[1], fields[2]))
-    return power, matches, srams
+            elif fields[0] == "time":
+                steps.append((" ".join(fields[2:]), float(fields[1])))
+    return power, matches, srams, steps
 
 
 # SRAM RULE
@@ -217,24 +231,40 @@ def sram_power(nets, seconds, scope, srams):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Power of both levels from the placed netlists and simulated activity")
+    parser = argparse.ArgumentParser(
+        description="Power of both levels from the placed or final netlists and simulated activity")
     parser.add_argument("--activity", required=True, help="folder with full.saif, merge.saif and idle.saif")
     parser.add_argument("--scope", required=True, help="instance of qam_top in the dumps, such as qam_tb.dut")
-    parser.add_argument("--tile-def", required=True)
-    parser.add_argument("--tile-sdc", required=True)
-    parser.add_argument("--top-def", required=True)
     parser.add_argument("--top-sdc", required=True)
-    parser.add_argument("--tile-lef", required=True)
-    parser.add_argument("--tile-lib", required=True)
+    placed = parser.add_argument_group("placed netlists, each level on its own")
+    placed.add_argument("--tile-def")
+    placed.add_argument("--tile-sdc")
+    placed.add_argument("--top-def")
+    placed.add_argument("--tile-lef")
+    placed.add_argument("--tile-lib")
+    final = parser.add_argument_group("final netlists with extracted parasitics, both levels flat")
+    final.add_argument("--top-netlist")
+    final.add_argument("--tile-netlist")
+    final.add_argument("--top-spef")
+    final.add_argument("--tile-spef")
     parser.add_argument("--clock", default="clk")
     parser.add_argument("--period-ns", type=float, default=1.0)
-    parser.add_argument("--tool", default=os.environ.get("POWER_TOOL", "openroad"))
+    parser.add_argument("--tool", default=os.environ.get("POWER_TOOL"),
+                        help="command that runs the Tcl; sta for the final netlists, openroad otherwise")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
+    placed_inputs = ("tile_def", "tile_sdc", "top_def", "tile_lef", "tile_lib")
+    final_inputs = ("top_netlist", "tile_netlist", "top_spef", "tile_spef")
+    final_mode = any(getattr(arguments, name) for name in final_inputs)
+    needed = final_inputs if final_mode else placed_inputs
+    missing = [name for name in needed if not getattr(arguments, name)]
+    if missing:
+        parser.error("also give " + ", ".join("--" + name.replace("_", "-") for name in missing))
 
     try:
         if "FLOW_HOME" not in os.environ:
             raise PowerError("FLOW_HOME is not set")
+        steps = []
         os.makedirs(arguments.out, exist_ok=True)
         period = arguments.period_ns * 1e-9
         library = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lib", "NLDM")
@@ -243,37 +273,63 @@ def main():
                      for master in SRAM_RULE]
 
         # ACTIVITY FILES
+        # The placed run takes one file for the top and one for each tile copy. The flat run of the final netlists
+        # takes one file, in which the names inside a tile start with its instance.
         dumps = {}
         tile_files = []
         top_files = []
+        flat_files = []
         for workload in WORKLOADS:
+            started = time.monotonic()
             nets = read_saif(os.path.join(arguments.activity, f"{workload}.saif"))
             seconds = window(nets, arguments.scope, arguments.clock, period)
             dumps[workload] = (seconds, nets)
             print(f"{workload}: {seconds * 1e9:.0f} ns, {len(nets)} nets")
-            lines = activities(nets, seconds, period, arguments.scope, top_key)
-            if not lines:
+            top_lines = activities(nets, seconds, period, arguments.scope, top_key)
+            if not top_lines:
                 raise PowerError(f"{workload}: nothing under scope {arguments.scope}")
-            name = os.path.join(arguments.out, f"{workload}.top.act")
-            with open(name, "w") as stream:
-                stream.write("\n".join(lines) + "\n")
-            top_files.append(name)
+            tile_lines = {}
             for tile in TILES:
-                lines = activities(nets, seconds, period, f"{arguments.scope}.{tile}", lambda key: True)
-                if not lines:
+                tile_lines[tile] = activities(nets, seconds, period, f"{arguments.scope}.{tile}", lambda key: True)
+                if not tile_lines[tile]:
                     raise PowerError(f"{workload}: nothing under scope {arguments.scope}.{tile}")
-                name = os.path.join(arguments.out, f"{workload}.{tile}.act")
-                with open(name, "w") as stream:
-                    stream.write("\n".join(lines) + "\n")
-                tile_files.append(name)
+            if final_mode:
+                lines = list(top_lines)
+                for tile in TILES:
+                    lines += [f"{tile}/{line}" for line in tile_lines[tile]]
+                flat_files.append(write_lines(os.path.join(arguments.out, f"{workload}.act"), lines))
+            else:
+                top_files.append(write_lines(os.path.join(arguments.out, f"{workload}.top.act"), top_lines))
+                for tile in TILES:
+                    tile_files.append(write_lines(os.path.join(arguments.out, f"{workload}.{tile}.act"),
+                                                  tile_lines[tile]))
+            steps.append((f"activity {workload}", time.monotonic() - started))
 
         # LOGIC POWER OF BOTH LEVELS
-        tile_power, tile_matches, _ = run_level(
-            arguments, "qam_tile", arguments.tile_def, arguments.tile_sdc, [], tile_files, [], [],
-            os.path.join(arguments.out, "qam_tile.log"))
-        top_power, top_matches, srams = run_level(
-            arguments, "qam_top", arguments.top_def, arguments.top_sdc, sram_lefs + [arguments.tile_lef],
-            top_files, sram_libs + [arguments.tile_lib], ["qam_tile"], os.path.join(arguments.out, "qam_top.log"))
+        if final_mode:
+            design = {"POWER_TOP_NETLIST": arguments.top_netlist, "POWER_TILE_NETLIST": arguments.tile_netlist,
+                      "POWER_TOP_SPEF": arguments.top_spef, "POWER_TILE_SPEF": arguments.tile_spef}
+            started = time.monotonic()
+            top_power, top_matches, srams, tool_steps = run_level(
+                arguments, "qam_top", design, arguments.top_sdc, [], flat_files, sram_libs, [],
+                os.path.join(arguments.out, "flat.log"))
+            steps += [(f"  {name}", seconds) for name, seconds in tool_steps]
+            steps.append(("flat run of both levels", time.monotonic() - started))
+            tile_power, tile_matches = top_power, {}
+        else:
+            started = time.monotonic()
+            tile_power, tile_matches, _, tool_steps = run_level(
+                arguments, "qam_tile", {"POWER_DEF": arguments.tile_def}, arguments.tile_sdc, [], tile_files, [],
+                [], os.path.join(arguments.out, "qam_tile.log"))
+            steps += [(f"  {name}", seconds) for name, seconds in tool_steps]
+            steps.append(("tile run", time.monotonic() - started))
+            started = time.monotonic()
+            top_power, top_matches, srams, tool_steps = run_level(
+                arguments, "qam_top", {"POWER_DEF": arguments.top_def}, arguments.top_sdc,
+                sram_lefs + [arguments.tile_lef], top_files, sram_libs + [arguments.tile_lib], ["qam_tile"],
+                os.path.join(arguments.out, "qam_top.log"))
+            steps += [(f"  {name}", seconds) for name, seconds in tool_steps]
+            steps.append(("top run", time.monotonic() - started))
         if len(srams) != 16:
             raise PowerError(f"expected 16 SRAM macros in the top, found {len(srams)}")
         for label, (matched, missed, _) in list(tile_matches.items()) + list(top_matches.items()):
@@ -299,8 +355,12 @@ def main():
                     "clock": tile_clock + top["clock_wire"],
                     "total": tiles + top["total"] + sram,
                 }
+        source = ("final netlists of both levels, flat, with extracted parasitics and the clock tree, whose power is"
+                  " in the tiles and the top, so the clock column holds the clock ports' nets alone" if final_mode
+                  else "placed netlists of each level, with estimated wires and ideal clocks")
         lines = ["Power estimate (mW): eight tiles and the top's logic with their clock wires, the SRAM rule,",
                  "the total, and of the total the logic leakage and the clock wires",
+                 f"Netlists: {source}",
                  "",
                  f"{'workload':10} {'corner':6} {'tiles':>8} {'top':>8} {'SRAMs':>8} {'total':>8} "
                  f"{'leakage':>8} {'clock':>8} {'ratio':>7}"]
@@ -312,18 +372,25 @@ def main():
                 lines.append(f"{workload:10} {corner:6} {figure['tiles']:8.2f} {figure['top']:8.2f} "
                              f"{figure['sram']:8.2f} {figure['total']:8.2f} {figure['leakage']:8.2f} "
                              f"{figure['clock']:8.2f} {ratio:>7}")
-        full_ss = figures[("full", "ss")]["total"]
-        merge_pct = 100 * figures[("merge", "ss")]["total"] / full_ss
-        idle_pct = 100 * figures[("idle", "ss")]["total"] / full_ss
+        # The limits bind at SS. TT is reported beside them.
+        lines.append("")
+        ratios = {}
+        for corner in CORNERS:
+            full = figures[("full", corner)]["total"]
+            ratios[corner] = {workload: 100 * figures[(workload, corner)]["total"] / full
+                              for workload in ("merge", "idle")}
+            lines += [f"merge only at {corner.upper()} {ratios[corner]['merge']:.1f}% of full load, "
+                      f"limit {MERGE_LIMIT_PCT:.0f}%, margin {MERGE_LIMIT_PCT - ratios[corner]['merge']:.1f} points",
+                      f"idle at {corner.upper()} {ratios[corner]['idle']:.1f}% of full load, "
+                      f"limit {IDLE_LIMIT_PCT:.0f}%, margin {IDLE_LIMIT_PCT - ratios[corner]['idle']:.1f} points"]
+        merge_pct = ratios["ss"]["merge"]
+        idle_pct = ratios["ss"]["idle"]
         margin = MERGE_LIMIT_PCT - merge_pct
         frames = 4 if margin < MERGE_MARGIN_POINTS else 2
-        lines += ["",
-                  f"merge only at SS {merge_pct:.1f}% of full load, limit {MERGE_LIMIT_PCT:.0f}%, "
-                  f"margin {margin:.1f} points",
-                  f"idle at SS {idle_pct:.1f}% of full load, limit {IDLE_LIMIT_PCT:.0f}%, "
-                  f"margin {IDLE_LIMIT_PCT - idle_pct:.1f} points",
-                  f"warp frames per read-modify-write: {frames} "
+        lines += [f"warp frames per read-modify-write: {frames} "
                   f"({'under' if frames == 4 else 'at least'} {MERGE_MARGIN_POINTS:.0f} points of margin)"]
+        lines += ["", "Time of each step (s)"] + [f"{name:32} {seconds:8.1f}" for name, seconds in steps]
+        timing = len(lines)
         for label, (matched, missed, ports) in sorted(list(tile_matches.items()) + list(top_matches.items())):
             lines.append(f"match {label} {matched} matched {missed} by group mean {ports} ports unmatched")
         lines += report
@@ -331,7 +398,7 @@ def main():
         lines.append("POWER PASS" if passed else "POWER FAIL")
         with open(os.path.join(arguments.out, "power_estimate.rpt"), "w") as stream:
             stream.write("\n".join(lines) + "\n")
-        print("\n".join(lines[:18]))
+        print("\n".join(lines[:timing]))
         print(lines[-1])
         return 0 if passed else 1
     except PowerError as error:

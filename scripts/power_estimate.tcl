@@ -1,3 +1,15 @@
+set final [info exists ::env(POWER_TOP_NETLIST)]
+set start_time [clock milliseconds]
+set step_time $start_time
+set step_times {}
+
+proc step_done {step} {
+  set now [clock milliseconds]
+  lappend ::step_times [list $step [expr {($now - $::step_time) / 1000.0}]]
+  puts [format "power: %s took %.1f s" $step [expr {($now - $::step_time) / 1000.0}]]
+  set ::step_time $now
+}
+
 # LIBRARIES
 # The macros have typical views only, so the same file stands in at both corners.
 define_corners ss tt
@@ -12,13 +24,55 @@ foreach lib $::env(POWER_MACRO_LIBS) {
   read_liberty -corner tt $lib
 }
 
-# PLACED DESIGN
-foreach lef $::env(POWER_LEFS) {
-  read_lef $lef
+step_done liberty
+
+# DESIGN
+# The final netlists of both levels are linked flat, with each tile copy under its instance. The SDC comes before the
+# parasitics, so that its port loads are part of the annotated nets. The top's SPEF is read first, because a tile's
+# port net joins the network of the top net that it meets, and a later read of the top would drop that part.
+set tiles {}
+if {$final} {
+  read_verilog $::env(POWER_TOP_NETLIST)
+  read_verilog $::env(POWER_TILE_NETLIST)
+  link_design $::env(POWER_TOP_MODULE)
+  set tiles [get_cells -quiet * -filter "ref_name == $::env(POWER_TILE_MODULE)"]
+  if {![llength $tiles]} {
+    error "no instance of $::env(POWER_TILE_MODULE) in $::env(POWER_TOP_MODULE)"
+  }
+  foreach tile $tiles {
+    if {![get_property $tile is_hierarchical]} {
+      error "[get_full_name $tile] is not linked to the tile netlist"
+    }
+  }
+  read_sdc $::env(POWER_SDC)
+  set_propagated_clock [all_clocks]
+  step_done netlists
+  read_spef $::env(POWER_TOP_SPEF)
+  foreach tile $tiles {
+    read_spef -path [get_full_name $tile] $::env(POWER_TILE_SPEF)
+  }
+  step_done parasitics
+
+  # Up to 1,000 drivers may lack parasitics, because adder outputs that drive nothing are left out of some
+  # extractions. A tile copy without its SPEF leaves about 20,000.
+  with_output_to_variable annotation { report_parasitic_annotation }
+  if {![regexp {Found (\d+) unannotated drivers\.} $annotation -> unannotated]
+      || ![regexp {Found (\d+) partially unannotated drivers\.} $annotation -> partial]} {
+    error "unread annotation report: $annotation"
+  }
+  puts "power: $unannotated drivers without parasitics, $partial partly annotated"
+  if {$unannotated + $partial > 1000} {
+    error "$unannotated drivers without parasitics and $partial partly annotated"
+  }
+} else {
+  foreach lef $::env(POWER_LEFS) {
+    read_lef $lef
+  }
+  read_def $::env(POWER_DEF)
+  read_sdc $::env(POWER_SDC)
+  source $::env(POWER_RC)
+  step_done placed_design
 }
-read_def $::env(POWER_DEF)
-read_sdc $::env(POWER_SDC)
-source $::env(POWER_RC)
 
 # PINS TO ANNOTATE
 # Every flop, clock gate and macro output and every data input port takes its activity from the simulation.
@@ -34,7 +88,15 @@ foreach clock [all_clocks] {
 set flops {}
 set macros {}
 set sram_instances {}
-foreach cell [get_cells *] {
+set tile_names [lmap tile $tiles {get_full_name $tile}]
+set tile_cells [dict create]
+foreach cell [get_cells -hierarchical *] {
+  if {[get_property $cell is_hierarchical]} {
+    continue
+  }
+  if {[regexp {^([^/]+)/} [get_full_name $cell] -> region] && $region in $tile_names} {
+    dict lappend tile_cells $region $cell
+  }
   set master [get_property $cell ref_name]
   if {$master in $sram_cells} {
     lappend sram_instances [get_full_name $cell]
@@ -61,15 +123,16 @@ foreach cell $flops {
     append key .GCLK
   }
   regsub {[.\[].*$} $name {} group
+  set region [expr {[regexp {^([^/]+)/} $name -> part] ? $part : "top"}]
   foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
     set inverted [string match QN [get_property $pin lib_pin_name]]
-    lappend targets [list $pin $key $inverted $group]
+    lappend targets [list $pin $key $inverted $group $region]
   }
 }
 foreach cell $macros {
   set name [get_full_name $cell]
   foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
-    lappend targets [list $pin $name.[get_property $pin lib_pin_name] 0 macro]
+    lappend targets [list $pin $name.[get_property $pin lib_pin_name] 0 macro top]
   }
 }
 set input_ports {}
@@ -80,20 +143,30 @@ foreach port [all_inputs] {
 }
 
 # CLOCK NETS
-# The placed netlist has no clock tree, and clocks stay ideal so that flops see ideal edges. The wire of each clock
-# net comes from a Steiner estimate with the clocks propagated. A net driven by a clock port is charged here in
-# full, because the power report charges a net to its driving cell and a port has none.
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+# A net driven by a clock port is charged here in full, because the power report charges a net to its driving cell
+# and a port has none. The final netlists have their clock tree, whose nets are charged to its buffers and gates.
+# The placed netlist has none, and clocks stay ideal so that flops see ideal edges. The wire of each of its clock
+# nets comes from a Steiner estimate with the clocks propagated.
+if {!$final} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
 set clock_nets {}
 foreach corner {ss tt} {
   set sta_corner [sta::find_scene $corner]
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
-      set net [get_nets -of_objects $source]
+      set net [get_nets -quiet -of_objects $source]
+      if {![llength $net] || $net eq "NULL"} {
+        # The Verilog reader gives a top-level port no net of its own, so the net is found by the port's name.
+        set net [get_nets [get_full_name $source]]
+      }
       set capacitance [sta::Net_capacitance $net $sta_corner max]
       lappend clock_nets [list $corner port [get_full_name $source] $capacitance [get_property $clock period]]
     }
+  }
+  if {$final} {
+    continue
   }
   foreach cell $flops {
     if {[string match $::env(POWER_CLOCK_GATE_CELLS) [get_property $cell ref_name]]} {
@@ -104,8 +177,10 @@ foreach corner {ss tt} {
     }
   }
 }
-unset_propagated_clock [all_clocks]
-estimate_parasitics -placement
+if {!$final} {
+  unset_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
 set clock_period [get_property [get_clocks $::env(POWER_MAIN_CLOCK)] period]
 
 proc clock_wire_power {clock_nets corner voltage activity clock_period} {
@@ -144,10 +219,11 @@ proc read_activity {file_name} {
 
 proc annotate {activity targets input_ports} {
   set sums [dict create]
-  set matched 0
+  set matched [dict create top 0]
+  set means [dict create top 0]
   set missed {}
   foreach target $targets {
-    lassign $target pin key inverted group
+    lassign $target pin key inverted group region
     if {[dict exists $activity $key]} {
       lassign [dict get $activity $key] toggles duty
       if {$inverted} {
@@ -156,17 +232,18 @@ proc annotate {activity targets input_ports} {
       set_power_activity -pins $pin -activity $toggles -duty $duty
       dict lappend sums $group $toggles
       dict lappend sums all $toggles
-      incr matched
+      dict incr matched $region
     } else {
-      lappend missed [list $pin $group]
+      lappend missed [list $pin $group $region]
     }
   }
   foreach miss $missed {
-    lassign $miss pin group
+    lassign $miss pin group region
     set key [expr {[dict exists $sums $group] ? $group : "all"}]
     set values [expr {[dict exists $sums $key] ? [dict get $sums $key] : {0.0}}]
     set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
     set_power_activity -pins $pin -activity $mean -duty 0.5
+    dict incr means $region
   }
   set ports_missed 0
   foreach port $input_ports {
@@ -182,7 +259,14 @@ proc annotate {activity targets input_ports} {
   foreach miss [lrange $missed 0 4] {
     puts "power: no signal for [get_full_name [lindex $miss 0]]"
   }
-  return [list $matched [llength $missed] $ports_missed]
+  set counts [dict create]
+  foreach region [lsort -unique [concat [dict keys $matched] [dict keys $means]]] {
+    dict incr matched $region 0
+    dict incr means $region 0
+    set ports [expr {$region eq "top" ? $ports_missed : 0}]
+    dict set counts $region [list [dict get $matched $region] [dict get $means $region] $ports]
+  }
+  return $counts
 }
 
 # POWER PER WORKLOAD AND CORNER
@@ -194,9 +278,15 @@ foreach name $sram_instances {
 foreach file_name $::env(POWER_ACTIVITY) {
   set label [file rootname [file tail $file_name]]
   set activity [read_activity $file_name]
-  lassign [annotate $activity $targets $input_ports] matched missed ports_missed
-  puts $result [list match $label $matched $missed $ports_missed]
-  puts "power: $label, $matched pins matched, $missed by group mean, $ports_missed input ports unmatched"
+  dict for {region count} [annotate $activity $targets $input_ports] {
+    lassign $count matched missed ports_missed
+    set name [expr {$final ? "$label.$region" : $label}]
+    puts $result [list match $name $matched $missed $ports_missed]
+    puts "power: $name, $matched pins matched, $missed by group mean, $ports_missed input ports unmatched"
+  }
+  step_done "annotation $label"
+
+  # In the final netlists each tile copy is reported on its own, and the top keeps the rest.
   foreach {corner voltage} $::env(POWER_VOLTAGES) {
     set sta_corner [sta::find_scene $corner]
     report_power -scene $corner
@@ -211,8 +301,31 @@ foreach file_name $::env(POWER_ACTIVITY) {
     set clock_wire [clock_wire_power $clock_nets $corner $voltage $activity $clock_period]
     set internal [expr {$internal - $macro_internal}]
     set leakage [expr {$leakage - $macro_leakage}]
+    # Each tile copy is the sum of its cells, because not every tool reports a hierarchical instance.
+    dict for {tile cells} $tile_cells {
+      set tile_internal 0.0
+      set tile_switching 0.0
+      set tile_leakage 0.0
+      foreach cell $cells {
+        lassign [sta::instance_power $cell $sta_corner] cell_internal cell_switching cell_leakage
+        set tile_internal [expr {$tile_internal + $cell_internal}]
+        set tile_switching [expr {$tile_switching + $cell_switching}]
+        set tile_leakage [expr {$tile_leakage + $cell_leakage}]
+      }
+      set tile_total [expr {$tile_internal + $tile_switching + $tile_leakage}]
+      puts $result "power $label.$tile $corner $tile_internal $tile_switching $tile_leakage $tile_total 0.0"
+      set internal [expr {$internal - $tile_internal}]
+      set switching [expr {$switching - $tile_switching}]
+      set leakage [expr {$leakage - $tile_leakage}]
+    }
     set total [expr {$internal + $switching + $leakage + $clock_wire}]
-    puts $result "power $label $corner $internal $switching $leakage $total $clock_wire"
+    set name [expr {$final ? "$label.top" : $label}]
+    puts $result "power $name $corner $internal $switching $leakage $total $clock_wire"
+    step_done "power $label $corner"
   }
+}
+foreach entry $step_times {
+  lassign $entry step seconds
+  puts $result "time $seconds $step"
 }
 close $result

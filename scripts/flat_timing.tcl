@@ -1,0 +1,316 @@
+# LIMITS
+set top_module qam_top
+set tile_module qam_tile
+set sram_cells {fakeram7_64x256 fakeregfile_128x64}
+set max_insertion_ps 590.0
+set max_skew_ps 100.0
+set max_unannotated 10          ;# drivers whose net lacks some or all parasitics
+set failures {}
+
+# HELPERS
+
+proc fail {text} {
+  lappend ::failures $text
+  puts "FAIL: $text"
+}
+
+proc stop {text} {
+  puts "FAIL: $text"
+  puts "FLAT TIMING FAIL"
+  exit 2
+}
+
+proc setting {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    stop "$name is not set"
+  }
+  return $::env($name)
+}
+
+proc input_file {name} {
+  set path [setting $name]
+  if {![file isfile $path] || ![file readable $path]} {
+    stop "$name names no readable file: $path"
+  }
+  return $path
+}
+
+proc elapsed {step} {
+  puts [format "time after %-22s %5d s" $step [expr {[clock seconds] - $::start_time}]]
+}
+set start_time [clock seconds]
+
+# CORNER AND MODE
+set corner [string tolower [setting CORNER]]
+set mode [setting MODE]
+if {$corner ni {ss ff}} {
+  stop "CORNER must be ss or ff, not $corner"
+}
+if {$mode ni {func shift}} {
+  stop "MODE must be func or shift, not $mode"
+}
+set sdc_file [file join [file dirname [file normalize [info script]]] .. constraints ${top_module}_$mode.sdc]
+if {![file isfile $sdc_file]} {
+  stop "no constraints for mode $mode: $sdc_file"
+}
+
+# PARASITICS OR DRY RUN
+set dry_run [expr {[info exists ::env(DRY_RUN)] && $::env(DRY_RUN) eq "1"}]
+if {$dry_run} {
+  puts "DRY RUN: no parasitics are read, so wire delays are zero and the figures below are no result"
+} else {
+  set top_spef [input_file TOP_SPEF]
+  set tile_spef [input_file TILE_SPEF]
+}
+set top_netlist [input_file TOP_NETLIST]
+set tile_netlist [input_file TILE_NETLIST]
+
+# LIBERTY
+# The SRAM views are typical only, so the same files serve both corners.
+set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+set lib_dir $flow_home/platforms/asap7/lib/NLDM
+set process [string toupper $corner]
+foreach vt {LVT SLVT} {
+  set libs [lsort [glob -nocomplain $lib_dir/asap7sc7p5t_*_${vt}_${process}_nldm_2*.lib*]]
+  if {![llength $libs]} {
+    stop "no $vt Liberty at $process in $lib_dir"
+  }
+  foreach lib $libs {
+    read_liberty $lib
+  }
+}
+foreach cell $sram_cells {
+  if {![file isfile $lib_dir/$cell.lib]} {
+    stop "no Liberty for $cell in $lib_dir"
+  }
+  read_liberty $lib_dir/$cell.lib
+}
+elapsed liberty
+
+# NETLISTS
+read_verilog $top_netlist
+read_verilog $tile_netlist
+link_design $top_module
+elapsed link
+
+set tiles [get_cells -quiet * -filter "ref_name == $tile_module"]
+if {![llength $tiles]} {
+  stop "no instance of $tile_module in $top_module"
+}
+foreach tile $tiles {
+  if {![get_property $tile is_hierarchical]} {
+    stop "[get_full_name $tile] is not linked to the netlist of $tile_module"
+  }
+}
+
+# A cell without Liberty becomes an empty box. Tap and filler cells have no pins in the netlist and are left so.
+set boxes {}
+foreach cell [get_cells -hierarchical *] {
+  if {![get_property $cell is_hierarchical] && [get_property $cell liberty_cell] in {"" NULL}
+      && [llength [get_pins -quiet -of_objects $cell]]} {
+    lappend boxes "[get_full_name $cell] ([get_property $cell ref_name])"
+  }
+}
+if {[llength $boxes]} {
+  stop "[llength $boxes] connected instances have no Liberty view, such as [lindex $boxes 0]"
+}
+set srams {}
+foreach cell $sram_cells {
+  foreach instance [get_cells -quiet -hierarchical * -filter "ref_name == $cell"] {
+    lappend srams [get_full_name $instance]
+  }
+}
+puts "design: [llength $tiles] copies of $tile_module, [llength $srams] SRAMs"
+elapsed check_netlist
+
+# PARASITICS
+# The top is read first. A tile's port net joins the network of the top net that it meets, and a later read of the
+# top would replace that network with the top's part alone.
+proc read_parasitics {} {
+  read_spef $::top_spef
+  foreach tile $::tiles {
+    read_spef -path [get_full_name $tile] $::tile_spef
+  }
+}
+if {!$dry_run} {
+  read_parasitics
+  elapsed parasitics
+}
+
+# CONSTRAINTS
+# The port budgets count from the mean clock arrival, which the SDC measures only once the tree is marked as built.
+# The parasitics are read again afterwards, because the SDC's set_load is not seen on nets annotated before it.
+if {!$dry_run} {
+  set ::clock_tree_built 1
+}
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+if {!$dry_run} {
+  read_parasitics
+}
+elapsed constraints
+
+# ANNOTATION
+# A driver whose net reaches no other pin needs no parasitics.
+if {!$dry_run} {
+  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  set section ""
+  set sections_found {}
+  set unannotated {}
+  set dangling 0
+  foreach line [split $annotation \n] {
+    if {[regexp {^Found \d+ unannotated drivers\.$} $line]} {
+      set section whole
+      lappend sections_found whole
+    } elseif {[regexp {^Found \d+ partially unannotated drivers\.$} $line]} {
+      set section partial
+      lappend sections_found partial
+    } elseif {$section ne "" && [regexp {^ (\S+)$} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : ""}]
+      if {$section eq "whole" && [llength $pin] && (![llength $net]
+          || ([llength [get_pins -quiet -of_objects $net]] == 1 && ![llength [get_ports -quiet -of_objects $net]]))} {
+        incr dangling
+      } else {
+        lappend unannotated "$section $name"
+      }
+    } elseif {$section eq "partial" && [regexp {^  (\S+)$} $line]} {
+      continue
+    } elseif {[string trim $line] ne ""} {
+      fail "unread line in the annotation report: $line"
+    }
+  }
+  if {$sections_found ne {whole partial}} {
+    fail "the annotation report has no count of unannotated and partially unannotated drivers"
+  }
+  puts "annotation: [llength $unannotated] drivers without full parasitics, $dangling dangling drivers left out"
+  foreach entry [lrange $unannotated 0 19] {
+    puts "  $entry"
+  }
+  if {[llength $unannotated] > $max_unannotated} {
+    fail "[llength $unannotated] drivers lack full parasitics, more than $max_unannotated"
+  }
+  elapsed annotation
+}
+
+# SLACK
+puts ""
+puts [format "%-6s %12s %14s %10s" check "worst (ps)" "TNS (ps)" violators]
+foreach {check side} {setup max hold min} {
+  set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+  set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
+  set violators [sta::endpoint_violation_count $side]
+  puts [format "%-6s %12.1f %14.1f %10d" $check $worst $total $violators]
+  if {$worst > 1e20} {
+    fail "no $check check was timed"
+  } elseif {$worst < 0.0} {
+    fail [format "%s: worst slack %.1f ps, %d endpoints violate" $check $worst $violators]
+  }
+}
+elapsed slack
+report_checks -path_delay max -group_path_count 1 -fields {slew capacitance fanout} -digits 1
+report_checks -path_delay min -group_path_count 1 -fields {slew capacitance fanout} -digits 1
+
+# UNCONSTRAINED ENDPOINTS
+set clean [with_output_to_variable setup_text { check_setup -verbose -unconstrained_endpoints -no_clock }]
+puts $setup_text
+if {!$clean} {
+  fail "check_setup reports unconstrained endpoints or unclocked registers"
+}
+elapsed check_setup
+
+# CLOCK INSERTION AND SKEW
+# Each sink counts with the late arrival of the rising edge, derate included, so the insertion is the worst that the
+# tree gives at this corner. Latches and clock gates are no sinks.
+set clock_name clk
+set falling [all_registers -clock_pins -edge_triggered -fall_clock $clock_name]
+if {[llength $falling]} {
+  fail "[llength $falling] registers take the falling edge of $clock_name, which this measure does not cover"
+}
+set found_srams {}
+set arrivals {}
+set group_arrivals {}
+# A register that this mode clocks from another clock only (the ring flops behind the test clock mux in the
+# functional mode) is no sink of this clock, and the pin's own arrival would give that clock's.
+set other_clock 0
+foreach pin [all_registers -clock_pins -edge_triggered -rise_clock $clock_name] {
+  set name [get_full_name $pin]
+  with_output_to_variable text { report_arrival $pin }
+  if {![regexp "\\($clock_name \\^\\) r (\\S+):(\\S+)" $text -> early arrival]} {
+    incr other_clock
+    continue
+  }
+  if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
+    fail "no arrival of $clock_name at $name"
+    continue
+  }
+  set instance [file dirname $name]
+  if {[regexp {^(u_tile_\d+)/} $name -> tile_name]} {
+    set group $tile_name
+  } elseif {$instance in $srams} {
+    set group sram
+    lappend found_srams $instance
+  } else {
+    set group top
+  }
+  lappend arrivals [list $arrival $name]
+  dict lappend group_arrivals $group $arrival
+}
+puts "registers clocked by another clock in this mode: $other_clock"
+if {![llength $arrivals]} {
+  stop "$clock_name reaches no register"
+}
+foreach instance $srams {
+  if {$instance ni $found_srams} {
+    fail "$clock_name does not reach the SRAM $instance"
+  }
+}
+set arrivals [lsort -real -index 0 $arrivals]
+lassign [lindex $arrivals 0] earliest earliest_pin
+lassign [lindex $arrivals end] latest latest_pin
+set skew [expr {$latest - $earliest}]
+
+puts ""
+puts [format "%-10s %7s %10s %10s %9s" group sinks "min (ps)" "max (ps)" "skew (ps)"]
+foreach group [lsort [dict keys $group_arrivals]] {
+  set times [dict get $group_arrivals $group]
+  set low [tcl::mathfunc::min {*}$times]
+  set high [tcl::mathfunc::max {*}$times]
+  puts [format "%-10s %7d %10.1f %10.1f %9.1f" $group [llength $times] $low $high [expr {$high - $low}]]
+}
+puts [format "%-10s %7d %10.1f %10.1f %9.1f" all [llength $arrivals] $earliest $latest $skew]
+puts "earliest sink: $earliest_pin"
+puts "latest sink:   $latest_pin"
+if {[info exists ::env(SINK_REPORT)]} {
+  set stream [open $::env(SINK_REPORT) w]
+  foreach entry $arrivals {
+    puts $stream [format "%.2f %s" {*}$entry]
+  }
+  close $stream
+}
+
+# The specification sets the insertion and skew at SS. FF is reported only.
+if {$corner eq "ss"} {
+  if {$latest > $max_insertion_ps} {
+    fail [format "insertion delay %.1f ps at %s, limit %.0f ps" $latest $latest_pin $max_insertion_ps]
+  }
+  if {$skew > $max_skew_ps} {
+    fail [format "skew %.1f ps, limit %.0f ps" $skew $max_skew_ps]
+  }
+}
+elapsed clock
+
+# VERDICT
+puts ""
+puts "flat timing: $top_module, corner $corner, mode $mode, [expr {$dry_run ? "no parasitics" : "SPEF of both levels"}]"
+if {$dry_run} {
+  puts "[llength $failures] misses in a dry run"
+  puts "FLAT TIMING DRY RUN"
+  exit 3
+}
+if {[llength $failures]} {
+  puts "[llength $failures] misses"
+  puts "FLAT TIMING FAIL"
+  exit 1
+}
+puts "FLAT TIMING PASS"
