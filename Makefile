@@ -66,6 +66,7 @@ PLACE_SCRIPTS_qam_top      = flow/top_pins.tcl flow/scan_stitch.tcl flow/placeme
 # the top's final step writes its layout without parasitics. The GDS merge takes in the routed tile.
 FINAL_VARS_qam_top         = RCX_RULES= ADDITIONAL_GDS=$(abspath $(TILE_VIEWS))/6_final.gds
 CTS_SCRIPTS_qam_top        = flow/top_clock_tree.tcl flow/top_clock_attach.tcl
+ROUTE_SCRIPTS_qam_top      = flow/route_again.tcl
 FLOORPLAN_DEPS_qam_top     = $(TILE_VIEWS)/qam_tile.lef $(TILE_VIEWS)/qam_tile_slow.lib
 SYNTH_DEPS_qam_top         = $(TILE_VIEWS)/qam_tile_slow.lib
 
@@ -107,7 +108,7 @@ $$(R_$(1))/5_1_grt.odb: $(BUILD)/$(1)/grt.sig
 	$$(call orfs,$(1),5_1_grt)
 
 $(BUILD)/$(1)/route.sig: FORCE $$(R_$(1))/5_1_grt.odb
-	$$(call signature,$$(filter-out FORCE,$$^) flow/$(1)/route.mk,)
+	$$(call signature,$$(filter-out FORCE,$$^) flow/$(1)/route.mk $$(ROUTE_SCRIPTS_$(1)),)
 $$(R_$(1))/5_route.odb: $(BUILD)/$(1)/route.sig
 	$$(call orfs,$(1),5_2_route 5_3_fillcell 5_route 5_route.sdc)
 
@@ -276,13 +277,13 @@ signoff:
 own_checks: $(OWN_CHECKS)
 
 # PICTURES
-# The committed pictures in doc/images are made by this target from the placed DEFs.
+# The committed pictures in doc/images are made by this target from the routed DEFs.
 picture = QT_QPA_PLATFORM=offscreen DEF=$(2) OUT=$(3) WIDTH=$(4) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS) $(5)" \
 	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl
-pictures: $(BUILD)/qam_tile/results/asap7/qam_tile/base/3_place.odb $(BUILD)/qam_top/results/asap7/qam_top/base/3_place.odb
+pictures: $(R_qam_tile)/6_final.gds $(R_qam_top)/6_final.gds
 	mkdir -p doc/images
-	$(call picture,qam_tile,$(BUILD)/qam_tile/results/asap7/qam_tile/base/3_place.def,doc/images/qam_tile_place.png,480,)
-	$(call picture,qam_top,$(BUILD)/qam_top/results/asap7/qam_top/base/3_place.def,doc/images/qam_top_place.png,720,$(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(TILE_VIEWS)/qam_tile.lef)
+	$(call picture,qam_tile,$(R_qam_tile)/6_final.def,doc/images/qam_tile_layout.png,480,)
+	$(call picture,qam_top,$(R_qam_top)/6_final.def,doc/images/qam_top_layout.png,720,$(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(TILE_VIEWS)/qam_tile.lef)
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))

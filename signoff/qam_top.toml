@@ -81,6 +81,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the muxed-D scan flops are swapped in and stitched after placement, so the RTL leaves scan_out low and scan_in unread"
 
+# Each chain that leaves a tile passes a lockup latch, open while clk is low, ahead of the top's flops.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches, one where each top chain leaves its tile, so that a hop between the two clock trees holds for half a cycle"
+
 # MACROS
 [[macro]]
 name = "fakeram7_64x256"

@@ -22,5 +22,6 @@ export SETUP_SLACK_MARGIN     = 0
 
 # ROUTING
 export SKIP_INCREMENTAL_REPAIR = 0
+export POST_DETAIL_ROUTE_TCL   = $(FLOW_DIR)/route_again.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/top_fastroute.tcl
 
