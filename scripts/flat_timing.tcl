@@ -214,8 +214,27 @@ report_checks -path_delay min -group_path_count 1 -fields {slew capacitance fano
 # UNCONSTRAINED ENDPOINTS
 set clean [with_output_to_variable setup_text { check_setup -verbose -unconstrained_endpoints -no_clock }]
 puts $setup_text
-if {!$clean} {
-  fail "check_setup reports unconstrained endpoints or unclocked registers"
+# The first stages of the reset synchronizers take the asynchronous reset ports, which the SDC bounds by
+# set_max_delay alone, with no input delay, so the timer lists them as unconstrained. Such an endpoint is
+# accepted when every startpoint of its fan-in is one of those ports.
+set bounded_inputs {rst_n ring_rst_n}
+set unexplained 0
+foreach line [split $setup_text "\n"] {
+  if {![regexp {^\s+(\S+)$} $line -> name]} { continue }
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    incr unexplained
+    continue
+  }
+  set starts [lmap start [get_fanin -to $pin -startpoints_only -flat] { get_full_name $start }]
+  if {[llength $starts] && [llength [lmap start $starts { expr { $start in $bounded_inputs ? [continue] : $start } }]] == 0} {
+    puts "bounded by set_max_delay alone: $name"
+  } else {
+    incr unexplained
+  }
+}
+if {!$clean && $unexplained} {
+  fail "check_setup reports $unexplained unconstrained endpoints or unclocked registers"
 }
 elapsed check_setup
 
