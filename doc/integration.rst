@@ -6,7 +6,7 @@ The engine is delivered as one hard block, ``qam_top``, with eight hardened
 the sensor's 64 x 64-pixel tiles. The frame input faces the DMA on the west
 edge, the merged output faces the route to the denoiser on the east edge, and
 clocks, resets, the register ring and the test ports are on the south edge. The
-first placed outline is 421.74 x 313.74 um, with each tile 82.89 um square. The
+routed outline is 421.74 x 349.65 um, with each tile 82.89 um square. The
 block uses every metal layer up to M9, and M8 and M9 carry its power mesh under
 the bumps, so the chip routes no signal across it. The design, its outline and
 its budgets are in Edgestack-QAM design plan, and the ports and registers in
@@ -142,15 +142,16 @@ Bumps
 Supply comes from bumps on a 50 um grid over the whole block, alternating VDD and
 VSS as a checkerboard, so bumps of one rail are 70.7 um apart. Site (i, j) is at
 (25 + 50 i, 25 + 50 j) um from the block's lower-left corner, and carries VDD
-where i + j is even. Over the 421.74 x 313.74 um outline, i runs from 0 to 7 and
-j from 0 to 5, which gives 48 sites, 24 for each rail.
+where i + j is even. Over the 421.74 x 349.65 um outline, i runs from 0 to 7 and
+j from 0 to 6, which gives 56 sites, 28 for each rail. ``make bumps`` writes them
+from the routed outline into signoff/qam_top.bumps.toml, as points on the M9
+straps under each 16 um pad, and sign-off feeds the top's grid there.
 
 The block's M9 straps run under every site, and its IR figures assume a source
 at each bump's pad. The chip's bump map must keep this grid and phase over the
-block. The first power estimate gives 63.5 mW at full load at SS, before the
-clock tree (Edgestack-QAM design plan, section Power). At 1.25 times that the
-block draws about 126 mA at 0.63 V, about 5.3 mA per bump of each rail
-(estimate). The drop inside the block is held to the
+block. The routed layouts give 69.7 mW at full load at SS (Edgestack-QAM design
+plan, section Power). At 1.25 times that the block draws about 138 mA at 0.63 V,
+about 4.9 mA per bump of each rail. The drop inside the block is held to the
 specification's 3% per rail at that power, shared between the tile and the top
 as the design plan derives, and the drop in the chip's bumps and package comes
 on top.
@@ -161,8 +162,8 @@ Scan
 The block has 16 scan chains with full scan in both levels. Chain k runs from
 ``scan_in[k]`` through chain k mod 2 of tile k div 2, then through a lockup
 latch where it leaves the tile, then through its share of the top's own flops to
-``scan_out[k]``. A chain holds about 2,600 flops (estimate), about 26 us a load
-at 100 MHz.
+``scan_out[k]``. A chain holds 3,142 to 3,144 flops in the routed netlist of
+commit dddf999 (``make scan_shift-qam_top``), about 31.5 us a load at 100 MHz.
 
 - ``test_mode`` is static, 1 for the whole test session and 0 in functional
   mode. It hands the ring flops ``clk`` through the test clock mux, so

@@ -21,8 +21,9 @@ of the sustained workload, and a block of 15 frames (1,920 beats) arrives in
 
 The plan was written before synthesis. Where a run has since measured a
 figure, the plan gives it with the run record or commit that made it, and every
-other figure stays an estimate. No clock tree, routing or extracted parasitics
-exist yet, so every timing and power figure below is still an estimate.
+other figure stays an estimate. Figures marked routed come from the routed
+layouts of commit dddf999 with sign-off's extracted parasitics; the top's layout
+still has router violations, so its figures are not signed off.
 
 Levels and units
 ----------------
@@ -287,30 +288,37 @@ Clock             Period                    Modes   Domain
 ``ring_clk``      20.0 ns, asynchronous     func    ring node and configuration registers
 ================  ========================  ======  ===========================================
 
-``clk`` enters at the middle of the south edge. A top-level H-tree runs about
-157 um north up the centre channel to the band centre, then east and west to
-four taps (about 142 um to each outer tap), and each tap drives the clock pins
-of a north and a south tile, 73 um away at the middle of their port edges. At
-the placed outline (section Top) the pin-to-tile path is thus about 372 um,
-against the 354 um for which the spine estimate below was made. The top's flops
-and the 16 SRAM clock pins hang on the same trunk, balanced to the tiles'
-internal latency. The SRAM clock pins are taken off the
-macro tree and balanced with the registers.
+``clk`` enters at the middle of the south edge. A top-level H-tree runs north up
+the centre channel to the band centre, then east and west to four taps, and each
+tap drives the clock pins of a north and a south tile at the middle of their
+port edges. Every branch has the same length and the same buffers (BUFx16f), so
+the eight tile pins arrive within 1 ps of each other (``flow/top_clock_tree.tcl``).
+The top's own registers hang on a separate root at the band centre, two buffers
+later than the centre tap, so that they arrive with the tiles' flops. Below that
+root and below each group clock gate the tree builder builds the top's tree with
+a 40 ps skew bound. The SRAM clock pins are taken off before the tree, since the
+tree builder would put them on a tree of their own, and each gets a buffer of its
+own beside the nearest leaf buffer of its register tree
+(``flow/top_clock_attach.tcl``). Inside a tile the tree hangs below the root
+gate at the clock pin.
 
-===========================================  ===============  ========================
-Insertion delay at SS                        Budget           Estimate
-===========================================  ===============  ========================
-``clk`` pin to a tile clock pin (top spine)  300 ps           about 250 ps
-tile clock pin to its flops (gate and tree)  240 ps
-margin                                       50 ps
-total, against the specification's limit     590 ps
-===========================================  ===============  ========================
+Flat timing over both levels (``make flat_timing``, on sign-off's parasitics of
+both levels, layouts of commit dddf999) measures from the ``clk`` pin to every flop and
+SRAM clock pin:
 
-No clock tree has been built yet, so none of these figures has been measured.
-Skew is planned at 70 ps flat, against the specification's 100 ps, with 30 ps
-inside a tile and 40 ps between the taps, the SRAM pins and the top's flops. The
-tile's latency is fixed first and the top is balanced to it. Insertion delay and
-skew are measured flat over both levels, in both modes, by our own script.
+=============================  ============  ===========  ===========
+Group (functional mode)        SS (ps)       FF (ps)      Budget (ps)
+=============================  ============  ===========  ===========
+tile flops, each copy          416 to 448    --           --
+top's own flops                416 to 461    254 to 285   --
+SRAM clock pins                444 to 500    268 to 309   --
+insertion, all sinks           500           309          590
+skew, all sinks                83.6          54.8         100
+=============================  ============  ===========  ===========
+
+The shift mode adds the ring flops, which take ``clk`` through the test clock mux,
+and gives the same insertion and skew at SS (500 and 83.6 ps). The SRAM pins are
+the latest sinks; their buffers drive the 25 fF clock pin of the macro.
 
 Each tile's root clock gate (``clock_gate``) is the first cell after the tile's
 clock pin, and ``tile_en`` opens it from a tile's start until its last vector is
@@ -398,16 +406,24 @@ floorplan scripts derive the outline from the tile's and the SRAM's views:
 
 - The width is 2 x 26 um + 4 x 82.89 um + 3 x 12 um = 419.56 um, rounded up to
   whole sites (419.58 um).
-- The height is 2 x 82.89 um + 145.6 um = 311.38 um, rounded up to whole rows
-  (311.58 um).
-- The band's 145.6 um are two rows of upright 64x256 macros (2 x 46.8 um), a
-  16 um port channel along each row of tiles and a 20 um middle channel.
+- The height is 2 x 82.89 um + 181.6 um = 347.38 um, rounded up to whole rows
+  (347.49 um).
+- The band's 181.6 um are two rows of upright 64x256 macros (2 x 46.8 um), a
+  24 um port channel along each row of tiles and a 40 um middle channel.
 
-With a 1.08 um margin on each side the first placed outline (commit c1d1707) is
-421.74 x 313.74 um (0.132 mm2), against the 360 x 310 um planned. Each macro row
-starts 90 um from the west edge of the core and holds four facing pairs, three
-of 64x256 macros and one of 128x64 files, about 296 um with their pin
-channels. The band is therefore set by its height and not by its width.
+With a 1.08 um margin on each side the outline is 421.74 x 349.65 um
+(0.147 mm2), against the 360 x 310 um planned. Each macro row starts 50 um from
+the west edge of the core and holds four facing pairs, three of 64x256 macros
+and one of 128x64 files, 354.2 um with their 30 um pin channels and 6 um gaps.
+The band is therefore set by its height and not by its width.
+
+The first band (16 um port channels, a 20 um middle channel and 14 um pin
+channels, 421.74 x 313.74 um) placed well but could not be routed. Global
+routing found 3,391 nets to cross the west end of the band on 2,999 tracks, and
+149% of the routable demand at the junction of the west pyramid pairs' pin
+channel with the middle channel, where the summer writes and the fetch unit
+reads four 256-bit SRAMs. The wider channels bring that spot to about 131%
+(run record Top routing, band channels).
 
 The band follows the data flow from west to east:
 
@@ -506,7 +522,7 @@ At full load the eight tiles draw 46.9 mW at SS (estimate, run record First
 power estimate from the placed netlists), 5.9 mW a tile on average and about 14
 mW while a tile aligns. The average is 9.3 mA at 0.63 V and about 0.85 W/mm2
 over the 82.89 um square, against about 0.48 W/mm2 for the whole block's 63.5 mW
-over 421.74 x 313.74 um. Because all eight tiles switch together under the bumps
+over the first 421.74 x 313.74 um outline. Because all eight tiles switch together under the bumps
 in the align pass, the IR run uses the full-load workload's activity. It feeds
 the M9 straps under each bump's pad and never all straps. The bump grid and the
 current per bump are in Edgestack-QAM integration notes, section Bumps.
@@ -580,8 +596,22 @@ as predicted.
   that need it. LVT is the default Vt for flops and clock buffers.
 - No unit is left clocking to raise full load.
 
-No figure after the clock tree or routing, with extracted parasitics, or at FF
-has been made.
+On the routed layouts of commit dddf999 (``make power``: final netlists of both
+levels with sign-off's extracted parasitics and the clock trees, the same
+workload windows and the SRAM rule) the figures are:
+
+=============================  ===========  ===========  ===========  ===========  ===========
+Workload (routed)              SS (mW)      SS ratio     TT (mW)      TT ratio     Limit
+=============================  ===========  ===========  ===========  ===========  ===========
+full load                      69.70                     76.88
+merge only, frames in pairs    23.62        33.9%        19.51        25.4%        40%
+idle                           9.69         13.9%        4.28         5.6%         15%
+=============================  ===========  ===========  ===========  ===========  ===========
+
+The clock trees added 2.7 mW to idle at SS, and idle now keeps only 1.1 points
+of margin, mostly leakage (6.9 of 9.7 mW). The merge pass keeps 6.1 points, so
+the warp keeps two frames per read-modify-write. The top's layout still has
+router violations, and its parasitics come from that layout.
 
 Timing budgets
 --------------

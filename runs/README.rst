@@ -18,9 +18,19 @@ eb884c6    top RTL round 1       synthesis   -64       --          --    --     
 bee87e9    qam_tile              placement   +61.7     0           --    0.0986    --     3,941 (60%)         Top placement, summer read register
 bee87e9    qam_top               placement   +9.6      0           --    0.0990    --     82,763 (63%)        Top placement, summer read register
 (tree)     power, both levels    placement   --        --          --    --        --     --                  First power estimate
+13740bf    qam_tile              sign-off    +53.3     0           +3.9  --        0      6,871 die           Tile clock tree, routing and first whole sign-off
+(tree)     qam_top, run A        global rt.  --        --          --    149%      --     132,316 die         Top routing, band channels
+(tree)     qam_top, run C        routed      --        --          --    131%      1,887  147,461 die         Top routing, band channels
+979a0a0    qam_top               sign-off    met       0           -25.4 131%      2,341  147,461 die         Top routing, band channels
+dddf999    qam_tile              sign-off    +41.6     0           +7.7  --        0      6,871 die           Top and tile sign-off, second pass
+dddf999    qam_top               sign-off    met       0           met   131%      1,438  147,461 die         Top and tile sign-off, second pass
+dddf999    both, flat            flat timing +34.6     0           +4.7  --        --     --                  Top and tile sign-off, second pass
 =========  ====================  ==========  ========  ==========  ====  ========  =====  ==================  =================================
 
 "(tree)" marks trial runs on the working tree between commits, whose figures are
 not tied to one commit. Area of a placed level is the cell area with its
-utilization (the top's includes SRAMs and tiles). Hold, DRC and overflow after
-routing are open until the clock tree and routing exist.
+utilization (the top's includes SRAMs and tiles); routed levels give the die
+area. Slack of a sign-off row is sign-off's worst over both modes and all
+corners, with extracted parasitics; for routed rows the overflow column gives
+global routing's worst spot as a share of what detailed routing can fill, and
+DRC the router's violations left.

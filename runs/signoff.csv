@@ -1,0 +1,23 @@
+name,figure,value
+qam_tile,bench_align_cycles_max,763
+qam_tile,bench_full_load_end_ns,12018
+qam_tile,bench_full_load_start_ns,4337
+qam_tile,bench_handoff_cycles_max,9
+qam_tile,bench_idle_end_ns,28597
+qam_tile,bench_idle_start_ns,25597
+qam_tile,bench_input_stall_cycles,0
+qam_tile,bench_merge_only_end_ns,23538
+qam_tile,bench_merge_only_start_ns,13081
+qam_tile,bench_vector_max,29
+qam_tile,cell_area_um2,4259.37
+qam_tile,core_area_um2,6517.33
+qam_tile,die_area_um2,6870.75
+qam_tile,excepted_endpoints,0
+qam_tile,exceptions,3
+qam_tile,hold_slack_ns,0.007699
+qam_tile,period_ns,1
+qam_tile,power_mw,1.15499
+qam_tile,setup_slack_ns,0.041648
+qam_tile,synth_cells,20422
+qam_tile,timed_endpoints,27966
+qam_tile,wire_length_um,164657
