@@ -42,8 +42,10 @@ The rest of the run: ``drc`` failed 8 of 11 rule items (124 M4 spacing
 markers at (113.8, 167.9) um and others at the same junction), ``mutants``
 passed (26 of 30 and 17 of 20), ``gatesim``, ``power``, ``ir``, ``clocks`` and
 ``equiv`` passed, and ``levels`` failed because the tile's run folder was being
-run again at that moment. The top's report was later emptied by a new run, so
-the figures here come from the run's log. The run ended SIGNOFF FAIL.
+run again at that moment. That run of the tile, on the same GDS, ended SIGNOFF
+OPEN (mutants only), so ``levels`` has no pending row. The top's report was later
+emptied by a new run, so the figures here come from the run's log. The run
+ended SIGNOFF FAIL.
 
 Tile
 ----

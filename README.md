@@ -40,10 +40,10 @@ Figures come from the runs named in the last column. "Sign-off" is a whole
 | top channels between tiles at most 12 um, signal on M1 to M7 | 11.72 um; signal on M2 to M7, but 1,438 router violations left | floorplan script, sign-off, dddf999 |
 | frame input west, merged output east, clock and ring south | held by the layout check on both levels | `make ci`, dddf999 |
 | functional and scan shift modes, full scan, clock gating | 2 chains a tile (2,782 and 2,783 flops) and 16 top chains; scan shift simulation: tile passes, top passes (16 chains of 3,142 to 3,144 flops) | scan shift script, dddf999 |
-| input never stalls in the sustained workload | `input_stall_cycles` 0 | bench `test=workload`, sign-off |
-| alignment at most 1,400 cycles | 763 at CANDIDATES 4 | bench `test=workload`, sign-off |
-| level hand-off at most 9 cycles without contention | 9 | bench `test=workload`, sign-off |
-| tile about 21,000 instances, top about 16,000 | tile 20,422 at CANDIDATES 4; top 37,142 own cells (plan corrected) | synthesis |
+| input never stalls in the sustained workload | `input_stall_cycles` 0 | bench `test=workload`, sign-off, dddf999 |
+| alignment at most 1,400 cycles | 763 at CANDIDATES 4 | bench `test=workload`, sign-off, dddf999 |
+| level hand-off at most 9 cycles without contention | 9 | bench `test=workload`, sign-off, dddf999 |
+| tile about 21,000 instances, top about 16,000 | tile 20,422 at CANDIDATES 4; top 37,142 own cells (plan corrected) | synthesis, sign-off `size`, dddf999 |
 | both levels signed off | not signed off (see Closed and open) | sign-off, dddf999 |
 
 ## RTL freeze
@@ -66,9 +66,9 @@ Closed at commit dddf999:
   tile testbench and the design review's directed tests, all passing.
 - Both levels from synthesis to GDS (`make final-qam_top`), with scan chains, the
   tile's tree below its root gate, the top's H-tree, routing and fill.
-- `qam_tile`: a whole sign-off run gives SIGNOFF FAIL only on `record` (no row in
-  `runs/signoff.csv` yet) with `mutants` open (24 of 30); slack, clocks, IR, DRC,
-  LVS, gate-level simulation and every other check pass.
+- `qam_tile`: a whole sign-off run with `--record` gives SIGNOFF OPEN, with only
+  `mutants` open (24 of 30); slack, clocks, IR, DRC, LVS, gate-level simulation
+  and every other check pass, and its figures stand in `runs/signoff.csv`.
 - Coverage passes at both levels (tile 100%, top 100% of lines and 99.86% of
   branches, with reasoned exclusions), and CI runs it.
 
@@ -83,6 +83,8 @@ Open (each miss with its figure is in `signoff/pending`):
 - The tile's mutant score is 24 of 30 against 85%; its six survivors change
   nothing at the ports in any state the top can drive.
 - The top has no row in `runs/signoff.csv` until its routing closes.
+- The IR script that scales both levels' drops to 1.25 times full load has not run
+  on a final top report (listed in `signoff/pending`).
 - `make signoff` has not yet been run from a clean checkout; its steps were run
   one by one on the layouts of dddf999 (run record Top and tile sign-off,
   second pass). The top's scan shift simulation takes about 46 minutes.
