@@ -53,11 +53,11 @@ foreach inst $tiles index [lsearch -all $tiles *] {
 # channel away from the tiles.
 set band_top [expr { $top - $tile_height - $::env(PORT_CHANNEL) }]
 set band_bottom [expr { $bottom + $tile_height + $::env(PORT_CHANNEL) }]
-foreach { row patterns } [list north $::env(NORTH_SRAMS) south $::env(SOUTH_SRAMS)] {
+foreach { row patterns channels } [list north $::env(NORTH_SRAMS) $::env(NORTH_CHANNELS) \
+                                           south $::env(SOUTH_SRAMS) $::env(SOUTH_CHANNELS)] {
   set x [expr { $left + $::env(BAND_START) }]
-  foreach { west east } $patterns {
-    set pair {}
-    foreach pattern [list $west $east] orient $::env(PAIR_ORIENTS) gap [list $::env(PAIR_CHANNEL) $::env(PAIR_GAP)] {
+  foreach { west east } $patterns channel $channels {
+    foreach pattern [list $west $east] orient $::env(PAIR_ORIENTS) gap [list $channel $::env(PAIR_GAP)] {
       set inst [find_one $pattern]
       set width [expr { [[$inst getMaster] getWidth] / $dbu }]
       set height [expr { [[$inst getMaster] getHeight] / $dbu }]
@@ -66,6 +66,28 @@ foreach { row patterns } [list north $::env(NORTH_SRAMS) south $::env(SOUTH_SRAM
       set x [expr { $x + $width + $gap }]
     }
   }
+}
+
+# REGISTER FILE PIN EDGES
+# The register file's supply stripes on M4 end 48 nm from its pins. Where the M5 and M3 tracks (144 nm
+# common pitch) met the pin edge at other offsets, the router's pin access ran into the stripes, so each
+# register file is moved east by up to 143 nm onto the offset that routed clean in both orientations.
+set pitch [um 0.144]
+foreach inst [$block getInsts] {
+  if { ![string match fakeregfile* [[$inst getMaster] getName]] } { continue }
+  set box [$inst getBBox]
+  if { [$inst getOrient] eq "MY" } {
+    set edge [$box xMax]
+    set offset [um 0.056]
+  } else {
+    set edge [$box xMin]
+    set offset [um 0.132]
+  }
+  set shift [expr { (($offset - $edge) % $pitch + $pitch) % $pitch }]
+  lassign [$inst getLocation] x y
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr { $x + $shift }] $y
+  $inst setPlacementStatus FIRM
 }
 
 # KEEP-OUTS

@@ -18,18 +18,22 @@ export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/top_size.tcl
 # pin edge, which is the left edge in R0, faces the channel. Rows run west to east with the data flow.
 # Buffers A (banks 2 and 3) and B (banks 4 and 5) stand one above the other at the west end of the
 # pyramid group, so the summer's L1 and L2 builds reach all four from the middle channel between them.
-export PAIR_ORIENTS = MY R0
-export PAIR_CHANNEL = 30
-export PAIR_GAP     = 6
-export BAND_START   = 50
-export NORTH_SRAMS  = u_pyramid_banks.g_bank[2].* u_pyramid_banks.g_bank[3].* \
-                      u_pyramid_banks.g_bank[0].* u_pyramid_banks.g_bank[1].* \
-                      u_frame_buffer.g_file[0].* u_frame_buffer.g_file[1].* \
-                      u_accumulator_banks.g_buffer[0].g_bank[0].* u_accumulator_banks.g_buffer[0].g_bank[1].*
-export SOUTH_SRAMS  = u_pyramid_banks.g_bank[4].* u_pyramid_banks.g_bank[5].* \
-                      u_frame_buffer.g_file[2].* u_frame_buffer.g_file[3].* \
-                      u_accumulator_banks.g_buffer[0].g_bank[2].* u_accumulator_banks.g_buffer[1].g_bank[0].* \
-                      u_accumulator_banks.g_buffer[1].g_bank[1].* u_accumulator_banks.g_buffer[1].g_bank[2].*
+# Each row lists the logic channel of its pairs from west to east. The summer and the window fetch reach
+# all four SRAMs of buffers A and B through their channels, so those get the most room, and the register
+# files, with a fifth of the pins, the least.
+export PAIR_ORIENTS   = MY R0
+export NORTH_CHANNELS = 44 30 16 30
+export SOUTH_CHANNELS = 44 16 30 30
+export PAIR_GAP       = 6
+export BAND_START     = 50
+export NORTH_SRAMS    = u_pyramid_banks.g_bank[2].* u_pyramid_banks.g_bank[3].* \
+                        u_pyramid_banks.g_bank[0].* u_pyramid_banks.g_bank[1].* \
+                        u_frame_buffer.g_file[0].* u_frame_buffer.g_file[1].* \
+                        u_accumulator_banks.g_buffer[0].g_bank[0].* u_accumulator_banks.g_buffer[0].g_bank[1].*
+export SOUTH_SRAMS    = u_pyramid_banks.g_bank[4].* u_pyramid_banks.g_bank[5].* \
+                        u_frame_buffer.g_file[2].* u_frame_buffer.g_file[3].* \
+                        u_accumulator_banks.g_buffer[0].g_bank[2].* u_accumulator_banks.g_buffer[1].g_bank[0].* \
+                        u_accumulator_banks.g_buffer[1].g_bank[1].* u_accumulator_banks.g_buffer[1].g_bank[2].*
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/top_macros.tcl
 
 # KEEP-OUTS
