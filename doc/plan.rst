@@ -414,16 +414,20 @@ floorplan scripts derive the outline from the tile's and the SRAM's views:
 With a 1.08 um margin on each side the outline is 421.74 x 349.65 um
 (0.147 mm2), against the 360 x 310 um planned. Each macro row starts 50 um from
 the west edge of the core and holds four facing pairs, three of 64x256 macros
-and one of 128x64 files, 354.2 um with their 30 um pin channels and 6 um gaps.
-The band is therefore set by its height and not by its width.
+and one of 128x64 files, 354.2 um with their pin channels and 6 um gaps. The
+pin channels follow the pin load: 44 um for the pairs of buffers A and B, which
+the summer and the fetch unit both reach, 16 um for the frame buffer files (210
+pins each) and 30 um for the others. The band is therefore set by its height and
+not by its width.
 
 The first band (16 um port channels, a 20 um middle channel and 14 um pin
 channels, 421.74 x 313.74 um) placed well but could not be routed. Global
 routing found 3,391 nets to cross the west end of the band on 2,999 tracks, and
 149% of the routable demand at the junction of the west pyramid pairs' pin
 channel with the middle channel, where the summer writes and the fetch unit
-reads four 256-bit SRAMs. The wider channels bring that spot to about 131%
-(run record Top routing, band channels).
+reads four 256-bit SRAMs. The wider channels brought that spot to about 131%,
+and pin channels sized by load routed clean (run record Top routing, band
+channels).
 
 The band follows the data flow from west to east:
 

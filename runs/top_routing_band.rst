@@ -41,6 +41,8 @@ E     as C, 56 um middle channel                                163%      not st
 F     as C, density 0.45                                        131%      1,874 left
 G     as C, SRAMs all facing west                               228%      not started
 H     as G, cell padding 2 and 1 sites                          --        unrouted nets
+I     as C, pin channels 44, 30, 16, 30 um (see below)          116%      0 left
+J     as I, 48 um middle channel                                114%      not started
 ====  =======================================================  ========  ===============
 
 Runs D to H were made in a scratch build from the settings of C. Keeping cells
@@ -84,3 +86,54 @@ H-tree, the delayed register root and the SRAM clock buffers.
 
 Not finished in that run: ``drc``, ``mutants`` and ``record``; the run was
 stopped to route the fixed layout.
+
+Pin channels by load
+--------------------
+
+A count of the nets on the placed layout of dddf999 showed why the junction stayed
+full. The four SRAMs of buffers A and B put 2,084 signal pins into one 30 um
+channel, and about 1,700 nets cross a horizontal line through that channel on
+their way to the summer and the fetch unit in the middle channel. The channel
+offers about 1,900 vertical tracks on M3, M5 and M7 before the supply straps, so
+it was full however the cells were spread. The band's overall use was low (16%
+of the tracks at global routing, and large empty stretches of the middle channel
+east of x = 200 um).
+
+The same sign-off run showed a second, unrelated cluster of about 490 violations
+on the pin edges of two of the four register files (frame buffer files 1 and 2):
+shorts and spacing errors between each signal wire and the file's own M4 supply
+stripes, which end 48 nm from its pins. The other two files, placed at different
+offsets from the M3 and M5 tracks, had none.
+
+We changed two things in run I and kept the outline:
+
+- The logic channel of each pair is now set per pair. The pairs of buffers A and
+  B get 44 um, the frame buffer pairs 16 um (210 pins a file), and the rest keep
+  30 um, so each row stays 354.2 um long.
+- Each register file is moved east by less than 0.144 um, so that its pin edge
+  sits at the track offset of the two files that routed clean.
+
+The first detailed routing call still stopped early, after two rounds, with 848
+violations left. A second call that starts from its wires cleared them in about
+ten seconds, so the route stage now always makes that second call.
+
+==============================  ====================  ====================
+Figure                          dddf999 (run C)       run I (477c51e)
+==============================  ====================  ====================
+crowded gcell edges after       994 (1,097 tracks)    43 (44 tracks)
+repair, global routing
+worst spot (GRT-9012)           131% at (84, 163)     none reported
+first detailed call             1,438 left            848 left
+after the second call           1,438 (not made)      0
+register file pin edges         about 490             none
+sign-off routing, lvs           failed                passed
+slew (remap61575/A1)            0.323 ns              met
+worst setup, hold (sign-off)    met, met              +70.0 ps, +4.9 ps
+==============================  ====================  ====================
+
+The setup and hold figures of run I come from ``signoff run --only`` with slack,
+electrical, routing, lvs, clocks, parasitics, placement, macros and grid, which
+all passed. Run J, with an 8 um taller middle channel, gave more crowded edges
+at global routing (47) and would have grown the outline, so it was not routed.
+Both runs were first made in a scratch build and then repeated in the project's
+build, which gave the same router counts.
