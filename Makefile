@@ -65,8 +65,9 @@ PLACE_SCRIPTS_qam_top      = flow/top_pins.tcl flow/scan_stitch.tcl flow/placeme
 # Sign-off extracts the top afresh, and the flow's own extraction stops on any short that routing leaves, so
 # the top's final step writes its layout without parasitics. The GDS merge takes in the routed tile.
 FINAL_VARS_qam_top         = RCX_RULES= ADDITIONAL_GDS=$(abspath $(TILE_VIEWS))/6_final.gds
-CTS_SCRIPTS_qam_top        = flow/top_clock_tree.tcl flow/top_clock_attach.tcl
+CTS_SCRIPTS_qam_top        = flow/top_clock_tree.tcl flow/top_clock_attach.tcl flow/shift_constraints.tcl
 ROUTE_SCRIPTS_qam_top      = flow/route_again.tcl
+GRT_SCRIPTS_qam_top        = flow/grt_shift_hold.tcl flow/shift_constraints.tcl
 FLOORPLAN_DEPS_qam_top     = $(TILE_VIEWS)/qam_tile.lef $(TILE_VIEWS)/qam_tile_slow.lib
 SYNTH_DEPS_qam_top         = $(TILE_VIEWS)/qam_tile_slow.lib
 
@@ -267,12 +268,14 @@ power:
 OWN_CHECKS = scan_shift-qam_tile scan_shift-qam_top reset_x flat_timing power ir_scaled vt_share \
 	     floorplan_figures-qam_tile floorplan_figures-qam_top
 .PHONY: signoff own_checks
-# The sign-off runs sit on a line without a recursive make, so that make -n only prints them.
+# The sign-off runs sit on a line without a recursive make, so that make -n only prints them. After a change
+# that moves the recorded figures, SIGNOFF_ARGS=--record writes them to runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff: final-qam_top
 	mkdir -p $(BUILD)/signoff
 	status=0; \
-	signoff run signoff/qam_tile.toml -j 4 || status=1; \
-	signoff run signoff/qam_top.toml -j 4 || status=1; \
+	signoff run signoff/qam_tile.toml -j 4 $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/qam_top.toml -j 4 $(SIGNOFF_ARGS) || status=1; \
 	echo $$status > $(BUILD)/signoff/runs_status
 	$(MAKE) --no-print-directory -k own_checks && exit $$(cat $(BUILD)/signoff/runs_status)
 own_checks: $(OWN_CHECKS)

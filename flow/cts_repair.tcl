@@ -19,7 +19,7 @@ check_placement -verbose
 # functional constraints leave those hops untimed. Hold is repaired once more under the shift mode's
 # constraints, which are then replaced by the functional ones again.
 if { [info exists ::env(LEVEL_SHIFT_SDC)] && $::env(LEVEL_SHIFT_SDC) ne "" } {
-  source $::env(LEVEL_SHIFT_SDC)
+  source $::env(FLOW_DIR)/shift_constraints.tcl
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)

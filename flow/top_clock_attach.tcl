@@ -52,10 +52,21 @@ foreach entry $::sram_clock_pins {
   foreach input [$best getITerms] {
     if { [$input isInputSignal] } { set feed [$input getNet] }
   }
+  # A pin far from every leaf of its tree gets a strong buffer beside that leaf to drive the long wire,
+  # since a buffer at the pin would hang the wire on the leaf's own feed and slow every leaf there.
   set net [odb::dbNet_create $block clk_sram_$count]
   $net setSigType CLOCK
-  set buffer [odb::dbInst_create $block [$best getMaster] clk_sram_buffer_$count]
-  $buffer setLocation [expr { $pin_x - [[$best getMaster] getWidth] }] $pin_y
+  if { $best_distance > 40 * $dbu } {
+    set master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+    lassign [$best getLocation] buffer_x buffer_y
+    set buffer_x [expr { $buffer_x + [[$best getMaster] getWidth] }]
+  } else {
+    set master [$best getMaster]
+    set buffer_x [expr { $pin_x - [$master getWidth] }]
+    set buffer_y $pin_y
+  }
+  set buffer [odb::dbInst_create $block $master clk_sram_buffer_$count]
+  $buffer setLocation $buffer_x $buffer_y
   $buffer setPlacementStatus PLACED
   foreach pin [$buffer getITerms] {
     if { [$pin isInputSignal] } { $pin connect $feed }

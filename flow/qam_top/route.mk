@@ -24,4 +24,5 @@ export SETUP_SLACK_MARGIN     = 0
 export SKIP_INCREMENTAL_REPAIR = 0
 export POST_DETAIL_ROUTE_TCL   = $(FLOW_DIR)/route_again.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/top_fastroute.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_shift_hold.tcl
 

@@ -1,0 +1,20 @@
+# SCAN SHIFT HOLD AFTER GLOBAL ROUTING
+# Repair at global routing rebuilds the scan_en tree, which the functional constraints leave untimed since
+# they hold scan_en low. Hold under the shift mode's constraints is therefore repaired again on the global
+# routes' parasitics, and the functional constraints are restored for the files that the stage writes.
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/shift_constraints.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_worst_slack -min -digits 1
+
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_shift_hold.rpt
+estimate_parasitics -global_routing
+report_worst_slack -min -digits 1
+
+source $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
