@@ -1,10 +1,10 @@
 Runs
 ====
 
-One row per run that decided something. Timing is at SS (0.63 V, 100 C) with ideal
-clocks, 5% derate and 30 ps setup uncertainty; overflow is the global placement's
-final density overflow. No run has reached the clock tree yet, so hold and DRC are
-not measured.
+One row per run that decided something. Timing of placed rows is at SS (0.63 V,
+100 C) with ideal clocks, 5% derate and 30 ps setup uncertainty, and their
+overflow is the global placement's final density overflow. Routed and sign-off
+rows are explained below the table.
 
 =========  ====================  ==========  ========  ==========  ====  ========  =====  ==================  =================================
 Commit     Run                   Stage       WNS (ps)  TNS (ps)    Hold  Overflow  DRC    Area (um2)          Record
