@@ -163,7 +163,7 @@ The block has 16 scan chains with full scan in both levels. Chain k runs from
 ``scan_in[k]`` through chain k mod 2 of tile k div 2, then through a lockup
 latch where it leaves the tile, then through its share of the top's own flops to
 ``scan_out[k]``. A chain holds 3,142 to 3,144 flops in the routed netlist of
-commit dddf999 (``make scan_shift-qam_top``), about 31.5 us a load at 100 MHz.
+commit b9b8461 (``make scan_shift-qam_top``), about 31.5 us a load at 100 MHz.
 
 - ``test_mode`` is static, 1 for the whole test session and 0 in functional
   mode. It hands the ring flops ``clk`` through the test clock mux, so

@@ -22,8 +22,9 @@ of the sustained workload, and a block of 15 frames (1,920 beats) arrives in
 The plan was written before synthesis. Where a run has since measured a
 figure, the plan gives it with the run record or commit that made it, and every
 other figure stays an estimate. Figures marked routed come from the routed
-layouts of commit dddf999 with sign-off's extracted parasitics; the top's layout
-still has router violations, so its figures are not signed off.
+layouts of commit b9b8461 (the clean-checkout sign-off run) with sign-off's
+extracted parasitics. Both levels route clean there, and the design is open only
+on the tile's mutant score.
 
 Levels and units
 ----------------
@@ -298,26 +299,28 @@ later than the centre tap, so that they arrive with the tiles' flops. Below that
 root and below each group clock gate the tree builder builds the top's tree with
 a 40 ps skew bound. The SRAM clock pins are taken off before the tree, since the
 tree builder would put them on a tree of their own, and each gets a buffer of its
-own beside the nearest leaf buffer of its register tree
-(``flow/top_clock_attach.tcl``). Inside a tile the tree hangs below the root
+own fed from the nearest leaf buffer's input net of its register tree
+(``flow/top_clock_attach.tcl``). The buffer stands at the pin, or, for a pin more
+than 40 um from that leaf, is a BUFx12 beside the leaf that drives the long wire,
+so that the leaf's own feed does not carry it. Inside a tile the tree hangs below the root
 gate at the clock pin.
 
 Flat timing over both levels (``make flat_timing``, on sign-off's parasitics of
-both levels, layouts of commit dddf999) measures from the ``clk`` pin to every flop and
+both levels, layouts of commit b9b8461) measures from the ``clk`` pin to every flop and
 SRAM clock pin:
 
 =============================  ============  ===========  ===========
 Group (functional mode)        SS (ps)       FF (ps)      Budget (ps)
 =============================  ============  ===========  ===========
-tile flops, each copy          416 to 448    --           --
-top's own flops                416 to 461    254 to 285   --
-SRAM clock pins                444 to 500    268 to 309   --
-insertion, all sinks           500           309          590
-skew, all sinks                83.6          54.8         100
+tile flops, all copies         418 to 452    261 to 288   --
+top's own flops                411 to 454    250 to 283   --
+SRAM clock pins                438 to 498    267 to 326   --
+insertion, all sinks           498           326          590
+skew, all sinks                87.1          76.0         100
 =============================  ============  ===========  ===========
 
 The shift mode adds the ring flops, which take ``clk`` through the test clock mux,
-and gives the same insertion and skew at SS (500 and 83.6 ps). The SRAM pins are
+and gives the same insertion and skew at SS (498 and 87.1 ps). The SRAM pins are
 the latest sinks; their buffers drive the 25 fF clock pin of the macro.
 
 Each tile's root clock gate (``clock_gate``) is the first cell after the tile's
@@ -600,22 +603,21 @@ as predicted.
   that need it. LVT is the default Vt for flops and clock buffers.
 - No unit is left clocking to raise full load.
 
-On the routed layouts of commit dddf999 (``make power``: final netlists of both
+On the routed layouts of commit b9b8461 (``make power``: final netlists of both
 levels with sign-off's extracted parasitics and the clock trees, the same
 workload windows and the SRAM rule) the figures are:
 
 =============================  ===========  ===========  ===========  ===========  ===========
 Workload (routed)              SS (mW)      SS ratio     TT (mW)      TT ratio     Limit
 =============================  ===========  ===========  ===========  ===========  ===========
-full load                      69.70                     76.88
-merge only, frames in pairs    23.62        33.9%        19.51        25.4%        40%
-idle                           9.69         13.9%        4.28         5.6%         15%
+full load                      69.35                     76.42
+merge only, frames in pairs    23.69        34.2%        19.64        25.7%        40%
+idle                           9.74         14.0%        4.35         5.7%         15%
 =============================  ===========  ===========  ===========  ===========  ===========
 
-The clock trees added 2.7 mW to idle at SS, and idle now keeps only 1.1 points
-of margin, mostly leakage (6.9 of 9.7 mW). The merge pass keeps 6.1 points, so
-the warp keeps two frames per read-modify-write. The top's layout still has
-router violations, and its parasitics come from that layout.
+The clock trees added about 2.7 mW to idle at SS, and idle keeps only 1.0 point
+of margin, mostly leakage (6.9 of 9.7 mW). The merge pass keeps 5.8 points, so
+the warp keeps two frames per read-modify-write.
 
 Timing budgets
 --------------

@@ -25,6 +25,12 @@ bee87e9    qam_top               placement   +9.6      0           --    0.0990 
 dddf999    qam_tile              sign-off    +41.6     0           +7.7  --        0      6,871 die           Top and tile sign-off, second pass
 dddf999    qam_top               sign-off    met       0           met   131%      1,438  147,461 die         Top and tile sign-off, second pass
 dddf999    both, flat            flat timing +34.6     0           +4.7  --        --     --                  Top and tile sign-off, second pass
+477c51e    qam_top, run I        routed      --        --          --    116%      0      147,461 die         Top routing, band channels
+8d74134    qam_top               sign-off    +70.0     0           +4.9  116%      0      147,461 die         Top sign-off, third pass
+8d74134    both, flat            flat timing +34.6     0           +7.7  --        --     skew fail           Top sign-off, third pass
+b9b8461    qam_tile              sign-off    +41.6     0           +7.7  --        0      6,871 die           Clean-checkout sign-off
+b9b8461    qam_top               sign-off    +42.0     0           +4.4  116%      0      147,461 die         Clean-checkout sign-off
+b9b8461    both, flat            flat timing +34.6     0           +4.4  --        --     --                  Clean-checkout sign-off
 =========  ====================  ==========  ========  ==========  ====  ========  =====  ==================  =================================
 
 "(tree)" marks trial runs on the working tree between commits, whose figures are

@@ -21,3 +21,26 @@ qam_tile,setup_slack_ns,0.041648
 qam_tile,synth_cells,20422
 qam_tile,timed_endpoints,27966
 qam_tile,wire_length_um,164657
+qam_top,bench_align_cycles_max,763
+qam_top,bench_full_load_end_ns,12018
+qam_top,bench_full_load_start_ns,4337
+qam_top,bench_handoff_cycles_max,9
+qam_top,bench_idle_end_ns,28597
+qam_top,bench_idle_start_ns,25597
+qam_top,bench_input_stall_cycles,0
+qam_top,bench_merge_only_end_ns,23538
+qam_top,bench_merge_only_start_ns,13081
+qam_top,bench_vector_max,29
+qam_top,cell_area_um2,9987.08
+qam_top,core_area_um2,145800
+qam_top,die_area_um2,147461
+qam_top,excepted_endpoints,292
+qam_top,exceptions,15
+qam_top,hold_slack_ns,0.004391
+qam_top,max_delays_ns,1
+qam_top,period_ns,1
+qam_top,power_mw,52.8931
+qam_top,setup_slack_ns,0.041955
+qam_top,synth_cells,37183
+qam_top,timed_endpoints,42140
+qam_top,wire_length_um,1.3956e+06

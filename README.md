@@ -17,34 +17,38 @@ The picture shows the routed `qam_top` (`make pictures`): the north row of tiles
 the mirrored south row, and the band of pyramid, frame-buffer and accumulator
 SRAMs between them, where almost all of the top's wiring runs.
 
-**The design is not signed off.** The tile passes every sign-off check but its
-mutant score and the run record; the top's routing does not close (see below).
+**The design is not signed off.** Both levels route clean and pass DRC, LVS,
+timing and every other sign-off check, but the tile's mutant score is 24 of 30
+against the 26 needed, so the tile's run is open on `mutants` and the top's on
+`levels`, which waits for the tile (see below).
 
 ## Targets and results
 
-Figures come from the runs named in the last column. "Sign-off" is a whole
-`signoff run` at the commit given; the own checks ran on the same layouts.
+Figures come from `make signoff SIGNOFF_ARGS=--record`, run once from a clean
+checkout of commit b9b8461 with an empty build folder (run record Clean-checkout
+sign-off). It rebuilt both levels to GDS, ran a whole `signoff run` on the tile
+and then the top, and the project's own checks on the same layouts.
 
-| Target (specification) | Measured | Run, commit |
+| Target (specification) | Measured | Run |
 |---|---|---|
-| `clk` 1.0 GHz at SS with 5% OCV, 30 ps setup uncertainty | tile +41.6 ps; top met in both modes at SS, TT and FF; flat over both levels +34.6 ps at SS | sign-off, dddf999 |
-| hold at SS, TT and FF, 8 ps uncertainty | tile +7.7 ps worst (both modes); top met in both modes at every corner; flat +4.7 ps at FF in shift mode | sign-off, dddf999 |
-| `ring_clk` 50 MHz, scan shift 100 MHz on `clk` | timed in both modes at SS, TT and FF | sign-off, dddf999 |
-| frame input 400 ps, merged output 500 ps, ring 9 ns, from the mean clock arrival | constrained and met in the functional mode at every corner at both levels; port-register skew checks pass | sign-off, dddf999 |
-| insertion delay at most 590 ps, skew within 100 ps, every mode | 499.6 ps insertion and 83.6 ps skew at SS over every flop and SRAM of both levels (308.6 and 54.8 ps at FF), in both modes | flat timing, dddf999 |
-| idle at most 15% of full load | 13.9% at SS, 5.6% at TT (routed netlists, extracted parasitics, SRAM rule) | power script, dddf999 |
-| merge pass alone at most 40% of full load | 33.9% at SS, 25.4% at TT (as above) | power script, dddf999 |
-| static IR drop at most 3% per rail at 1.25 times full load | sign-off's ir check passes at both levels at full load (tile 0.037% against its 0.6%, top within its 1.8%); the 1.25-times sum script has not run on the final top report | sign-off and IR script, dddf999 |
-| SLVT at most 28% of instances | tile 4.3%, top's own cells 15.6%, whole design 7.6% | Vt share script, dddf999 |
-| tile square at 58% utilization, signal on M1 to M6 | 82.89 um square (outline from 58% of the scan netlist), 65.8% after the tree and hold repair; routing clean on M2 to M6 | sign-off and floorplan script, dddf999 |
-| top channels between tiles at most 12 um, signal on M1 to M7 | 11.72 um; signal on M2 to M7, but 1,438 router violations left | floorplan script, sign-off, dddf999 |
-| frame input west, merged output east, clock and ring south | held by the layout check on both levels | `make ci`, dddf999 |
-| functional and scan shift modes, full scan, clock gating | 2 chains a tile (2,782 and 2,783 flops) and 16 top chains; scan shift simulation: tile passes, top passes (16 chains of 3,142 to 3,144 flops) | scan shift script, dddf999 |
-| input never stalls in the sustained workload | `input_stall_cycles` 0 | bench `test=workload`, sign-off, dddf999 |
-| alignment at most 1,400 cycles | 763 at CANDIDATES 4 | bench `test=workload`, sign-off, dddf999 |
-| level hand-off at most 9 cycles without contention | 9 | bench `test=workload`, sign-off, dddf999 |
-| tile about 21,000 instances, top about 16,000 | tile 20,422 at CANDIDATES 4; top 37,142 own cells (plan corrected) | synthesis, sign-off `size`, dddf999 |
-| both levels signed off | not signed off (see Closed and open) | sign-off, dddf999 |
+| `clk` 1.0 GHz at SS with 5% OCV, 30 ps setup uncertainty | tile +41.6 ps, top +42.0 ps (both modes, SS, TT and FF); flat over both levels +34.6 ps at SS | sign-off, flat timing |
+| hold at SS, TT and FF, 8 ps uncertainty | tile +7.7 ps, top +4.4 ps worst (both modes); flat +4.4 ps at FF | sign-off, flat timing |
+| `ring_clk` 50 MHz, scan shift 100 MHz on `clk` | timed in both modes at SS, TT and FF | sign-off |
+| frame input 400 ps, merged output 500 ps, ring 9 ns, from the mean clock arrival | constrained and met in the functional mode at every corner at both levels; port-register skew checks pass | sign-off |
+| insertion delay at most 590 ps, skew within 100 ps, every mode | 498.3 ps insertion and 87.1 ps skew at SS over every flop and SRAM of both levels (326.2 and 76.0 ps at FF), in both modes | flat timing |
+| idle at most 15% of full load | 14.0% at SS, 5.7% at TT (routed netlists, extracted parasitics, SRAM rule) | power script |
+| merge pass alone at most 40% of full load | 34.2% at SS, 25.7% at TT (as above) | power script |
+| static IR drop at most 3% per rail at 1.25 times full load | 2.06% on VDD and 1.94% on VSS (tile 0.037% and top 1.61% on VDD at full load, summed and scaled) | sign-off `ir`, IR script |
+| SLVT at most 28% of instances | tile 4.3%, top's own cells 15.4%, whole design 7.6% | Vt share script |
+| tile square at 58% utilization, signal on M1 to M6 | 82.89 um square (outline from 58% of the scan netlist), 65.8% after the tree and hold repair; routing clean on M2 to M6 | sign-off, floorplan script |
+| top channels between tiles at most 12 um, signal on M1 to M7 | 11.72 um; routing clean on M2 to M7, 0 DRC markers | sign-off, floorplan script |
+| frame input west, merged output east, clock and ring south | held by the layout check on both levels | `make ci` |
+| functional and scan shift modes, full scan, clock gating | 2 chains a tile (2,782 and 2,783 flops) and 16 top chains (3,142 to 3,144 flops); scan shift simulation passes at both levels | scan shift script |
+| input never stalls in the sustained workload | `input_stall_cycles` 0 | bench `test=workload` |
+| alignment at most 1,400 cycles | 763 at CANDIDATES 4 | bench `test=workload` |
+| level hand-off at most 9 cycles without contention | 9 | bench `test=workload` |
+| tile about 21,000 instances, top about 16,000 | tile 20,422 at CANDIDATES 4; top 37,183 own cells (plan corrected) | sign-off `size` |
+| both levels signed off | tile SIGNOFF OPEN (`mutants`), top SIGNOFF OPEN (`levels`) | sign-off |
 
 ## RTL freeze
 
@@ -58,41 +62,47 @@ outlines that the 58% tile utilization and the top floorplan give are:
 | `qam_tile` | 82.89 | 82.89 | 6,870.8 | sign-off of the tile, dddf999 |
 | `qam_top` | 421.74 | 349.65 | 147,461.4 | floorplan script on the routed top, dddf999 |
 
+The pin channels and clock changes after freeze kept both outlines; the clean
+sign-off run of b9b8461 gives the same die areas.
+
 ## Closed and open
 
-Closed at commit dddf999:
+Closed at commit b9b8461:
 
 - Full-size RTL of both levels, reference model, top testbench of twelve runs,
   tile testbench and the design review's directed tests, all passing.
 - Both levels from synthesis to GDS (`make final-qam_top`), with scan chains, the
-  tile's tree below its root gate, the top's H-tree, routing and fill.
-- `qam_tile`: a whole sign-off run with `--record` gives SIGNOFF OPEN, with only
-  `mutants` open (24 of 30); slack, clocks, IR, DRC, LVS, gate-level simulation
-  and every other check pass, and its figures stand in `runs/signoff.csv`.
-- Coverage passes at both levels (tile 100%, top 100% of lines and 99.86% of
-  branches, with reasoned exclusions), and CI runs it.
+  tile's tree below its root gate, the top's H-tree, routing and fill. The top
+  routes with no violation left after pin channels sized by load and a second
+  detailed route (run record Top routing, band channels).
+- `make signoff` from a clean checkout: every level rebuilt to GDS, a whole
+  sign-off run on each, and every own check passing (scan shift at both levels,
+  four-state reset run, flat timing at SS and FF in both modes, power ratios, IR
+  at 1.25 times full load, SLVT share, floorplan figures). Both runs' figures
+  stand in `runs/signoff.csv`.
+- `qam_tile`: SIGNOFF OPEN, with only `mutants` open; `qam_top`: SIGNOFF OPEN,
+  with only `levels` open, because the tile is. Routing, DRC, LVS, slack,
+  electrical, clocks, IR, power, gate-level simulation, equivalence, crossings,
+  coverage and the top's mutants (26 of 30 and 17 of 20) pass.
 
 Open (each miss with its figure is in `signoff/pending`):
 
-- `qam_top` routing does not close: 1,438 router violations remain at the junction
-  of the west pyramid pairs' pin channel with the middle channel, where the summer
-  writes and the fetch unit reads four 256-bit SRAMs. They give 150 LVS shorts
-  and one pin 3 ps over its slew limit. Three band layouts and three other trials
-  are in `runs/`; the next step is a floorplan that spreads those four SRAMs' pin
-  edges, then an ECO on the routed database for what is left.
-- The tile's mutant score is 24 of 30 against 85%; its six survivors change
-  nothing at the ports in any state the top can drive.
-- The top has no row in `runs/signoff.csv` until its routing closes.
-- The IR script that scales both levels' drops to 1.25 times full load has not run
-  on a final top report (listed in `signoff/pending`).
-- `make signoff` has not yet been run from a clean checkout; its steps were run
-  one by one on the layouts of dddf999 (run record Top and tile sign-off,
-  second pass). The top's scan shift simulation takes about 46 minutes.
-- Idle power keeps only 1.1 points of margin at SS (13.9% against 15%), mostly
-  leakage. The SRAM Liberty is typical only, so SRAM timing and power are
+- The tile's mutant score is 24 of 30 against 26. Its six survivors change no
+  port under any input that the interface allows: two are equivalent for every
+  input, and four show only when the radius inputs change while the tile
+  searches, which the interface forbids (run record Tile mutant survivors). No
+  test from the specification can catch them, and the draw and RTL stay as they
+  are, so the tile, and with it the top's `levels` check, stay open.
+- Idle power keeps only 1.0 point of margin at SS (14.0% against 15%), mostly
+  leakage. A Vt recovery pass on positive-slack cells would widen it; none has
+  been run. The SRAM Liberty is typical only, so SRAM timing and power are
   estimates.
+- Hold at FF keeps 4.4 ps at the top and 7.7 ps in the tile; flat timing over
+  both levels agrees (+4.4 ps).
 - The ring ready ports carry the ring's 9 ns in `signoff/qam_top.toml`; the locked
   limits give the ring ports only one direction each.
+- The clean-checkout run took 2 h 17 min on this machine, most of it the
+  top's DRC (about 75 minutes) and scan shift simulation (about 40 minutes).
 
 ## Building and testing
 
@@ -105,7 +115,7 @@ layout check (about 31 minutes on this machine).
 | Target | What it makes |
 |---|---|
 | `make final-qam_tile`, `make final-qam_top` | each level to GDS, a database per stage (the top builds the tile and its views first) |
-| `make signoff` | both levels to GDS, a whole sign-off run on each, and the own checks below |
+| `make signoff` | both levels to GDS, a whole sign-off run on each, and the own checks below (`SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv`) |
 | `make own_checks` | scan shift through every chain, four-state reset run, flat timing at SS and FF in both modes, power ratios, IR at 1.25 times full load, SLVT share, floorplan figures |
 | `make bumps` | the bump plan in `signoff/qam_top.bumps.toml` (generated, committed) |
 | `make pictures` | the layout pictures in `doc/images` |
