@@ -10,16 +10,14 @@ First route
 
 The tiles close M2 to M6 over their area, so every horizontal wire between the
 west and east ends of the band must pass through the band itself. With 16 um
-port channels, a 20 um middle channel and 14 um pin channels the router reported::
-
-  [WARNING GRT-1285] 3391 nets must cross the edge of the area from (0.0, 0.0) to
-  (123.7, 313.7) um, but at these settings the router counts 2999 tracks across it
-  [WARNING GRT-9012] 6% of the die asks for more than detailed routing can fill,
-  up to 149% near (122.0, 93.5) um
+port channels, a 20 um middle channel and 14 um pin channels, global routing
+found 3,391 nets that must cross the edge of the area from (0.0, 0.0) to
+(123.7, 313.7) um, against 2,999 tracks across it at those settings, and 6% of
+the die asking for more than detailed routing can fill, up to 149% near
+(122.0, 93.5) um. The router's own lines are in tools/README.rst.
 
 Before that, detailed routing's pin access had failed on every SRAM pin, since
-the macros were placed by location and not on the M4 tracks (DRT-0073, 7,013
-pins). The macros are now placed with the placer's macro command, which puts
+the macros were placed by location and not on the M4 tracks (7,013 pins). The macros are now placed with the placer's macro command, which puts
 their pins on the tracks.
 
 Band channels
@@ -122,7 +120,7 @@ Figure                          dddf999 (run C)       run I (477c51e)
 ==============================  ====================  ====================
 crowded gcell edges after       994 (1,097 tracks)    43 (44 tracks)
 repair, global routing
-worst spot (GRT-9012)           131% at (84, 163)     none reported
+worst spot at global routing    131% at (84, 163)     none reported
 first detailed call             1,438 left            848 left
 after the second call           1,438 (not made)      0
 register file pin edges         about 490             none
