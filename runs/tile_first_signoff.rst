@@ -9,11 +9,10 @@ Clock tree
 ----------
 
 The first tree, with a hold margin of 20 ps, asked for hold on 5,147 endpoints,
-nearly all of them scan inputs, whose chain neighbour sits next to them::
-
-  [INFO RSZ-0046] Found 5147 endpoints with hold violations.
-   0 | -28.126 | -4653.194 | odd_data\[55\]$_DFF_P_/SI
-  [WARNING RSZ-0508] Max buffer count reached: hold repair stopped after inserting 4618 buffers
+nearly all of them scan inputs, whose chain neighbour sits next to them. The worst
+was ``odd_data[55]$_DFF_P_/SI`` at -28.1 ps (-4,653 ps in all), and hold repair
+stopped at its buffer limit after inserting 4,618 buffers. The repair's own lines
+are in tools/README.rst.
 
 The raw hold slack of a shift path is about 0 ps at FF, so the margin itself made
 the repair. We cut the margin to 10 ps (it covers the few ps that flat timing
