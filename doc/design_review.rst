@@ -86,9 +86,11 @@ First review
        because the DMA and the denoiser hang on the same balanced root. The
        integration notes state the assumption, and port registers sit at their
        pins.
-     - Sign-off timing at SS and FF after the clock tree, with the port budgets
-       and the skew at port registers, and the flat timing script's list of
-       every port path. Not run, because no clock tree has been built.
+     - Sign-off timing at SS, TT and FF after the clock tree, with the port
+       budgets and the skew at port registers: slack (36 of 36 items) and
+       clocks passed at both levels in the clean-checkout sign-off of b9b8461.
+       The flat timing script times the port paths with the rest but does not
+       list them one by one; that list was not written.
    * - DR-6
      - medium
      - A registered ``m_axis_merge_tready`` alone cannot drive an AXI4-Stream
@@ -125,8 +127,9 @@ First review
      - Power script on the ``workload`` activity at SS and TT with the
        specification's SRAM rule, on the placed netlists (run record First
        power estimate from the placed netlists). Merge pass 31.3% and idle
-       11.0% at SS, so the warp keeps two frames per read-modify-write. All
-       figures are estimates without a clock tree.
+       11.0% at SS there, so the warp keeps two frames per read-modify-write.
+       On the routed layouts of b9b8461 with extracted parasitics, merge is
+       34.2% and idle 14.0% at SS (run record Clean-checkout sign-off).
    * - DR-9
      - medium
      - With one window bus, alignment was bus-bound. A cycle model gave about
