@@ -26,7 +26,11 @@ dddf999    qam_tile              sign-off    +41.6     0           +7.7  --     
 dddf999    qam_top               sign-off    met       0           met   131%      1,438  147,461 die         Top and tile sign-off, second pass
 dddf999    both, flat            flat timing +34.6     0           +4.7  --        --     --                  Top and tile sign-off, second pass
 477c51e    qam_top, run I        routed      --        --          --    116%      0      147,461 die         Top routing, band channels
+(tree)     qam_top, run J        global rt.  --        --          --    114%      --     150,878 die         Top routing, band channels
 8d74134    qam_top               sign-off    +70.0     0           +4.9  116%      0      147,461 die         Top sign-off, third pass
+(tree)     top, SRAM clock fix   timing only +87.7     0           -5.9  --        0      147,461 die         Top sign-off, third pass
+(tree)     top, shift margin 25  timing only +70.2     0           -1.7  --        0      147,461 die         Top sign-off, third pass
+(tree)     top, scan_en timed    timing only met       0           met   --        0      147,461 die         Top sign-off, third pass
 8d74134    both, flat            flat timing +34.6     0           +7.7  --        --     skew fail           Top sign-off, third pass
 b9b8461    qam_tile              sign-off    +41.6     0           +7.7  --        0      6,871 die           Clean-checkout sign-off
 b9b8461    qam_top               sign-off    +42.0     0           +4.4  116%      0      147,461 die         Clean-checkout sign-off
@@ -40,3 +44,6 @@ area. Slack of a sign-off row is sign-off's worst over both modes and all
 corners, with extracted parasitics; for routed rows the overflow column gives
 global routing's worst spot as a share of what detailed routing can fill, and
 DRC the router's violations left.
+"Timing only" rows are sign-off runs with ``--only`` parasitics, slack, electrical
+and a few more checks on trial layouts; their hold column is sign-off's worst over
+both modes and all corners, and their DRC column the router's violations left.
