@@ -44,6 +44,7 @@ area. Slack of a sign-off row is sign-off's worst over both modes and all
 corners, with extracted parasitics; for routed rows the overflow column gives
 global routing's worst spot as a share of what detailed routing can fill, and
 DRC the router's violations left.
+
 "Timing only" rows are sign-off runs with ``--only`` parasitics, slack, electrical
 and a few more checks on trial layouts; their hold column is sign-off's worst over
 both modes and all corners, and their DRC column the router's violations left.
