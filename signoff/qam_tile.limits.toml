@@ -25,3 +25,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# OUTLINE
+# RTL freeze: an 82.89 um square, which 58% utilization of the scan netlist gives
+[[goal]]
+figure = "die_area_um2"
+max = 6871

@@ -67,3 +67,9 @@ against = "mean"
 [[goal]]
 figure = "bench_input_stall_cycles"
 max = 0
+
+# OUTLINE
+# RTL freeze: 421.74 um by 349.65 um, two rows of four tiles with 11.72 um channels and the SRAM band between them
+[[goal]]
+figure = "die_area_um2"
+max = 147462
