@@ -2,7 +2,8 @@
 SYNTH_TOOL   = gatesyn
 PNR_TOOL     = laypnr
 EQUIV_TOOL   = eqcheck
-PNR_VARS     = OPENROAD_EXE=$(shell command -v $(PNR_TOOL)) PNR_TOOL=$(PNR_TOOL)
+PNR_VARS     = OPENROAD_EXE=$(shell command -v $(PNR_TOOL)) PNR_TOOL=$(PNR_TOOL) \
+               LAYOUT_TOOL_SETTINGS=$(PROJECT_DIR)/tools/layout_settings.tcl
 
 comma := ,
 space := $(subst ,, )
