@@ -81,7 +81,7 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sig
 	cp $(BUILD)/$(1)/synth/synth.v $$@
 
 $(BUILD)/$(1)/floorplan.sig: FORCE $(BUILD)/$(1)/synth.v
-	$$(call signature,$$(filter-out FORCE,$$^) $$(SDC_$(1)) flow/common.mk flow/$(1)/config.mk flow/$(1)/floorplan.mk $$(FLOORPLAN_SCRIPTS_$(1)) $$(FLOORPLAN_DEPS_$(1)),$$(FLOW_DONT_USE))
+	$$(call signature,$$(filter-out FORCE,$$^) $$(SDC_$(1)) flow/common.mk flow/$(1)/config.mk flow/$(1)/floorplan.mk $$(FLOORPLAN_SCRIPTS_$(1)) $$(FLOORPLAN_DEPS_$(1)) tools/layout_settings.tcl,$$(FLOW_DONT_USE))
 $$(R_$(1))/2_floorplan.odb: $(BUILD)/$(1)/floorplan.sig
 	mkdir -p $$(R_$(1))
 	cp $(BUILD)/$(1)/synth.v $$(R_$(1))/1_2_yosys.v

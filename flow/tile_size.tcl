@@ -16,11 +16,14 @@ foreach inst [$block getInsts] {
 }
 
 # SQUARE OUTLINE
-# The side is rounded up to whole rows, which are five sites wide as well, so core and die stay square.
-set pitch 0.27
-set side [expr { ceil(sqrt($scan_area * 100.0 / $::env(TILE_UTILIZATION)) / $pitch) * $pitch }]
+# The outline is frozen, so a netlist change moves the utilization and never the die.
+set outer $::env(DIE_SIDE)
 set margin $::env(CORE_MARGIN)
-set outer [expr { $side + 2 * $margin }]
+set side [expr { $outer - 2 * $margin }]
 set ::env(CORE_AREA) [list $margin $margin [expr { $margin + $side }] [expr { $margin + $side }]]
 set ::env(DIE_AREA) [list 0 0 $outer $outer]
-puts [format "Cells %.1f um2 with scan flops, core %.2f um square, die %.2f um square" $scan_area $side $outer]
+puts [format "Cells %.1f um2 with scan flops, %.1f%% of the %.2f um square core" $scan_area \
+  [expr { 100.0 * $scan_area / ($side * $side) }] $side]
+
+# LAYOUT TOOL SETTINGS
+source $::env(LAYOUT_TOOL_SETTINGS)

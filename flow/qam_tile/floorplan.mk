@@ -1,6 +1,6 @@
 # OUTLINE
-# The tile is square at 58% of the core, counted with every flop as its scan twin.
-export TILE_UTILIZATION  = 58
+# Frozen at the square that 58% utilization of the scan netlist gave (82.89 um, 6,870.8 um2).
+export DIE_SIDE          = 82.89
 export CORE_MARGIN       = 1.08
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/tile_size.tcl
 

@@ -4,8 +4,11 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM
 export GDS_ALLOW_EMPTY = fake.*
 
 # OUTLINE
-# Four tiles in a row with 12 um channels, a logic column beside each row's ends, and a band between the
-# rows that holds two rows of SRAMs with logic channels above, between and below them.
+# Frozen at RTL freeze. Four tiles in a row with 12 um channels, a logic column beside each row's ends,
+# and a band between the rows that holds two rows of SRAMs with logic channels above, between and below
+# them. The floorplan checks that these fill the frozen die exactly.
+export DIE_WIDTH       = 421.74
+export DIE_HEIGHT      = 349.65
 export CORE_MARGIN     = 1.08
 export TILE_CHANNEL    = 12
 export SIDE_COLUMN     = 26
