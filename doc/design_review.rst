@@ -89,8 +89,13 @@ First review
      - Sign-off timing at SS, TT and FF after the clock tree, with the port
        budgets and the skew at port registers: slack (36 of 36 items) and
        clocks passed at both levels in the clean-checkout sign-off of b9b8461.
-       The flat timing script times the port paths with the rest but does not
-       list them one by one; that list was not written.
+       The flat timing script lists each port group's worst setup path at SS
+       and hold path at SS and FF, in both modes, with its budget and slack,
+       and fails on a group that matches no port or has no timed path. On the
+       layouts of b9b8461 every group is met, the closest at +36.5 ps setup
+       (``m_axis_merge_tready``) and +25.3 ps hold at FF
+       (``m_axis_merge_tdata``) (Edgestack-QAM design plan, section Port
+       paths).
    * - DR-6
      - medium
      - A registered ``m_axis_merge_tready`` alone cannot drive an AXI4-Stream

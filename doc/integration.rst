@@ -9,33 +9,155 @@ clocks, resets, the register ring and the test ports are on the south edge. The
 routed outline is 421.74 x 349.65 um, with each tile 82.89 um square. The
 block uses every metal layer up to M9, and M8 and M9 carry its power mesh under
 the bumps, so the chip routes no signal across it. The design, its outline and
-its budgets are in Edgestack-QAM design plan, and the ports and registers in
-Edgestack-QAM interface.
+its budgets are in Edgestack-QAM design plan, the ports and registers in
+Edgestack-QAM interface, and the power figures with their workloads in
+Edgestack-QAM power and IR drop. The hand-off views and the targets that build
+them are listed in section Views.
 
 Views
 -----
 
-The Makefile builds every view from a clean checkout. Figures that rest on the
-SRAMs' typical-only Liberty are estimates.
+``make views`` writes the hand-off views of both levels from their routed
+databases into ``build/views/qam_tile`` and ``build/views/qam_top``, each with a
+``SHA256SUMS`` file. The figures in this section come from the routed databases
+of commit b9b8461. ``make signoff`` builds the views after the sign-off runs and
+checks them with its own checks.
 
-=======  ====================================================  ==================================
-View     Contents                                              Corners or modes
-=======  ====================================================  ==================================
-GDS      the top with both tile orientations merged in
-LEF      outline, pins, and obstructions on M1 to M9
-Liberty  timing arcs, written one corner a session from        SS 0.63 V 100 C, FF 0.77 V 0 C
-         constraints without a driving cell
-netlist  Verilog of the top and of the tile, scan stitched
-SPEF     parasitics of each level                              SS and FF
-SDC      constraints of each level                             ``func`` and ``shift``
-=======  ====================================================  ==================================
+===========================  ====================================================  ======================
+File                         Contents                                              Corner or mode
+===========================  ====================================================  ======================
+``LEVEL.gds``                layout, the top's with the routed tile merged in
+``LEVEL.lef``                abstract with signal pins, supply pins and
+                             obstructions
+``LEVEL_ss.lib``             timing model of the functional mode                   SS, 0.63 V, 100 C
+``LEVEL_tt.lib``                                                                   TT, 0.70 V, 25 C
+``LEVEL_ff.lib``                                                                   FF, 0.77 V, 0 C
+``LEVEL.v``                  final netlist without supply pins, taps, fill and
+                             decap cells left out
+``LEVEL_pg.v``               final netlist with ``VDD`` and ``VSS`` on every
+                             instance, taps, fill and decap cells included
+``LEVEL_ss.spef`` and so on  parasitics extracted from the routed layout            SS, TT, FF
+``LEVEL_func.sdc``           constraints as the views were timed                   ``func``
+``LEVEL_shift.sdc``                                                                ``shift``
+===========================  ====================================================  ======================
 
-The tile's own views are used inside the block only. Its LEF has the 82.89 um
-square outline and the port-edge pins on M5 that the design plan derives, supply
-pins on M6 straps and obstructions on M1 to M6, which leaves M7 free for the
-top's straps. The top places it as R0 in the north row and MX in the south row.
-The top's sign-off times the tiles from their Liberty, so we also time both
-levels flat from their netlists and parasitics.
+The three SPEF files of a level come from the same RC rules and are identical.
+The kit has one set of rules for every corner, so we write one extraction of the
+routed layout under each corner's name. Sign-off extracts the layout again with
+its own extractor, and the two differ in hold slack by up to 2 ps (see the
+check below).
+
+Each Liberty view is written in a session with that corner alone, because a
+session with several corners gives every view the slow clock-to-output. The
+constraints for the views are the final ones with the ``set_driving_cell`` lines
+taken out, since the timing model would count the clock port's driving cell into
+every arc. At the smallest slew and load, the clock-to-output of the tile's
+``req_valid`` reads 302, 218 and 171 ps at SS, TT and FF, and that of the top's
+``m_axis_merge_tvalid`` 534, 394 and 313 ps. The models cover the functional mode, in which ``scan_en`` and
+``test_mode`` are held low and have no arcs. Shift mode is timed from the
+netlist, the SPEF and the shift constraints.
+
+The SDC views hold each port budget against a named reference register, the
+one whose clock arrival lies nearest the mean, so they need no helper
+procedures. They keep the neighbours' repeaters as driving cells and loads.
+
+=============  ==================  ==================  ==========================  =====================
+Level          Outline (um)        Signal pins         Supply pins                 Obstructions
+=============  ==================  ==================  ==========================  =====================
+``qam_tile``   82.89 x 82.89       444, on M5          ``VDD``, ``VSS`` on M6      M1 to M6, whole area
+``qam_top``    421.74 x 349.65     183, on M4 and M5   ``VDD``, ``VSS`` on M9      M1 to M9, whole area
+=============  ==================  ==================  ==========================  =====================
+
+The tile's views are used inside the block only. Its pins sit on the port
+edges as the design plan derives, and M7 stays free for the top's straps. The
+top places the tile as R0 in the north row and MX in the south row. The
+chip routes no signal across the block, and its supply comes from the bumps
+on the M9 straps.
+
+In the top's GDS the tile's standard cells and vias are laid over the top's
+own cells of the same names, so each of these cells holds its shapes twice. The
+shapes are the same at both levels. ``fakeram7_64x256`` and
+``fakeregfile_128x64`` have no layout in the kit, so their cells are empty.
+
+SRAM models
+~~~~~~~~~~~
+
+``fakeram7_64x256`` and ``fakeregfile_128x64`` have one typical Liberty, which
+is used at every corner with a derate of 10% each way. Every figure that times a
+path through an SRAM is therefore an estimate.
+
+- The tile contains no SRAM, so none of its views rests on these models.
+- No arc of the top's Liberty passes an SRAM, because every data port is
+  registered at its pin. Only the SRAMs' clock-pin loads enter its clock tree
+  delays.
+- The top's slack from its views, as in the check below, covers the SRAM paths
+  and is an estimate, like the flat timing.
+
+Views check
+~~~~~~~~~~~
+
+``make views_check`` reads the views back into the timer as a receiving team
+would. It fails on a missing view, a Liberty view that does not read, a port
+without arcs, a port that one view lacks, a loaded net without parasitics, or a
+missing flat timing figure, and we saw it fail on damaged copies of each.
+
+- Each Liberty view is read alone, then compared with the LEF and netlist
+  views of its level, which are linked with the LEF views of the cells, the
+  SRAMs and the tile.
+- The tile is timed from its own views at SS and FF.
+- The top is timed from its netlist, SPEF and SDC views, with the tile by its
+  LEF and Liberty views, at SS and FF in both modes, and compared with the flat
+  timing of both levels' netlists on sign-off's parasitics.
+- The top's GDS is compared with the tile's.
+
+Every view read without error. A port may go without arcs only when the
+functional mode holds it or no cell reads it.
+
+=============  ============  ======  ==========  =========================================================
+Level          Corners       Ports   Arc sets    Ports without arcs
+=============  ============  ======  ==========  =========================================================
+``qam_tile``   SS, TT, FF    444     822         ``scan_en`` and ``test_mode`` (held), ``win0_data`` and
+                                                 ``win1_data`` bits 127 to 112 (unread)
+``qam_top``    SS, TT, FF    183     364         ``scan_en`` and ``test_mode`` (held)
+=============  ============  ======  ==========  =========================================================
+
+Every loaded net of each SPEF view was annotated. Worst slack in ps:
+
+=============  ======  =====  ============  ===========  ===========  ==========
+Level          Corner  Mode   Setup, views  Setup, flat  Hold, views  Hold, flat
+=============  ======  =====  ============  ===========  ===========  ==========
+``qam_tile``   SS      func   30.1                       18.2
+``qam_tile``   FF      func   207.4                      6.6
+``qam_top``    SS      func   35.4          34.6         9.3          11.2
+``qam_top``    FF      func   225.4         223.3        2.7          4.4
+``qam_top``    SS      shift  836.7         840.1        9.3          11.2
+``qam_top``    FF      shift  916.6         916.8        2.7          4.4
+=============  ======  =====  ============  ===========  ===========  ==========
+
+The differences have three causes:
+
+- Hold, and setup in shift mode, differ only by the parasitics. The views carry
+  the flow's extraction and the flat timing takes sign-off's. With sign-off's
+  SPEF of the top in place of the views', the views give exactly the flat
+  figures for these six values (worst hold path
+  ``u_frame_rx.row_data[54]`` to ``u_block_summer.b_data_q[36]``).
+- At SS in ``func`` the flat worst setup path lies inside ``u_tile_7``
+  (``u_patch.patch_pixels[72]`` to ``u_sad.partial_q[28]``), which the tile's
+  Liberty does not show. The views' worst path is ``m_axis_merge_tready`` into
+  ``u_merge_readout``, at 39.8 ps on sign-off's parasitics.
+- At FF in ``func`` both take the same path from ``m_axis_merge_tready``, with
+  the same data delay. Its input delay counts from the clock arrival at the
+  reference register, which is 3.6 ps earlier in the views' SDC. That file
+  chooses the register among the top's own at SS, and the flat timing among
+  the registers of both levels at each corner.
+
+The top's GDS holds 8 placements of ``qam_tile``, as its netlist has 8
+instances, and the merged cell has the tile's 354,873 instances and 294,355
+shapes. Its 136 cells shared with the tile have the same geometry at both
+levels.
+
+We did not read the views into a chip-level floorplan or run LVS with the
+netlists that carry supply pins.
 
 Clocks
 ------
@@ -48,11 +170,38 @@ Clock                 Frequency       Notes
 ``ring_clk``          50 MHz          asynchronous to ``clk``, functional mode only
 ====================  ==============  ====================================================
 
-The block keeps its insertion delay from the ``clk`` pin to every flop and SRAM,
-and its skew, within the specification's limits in every mode, as budgeted in
-Edgestack-QAM design plan, section Clocking, reset and test. The chip's sensor
-receiver and DMA share the block's clock root and are balanced against it. The
-SDC views carry the clock uncertainties.
+``clk`` enters on M5 at the middle of the south edge. Every flop and SRAM of both
+levels hangs on one balanced tree below that pin, an H-tree to the eight tile
+clock pins and a separate root for the top's own registers (Edgestack-QAM design
+plan, section Clocking, reset and test). The chip's sensor receiver and DMA share
+the block's clock root and must be balanced against the block's insertion delay.
+Flat timing of both levels (``make flat_timing``, layouts of commit b9b8461,
+sign-off's parasitics, 5% derate) measures from the ``clk`` pin:
+
+===============================  ========  ========  ========  ========  =====
+From the ``clk`` pin (ps)        SS func   SS shift  FF func   FF shift  Limit
+===============================  ========  ========  ========  ========  =====
+earliest flop or SRAM            411.2     411.2     250.2     250.2
+latest flop or SRAM              498.3     498.3     326.2     326.2     590
+skew                             87.1      87.1      76.0      76.0      100
+reference register, early        376.6     377.3     237.1     237.6
+reference register, late         436.2     435.6     273.0     272.6
+clock sinks                      50,110    50,306    50,110    50,306
+===============================  ========  ========  ========  ========  =====
+
+The limits apply at SS, and FF is reported beside them. The latest sinks are
+SRAM clock pins. The shift mode adds the 196 ring flops, which take ``clk``
+through the test clock mux, and moves neither end. The reference register is the
+register nearest the mean clock arrival, from which the port budgets count. The
+chip's tree must therefore bring ``clk`` to the sensor receiver, the DMA and the
+denoiser's port flops at the block's mean arrival, about 406 ps after the
+block's ``clk`` pin at SS and about 255 ps at FF, midway between the early and
+late arrivals of the reference register.
+
+``ring_clk`` enters beside ``clk`` and clocks only the ring node and the ring
+side of the configuration crossings. Its reference register sees it 123.1 to
+142.8 ps after the pin at SS and 76.5 to 87.9 ps at FF, which the 9 ns ring
+budgets leave far from critical.
 
 Port timing
 -----------
@@ -60,23 +209,24 @@ Port timing
 =====================================  =====  ============  ============  ========================================
 Ports                                  Mode   Input delay   Output delay  Counted from
 =====================================  =====  ============  ============  ========================================
-``s_axis_frame_*`` (west)              func   400 ps        400 ps        mean ``clk`` arrival at the port registers
-``m_axis_merge_*`` (east)              func   500 ps        500 ps        mean ``clk`` arrival at the port registers
-``ring_in_*``, ``ring_out_*``          func   9 ns          9 ns          ``ring_clk``
-``scan_in``, ``scan_out``              func   400 ps        400 ps        mean ``clk`` arrival at the port registers
-every data port                        shift  4 ns          4 ns          mean ``clk`` arrival at the port registers
+``s_axis_frame_*`` (west)              func   400 ps        400 ps        mean ``clk`` arrival at the registers
+``m_axis_merge_*`` (east)              func   500 ps        500 ps        mean ``clk`` arrival at the registers
+``ring_in_*``, ``ring_out_*``          func   9 ns          9 ns          mean ``ring_clk`` arrival
+``scan_in``, ``scan_out``              func   400 ps        400 ps        mean ``clk`` arrival at the registers
+every data port                        shift  4 ns          4 ns          mean ``clk`` arrival at the registers
+``rst_n``, ``ring_rst_n``              both   1 ns at most                the pin, no hold check
+``test_mode``                          both   static
 =====================================  =====  ============  ============  ========================================
 
 Both directions of each stream interface take its budget, because
 ``s_axis_frame_tready`` goes back to the DMA and ``m_axis_merge_tready`` comes
 from the denoiser. In the same way ``ring_in_ready`` goes back upstream and
-``ring_out_ready`` comes from downstream, and each takes the ring's 9 ns. The
-specification's port limits give the ring's budget only to its inputs on
-``ring_in_*`` and its outputs on ``ring_out_*``, so the top's sign-off
-configuration sets these two. The scan ports take the frame input's budget in
+``ring_out_ready`` comes from downstream, and each takes the specification's
+9 ns for the ring ports. The scan ports take the frame input's budget in
 functional mode, because the first and last flops of each chain are functional
-flops. In shift mode the tester drives and reads every data port on ``clk`` at
-100 MHz. Every port is registered at its pin.
+flops. Every minimum delay is 0 ps. Every port is registered at its pin, and the
+only logic between a port and its flops is a handshake input driving the load
+enables of its interface's registers.
 
 Inside the block every band port of a tile takes 600 ps of input and output
 delay in functional mode and 4 ns in shift mode. Of the 1,000 ps cycle from a
@@ -84,40 +234,103 @@ top register to a tile register, the top's share (clock to output, the bus wire
 and 70 ps of skew) is about 260 ps and the tile's about 40 ps, so both sides
 keep a similar margin (Edgestack-QAM design plan, section Bus reach and timing).
 
-We count the port delays from the mean clock arrival at the port registers, not
-from the ``clk`` pin. This rests on an assumption that the chip must keep:
+We count the port delays from the mean clock arrival at the registers, not from
+the ``clk`` pin. This rests on an assumption that the chip must keep:
 
 - The DMA's flops on ``s_axis_frame_*`` and the denoiser's flops on
   ``m_axis_merge_*`` hang on the same balanced clock root as the block, and
-  their clock arrives with the same insertion delay as the block's port
-  registers.
+  their clock arrives with the block's mean insertion delay (section Clocks).
 - The denoiser sits across the die, so the chip's clock tree must balance its
   capture and ``tready`` flops to the block, not to the chip's clock pin.
-- Any skew between those flops and the block's port registers is taken out of
-  the 400 ps or 500 ps, on the chip's side.
+- Any skew between those flops and the block's reference register is taken out
+  of the 400 ps or 500 ps, on the chip's side.
 
 Counted from the ``clk`` pin, the balanced insertion inside the block would make
-the output paths miss by about 180 ps (Edgestack-QAM design review, DR-5).
+the output paths miss by about 180 ps (Edgestack-QAM design review, DR-5). The
+flat timing lists the worst path of each port group, and every group is met on
+the layouts of commit b9b8461 (Edgestack-QAM design plan, section Port paths).
+The closest are ``m_axis_merge_tready`` at +36.5 ps of setup at SS and
+``m_axis_merge_tdata`` at +25.3 ps of hold at FF.
+
+Pins
+----
+
+``flow/top_pins.tcl`` places ``clk`` at the middle of the south edge, the frame
+input on the west edge and the merged output on the east edge within the band's
+height, and every other signal pin in the centre channel of the south edge.
+Positions are the pin centres in the routed DEF of commit b9b8461, from the
+lower left corner of the outline.
+
+=====  ===============================================  ====  =====  ======================
+Edge   Ports                                            Pins  Layer  Position (um)
+=====  ===============================================  ====  =====  ======================
+west   ``s_axis_frame_*``                               37    M4     y = 144.78 to 156.59
+east   ``m_axis_merge_*``                               52    M4     y = 101.10 to 153.32
+south  ``clk``                                          1     M5     x = 210.88
+south  ``ring_clk``, ``rst_n``, ``ring_rst_n``,         93    M5     x = 205.45 to 216.30
+       ``ring_in_*``, ``ring_out_*``, ``test_mode``,
+       ``scan_en``, ``scan_in``, ``scan_out``
+=====  ===============================================  ====  =====  ======================
+
+The supply pins ``VDD`` and ``VSS`` are the M9 straps, which the bumps feed.
+
+Supply and bumps
+----------------
+
+Supply comes from bumps on a 50 um grid over the whole block, alternating VDD and
+VSS as a checkerboard, so bumps of one rail are 70.7 um apart. Site (i, j) is at
+(25 + 50 i, 25 + 50 j) um from the block's lower-left corner, and carries VDD
+where i + j is even. Over the 421.74 x 349.65 um outline, i runs from 0 to 7 and
+j from 0 to 6, which gives 56 sites, 28 for each rail. ``make bumps`` writes them
+from the routed outline into ``signoff/qam_top.bumps.toml``, as four points on
+the M9 strap of the site's rail under each 16 um pad, and sign-off feeds the top's
+grid there. The chip's bump map must keep this grid and phase over the block.
+
+The grids are built by ``flow/tile_pdn.tcl`` and ``flow/top_pdn.tcl``:
+
+- The tile has M1 and M2 rails, M5 and M6 straps every 5.4 um, and its supply
+  pins on the M6 straps. Its obstructions end at M6.
+- The top has M1 and M2 rails and M5 and M6 straps in its own rows, and M7
+  straps every 10.8 um over the whole die, tiles included. A macro grid for the
+  tile joins the top's M7 straps to the tile's M6 supply pins through V6 arrays,
+  which is the only connection between the two grids.
+- Under the bumps an M8 and M9 mesh has a VDD and a VSS strap, 1.6 um wide and
+  6 um apart, every 50 um in each direction, so that both pass under every pad.
+- The SRAMs' supply pins run on M4 and join an M5 grid over each macro.
+
+At full load the block draws 69.35 mW at SS (Edgestack-QAM power and IR drop).
+At 1.25 times that it draws about 138 mA at 0.63 V, about 4.9 mA per bump of each
+rail. The static drop inside the block at that power is estimated at 17.3 mV on
+VDD and 16.1 mV on VSS (2.47% and 2.30% of the typical 0.70 V), within the
+specification's 3%, and the drop in the chip's bumps and package comes on top.
 
 Resets
 ------
 
-``rst_n`` and ``ring_rst_n`` are asynchronous, active-low inputs, synchronized
-inside their own domains. The exact edges, the minimum width of ``rst_n`` and
-what each reset does alone are in Edgestack-QAM interface, section Reset. For the
-chip this means:
+``rst_n`` and ``ring_rst_n`` are asynchronous, active-low inputs, each
+synchronized in its own domain by three stages, after which every flop resets
+synchronously. The exact edges are in Edgestack-QAM interface, section Reset.
 
-- ``clk`` must run while ``rst_n`` is low, and ``ring_clk`` while ``ring_rst_n``
-  is low, because every flop is reset synchronously.
-- After ``rst_n``, ``s_axis_frame_tready`` stays low until the committed settings
-  have been reloaded from the ring domain. The engine takes no frames until
-  ``ring_clk`` runs and ``ring_rst_n`` is released.
-- At power-up both resets are asserted and may be released in either order. The
-  engine then runs on the registers' reset values unless software commits new
-  settings before the DMA starts.
-- ``ring_rst_n`` alone returns the ring registers to their reset values while the
-  datapath keeps the settings that it runs on. Software must write and commit
-  again, or the registers will read values that are not in use.
+==============  ===================================================================  ================================================
+Reset alone     What it does                                                         What the chip must do
+==============  ===================================================================  ================================================
+``rst_n``       resets the datapath and all eight tiles, drops the beat in flight,   hold it low for at least four ``clk`` cycles with
+                holds ``s_axis_frame_tready`` and ``m_axis_merge_tvalid`` low from   ``clk`` running, and keep ``ring_clk`` running so
+                the third edge, and keeps the ring registers. After release          that the settings can be reloaded
+                ``tready`` stays low until the committed settings are reloaded
+                from the ring domain, at most about 10 ``ring_clk`` cycles
+``ring_rst_n``  returns the staged and committed settings to their reset values,     keep ``ring_clk`` running while it is low, and
+                holds ``ring_in_ready`` and ``ring_out_valid`` low from the second   write and commit the settings again afterwards
+                stage, and drops the node's accesses in flight. The datapath keeps
+                running on the settings that it has
+==============  ===================================================================  ================================================
+
+At power-up both resets are asserted and may be released in either order. The
+engine takes no frames until ``ring_clk`` runs and ``ring_rst_n`` is released,
+and then runs on the registers' reset values unless software commits new
+settings before the DMA starts. After ``ring_rst_n`` alone the registers read
+their reset values while the datapath runs on older settings, until software
+commits again.
 
 Frame input and merged output
 -----------------------------
@@ -135,42 +348,6 @@ place, so the tile count never slips. The denoiser may hold
 ``m_axis_merge_tready`` low at any time. In the sustained workload the engine
 holds ``s_axis_frame_tready`` high after the configuration has loaded, provided
 the denoiser takes each tile before the next merge pass needs its buffer.
-
-Bumps
------
-
-Supply comes from bumps on a 50 um grid over the whole block, alternating VDD and
-VSS as a checkerboard, so bumps of one rail are 70.7 um apart. Site (i, j) is at
-(25 + 50 i, 25 + 50 j) um from the block's lower-left corner, and carries VDD
-where i + j is even. Over the 421.74 x 349.65 um outline, i runs from 0 to 7 and
-j from 0 to 6, which gives 56 sites, 28 for each rail. ``make bumps`` writes them
-from the routed outline into signoff/qam_top.bumps.toml, as points on the M9
-straps under each 16 um pad, and sign-off feeds the top's grid there.
-
-The block's M9 straps run under every site, and its IR figures assume a source
-at each bump's pad. The chip's bump map must keep this grid and phase over the
-block. The routed layouts give 69.7 mW at full load at SS (Edgestack-QAM design
-plan, section Power). At 1.25 times that the block draws about 138 mA at 0.63 V,
-about 4.9 mA per bump of each rail. The drop inside the block is held to the
-specification's 3% per rail at that power, shared between the tile and the top
-as the design plan derives, and the drop in the chip's bumps and package comes
-on top.
-
-Scan
-----
-
-The block has 16 scan chains with full scan in both levels. Chain k runs from
-``scan_in[k]`` through chain k mod 2 of tile k div 2, then through a lockup
-latch where it leaves the tile, then through its share of the top's own flops to
-``scan_out[k]``. A chain holds 3,142 to 3,144 flops in the routed netlist of
-commit b9b8461 (``make scan_shift-qam_top``), about 31.5 us a load at 100 MHz.
-
-- ``test_mode`` is static, 1 for the whole test session and 0 in functional
-  mode. It hands the ring flops ``clk`` through the test clock mux, so
-  ``ring_clk`` is not needed in test.
-- ``scan_en`` high shifts every chain on ``clk``. It also opens every clock gate
-  through its test-enable pin.
-- The shift-mode constraints give the budgets of the scan ports.
 
 Register ring
 -------------
@@ -203,3 +380,34 @@ commit while ``rst_n`` is low       the ``clk`` domain takes it after the reset,
 status reads                        ``STATUS`` bits 0 to 2 and the two cycle registers lag the ``clk`` domain as the interface states, so read them once the tile's last beat has left and that time has passed
 maxima                              ``ALIGN_CYCLES`` and ``HANDOFF_CYCLES`` hold the largest value since the last clear
 ==================================  =====================================================================
+
+Scan
+----
+
+Both levels have full scan with muxed-D flops, swapped in after the floorplan
+and stitched by placement after the first global placement
+(``flow/scan_swap.tcl`` and ``flow/scan_stitch.tcl``). The block has 16 chains.
+Chain k runs from ``scan_in[k]`` through chain k mod 2 of tile k div 2, then
+through a lockup latch where it leaves the tile, then through its share of the
+top's own flops to ``scan_out[k]``. In the routed netlists of commit b9b8461
+(``make scan_shift-qam_tile`` and ``make scan_shift-qam_top``) the tile's two
+chains hold 2,782 and 2,783 flops and each top chain 3,142 to 3,144 flops, about
+31.5 us a load at 100 MHz.
+
+- ``test_mode`` is static, 1 for the whole test session and 0 in functional
+  mode. It hands the ring flops ``clk`` through the test clock mux, so
+  ``ring_clk`` is not needed in test.
+- ``scan_en`` high shifts every chain on ``clk``, and also opens every clock gate
+  through its test-enable pin. It is held low in functional mode.
+- The scan flops have an inverted output only, so every chain inverts the bit at
+  each flop. The lockup latches do not invert, and patterns must allow for each
+  chain's parity.
+- Each lockup latch is open while its tile's ``clk`` is low, so the bit leaving
+  the tile holds through the high phase and the top's first flop can see its
+  clock later than the tile's last flop without a hold race.
+- No chain ends on the first stage of a reset synchronizer. ``rst_n`` and
+  ``ring_rst_n`` stay high through the test.
+- The shift-mode constraints (``constraints/qam_top_shift.sdc`` and
+  ``constraints/qam_tile_shift.sdc``) time shift and capture at 100 MHz, with
+  every data port driven and read by the tester 4 ns from the mean clock
+  arrival.

@@ -529,10 +529,13 @@ At full load the eight tiles draw 46.9 mW at SS (estimate, run record First
 power estimate from the placed netlists), 5.9 mW a tile on average and about 14
 mW while a tile aligns. The average is 9.3 mA at 0.63 V and about 0.85 W/mm2
 over the 82.89 um square, against about 0.48 W/mm2 for the whole block's 63.5 mW
-over the first 421.74 x 313.74 um outline. Because all eight tiles switch together under the bumps
-in the align pass, the IR run uses the full-load workload's activity. It feeds
-the M9 straps under each bump's pad and never all straps. The bump grid and the
-current per bump are in Edgestack-QAM integration notes, section Bumps.
+over the first 421.74 x 313.74 um outline. Because all eight tiles switch
+together under the bumps in the align pass, the drop must be judged at the
+full-load workload's power. Sign-off's own IR run averages the whole workload
+run instead, with each tile at its average of 1.155 mW, so its figures are not
+full load. The figures of both runs, the grid and the bump plan are in
+Edgestack-QAM power and IR drop, and the bump grid and the current per bump in
+Edgestack-QAM integration notes, section Supply and bumps.
 
 Power
 -----
@@ -603,21 +606,12 @@ as predicted.
   that need it. LVT is the default Vt for flops and clock buffers.
 - No unit is left clocking to raise full load.
 
-On the routed layouts of commit b9b8461 (``make power``: final netlists of both
-levels with sign-off's extracted parasitics and the clock trees, the same
-workload windows and the SRAM rule) the figures are:
-
-=============================  ===========  ===========  ===========  ===========  ===========
-Workload (routed)              SS (mW)      SS ratio     TT (mW)      TT ratio     Limit
-=============================  ===========  ===========  ===========  ===========  ===========
-full load                      69.35                     76.42
-merge only, frames in pairs    23.69        34.2%        19.64        25.7%        40%
-idle                           9.74         14.0%        4.35         5.7%         15%
-=============================  ===========  ===========  ===========  ===========  ===========
-
-The clock trees added about 2.7 mW to idle at SS, and idle keeps only 1.0 point
-of margin, mostly leakage (6.9 of 9.7 mW). The merge pass keeps 5.8 points, so
-the warp keeps two frames per read-modify-write.
+The figures of the routed layouts, with the clock trees and sign-off's
+extracted parasitics, and the workloads behind them are in Edgestack-QAM power
+and IR drop. On the layouts of commit b9b8461 the merge pass comes to 34.2% and
+idle to 14.0% of full load at SS. The clock trees added about 2.7 mW to idle at
+SS, so idle keeps only 1.0 point of margin, mostly leakage. The merge pass keeps
+5.8 points, so the warp keeps two frames per read-modify-write.
 
 Timing budgets
 --------------
@@ -633,23 +627,28 @@ Ports                              Mode   Input        Output       Source
 =================================  =====  ===========  ===========  ===============================
 ``s_axis_frame_*``                 func   400 ps       400 ps       specification
 ``m_axis_merge_*``                 func   500 ps       500 ps       specification
-``ring_in_*``, ``ring_out_*``      func   9 ns         9 ns         specification
+``ring_in_*`` inputs               func   9 ns                      specification
+``ring_out_*`` outputs             func                9 ns         specification
 ``ring_in_ready``                  func                9 ns         top sign-off configuration
 ``ring_out_ready``                 func   9 ns                      top sign-off configuration
 ``scan_in``, ``scan_out`` (top)    func   400 ps       400 ps       top constraints
+``rst_n``, ``ring_rst_n``          both   1 ns max                  top constraints
 every tile band port               func   600 ps       600 ps       tile constraints
 every data port, both levels       shift  4 ns         4 ns         constraints of each level
 =================================  =====  ===========  ===========  ===============================
 
 Each stream interface takes its budget in both directions, because its
 ``tready`` runs against the data. The two ready ports of the ring run against
-their hop's data in the same way and take the ring's 9 ns. The specification's
-port limits give the ring's budget only to its inputs on ``ring_in_*`` and its
-outputs on ``ring_out_*``, so the top's sign-off configuration sets these two.
-The first and last flops of each scan chain are functional flops, so the top's
-scan ports take the frame input's 400 ps in functional mode. In shift mode the
-tester drives and reads every data port on ``clk`` at 100 MHz, with 4 ns each
-way. The tile's 600 ps is derived in section Bus reach and timing.
+their hop's data in the same way. Their 9 ns is the specification's ring budget
+("Ring ports 9 ns" among its targets), applied to both directions of the hop,
+while the locked limits carry it only for the inputs on ``ring_in_*`` and the
+outputs on ``ring_out_*``. The first and last flops of each scan chain are
+functional flops, so the top's scan ports take the frame input's 400 ps in
+functional mode. In shift mode the tester drives and reads every data port on
+``clk`` at 100 MHz, with 4 ns each way. The resets are asynchronous and enter
+only the first stage of their synchronizers, so each is bounded to one ``clk``
+period from the pin and has no hold check. The tile's 600 ps is derived in
+section Bus reach and timing.
 
 The only logic between a port and its flops is a handshake input driving the
 load enables of its interface's port and skid registers. For
@@ -659,6 +658,43 @@ and the uncertainty, for the buffer tree and the mux.
 The crossings between ``ring_clk`` and ``clk`` are synchronized handshakes, each
 bounded by a maximum delay with a written reason, and no clock pair is cut as a
 whole.
+
+Port paths
+~~~~~~~~~~
+
+The flat timing script (``make flat_timing``) lists the worst path of each
+port group with its budget and slack, setup at SS and hold at SS and FF, in both
+modes. It fails when a group's pattern matches no port, when a port of a group
+has no timed path, when a port belongs to no group, or when a slack is negative.
+On the layouts of commit b9b8461, with sign-off's netlists and parasitics of
+the clean-checkout sign-off run, every group is met. Slacks are in ps. In shift
+mode every budget is 4 ns apart from the resets', and every hold check has a
+minimum delay of 0 ps.
+
+===============  =====  ======  ========  =======  =======  ========  =======  =======
+Port group       Ports  Budget  Func      Func     Func     Shift     Shift    Shift
+                        func    setup SS  hold SS  hold FF  setup SS  hold SS  hold FF
+===============  =====  ======  ========  =======  =======  ========  =======  =======
+frame input      36     400 ps  43.7      82.8     42.9     5,444.4   83.5     43.3
+frame ready      1      400 ps  203.5     229.1    109.3    5,604.2   229.8    109.7
+merged output    51     500 ps  206.5     65.5     25.3     5,707.1   66.1     25.7
+merged ready     1      500 ps  36.5      93.2     47.3     5,537.1   93.9     47.7
+ring input       27     9 ns    10,464.0  111.1    52.4     5,424.5   76.7     30.5
+ring output      27     9 ns    10,703.5  138.5    69.5     5,669.3   99.2     46.7
+ring in ready    1      9 ns    10,755.5  163.5    82.3     5,721.3   124.2    59.5
+ring out ready   1      9 ns    10,421.8  120.3    60.2     5,382.3   85.8     38.3
+scan input       16     400 ps  122.1     111.1    48.7     5,522.7   111.7    49.2
+scan output      16     400 ps  114.4     179.2    86.5     5,515.0   179.8    86.9
+scan enable      1      held                                4,087.6   100.1    51.8
+resets           2      1 ns    840.1                       840.1
+===============  =====  ======  ========  =======  =======  ========  =======  =======
+
+The closest are the two handshake inputs, ``m_axis_merge_tready`` into the load
+enable of the output register (+36.5 ps) and ``s_axis_frame_tvalid`` into the
+enable of the input register (+43.7 ps), and the hold of ``m_axis_merge_tdata``
+at FF (+25.3 ps). ``test_mode`` in both modes and ``scan_en`` in functional mode
+are held by case analysis and have no path. The clock arrivals from which the
+budgets count are given in Edgestack-QAM integration notes, section Clocks.
 
 Verification
 ------------
@@ -709,12 +745,15 @@ These runs also stand outside sign-off:
   (run record Top RTL, first timing round).
 
 The layout check holds the placed design and the flow's settings to the
-floorplan and scan targets in CI (commit c1d1707). The power ratios have run on
-the placed netlists only (section Power). Our own scripts for the scan shift
-through every chain, flat timing across both levels, insertion delay and skew,
-and IR drop at 1.25 times full load have not run yet, because no clock tree or
-routing exists. The findings of the design review and the run that covers each
-are listed in Edgestack-QAM design review.
+floorplan and scan targets in CI (commit c1d1707). Our own scripts for the scan
+shift through every chain, flat timing across both levels with the port paths,
+insertion delay and skew, the power ratios and IR drop at 1.25 times sign-off's
+power all passed on the layouts of commit b9b8461 in the clean-checkout sign-off
+run (run record Clean-checkout sign-off). The port-path list was added after
+that run and was run on its layouts (section Port paths). The IR drop at full
+load rests on a grid run outside the Makefile (Edgestack-QAM power and IR drop).
+The findings of the design review and the run that covers each are listed in
+Edgestack-QAM design review.
 
 Risks
 -----

@@ -238,6 +238,155 @@ if {!$clean && $unexplained} {
 }
 elapsed check_setup
 
+# PORT PATHS
+# One group per interface and direction, with the budget that the mode's SDC gives it. Setup is listed at SS and
+# hold at both corners. The resets are bounded by set_max_delay alone and have no hold check. The ports that case
+# analysis holds, and ring_clk, which the clock mux drops in test mode, have no path and are listed apart.
+set interface_groups {
+  {"frame input"     in  {s_axis_frame_tdata* s_axis_frame_tvalid s_axis_frame_tlast s_axis_frame_tuser*} {setup hold}}
+  {"frame ready"     out {s_axis_frame_tready} {setup hold}}
+  {"merged output"   out {m_axis_merge_tdata* m_axis_merge_tvalid m_axis_merge_tlast m_axis_merge_tuser} {setup hold}}
+  {"merged ready"    in  {m_axis_merge_tready} {setup hold}}
+  {"ring input"      in  {ring_in_valid ring_in_write ring_in_done ring_in_hops* ring_in_addr* ring_in_data*} {setup hold}}
+  {"ring output"     out {ring_out_valid ring_out_write ring_out_done ring_out_hops* ring_out_addr* ring_out_data*} {setup hold}}
+  {"ring in ready"   out {ring_in_ready} {setup hold}}
+  {"ring out ready"  in  {ring_out_ready} {setup hold}}
+  {"scan input"      in  {scan_in*} {setup hold}}
+  {"scan output"     out {scan_out*} {setup hold}}
+}
+set scan_enable_group {"scan enable" in {scan_en} {setup hold}}
+set reset_group {"resets" in {rst_n ring_rst_n} {setup}}
+set port_groups [dict create \
+  func [concat $interface_groups [list $reset_group]] \
+  shift [concat $interface_groups [list $scan_enable_group $reset_group]]]
+set held_ports [dict create \
+  func {test_mode "case analysis 0" scan_en "case analysis 0"} \
+  shift {test_mode "case analysis 1" ring_clk "not a clock in this mode"}]
+set corner_checks [dict create ss {setup hold} ff {hold}]
+
+# Each path of a report as a dict, with the budget read from its external delay or max_delay line.
+proc port_paths {text} {
+  set number {(-?\d+\.\d+)[ \t]+-?\d+\.\d+[ \t]+[\^v]?[ \t]*}
+  set paths {}
+  foreach block [regexp -all -inline {Startpoint:.*?slack \((?:MET|VIOLATED)\)} $text] {
+    if {![regexp {Startpoint: (\S+)} $block -> start] || ![regexp {Endpoint: (\S+)} $block -> end]
+        || ![regexp {(-?\d+\.\d+)[ \t]+slack} $block -> slack]} {
+      return -code error "unread path: [string range $block 0 200]"
+    }
+    set clock -
+    set reference -
+    regexp {(?:input|output) port clocked by (\S+)\)} $block -> clock
+    set latencies [lmap {line delay} [regexp -all -inline "${number}clock network delay" $block] { set delay }]
+    if {$clock ne "-" && [regexp "${number}input external delay" $block -> budget]} {
+      set kind input
+      set reference [lindex $latencies 0]
+    } elseif {$clock ne "-" && [regexp "${number}output external delay" $block -> budget]} {
+      set kind output
+      set reference [lindex $latencies end]
+    } elseif {[regexp "${number}max_delay" $block -> budget]} {
+      set kind "max delay"
+    } else {
+      return -code error "no budget in the path from $start to $end"
+    }
+    if {$reference eq ""} {
+      return -code error "no clock arrival in the path from $start to $end"
+    }
+    lappend paths [dict create start $start end $end clock $clock kind $kind budget [expr {abs($budget)}] \
+                     reference $reference slack $slack]
+  }
+  return $paths
+}
+
+set claimed [dict create]
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    dict set claimed [get_full_name $source] clock
+  }
+}
+foreach name [dict keys [dict get $held_ports $mode]] {
+  if {![llength [get_ports -quiet $name]]} {
+    fail "held port $name is no port"
+  }
+  dict set claimed $name held
+}
+
+puts ""
+puts "port paths, corner $corner, mode $mode"
+set row_format "%-15s %-4s %5s %5s %-5s %11s %-12s %-8s %9s %10s  %s"
+puts [format $row_format group dir ports timed check "budget (ps)" kind clock "at (ps)" "slack (ps)" "worst path"]
+foreach group [dict get $port_groups $mode] {
+  lassign $group name direction patterns checks
+  set ports {}
+  foreach pattern $patterns {
+    set found [get_ports -quiet $pattern]
+    if {![llength $found]} {
+      fail "port group $name: $pattern matches no port"
+    }
+    foreach port $found {
+      set port_name [get_full_name $port]
+      if {[dict exists $claimed $port_name]} {
+        fail "port $port_name is in group $name and also in [dict get $claimed $port_name]"
+      }
+      dict set claimed $port_name $name
+      if {[get_property $port direction] ne [dict get {in input out output} $direction]} {
+        fail "port $port_name of group $name is not an ${direction}put"
+      }
+      lappend ports $port
+    }
+  }
+  if {![llength $ports]} {
+    continue
+  }
+  set side [expr {$direction eq "in" ? "-from" : "-to"}]
+  foreach check [dict get $corner_checks $corner] {
+    if {$check ni $checks} {
+      continue
+    }
+    set delay [dict get {setup max hold min} $check]
+
+    # every port of the group has a timed path
+    set untimed {}
+    foreach port $ports {
+      if {![llength [find_timing_paths $side $port -path_delay $delay]]} {
+        lappend untimed [get_full_name $port]
+      }
+    }
+    if {[llength $untimed]} {
+      fail "port group $name: [llength $untimed] ports without a timed $check path, such as [lindex $untimed 0]"
+    }
+
+    with_output_to_variable text { report_checks $side $ports -path_delay $delay -group_path_count 1 -digits 1 }
+    if {[catch {port_paths $text} paths]} {
+      fail "port group $name, $check: $paths"
+      continue
+    }
+    if {![llength $paths]} {
+      fail "port group $name has no timed $check path"
+      continue
+    }
+    set worst [lindex [lsort -real -index end [lmap path $paths { list $path [dict get $path slack] }]] 0 0]
+    puts [format $row_format $name $direction [llength $ports] [expr {[llength $ports] - [llength $untimed]}] $check \
+            [format %.1f [dict get $worst budget]] [dict get $worst kind] [dict get $worst clock] \
+            [dict get $worst reference] [format %.1f [dict get $worst slack]] \
+            "[dict get $worst start] -> [dict get $worst end]"]
+    if {[dict get $worst slack] < 0.0} {
+      fail [format "port group %s: %s slack %.1f ps" $name $check [dict get $worst slack]]
+    }
+  }
+}
+foreach port [all_inputs] {
+  if {![dict exists $claimed [get_full_name $port]]} {
+    fail "input [get_full_name $port] is in no port group"
+  }
+}
+foreach port [all_outputs] {
+  if {![dict exists $claimed [get_full_name $port]]} {
+    fail "output [get_full_name $port] is in no port group"
+  }
+}
+puts "not timed: [join [lmap {name reason} [dict get $held_ports $mode] { set name "$name ($reason)" }] {, }]"
+elapsed port_paths
+
 # CLOCK INSERTION AND SKEW
 # Each sink counts with the late arrival of the rising edge, derate included, so the insertion is the worst that the
 # tree gives at this corner. Latches and clock gates are no sinks.

@@ -141,5 +141,5 @@ platform, OpenROAD, Verilator, Icarus Verilog and the tools listed in
 | `signoff/`, `designs/` | sign-off configurations with their locked limits, the bump plan, and design descriptions |
 | `scripts/` | the project's own checks and helpers |
 | `tests/` | benches of the own checks |
-| `doc/` | plan, interface, integration notes and design-review table |
+| `doc/` | plan, interface, integration notes, power and IR drop (`doc/power.rst`, with the workloads behind the figures) and design-review table |
 | `runs/` | table of runs and a record of each run that decided something |
