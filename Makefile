@@ -62,9 +62,9 @@ FLOORPLAN_SCRIPTS_qam_tile = flow/tile_size.tcl flow/scan_cells.tcl flow/scan_sw
 FLOORPLAN_SCRIPTS_qam_top  = flow/scan_cells.tcl flow/scan_swap.tcl flow/top_size.tcl flow/top_macros.tcl flow/top_pdn.tcl
 PLACE_SCRIPTS_qam_tile     = flow/tile_clock_root.tcl flow/tile_pins.tcl flow/scan_stitch.tcl flow/placement_checks.tcl
 PLACE_SCRIPTS_qam_top      = flow/top_pins.tcl flow/scan_stitch.tcl flow/placement_checks.tcl
-# Sign-off extracts the top afresh, and the flow's own extraction stops on any short that routing leaves, so
-# the top's final step writes its layout without parasitics. The GDS merge takes in the routed tile.
-FINAL_VARS_qam_top         = RCX_RULES= ADDITIONAL_GDS=$(abspath $(TILE_VIEWS))/6_final.gds
+# The GDS merge takes in the routed tile. The final step leaves out the flow's own drop analysis, which stops on
+# M8 and M9 because the kit gives them no resistance (PSM-0021). Sign-off analyses the drop with its own values.
+FINAL_VARS_qam_top         = ADDITIONAL_GDS=$(abspath $(TILE_VIEWS))/6_final.gds PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES=
 CTS_SCRIPTS_qam_top        = flow/top_clock_tree.tcl flow/top_clock_attach.tcl flow/shift_constraints.tcl
 ROUTE_SCRIPTS_qam_top      = flow/route_again.tcl
 GRT_SCRIPTS_qam_top        = flow/grt_shift_hold.tcl flow/shift_constraints.tcl
@@ -114,7 +114,7 @@ $$(R_$(1))/5_route.odb: $(BUILD)/$(1)/route.sig
 	$$(call orfs,$(1),5_2_route 5_3_fillcell 5_route 5_route.sdc)
 
 $(BUILD)/$(1)/final.sig: FORCE $$(R_$(1))/5_route.odb
-	$$(call signature,$$(filter-out FORCE,$$^) flow/$(1)/route.mk $$(FINAL_SCRIPTS_$(1)),)
+	$$(call signature,$$(filter-out FORCE,$$^) flow/$(1)/route.mk $$(FINAL_SCRIPTS_$(1)),$$(FINAL_VARS_$(1)))
 $$(R_$(1))/6_final.gds: $(BUILD)/$(1)/final.sig
 	$$(call orfs,$(1),6_1_fill 6_1_fill.sdc 6_final.sdc 6_report gds,$$(FINAL_VARS_$(1)))
 
@@ -225,7 +225,7 @@ floorplan_figures-qam_top:
 bumps:
 	python3 scripts/bump_plan.py $(R_qam_top)/6_final.def signoff/qam_top.bumps.toml
 ir_scaled:
-	python3 scripts/ir_scaled.py $(BUILD)/signoff/qam_tile/report.json $(BUILD)/signoff/qam_top/report.json
+	python3 scripts/ir_scaled.py $(SIGNOFF_OUT)/qam_tile/report.json $(SIGNOFF_OUT)/qam_top/report.json
 
 # FLAT TIMING
 # Both levels' netlists and sign-off's parasitics, each tile copy by its own path, at SS and FF in both
@@ -262,11 +262,109 @@ power:
 	  --top-spef $(SIGNOFF_OUT)/qam_top/parasitics/TT.spef --tile-spef $(SIGNOFF_OUT)/qam_tile/parasitics/TT.spef \
 	  --tool "$(TIMING_TOOL)" --out $(BUILD)/power/final
 
+# VIEWS
+# Each level's hand-off views, from its routed database into $(BUILD)/views/LEVEL. The tile's LEF and Liberty are
+# those that the top is built on. The top's are written the same way, each corner in a session of its own from
+# the final constraints without driving cells, with the SRAMs' and the tile's views of that corner. ASAP7 has one
+# set of RC rules, so the three SPEF files of a level are copies of the flow's one extraction.
+VIEWS = $(BUILD)/views
+view_files = $(1).gds $(1).lef $(1).v $(1)_pg.v $(foreach corner,ss tt ff,$(1)_$(corner).lib $(1)_$(corner).spef) \
+	     $(1)_func.sdc $(1)_shift.sdc
+
+# $(call view_session,LEVEL,MODE,MACRO LIBERTY,VARIABLES)
+define view_session
+	$(4) LEVEL=$(1) MODE=$(2) DATABASE=$(R_$(1))/6_final.odb SPEF=$(R_$(1))/6_final.spef \
+	  LIBERTY="$(SLOW_LIBS) $(3)" SDC=constraints/$(1)_$(2).sdc OUT=$(VIEWS)/$(1) \
+	  $(PIN) $(TIMING_TOOL) -no_init -exit scripts/views.tcl > $(VIEWS)/logs/$(1)_$(2).log 2>&1 \
+	  || { tail -20 $(VIEWS)/logs/$(1)_$(2).log; exit 1; }
+endef
+
+# $(call level_views,LEVEL,MACRO LIBERTY)
+define level_views
+	cp $(R_$(1))/6_final.gds $(VIEWS)/$(1)/$(1).gds
+	for corner in ss tt ff; do cp $(R_$(1))/6_final.spef $(VIEWS)/$(1)/$(1)_$$corner.spef || exit 1; done
+	$(call view_session,$(1),func,$(2),NETLISTS=1)
+	$(call view_session,$(1),shift,$(2),)
+	cd $(VIEWS)/$(1) && sha256sum $(call view_files,$(1)) > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
+endef
+
+$(VIEWS)/qam_tile/SHA256SUMS: $(R_qam_tile)/6_final.gds $(TILE_VIEWS)/qam_tile.lef $(TILE_VIEWS)/qam_tile_slow.lib \
+		scripts/views.tcl constraints/qam_tile_func.sdc constraints/qam_tile_shift.sdc
+	rm -rf $(VIEWS)/qam_tile && mkdir -p $(VIEWS)/qam_tile $(VIEWS)/logs
+	cp $(TILE_VIEWS)/qam_tile.lef $(VIEWS)/qam_tile/
+	for corner in slow:ss typ:tt fast:ff; do \
+	  cp $(TILE_VIEWS)/qam_tile_$${corner%:*}.lib $(VIEWS)/qam_tile/qam_tile_$${corner#*:}.lib || exit 1; \
+	done
+	$(call level_views,qam_tile,)
+
+# The flow's abstract step reads the SRAMs' and the tile's Liberty from ADDITIONAL_LIBS, which names the tile's
+# slow view, so each corner's run is given its own list.
+$(VIEWS)/qam_top/SHA256SUMS: $(R_qam_top)/6_final.gds $(TILE_VIEWS)/qam_tile_slow.lib \
+		scripts/views.tcl constraints/qam_top_func.sdc constraints/qam_top_shift.sdc
+	@test -f $(R_qam_top)/6_final.spef || { echo "no parasitics from the top's final step: $(R_qam_top)/6_final.spef" \
+	  "(touch $(BUILD)/qam_top/final.sig to run that step again)"; exit 1; }
+	rm -rf $(VIEWS)/qam_top && mkdir -p $(VIEWS)/qam_top $(VIEWS)/logs
+	grep -v '^set_driving_cell' $(R_qam_top)/6_final.sdc > $(R_qam_top)/6_abstract.sdc
+	cp $(R_qam_top)/6_final.odb $(R_qam_top)/6_abstract.odb
+	cp $(R_qam_top)/6_final.spef $(R_qam_top)/6_abstract.spef
+	for corner in WC:ss:slow TC:tt:typ BC:ff:fast; do \
+	  set -- $$(echo $$corner | tr : ' '); \
+	  $(call orfs,qam_top,generate_abstract,ABSTRACT_SOURCE=6_abstract CORNERS= CORNER=$$1 \
+	    ADDITIONAL_LIBS="$(SRAM_LIBS) $(abspath $(TILE_VIEWS))/qam_tile_$$3.lib") && \
+	  mv $(R_qam_top)/qam_top_typ.lib $(VIEWS)/qam_top/qam_top_$$2.lib && \
+	  cp $(BUILD)/qam_top/logs/asap7/qam_top/base/generate_abstract.log $(VIEWS)/logs/qam_top_abstract_$$2.log || exit 1; \
+	done
+	mv $(R_qam_top)/qam_top.lef $(VIEWS)/qam_top/
+	$(call level_views,qam_top,$(SRAM_LIBS) $(TILE_VIEWS)/qam_tile_slow.lib)
+
+.PHONY: views views-qam_tile views-qam_top
+views: views-qam_tile views-qam_top
+views-qam_tile: $(VIEWS)/qam_tile/SHA256SUMS
+views-qam_top: $(VIEWS)/qam_top/SHA256SUMS
+
+# VIEWS CHECK
+# Each level's Liberty views read alone, then checked against its LEF and netlist views. The tile is timed from its
+# own views, and the top from its views with the tile by its LEF and Liberty, against the flat timing of the same
+# corner and mode. The merged GDS is checked against the tile's. The check reads the views that are there and
+# builds none, so that a missing view fails.
+FLAT_LOGS ?= $(BUILD)/flat_timing
+SRAM_LEFS  = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+corner_libs = $(foreach vt,LVT SLVT,$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*)))
+VIEWS_CHECK_VARS_qam_top = MACRO_LEFS="$(SRAM_LEFS)" MACRO_LIBS="$(SRAM_LIBS)" BLOCKS=qam_tile
+
+# $(call views_check,LEVEL,CHECK,CORNER,MODE,VARIABLES)
+views_check = ( VIEWS=$(VIEWS) LEVEL=$(1) CHECK=$(2) CORNER=$(3) MODE=$(4) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
+	  CELL_LIBS="$(call corner_libs,$(shell echo $(3) | tr a-z A-Z))" $(VIEWS_CHECK_VARS_$(1)) $(5) \
+	  $(PIN) $(TIMING_TOOL) -no_init -exit scripts/views_check.tcl > $(VIEWS)/check/$(1)_$(2)_$(3)_$(4).log 2>&1; \
+	  status=$$?; grep -E "^(views check|FAIL|VIEWS CHECK|liberty:|lef:|ports without|annotation:|block|check|setup|hold)" \
+	    $(VIEWS)/check/$(1)_$(2)_$(3)_$(4).log; exit $$status )
+
+.PHONY: views_check
+views_check:
+	mkdir -p $(VIEWS)/check
+	status=0; \
+	for level in $(LEVELS); do for corner in ss tt ff; do \
+	  $(MAKE) --no-print-directory views_check-$$level-liberty-$$corner-func || status=1; \
+	done; done; \
+	for run in qam_tile:ss:func qam_tile:ff:func qam_top:ss:func qam_top:ff:func qam_top:ss:shift qam_top:ff:shift; do \
+	  set -- $$(echo $$run | tr : ' '); \
+	  $(MAKE) --no-print-directory views_check-$$1-timing-$$2-$$3 || status=1; \
+	done; \
+	$(PIN) python3 scripts/views_gds.py $(VIEWS) qam_top qam_tile || status=1; \
+	exit $$status
+views_check-qam_top-timing-%:
+	mkdir -p $(VIEWS)/check
+	@$(call views_check,qam_top,timing,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),FLAT_LOG=$(FLAT_LOGS)/$(subst -,_,$*).log)
+views_check-%:
+	mkdir -p $(VIEWS)/check
+	@$(call views_check,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(word 3,$(subst -, ,$*)),$(word 4,$(subst -, ,$*)))
+
 # SIGN-OFF
-# Every level from this checkout to GDS, a whole sign-off run on each level, tile first, and then the
-# project's own checks. Each step runs even when one before it fails, so that one run shows every miss.
+# Every level from this checkout to GDS, a whole sign-off run on each level, tile first, then the hand-off
+# views and the project's own checks. Each step runs even when one before it fails, so that one run shows every
+# miss. The views check compares with the flat timing, so it comes after it.
 OWN_CHECKS = scan_shift-qam_tile scan_shift-qam_top reset_x flat_timing power ir_scaled vt_share \
-	     floorplan_figures-qam_tile floorplan_figures-qam_top
+	     floorplan_figures-qam_tile floorplan_figures-qam_top views_check
 .PHONY: signoff own_checks
 # The sign-off runs sit on a line without a recursive make, so that make -n only prints them. After a change
 # that moves the recorded figures, SIGNOFF_ARGS=--record writes them to runs/signoff.csv.
@@ -277,7 +375,7 @@ signoff: final-qam_top
 	signoff run signoff/qam_tile.toml -j 4 $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/qam_top.toml -j 4 $(SIGNOFF_ARGS) || status=1; \
 	echo $$status > $(BUILD)/signoff/runs_status
-	$(MAKE) --no-print-directory -k own_checks && exit $$(cat $(BUILD)/signoff/runs_status)
+	$(MAKE) --no-print-directory -k views own_checks && exit $$(cat $(BUILD)/signoff/runs_status)
 own_checks: $(OWN_CHECKS)
 
 # PICTURES
