@@ -332,8 +332,8 @@ cycles, one on each bus, and the patch beats one a cycle. A tile must reach its
 first SAD of the next level within 9 cycles of its last SAD of the level before,
 without contention, at the default radii. At a smaller radius the first
 candidate row starts lower in the window and waits for later rows, so the
-hand-off takes the cycles below. ``HANDOFF_CYCLES`` shows the longest of those
-recorded.
+hand-off takes exactly the cycles below, whatever the radius of the level before
+and the vector. ``HANDOFF_CYCLES`` shows the longest of those recorded.
 
 ========================  ==========  ==========
 Radius of the next level  L2 to L1    L1 to L0

@@ -68,6 +68,18 @@ model = ["rtl/models/fakeram7_64x256.sv"]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
 
+# TILE PORT SEQUENCES
+# A second bench of the top: aborts and resets in each level of both patches, the smallest and largest
+# radii from one burst to the next, and the hand-off at each radius.
+[[extra_bench]]
+top = "qam_sequences_tb"
+files = ["rtl/accumulator_banks.sv", "rtl/align_sequencer.sv", "rtl/block_summer.sv", "rtl/clock_mux.sv",
+         "rtl/config_cdc.sv", "rtl/frame_buffer.sv", "rtl/frame_rx.sv", "rtl/merge_readout.sv",
+         "rtl/pyramid_banks.sv", "rtl/qam_top.sv", "rtl/regfile_128x64.sv", "rtl/reset_sync.sv",
+         "rtl/ring_node.sv", "rtl/sram_64x256.sv", "rtl/sync_cell.sv", "rtl/vector_unit.sv",
+         "rtl/warp_accumulate.sv", "rtl/window_fetch.sv", "tb/qam_model.sv", "tb/qam_sequences_tb.sv"]
+plusargs = ["+test=abort_search", "+test=reset_search", "+test=radius_extremes", "+test=handoff_table"]
+
 # COVERAGE EXCLUSIONS
 [[coverage.exclude]]
 module = "tile_ctrl"

@@ -1208,6 +1208,7 @@ module qam_tb;
     bit recorded [6];
     int into_l1;
     int into_l0;
+    int expected;
     bit [15:0] handoff_cycles;
     int tiles_before;
     radii = '{'{0, 2, 0}, '{0, 3, 0}, '{2, 0, 0}, '{1, 1, 1}, '{1, 1, 0}, '{5, 0, 3}};
@@ -1225,14 +1226,15 @@ module qam_tb;
       $display("radii %0d %0d %0d: HANDOFF_CYCLES %0d", radii[index][0], radii[index][1], radii[index][2],
                handoff_cycles[3:0]);
 
-      // The register holds one of the two hand-off figures, or 0 where every window waited. In the
-      // second and the last setting some windows are served at once, so the longer figure must show.
+      // In the second and the last setting some L1 and L0 windows are served at once, and the register
+      // reads the longer of the two figures. In the others every such window waits behind another tile,
+      // and it reads 0.
       into_l1 = handoff_expected(1, radii[index][1]);
       into_l0 = handoff_expected(0, radii[index][2]);
-      if (handoff_cycles[3:0] != 0 && handoff_cycles[3:0] != 4'(into_l1) && handoff_cycles[3:0] != 4'(into_l0))
-        fail($sformatf("HANDOFF_CYCLES %0d, expected 0, %0d or %0d", handoff_cycles[3:0], into_l1, into_l0));
-      if (recorded[index] && handoff_cycles[3:0] != 4'(into_l1 > into_l0 ? into_l1 : into_l0))
-        fail($sformatf("HANDOFF_CYCLES %0d, expected the longer hand-off", handoff_cycles[3:0]));
+      expected = recorded[index] ? (into_l1 > into_l0 ? into_l1 : into_l0) : 0;
+      if (handoff_cycles[3:0] != 4'(expected))
+        fail($sformatf("HANDOFF_CYCLES %0d at radii %0d %0d %0d, expected %0d", handoff_cycles[3:0],
+                       radii[index][0], radii[index][1], radii[index][2], expected));
     end
     if (tiles_out != tiles_before + 6)
       fail($sformatf("%0d tiles out at narrow radii, expected 6", tiles_out - tiles_before));
