@@ -59,6 +59,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the muxed-D scan flops are swapped in and stitched after placement, so the RTL leaves scan_out low and scan_in unread"
 
+# POWER AND DROP
+# The drop limit holds at the full-load workload, so power and drop take the workload run's full-load
+# window, not its average.
+[power]
+from_ns = "full_load_start_ns"
+to_ns = "full_load_end_ns"
+
 # MEMORIES OF THE TOP'S BENCH
 [[macro]]
 name = "fakeram7_64x256"

@@ -87,6 +87,13 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "scan lockup latches, one where each top chain leaves its tile, so that a hop between the two clock trees holds for half a cycle"
 
+# POWER AND DROP
+# The drop limit holds at the full-load workload, so power and drop take the workload run's full-load
+# window, not its average.
+[power]
+from_ns = "full_load_start_ns"
+to_ns = "full_load_end_ns"
+
 # MACROS
 [[macro]]
 name = "fakeram7_64x256"
