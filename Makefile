@@ -18,7 +18,7 @@ all: place
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 LIB_DIR      = $(PLATFORM_DIR)/lib/NLDM
 TECH_LEF     = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-CELL_LEFS    = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+CELL_LEFS    = $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 SLOW_LIBS    = $(foreach vt,LVT SLVT,$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
 SRAM_LIBS    = $(LIB_DIR)/fakeram7_64x256.lib $(LIB_DIR)/fakeregfile_128x64.lib
 TILE_VIEWS   = $(BUILD)/qam_tile/results/asap7/qam_tile/base
@@ -66,7 +66,8 @@ PLACE_SCRIPTS_qam_top      = flow/top_pins.tcl flow/scan_stitch.tcl flow/placeme
 # M8 and M9 because the kit gives them no resistance (PSM-0021). Sign-off analyses the drop with its own values.
 FINAL_VARS_qam_top         = ADDITIONAL_GDS=$(abspath $(TILE_VIEWS))/6_final.gds PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES=
 CTS_SCRIPTS_qam_top        = flow/top_clock_tree.tcl flow/top_clock_attach.tcl flow/shift_constraints.tcl
-ROUTE_SCRIPTS_qam_top      = flow/route_again.tcl
+ROUTE_SCRIPTS_qam_tile     = flow/vt_recovery.tcl
+ROUTE_SCRIPTS_qam_top      = flow/route_again.tcl flow/vt_recovery.tcl
 GRT_SCRIPTS_qam_top        = flow/grt_shift_hold.tcl flow/shift_constraints.tcl
 FLOORPLAN_DEPS_qam_top     = $(TILE_VIEWS)/qam_tile.lef $(TILE_VIEWS)/qam_tile_slow.lib
 SYNTH_DEPS_qam_top         = $(TILE_VIEWS)/qam_tile_slow.lib
@@ -274,7 +275,7 @@ view_files = $(1).gds $(1).lef $(1).v $(1)_pg.v $(foreach corner,ss tt ff,$(1)_$
 # $(call view_session,LEVEL,MODE,MACRO LIBERTY,VARIABLES)
 define view_session
 	$(4) LEVEL=$(1) MODE=$(2) DATABASE=$(R_$(1))/6_final.odb SPEF=$(R_$(1))/6_final.spef \
-	  LIBERTY="$(SLOW_LIBS) $(3)" SDC=constraints/$(1)_$(2).sdc OUT=$(VIEWS)/$(1) \
+	  LIBERTY="$(call corner_libs,SS) $(3)" SDC=constraints/$(1)_$(2).sdc OUT=$(VIEWS)/$(1) \
 	  $(PIN) $(TIMING_TOOL) -no_init -exit scripts/views.tcl > $(VIEWS)/logs/$(1)_$(2).log 2>&1 \
 	  || { tail -20 $(VIEWS)/logs/$(1)_$(2).log; exit 1; }
 endef
@@ -329,7 +330,7 @@ views-qam_top: $(VIEWS)/qam_top/SHA256SUMS
 # builds none, so that a missing view fails.
 FLAT_LOGS ?= $(BUILD)/flat_timing
 SRAM_LEFS  = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
-corner_libs = $(foreach vt,LVT SLVT,$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*)))
+corner_libs = $(filter-out %_250407.lib.gz,$(foreach vt,LVT SLVT RVT,$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*))))
 VIEWS_CHECK_VARS_qam_top = MACRO_LEFS="$(SRAM_LEFS)" MACRO_LIBS="$(SRAM_LIBS)" BLOCKS=qam_tile
 
 # $(call views_check,LEVEL,CHECK,CORNER,MODE,VARIABLES)

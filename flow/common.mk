@@ -1,11 +1,14 @@
 # PLATFORM
 export PLATFORM     = asap7
 export CORNER       = WC
-export ASAP7_USE_VT = LVT SLVT
+# Synthesis maps to LVT and SLVT. RVT joins in the layout, where repairs on paths with slack to spare
+# and the threshold recovery after routing swap cells for their RVT twins, for leakage.
+export ASAP7_USE_VT = LVT SLVT RVT
 export FLOW_DIR     = $(PROJECT_DIR)/flow
 
-# DFFHQx4 has no scan twin, and the scan cells are placed only by the scan swap.
-FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFLQN* DFFASRHQN*
+# DFFHQx4 has no scan twin, and the scan cells are placed only by the scan swap. From placement on,
+# repairs add no new RVT cell, so that the paths they build keep their speed.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFLQN* DFFASRHQN* *_ASAP7_75t_R
 
 # PLACEMENT
 export GPL_TIMING_DRIVEN      = 1

@@ -66,12 +66,14 @@ set top_netlist [input_file TOP_NETLIST]
 set tile_netlist [input_file TILE_NETLIST]
 
 # LIBERTY
-# The SRAM views are typical only, so the same files serve both corners.
+# The SRAM views are typical only, so the same files serve both corners. The kit's second, later RVT FF
+# file is left out, as the flow and sign-off read the first.
 set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
 set lib_dir $flow_home/platforms/asap7/lib/NLDM
 set process [string toupper $corner]
-foreach vt {LVT SLVT} {
+foreach vt {LVT SLVT RVT} {
   set libs [lsort [glob -nocomplain $lib_dir/asap7sc7p5t_*_${vt}_${process}_nldm_2*.lib*]]
+  set libs [lsearch -all -inline -not $libs *_250407.lib*]
   if {![llength $libs]} {
     stop "no $vt Liberty at $process in $lib_dir"
   }

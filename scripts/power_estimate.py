@@ -144,7 +144,7 @@ def run_level(arguments, level, design, sdc, lefs, activity_files, macro_libs, b
 
     def cell_libs(corner):
         found = []
-        for vt in ("LVT", "SLVT"):
+        for vt in ("LVT", "SLVT", "RVT"):
             found += sorted(glob.glob(os.path.join(library, f"asap7sc7p5t_*_{vt}_{corner}_nldm_2*.lib*")))
         if not found:
             raise PowerError(f"no {corner} Liberty in {library}")

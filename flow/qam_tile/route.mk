@@ -18,3 +18,12 @@ export SETUP_SLACK_MARGIN     = 0
 
 # ROUTING
 export SKIP_INCREMENTAL_REPAIR = 0
+
+# THRESHOLD VOLTAGE RECOVERY
+# After routing, SLVT cells with 25 ps of setup slack to spare become LVT, and then LVT logic with 35 ps
+# becomes RVT. The RVT step keeps more in hand because each swap also moves its neighbours a little.
+# Sign-off reads the tile about 6 ps better than the flow, and flat timing a few ps worse.
+export PRE_FILLCELL_TCL   = $(FLOW_DIR)/vt_recovery.tcl
+export VT_RECOVERY_STEPS  = SL:L:25 L:R:35
+export VT_RECOVERY_MARGIN = 20
+export VT_RECOVERY_SLEW   = 250

@@ -26,3 +26,12 @@ export POST_DETAIL_ROUTE_TCL   = $(FLOW_DIR)/route_again.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/top_fastroute.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_shift_hold.tcl
 
+
+# THRESHOLD VOLTAGE RECOVERY
+# After routing, SLVT cells with 25 ps of setup slack to spare become LVT, and then LVT logic with 35 ps
+# becomes RVT. The RVT step keeps more in hand because each swap also moves its neighbours a little.
+# Sign-off reads the tile about 6 ps better than the flow, and flat timing a few ps worse.
+export PRE_FILLCELL_TCL   = $(FLOW_DIR)/vt_recovery.tcl
+export VT_RECOVERY_STEPS  = SL:L:25 L:R:35
+export VT_RECOVERY_MARGIN = 20
+export VT_RECOVERY_SLEW   = 250
