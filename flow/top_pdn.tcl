@@ -17,10 +17,11 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offs
 
 # BUMP MESH
 # Bumps stand on a 50 um checkerboard, so every bump column and row carries one strap of each net, 6 um
-# apart, both under the bump's pad.
+# apart, both under the bump's pad. M8 and M9 carry most of the drop between bumps, so their straps take
+# the layers' widest rule (2 um) and a second pair runs halfway between the bump rows and columns.
 set pitch $::env(BUMP_PITCH)
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 4.4 -pitch $pitch -offset [expr { $pitch / 2.0 - 3.8 }]
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 4.4 -pitch $pitch -offset [expr { $pitch / 2.0 - 3.8 }]
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 4.0 -pitch [expr { $pitch / 2.0 }] -offset [expr { $pitch / 2.0 - 4.0 }]
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 4.0 -pitch [expr { $pitch / 2.0 }] -offset [expr { $pitch / 2.0 - 4.0 }]
 
 # Cut pitches keep the V6 and V8 arrays to the deck's spacing.
 add_pdn_connect -grid top -layers {M1 M2}
