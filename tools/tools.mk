@@ -29,13 +29,13 @@ EQUIV_INPUTS = tools/eqcheck.yml tools/drop_ports.py
 # $(call equivalence,LEVEL,NETLIST)
 define equivalence
 	rm -rf $(BUILD)/$(1)/equivalence && mkdir -p $(BUILD)/$(1)/equivalence/in
-	$(PIN) $(SYNTH_TOOL) ref --top $(1) $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS_$(1)),--lib $(lib)) \
+	$(PIN) $(SYNTH_TOOL) ref --top $(1) $(foreach lib,$(call corner_libs,SS) $(MACRO_LIBS_$(1)),--lib $(lib)) \
 	  $(foreach box,$(BLACKBOXES_$(1)),--blackbox $(box)) --remove-port scan_out --ignore-assertions \
 	  -o $(BUILD)/$(1)/equivalence/in/ref.v $(RTL_$(1)) > $(BUILD)/$(1)/equivalence/ref.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/equivalence/ref.log; exit 1; }
 	python3 tools/drop_ports.py scan_out < $(2) > $(BUILD)/$(1)/equivalence/in/net.v
 	cp -r $(BUILD)/$(1)/synth/stages $(BUILD)/$(1)/equivalence/in/st
-	sed -e 's|@TOP@|$(1)|g' -e 's|@LIBS@|$(subst $(space),$(comma) ,$(patsubst %,"%",$(SLOW_LIBS) $(MACRO_LIBS_$(1))))|' \
+	sed -e 's|@TOP@|$(1)|g' -e 's|@LIBS@|$(subst $(space),$(comma) ,$(patsubst %,"%",$(call corner_libs,SS) $(MACRO_LIBS_$(1))))|' \
 	  tools/eqcheck.yml > $(BUILD)/$(1)/equivalence/job.yml
 	cd $(realpath $(BUILD))/$(1)/equivalence && $(PIN) $(EQUIV_TOOL) --config job.yml > eqcheck.log 2>&1; \
 	  status=$$?; tail -5 eqcheck.log; exit $$status
