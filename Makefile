@@ -3,10 +3,18 @@ FLOW_HOME   ?= /opt/orfs/flow
 BUILD       ?= build
 LEVELS       = qam_tile qam_top
 
-# Runs are pinned to a set of cores, so that parallel jobs on one machine do not share them.
-CPUS      ?= 0-5
-NUM_CORES ?= 6
-PIN        = taskset -c $(CPUS)
+# Runs are pinned to a set of cores, so that parallel jobs on one machine do not share them. Jobs on one set
+# take turns through a lock file of that set rather than by dependencies, which would let a failure stop
+# the jobs after it.
+CPUS       ?= 0-5
+NUM_CORES  ?= 6
+CORE_LOCKS  = $(abspath $(BUILD))/cores
+pin         = flock $(CORE_LOCKS)/$(1) taskset -c $(1)
+PIN         = $(call pin,$(CPUS))
+$(shell mkdir -p $(CORE_LOCKS))
+
+# $(call cpu_count,FIRST-LAST)
+cpu_count = $(words $(shell seq $(firstword $(subst -, ,$(1))) $(lastword $(subst -, ,$(1)))))
 
 include tools/tools.mk
 include flow/common.mk
@@ -21,7 +29,8 @@ TECH_LEF     = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS    = $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 SLOW_LIBS    = $(foreach vt,LVT SLVT,$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
 SRAM_LIBS    = $(LIB_DIR)/fakeram7_64x256.lib $(LIB_DIR)/fakeregfile_128x64.lib
-TILE_VIEWS   = $(BUILD)/qam_tile/results/asap7/qam_tile/base
+TILE_RESULTS = $(BUILD)/qam_tile/results/asap7/qam_tile
+TILE_VIEWS   = $(TILE_RESULTS)/base
 
 # DESIGN FILES
 # The file lists come from each level's design description. Simulation models of the macros stay out of
@@ -33,7 +42,8 @@ SDC_qam_tile     ?= constraints/qam_tile_func.sdc
 SDC_qam_top      ?= constraints/qam_top_func.sdc
 SHIFT_SDC_qam_top = constraints/qam_top_shift.sdc
 SIGNOFF_SDC_DIR  ?= /opt/signoff
-MACRO_LIBS_qam_top = $(SRAM_LIBS) $(TILE_VIEWS)/qam_tile_slow.lib
+TOP_TILE_VIEWS   ?= $(TILE_VIEWS)
+MACRO_LIBS_qam_top = $(SRAM_LIBS) $(TOP_TILE_VIEWS)/qam_tile_slow.lib
 BLACKBOXES_qam_top = qam_tile
 
 # CONTENT SIGNATURES
@@ -70,7 +80,7 @@ ROUTE_SCRIPTS_qam_tile     = flow/vt_recovery.tcl
 ROUTE_SCRIPTS_qam_top      = flow/route_again.tcl flow/vt_recovery.tcl
 GRT_SCRIPTS_qam_top        = flow/grt_shift_hold.tcl flow/shift_constraints.tcl
 FLOORPLAN_DEPS_qam_top     = $(TILE_VIEWS)/qam_tile.lef $(TILE_VIEWS)/qam_tile_slow.lib
-SYNTH_DEPS_qam_top         = $(TILE_VIEWS)/qam_tile_slow.lib
+SYNTH_DEPS_qam_top         = $(TOP_TILE_VIEWS)/qam_tile_slow.lib
 
 define level_rules
 R_$(1) = $(BUILD)/$(1)/results/asap7/$(1)/base
@@ -144,16 +154,30 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # view the slow clock-to-output. The views are written from the tile's final constraints without the
 # driving cell of its inputs, which the timing model would count into every arc; the step names its one
 # view typ, whatever the corner.
+# $(call tile_views,VARIANT,STAGE)
+define tile_views
+	for corner in WC:slow TC:typ BC:fast; do \
+	  $(call orfs,qam_tile,generate_abstract,FLOW_VARIANT=$(1) ABSTRACT_SOURCE=$(2)_abstract CORNERS= CORNER=$${corner%:*}) && \
+	  mv $(TILE_RESULTS)/$(1)/qam_tile_typ.lib $(TILE_RESULTS)/$(1)/qam_tile_$${corner#*:}.lib.new || exit 1; \
+	done
+	for view in slow typ fast; do mv $(TILE_RESULTS)/$(1)/qam_tile_$$view.lib.new $(TILE_RESULTS)/$(1)/qam_tile_$$view.lib; done
+endef
+
 $(TILE_VIEWS)/qam_tile.lef $(TILE_VIEWS)/qam_tile_slow.lib: $(R_qam_tile)/6_final.gds
 	grep -v '^set_driving_cell' $(R_qam_tile)/6_final.sdc > $(R_qam_tile)/6_abstract.sdc
 	cp $(R_qam_tile)/6_final.odb $(R_qam_tile)/6_abstract.odb
 	cp $(R_qam_tile)/6_final.spef $(R_qam_tile)/6_abstract.spef
-	for corner in WC:slow TC:typ BC:fast; do \
-	  $(call orfs,qam_tile,generate_abstract,ABSTRACT_SOURCE=6_abstract CORNERS= CORNER=$${corner%:*}) && \
-	  mv $(TILE_VIEWS)/qam_tile_typ.lib $(TILE_VIEWS)/qam_tile_$${corner#*:}.lib.new || exit 1; \
-	done
-	for view in slow typ fast; do mv $(TILE_VIEWS)/qam_tile_$$view.lib.new $(TILE_VIEWS)/qam_tile_$$view.lib; done
+	$(call tile_views,base,6)
 abstract-qam_tile: $(TILE_VIEWS)/qam_tile.lef
+
+# CI synthesizes the top and runs its early checks on views of the placed tile, since these have the
+# tile's ports and arcs and the early run judges no slack. Routing the tile first would only delay them.
+PLACED_TILE_VIEWS = $(TILE_RESULTS)/placed
+$(PLACED_TILE_VIEWS)/qam_tile.lef $(PLACED_TILE_VIEWS)/qam_tile_slow.lib: $(R_qam_tile)/3_3_place_gp.odb
+	mkdir -p $(PLACED_TILE_VIEWS)
+	grep -v '^set_driving_cell' $(R_qam_tile)/2_floorplan.sdc > $(PLACED_TILE_VIEWS)/3_abstract.sdc
+	cp $(R_qam_tile)/3_3_place_gp.odb $(PLACED_TILE_VIEWS)/3_abstract.odb
+	$(call tile_views,placed,3)
 
 synth: $(foreach level,$(LEVELS),synth-$(level))
 floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
@@ -161,40 +185,60 @@ global_place: $(foreach level,$(LEVELS),global_place-$(level))
 place: $(foreach level,$(LEVELS),place-$(level))
 
 # CHECKS
+# The top's mutant draw is the longest job in CI, so it gets ten cores and the tile's draw two. Sign-off's
+# other checks before layout, the layout check and, in CI, the flow share the last three.
+MUTANT_CPUS_qam_top  ?= 0-9
+MUTANT_CPUS_qam_tile ?= 10-11
+CHECK_CPUS           ?= 12-14
+CHECK_PIN             = $(call pin,$(CHECK_CPUS))
+CHECK_THREADS         = $(call cpu_count,$(CHECK_CPUS))
+
 # Sign-off's early run of the tile reads the DEF of its global placement, and the top is judged on its
-# netlist, with the placed tile's views.
+# netlist, with the tile's views.
 early-qam_tile: $(R_qam_tile)/3_3_place_gp.odb
-	signoff run signoff/qam_tile.toml -j 2 --early $(R_qam_tile)/3_3_place_gp.def --out $(BUILD)/signoff/qam_tile.early
-early-qam_top: synth-qam_top $(TILE_VIEWS)/qam_tile_slow.lib
-	signoff run signoff/qam_top.toml -j 2 -D tile_views=$(TILE_VIEWS) --early $(BUILD)/qam_top/synth.v \
-	  --out $(BUILD)/signoff/qam_top.early
+	$(CHECK_PIN) signoff run signoff/qam_tile.toml -j $(CHECK_THREADS) --early $(R_qam_tile)/3_3_place_gp.def \
+	  --out $(BUILD)/signoff/qam_tile.early
+early-qam_top: synth-qam_top $(TOP_TILE_VIEWS)/qam_tile_slow.lib
+	$(CHECK_PIN) signoff run signoff/qam_top.toml -j $(CHECK_THREADS) -D tile_views=$(TOP_TILE_VIEWS) \
+	  --early $(BUILD)/qam_top/synth.v --out $(BUILD)/signoff/qam_top.early
 
 layout_check-qam_tile: $(R_qam_tile)/3_3_place_gp.odb
 	LEVEL=qam_tile DEF=$(R_qam_tile)/3_3_place_gp.def TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
-	  openroad -no_init -no_splash -exit scripts/check_layout.tcl
+	  $(CHECK_PIN) openroad -no_init -no_splash -exit scripts/check_layout.tcl
 layout_check-qam_top: $(R_qam_top)/3_place.odb
 	LEVEL=qam_top DEF=$(R_qam_top)/3_place.def TECH_LEF=$(TECH_LEF) \
 	  CELL_LEFS="$(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(TILE_VIEWS)/qam_tile.lef" \
-	  openroad -no_init -no_splash -exit scripts/check_layout.tcl
+	  $(CHECK_PIN) openroad -no_init -no_splash -exit scripts/check_layout.tcl
 
-# Both levels run even when the first fails, so one CI run shows every failure.
-# The mutant draws of the two levels take about half an hour each, so the levels run side by side.
-lock_design_bench:
-	status=0; for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j 2 --only lock,design,bench,coverage --out $(BUILD)/signoff/$$level.ldb || status=1; \
-	done; exit $$status
-mutants:
-	mkdir -p $(BUILD)/signoff
-	pids=""; for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j 4 --only mutants --out $(BUILD)/signoff/$$level.mutants \
-	    > $(BUILD)/signoff/$$level.mutants.log 2>&1 & pids="$$pids $$!"; \
-	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-	for level in $(LEVELS); do tail -6 $(BUILD)/signoff/$$level.mutants.log; done; exit $$status
+LOCK_DESIGN_BENCH = $(foreach level,$(LEVELS),lock_design_bench-$(level))
+MUTANTS           = $(foreach level,$(LEVELS),mutants-$(level))
+.PHONY: $(LOCK_DESIGN_BENCH) $(MUTANTS)
+lock_design_bench: $(LOCK_DESIGN_BENCH)
+$(LOCK_DESIGN_BENCH): lock_design_bench-%:
+	$(CHECK_PIN) signoff run signoff/$*.toml -j $(CHECK_THREADS) --only lock,design,bench,coverage \
+	  --out $(BUILD)/signoff/$*.ldb
+mutants: $(MUTANTS)
+$(MUTANTS): mutants-%:
+	$(call pin,$(MUTANT_CPUS_$*)) signoff run signoff/$*.toml -j $(call cpu_count,$(MUTANT_CPUS_$*)) --only mutants \
+	  --out $(BUILD)/signoff/$*.mutants
 
 # CI
-# Sign-off's source checks and coverage on both levels, the tile through global placement with its checks, equivalence
-# of that netlist with the RTL, sign-off's early run on both levels and the layout check.
-ci: tools_check lock_design_bench mutants global_place-qam_tile equivalence-qam_tile early-qam_tile early-qam_top layout_check-qam_tile
+# Sign-off's source checks and coverage on both levels, the mutant draws, the tile through global placement
+# with its checks, equivalence of that netlist with the RTL, sign-off's early run on both levels and the
+# layout check. The jobs run side by side, and a failing job stops only the jobs that need its output, so
+# that one run shows every failure. The list at the end counts a job that could not run as failed.
+CI_JOBS = tools_check $(LOCK_DESIGN_BENCH) $(MUTANTS) global_place-qam_tile equivalence-qam_tile \
+	  layout_check-qam_tile early-qam_tile early-qam_top
+CI_DONE = $(addprefix $(BUILD)/ci/,$(CI_JOBS))
+ci:
+	rm -rf $(BUILD)/ci && mkdir -p $(BUILD)/ci
+	$(MAKE) --no-print-directory -k -j $(words $(CI_JOBS)) --output-sync=target CPUS=$(CHECK_CPUS) \
+	  NUM_CORES=$(CHECK_THREADS) TOP_TILE_VIEWS=$(PLACED_TILE_VIEWS) $(CI_DONE); \
+	status=0; for job in $(CI_JOBS); do \
+	  if [ -f $(BUILD)/ci/$$job ]; then echo "passed  $$job"; else echo "FAILED  $$job"; status=1; fi; \
+	done; exit $$status
+$(CI_DONE): $(BUILD)/ci/%: %
+	@touch $@
 
 # OWN TESTS
 # The tile bench compares every vector, the parameter runs cover CANDIDATES 2, 4 and 8, and the reset run

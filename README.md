@@ -110,7 +110,12 @@ The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 command's source checks, testbench and coverage on both levels, the mutant draws,
 the tile through global placement with its placement checks, equivalence of that
 netlist with the RTL, the sign-off command's early checks on both levels and the
-layout check (about 31 minutes on this machine).
+layout check. The jobs run side by side on pinned cores. The top's mutant draw is
+the longest job and gets ten cores, the tile's draw gets two, and the other jobs
+take turns on the last three. For its early checks the top is synthesized on views
+of the placed tile, so CI does not route the tile. A failing job stops only the
+jobs that need its output, and the run ends with a list of the jobs that passed
+and failed. CI takes about 12 minutes on an idle machine of 15 cores.
 
 | Target | What it makes |
 |---|---|
