@@ -54,16 +54,41 @@ proc chain_head { block tiles chain } {
   return $net
 }
 
-# A chain must not end on a synchronizer's first stage, so such a flop trades places with the one before.
+# A chain must not end on a synchronizer's first stage, nor on a flop of another clock domain, whose
+# output would reach the scan port on clk in the functional mode. The last flop that may end the chain
+# moves to its end.
+proc can_end { flop } {
+  foreach pattern [expr { [info exists ::env(SCAN_NOT_LAST)] ? $::env(SCAN_NOT_LAST) : "" }] {
+    if { [string match $pattern [$flop getName]] } { return 0 }
+  }
+  # The clock is traced back through clock gates (CLK) and buffers (A) to its source.
+  set drivers [expr { [info exists ::env(SCAN_NOT_LAST_CLOCK)] ? $::env(SCAN_NOT_LAST_CLOCK) : "" }]
+  set clock [[$flop findITerm CLK] getNet]
+  for { set depth 0 } { $depth < 16 && $clock ne "NULL" } { incr depth } {
+    set source NULL
+    foreach term [$clock getITerms] {
+      if { [$term isOutputSignal] } { set source [$term getInst] }
+    }
+    if { $source eq "NULL" } { return 1 }
+    foreach driver $drivers {
+      if { [string match $driver [$source getName]] } { return 0 }
+    }
+    set input [$source findITerm CLK]
+    if { $input eq "NULL" } { set input [$source findITerm A] }
+    if { $input eq "NULL" } { return 1 }
+    set clock [$input getNet]
+  }
+  return 1
+}
+
 proc not_last { entries } {
-  set patterns [expr { [info exists ::env(SCAN_NOT_LAST)] ? $::env(SCAN_NOT_LAST) : "" }]
-  set last [lindex $entries end]
-  foreach pattern $patterns {
-    if { [llength $entries] > 1 && [string match $pattern [[lindex $last 2] getName]] } {
-      return [lreplace $entries end-1 end $last [lindex $entries end-1]]
+  for { set index [expr { [llength $entries] - 1 }] } { $index >= 0 } { incr index -1 } {
+    set entry [lindex $entries $index]
+    if { [can_end [lindex $entry 2]] } {
+      return [concat [lreplace $entries $index $index] [list $entry]]
     }
   }
-  return $entries
+  error "no flop of the chain may end it"
 }
 
 set chains $::env(SCAN_CHAINS)

@@ -7,6 +7,7 @@ export SCAN_CHAINS      = 16
 export SCAN_TILE_MASTER = qam_tile
 export SCAN_LOCKUP      = DLLx1_ASAP7_75t_L
 export SCAN_NOT_LAST    = *first_stage* *_sync.*
+export SCAN_NOT_LAST_CLOCK = u_ring_clock_mux.u_mux
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 # CHECKS AND REPORTS
