@@ -35,11 +35,14 @@ proc worst_slack {inst} {
   return $worst
 }
 
+# The slowest edge that a cell drives is at the far loads of its nets.
 proc worst_slew {inst} {
   set worst 0.0
   foreach pin [cell_pins $inst output] {
-    set slew [get_property $pin slew_max]
-    if { [string is double -strict $slew] && $slew > $worst } { set worst $slew }
+    foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]] {
+      set slew [get_property $load slew_max]
+      if { [string is double -strict $slew] && $slew > $worst } { set worst $slew }
+    }
   }
   return $worst
 }
@@ -76,8 +79,8 @@ foreach step $::env(VT_RECOVERY_STEPS) {
   set candidates [lsort -real -decreasing -index 2 $candidates]
 
   # SWAPS
-  # Cells go from the most slack down. A swap that leaves the cell's worst path under the margin, or its
-  # output slower than VT_RECOVERY_SLEW ps, is undone.
+  # Cells go from the most slack down. A swap that leaves the cell's worst path under the margin, or an
+  # edge at its loads slower than VT_RECOVERY_SLEW ps, is undone.
   set swapped 0
   set undone 0
   foreach candidate $candidates {
