@@ -407,20 +407,32 @@ views_check-%:
 # SIGN-OFF
 # Every level from this checkout to GDS, a whole sign-off run on each level, tile first, then the hand-off
 # views and the project's own checks. Each step runs even when one before it fails, so that one run shows every
-# miss. The views check compares with the flat timing, so it comes after it.
-OWN_CHECKS = scan_shift-qam_tile scan_shift-qam_top reset_x flat_timing power ir_scaled vt_share \
-	     floorplan_figures-qam_tile floorplan_figures-qam_top views_check
+# miss. The scan shift simulations read only the flow's netlists, so they run beside the sign-off runs on cores
+# of their own. The views check compares with the flat timing, so it comes after it.
+LATE_CHECKS = reset_x flat_timing power ir_scaled vt_share floorplan_figures-qam_tile floorplan_figures-qam_top \
+	      views_check
+OWN_CHECKS  = scan_shift-qam_tile scan_shift-qam_top $(LATE_CHECKS)
+SCAN_SHIFT_CPUS ?= 12-14
 .PHONY: signoff own_checks
 # The sign-off runs sit on a line without a recursive make, so that make -n only prints them. After a change
 # that moves the recorded figures, SIGNOFF_ARGS=--record writes them to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 signoff: final-qam_top
 	mkdir -p $(BUILD)/signoff
+	( status=0; \
+	  $(call pin,$(SCAN_SHIFT_CPUS)) scripts/scan_shift.sh qam_tile $(BUILD)/scan_shift/qam_tile $(R_qam_tile)/6_final.v \
+	    || status=1; \
+	  $(call pin,$(SCAN_SHIFT_CPUS)) scripts/scan_shift.sh qam_top $(BUILD)/scan_shift/qam_top $(R_qam_top)/6_final.v \
+	    $(R_qam_tile)/6_final.v || status=1; \
+	  echo $$status > $(BUILD)/signoff/scan_shift_status ) > $(BUILD)/signoff/scan_shift.log 2>&1 & \
 	status=0; \
 	signoff run signoff/qam_tile.toml -j 4 $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/qam_top.toml -j 4 $(SIGNOFF_ARGS) || status=1; \
-	echo $$status > $(BUILD)/signoff/runs_status
-	$(MAKE) --no-print-directory -k views own_checks && exit $$(cat $(BUILD)/signoff/runs_status)
+	echo $$status > $(BUILD)/signoff/runs_status; \
+	wait
+	grep -E "^(Chain|SCAN_SHIFT|FAIL)" $(BUILD)/signoff/scan_shift.log || true
+	$(MAKE) --no-print-directory -k views $(LATE_CHECKS); checks=$$?; \
+	exit $$(( $$(cat $(BUILD)/signoff/runs_status) | $$(cat $(BUILD)/signoff/scan_shift_status) | $$checks ))
 own_checks: $(OWN_CHECKS)
 
 # PICTURES
