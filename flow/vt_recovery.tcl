@@ -66,6 +66,7 @@ foreach step $::env(VT_RECOVERY_STEPS) {
   # Clock tree cells keep their threshold, since a slower branch would move the skew. So do flops and
   # latches when they go to RVT, whose clock pins load the tree differently.
   set candidates {}
+  set untimed 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
@@ -74,7 +75,12 @@ foreach step $::env(VT_RECOVERY_STEPS) {
     if { $to eq "R" && [regexp {^(DFF|SDF|DHL|DLL)} $name] } { continue }
     set twin [$db findMaster [string range $name 0 end-[string length $from]]$to]
     if { $twin eq "NULL" } { continue }
-    lappend candidates [list $inst $twin [worst_slack $inst]]
+    # A cell on no timed path keeps its threshold, since neither its slack nor its slew is known here: the
+    # flow's constraints hold scan_en by case analysis, so the scan enable's tree carries no edge, while
+    # sign-off judges its slew in every mode.
+    set slack [worst_slack $inst]
+    if { $slack >= 1e29 } { incr untimed; continue }
+    lappend candidates [list $inst $twin $slack]
   }
   set candidates [lsort -real -decreasing -index 2 $candidates]
 
@@ -96,8 +102,8 @@ foreach step $::env(VT_RECOVERY_STEPS) {
       incr swapped
     }
   }
-  puts [format "Vt recovery %s to %s: %d candidates, %d swapped, %d undone, worst setup %.1f ps, hold %.1f ps" \
-    $from $to [llength $candidates] $swapped $undone [design_slack max] [design_slack min]]
+  puts [format "Vt recovery %s to %s: %d candidates, %d swapped, %d undone, %d untimed kept, worst setup %.1f ps, hold %.1f ps" \
+    $from $to [llength $candidates] $swapped $undone $untimed [design_slack max] [design_slack min]]
 }
 
 # PATHS UNDER THE MARGIN
