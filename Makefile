@@ -254,13 +254,16 @@ reset_x:
 # Scan shift through every chain of the final netlists, SLVT share, floorplan figures, the bump plan that
 # sign-off feeds the top's grid from, and static IR at 1.25 times full load from sign-off's drop figures.
 TOP_LEFS = $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(TILE_VIEWS)/qam_tile.lef
-.PHONY: scan_shift-qam_tile scan_shift-qam_top vt_share floorplan_figures-qam_tile floorplan_figures-qam_top bumps ir_scaled
+.PHONY: scan_shift-qam_tile scan_shift-qam_top vt_share cell_kinds floorplan_figures-qam_tile floorplan_figures-qam_top bumps ir_scaled
 scan_shift-qam_tile:
 	$(PIN) scripts/scan_shift.sh qam_tile $(BUILD)/scan_shift/qam_tile $(R_qam_tile)/6_final.v
 scan_shift-qam_top:
 	$(PIN) scripts/scan_shift.sh qam_top $(BUILD)/scan_shift/qam_top $(R_qam_top)/6_final.v $(R_qam_tile)/6_final.v
 vt_share:
 	python3 scripts/vt_share.py $(R_qam_tile)/6_final.def $(R_qam_top)/6_final.def
+# The cells of each routed level by the step that added them (a report, which judges nothing)
+cell_kinds:
+	python3 scripts/cell_kinds.py $(R_qam_tile)/6_final.def $(R_qam_top)/6_final.def
 floorplan_figures-qam_tile:
 	LEVEL=qam_tile DEF=$(R_qam_tile)/6_final.def TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
 	  openroad -no_init -no_splash -exit scripts/floorplan_figures.tcl
