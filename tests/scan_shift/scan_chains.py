@@ -12,7 +12,7 @@ THROUGH = [
     (re.compile(r"SDFH"), "SI", "QN", 1, True, True),
     (re.compile(r"DLL"), "D", "Q", 0, False, True),
     (re.compile(r"(BUF|HB)"), "A", "Y", 0, False, False),
-    (re.compile(r"INV"), "A", "Y", 0, True, False),
+    (re.compile(r"(CK)?INV"), "A", "Y", 0, True, False),
 ]
 
 
