@@ -1,7 +1,8 @@
-# SCAN SHIFT HOLD AFTER GLOBAL ROUTING
+# SCAN SHIFT REPAIRS AFTER GLOBAL ROUTING
 # Repair at global routing rebuilds the scan_en tree, which the functional constraints leave untimed since
-# they hold scan_en low. Hold under the shift mode's constraints is therefore repaired again on the global
-# routes' parasitics, and the functional constraints are restored for the files that the stage writes.
+# they hold scan_en low. Slew, load and hold under the shift mode's constraints are therefore repaired again
+# on the global routes' parasitics, and the functional constraints are restored for the files that the
+# stage writes.
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/shift_constraints.tcl
 set_propagated_clock [all_clocks]
@@ -9,6 +10,10 @@ estimate_parasitics -global_routing
 report_worst_slack -min -digits 1
 
 global_route -start_incremental
+# The flow's other repairs see no edge on the scan enable's tree, which the functional constraints hold
+# low, while sign-off judges its slew in every mode. Under the shift constraints it carries edges, so its
+# slew and load are repaired here, with a margin for detailed routing's longer wires.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_shift_hold.rpt
