@@ -51,8 +51,9 @@ proc design_slack {min_max} {
   return [expr { [sta::worst_slack_cmd $min_max] * 1e12 }]
 }
 
-# Swapped cells and their former masters, so that paths left under the margin can be restored.
-set former [dict create]
+# Swapped cells and their former masters, so that paths left under the margin can be restored. The flow
+# sources this script inside a procedure, so the table is global, for the procedure below.
+set ::former [dict create]
 
 set setup_before [design_slack max]
 set hold_before [design_slack min]
@@ -98,7 +99,7 @@ foreach step $::env(VT_RECOVERY_STEPS) {
       $inst swapMaster $master
       incr undone
     } else {
-      dict set former [$inst getName] $master
+      dict set ::former [$inst getName] $master
       incr swapped
     }
   }
@@ -110,11 +111,10 @@ foreach step $::env(VT_RECOVERY_STEPS) {
 # Each swap was timed alone, but a twin's other input load also slows the driver of its net for the
 # other loads. Swapped cells on the nets of paths that end under the margin go back until none is left.
 proc restore {sta_inst} {
-  global former
   set inst [sta::sta_to_db_inst $sta_inst]
-  if { $inst eq "NULL" || ![dict exists $former [$inst getName]] } { return 0 }
-  $inst swapMaster [dict get $former [$inst getName]]
-  dict unset former [$inst getName]
+  if { $inst eq "NULL" || ![dict exists $::former [$inst getName]] } { return 0 }
+  $inst swapMaster [dict get $::former [$inst getName]]
+  dict unset ::former [$inst getName]
   return 1
 }
 
