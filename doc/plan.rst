@@ -22,9 +22,9 @@ of the sustained workload, and a block of 15 frames (1,920 beats) arrives in
 The plan was written before synthesis. Where a run has since measured a
 figure, the plan gives it with the run record or commit that made it, and every
 other figure stays an estimate. Figures marked routed come from the routed
-layouts of commit b9b8461 (the clean-checkout sign-off run) with sign-off's
-extracted parasitics. Both levels route clean there, and the design is open only
-on the tile's mutant score.
+layouts of commit 4e80363 (the clean-checkout sign-off run of release 1.0) with
+sign-off's extracted parasitics. Both levels route clean there, and the design is
+open only on the tile's mutant score.
 
 Levels and units
 ----------------
@@ -55,6 +55,48 @@ no logic is added or removed to move either level towards its planned count.
 With these figures the design has about 198,000 instances after synthesis,
 against the specification's 184,000 placed, before the clock tree and repair
 buffers are added.
+
+Cells added by the layout
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layout adds buffers to the synthesized netlist. ``make cell_kinds``
+(``scripts/cell_kinds.py``) counts the cells of each routed DEF by the names
+that the layout's steps give them, with taps, fillers and decaps left out and
+the 24 macros counted. The top came to 87,901 cells on the layouts of commit
+b9b8461, which sign-off counts as 87,877 placed cells without the macros, and
+to 53,649 on those of commit 4e80363 (run record Sign-off after leakage
+recovery; the reasons are in run record Leakage and repair buffers).
+
+===============================  ============  ============  ===========================================
+Kind                             b9b8461       4e80363       Added by
+===============================  ============  ============  ===========================================
+synthesis, scan flops swapped    36,831        36,036        synthesis and the scan swap
+SRAMs and tiles                  24            24
+design repair (slew, load,       29,324        977           global routing's repair, and at 4e80363 its
+wire length)                                                 shift-mode pass on the scan enable's tree
+timing repair                    12,422        10,739        timing-driven placement and setup repair
+hold buffers                     8,343         5,260         hold repair after the tree and at global
+                                                             routing
+clock tree                       404           353           the top's H-tree, register tree and SRAM
+                                                             clock buffers
+port buffers and rebuilt cells   553           260
+total                            87,901        53,649
+===============================  ============  ============  ===========================================
+
+At b9b8461 almost all of the design repair came from one step. At global
+routing the layout tool's repair also cured nets into and over the tiles and
+SRAMs against crosstalk, 31,703 buffers on 23,736 nets, which no limit asks for
+and which sign-off does not time. With those cures off, global routing's repair
+adds a few hundred buffers, and timing-driven placement grows the top's cell
+area by 12.4% in place of 22.3%. The timing repair left is on the band buses
+between the SRAMs and the tiles, which cross up to 236 um in one cycle. The
+top's hold buffers fell with the RVT flops, whose later clock-to-output covers
+more of each hold margin. A tile has 20,299 synthesized cells and 3,958 added
+on 4e80363 (hold 2,081, timing repair 1,056, port buffers and rebuilt cells
+467, clock tree 354), against 6,096 on b9b8461. The b9b8461 column comes from a
+count by instance name on that run's databases (run record Leakage and repair
+buffers) made before the script was written; the script has been run only on
+the layouts of 4e80363.
 
 =====  =====================  ========================================================================
 Level  Unit                   Job
@@ -306,22 +348,23 @@ so that the leaf's own feed does not carry it. Inside a tile the tree hangs belo
 gate at the clock pin.
 
 Flat timing over both levels (``make flat_timing``, on sign-off's parasitics of
-both levels, layouts of commit b9b8461) measures from the ``clk`` pin to every flop and
+both levels, layouts of commit 4e80363) measures from the ``clk`` pin to every flop and
 SRAM clock pin:
 
 =============================  ============  ===========  ===========
 Group (functional mode)        SS (ps)       FF (ps)      Budget (ps)
 =============================  ============  ===========  ===========
-tile flops, all copies         418 to 452    261 to 288   --
-top's own flops                411 to 454    250 to 283   --
-SRAM clock pins                438 to 498    267 to 326   --
-insertion, all sinks           498           326          590
-skew, all sinks                87.1          76.0         100
+tile flops, all copies         424 to 458    262 to 293   --
+top's own flops                414 to 454    252 to 275   --
+SRAM clock pins                430 to 494    264 to 310   --
+insertion, all sinks           494           310          590
+skew, all sinks                80.3          57.7         100
 =============================  ============  ===========  ===========
 
 The shift mode adds the ring flops, which take ``clk`` through the test clock mux,
-and gives the same insertion and skew at SS (498 and 87.1 ps). The SRAM pins are
-the latest sinks; their buffers drive the 25 fF clock pin of the macro.
+and gives the same insertion and skew at SS (494 and 80.3 ps). The SRAM pins are
+the latest sinks; their buffers drive the 25 fF clock pin of the macro. Each
+tile copy spans 19.0 ps at SS and 19.1 ps at FF.
 
 Each tile's root clock gate (``clock_gate``) is the first cell after the tile's
 clock pin, and ``tile_en`` opens it from a tile's start until its last vector is
@@ -523,7 +566,9 @@ while a tile carries only its own current over half its width to its M6 pins.
 - The tile has M1 and M2 rails, M5 and M6 straps and its supply pins on M6.
 - The top has M1 and M2 rails and M5 and M6 straps in its own areas, M7 straps
   over the whole die joining the tiles' M6 pins, and an M8 and M9 mesh aligned
-  to the bumps.
+  to the bumps. The mesh straps are 2 um wide, the layers' widest, with a pair
+  under every bump row and column and a second pair halfway between, because
+  M8 and M9 carried most of the top's drop with 1.6 um straps every 50 um.
 
 At full load the eight tiles draw 46.9 mW at SS (estimate, run record First
 power estimate from the placed netlists), 5.9 mW a tile on average and about 14
@@ -531,9 +576,11 @@ mW while a tile aligns. The average is 9.3 mA at 0.63 V and about 0.85 W/mm2
 over the 82.89 um square, against about 0.48 W/mm2 for the whole block's 63.5 mW
 over the first 421.74 x 313.74 um outline. Because all eight tiles switch
 together under the bumps in the align pass, the drop must be judged at the
-full-load workload's power. Sign-off's own IR run averages the whole workload
-run instead, with each tile at its average of 1.155 mW, so its figures are not
-full load. The figures of both runs, the grid and the bump plan are in
+full-load workload's power. Both sign-off configurations therefore take power
+and drop over the workload run's full-load window, and the top counts each tile
+at its own sign-off's full-load power. Until commit 09280a3 they averaged the
+whole run, which put each tile at 1.155 mW in place of 3.3 mW at TT. The
+figures, the grid and the bump plan are in
 Edgestack-QAM power and IR drop, and the bump grid and the current per bump in
 Edgestack-QAM integration notes, section Supply and bumps.
 
@@ -608,10 +655,11 @@ as predicted.
 
 The figures of the routed layouts, with the clock trees and sign-off's
 extracted parasitics, and the workloads behind them are in Edgestack-QAM power
-and IR drop. On the layouts of commit b9b8461 the merge pass comes to 34.2% and
-idle to 14.0% of full load at SS. The clock trees added about 2.7 mW to idle at
-SS, so idle keeps only 1.0 point of margin, mostly leakage. The merge pass keeps
-5.8 points, so the warp keeps two frames per read-modify-write.
+and IR drop. On the layouts of commit 4e80363 the merge pass comes to 28.6% and
+idle to 6.8% of full load at SS. On those of b9b8461 they were 34.2% and 14.0%,
+with idle mostly leakage; the leakage recovery took idle to 8.2 points of
+margin (run record Leakage and repair buffers). The merge pass keeps 11.4
+points, so the warp keeps two frames per read-modify-write.
 
 Timing budgets
 --------------
@@ -666,8 +714,9 @@ The flat timing script (``make flat_timing``) lists the worst path of each
 port group with its budget and slack, setup at SS and hold at SS and FF, in both
 modes. It fails when a group's pattern matches no port, when a port of a group
 has no timed path, when a port belongs to no group, or when a slack is negative.
-On the layouts of commit b9b8461, with sign-off's netlists and parasitics of
-the clean-checkout sign-off run, every group is met. Slacks are in ps. In shift
+On the layouts of commit 4e80363, with sign-off's netlists and parasitics of
+the clean-checkout sign-off run of release 1.0, every group is met. Slacks are
+in ps. In shift
 mode every budget is 4 ns apart from the resets', and every hold check has a
 minimum delay of 0 ps.
 
@@ -675,24 +724,27 @@ minimum delay of 0 ps.
 Port group       Ports  Budget  Func      Func     Func     Shift     Shift    Shift
                         func    setup SS  hold SS  hold FF  setup SS  hold SS  hold FF
 ===============  =====  ======  ========  =======  =======  ========  =======  =======
-frame input      36     400 ps  43.7      82.8     42.9     5,444.4   83.5     43.3
-frame ready      1      400 ps  203.5     229.1    109.3    5,604.2   229.8    109.7
-merged output    51     500 ps  206.5     65.5     25.3     5,707.1   66.1     25.7
-merged ready     1      500 ps  36.5      93.2     47.3     5,537.1   93.9     47.7
-ring input       27     9 ns    10,464.0  111.1    52.4     5,424.5   76.7     30.5
-ring output      27     9 ns    10,703.5  138.5    69.5     5,669.3   99.2     46.7
-ring in ready    1      9 ns    10,755.5  163.5    82.3     5,721.3   124.2    59.5
-ring out ready   1      9 ns    10,421.8  120.3    60.2     5,382.3   85.8     38.3
-scan input       16     400 ps  122.1     111.1    48.7     5,522.7   111.7    49.2
-scan output      16     400 ps  114.4     179.2    86.5     5,515.0   179.8    86.9
-scan enable      1      held                                4,087.6   100.1    51.8
-resets           2      1 ns    840.1                       840.1
+frame input      36     400 ps  42.6      123.0    73.2     5,441.7   122.3    72.8
+frame ready      1      400 ps  141.8     260.0    143.5    5,541.0   259.1    143.0
+merged output    51     500 ps  128.1     108.4    41.8     5,627.4   107.5    41.3
+merged ready     1      500 ps  14.0      142.0    68.8     5,513.1   141.3    68.4
+ring input       27     9 ns    10,363.8  138.3    61.2     5,349.5   79.4     22.1
+ring output      27     9 ns    10,639.3  150.9    71.2     5,578.5   134.8    62.2
+ring in ready    1      9 ns    10,688.3  209.4    94.1     5,627.5   193.4    85.2
+ring out ready   1      9 ns    10,281.2  173.3    81.1     5,267.0   114.4    42.0
+scan input       16     400 ps  17.4      157.8    62.4     5,416.6   157.1    62.0
+scan output      16     400 ps  36.0      135.7    55.6     5,435.3   134.8    55.1
+scan enable      1      held                                3,794.7   102.3    35.0
+resets           2      1 ns    675.7                       675.7
 ===============  =====  ======  ========  =======  =======  ========  =======  =======
 
-The closest are the two handshake inputs, ``m_axis_merge_tready`` into the load
-enable of the output register (+36.5 ps) and ``s_axis_frame_tvalid`` into the
-enable of the input register (+43.7 ps), and the hold of ``m_axis_merge_tdata``
-at FF (+25.3 ps). ``test_mode`` in both modes and ``scan_en`` in functional mode
+The closest are the handshake input ``m_axis_merge_tready`` into the load
+enable of the output register (+14.0 ps), ``scan_in[1]`` into the first flop of
+a tile chain (+17.4 ps) and ``s_axis_frame_tvalid`` into the enable of the
+input register (+42.6 ps), and the hold of ``m_axis_merge_tvalid`` at FF
+(+41.8 ps). The threshold recovery after routing spends setup slack down to its
+20 ps margin in the flow, which is why the setup figures fell from the layouts
+of b9b8461 (+36.5 ps on ``m_axis_merge_tready`` there). ``test_mode`` in both modes and ``scan_en`` in functional mode
 are held by case analysis and have no path. The clock arrivals from which the
 budgets count are given in Edgestack-QAM integration notes, section Clocks.
 
@@ -747,11 +799,10 @@ These runs also stand outside sign-off:
 The layout check holds the placed design and the flow's settings to the
 floorplan and scan targets in CI (commit c1d1707). Our own scripts for the scan
 shift through every chain, flat timing across both levels with the port paths,
-insertion delay and skew, the power ratios and IR drop at 1.25 times sign-off's
-power all passed on the layouts of commit b9b8461 in the clean-checkout sign-off
-run (run record Clean-checkout sign-off). The port-path list was added after
-that run and was run on its layouts (section Port paths). The IR drop at full
-load rests on a grid run outside the Makefile (Edgestack-QAM power and IR drop).
+insertion delay and skew, the power ratios, IR drop at 1.25 times full load and
+the views check all passed on the layouts of commit 4e80363 in the
+clean-checkout sign-off run of release 1.0 (run record Sign-off after leakage
+recovery).
 The findings of the design review and the run that covers each are listed in
 Edgestack-QAM design review.
 
