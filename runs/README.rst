@@ -6,36 +6,44 @@ One row per run that decided something. Timing of placed rows is at SS (0.63 V,
 overflow is the global placement's final density overflow. Routed and sign-off
 rows are explained below the table.
 
-=========  ====================  ==========  ========  ==========  ====  ========  =====  ==================  =================================
-Commit     Run                   Stage       WNS (ps)  TNS (ps)    Hold  Overflow  DRC    Area (um2)          Record
-=========  ====================  ==========  ========  ==========  ====  ========  =====  ==================  =================================
-8ce32b7    tile, C = 2 to 8      synthesis   met       --          --    --        --     2,615 to 3,972      Tile size and CANDIDATES
-(tree)     top, reference west   placement   -193.9    --          --    --        --     --                  Top floorplan, pyramid SRAM order
-(tree)     top, buffers west     placement   -45.1     -107        --    0.100     --     82,395              Top floorplan, pyramid SRAM order
-eb884c6    top RTL round 1       synthesis   -64       --          --    --        --     23,614              Top RTL, first timing round
-57d8fb8    qam_tile              placement   +61.7     0           --    0.0986    --     3,941 (60%)         Top placement, summer read register
-57d8fb8    qam_top               placement   -79.5     -1,134.6    --    0.0989    --     82,472 (63%)        Top placement, summer read register
-bee87e9    qam_tile              placement   +61.7     0           --    0.0986    --     3,941 (60%)         Top placement, summer read register
-bee87e9    qam_top               placement   +9.6      0           --    0.0990    --     82,763 (63%)        Top placement, summer read register
-(tree)     power, both levels    placement   --        --          --    --        --     --                  First power estimate
-13740bf    qam_tile              sign-off    +53.3     0           +3.9  --        0      6,871 die           Tile clock tree, routing and first whole sign-off
-(tree)     qam_top, run A        global rt.  --        --          --    149%      --     132,316 die         Top routing, band channels
-(tree)     qam_top, run C        routed      --        --          --    131%      1,887  147,461 die         Top routing, band channels
-979a0a0    qam_top               sign-off    met       0           -25.4 131%      2,341  147,461 die         Top routing, band channels
-dddf999    qam_tile              sign-off    +41.6     0           +7.7  --        0      6,871 die           Top and tile sign-off, second pass
-dddf999    qam_top               sign-off    met       0           met   131%      1,438  147,461 die         Top and tile sign-off, second pass
-dddf999    both, flat            flat timing +34.6     0           +4.7  --        --     --                  Top and tile sign-off, second pass
-477c51e    qam_top, run I        routed      --        --          --    116%      0      147,461 die         Top routing, band channels
-(tree)     qam_top, run J        global rt.  --        --          --    114%      --     150,878 die         Top routing, band channels
-8d74134    qam_top               sign-off    +70.0     0           +4.9  116%      0      147,461 die         Top sign-off, third pass
-(tree)     top, SRAM clock fix   timing only +87.7     0           -5.9  --        0      147,461 die         Top sign-off, third pass
-(tree)     top, shift margin 25  timing only +70.2     0           -1.7  --        0      147,461 die         Top sign-off, third pass
-(tree)     top, scan_en timed    timing only met       0           met   --        0      147,461 die         Top sign-off, third pass
-8d74134    both, flat            flat timing +34.6     0           +7.7  --        --     skew fail           Top sign-off, third pass
-b9b8461    qam_tile              sign-off    +41.6     0           +7.7  --        0      6,871 die           Clean-checkout sign-off
-b9b8461    qam_top               sign-off    +42.0     0           +4.4  116%      0      147,461 die         Clean-checkout sign-off
-b9b8461    both, flat            flat timing +34.6     0           +4.4  --        --     --                  Clean-checkout sign-off
-=========  ====================  ==========  ========  ==========  ====  ========  =====  ==================  =================================
+=========  ====================  ============  ========  ==========  ======  ========  =====  ==================  =================================
+Commit     Run                   Stage         WNS (ps)  TNS (ps)    Hold    Overflow  DRC    Area (um2)          Record
+=========  ====================  ============  ========  ==========  ======  ========  =====  ==================  =================================
+8ce32b7    tile, C = 2 to 8      synthesis     met       --          --      --        --     2,615 to 3,972      Tile size and CANDIDATES
+(tree)     top, reference west   placement     -193.9    --          --      --        --     --                  Top floorplan, pyramid SRAM order
+(tree)     top, buffers west     placement     -45.1     -107        --      0.100     --     82,395              Top floorplan, pyramid SRAM order
+eb884c6    top RTL round 1       synthesis     -64       --          --      --        --     23,614              Top RTL, first timing round
+57d8fb8    qam_tile              placement     +61.7     0           --      0.0986    --     3,941 (60%)         Top placement, summer read register
+57d8fb8    qam_top               placement     -79.5     -1,134.6    --      0.0989    --     82,472 (63%)        Top placement, summer read register
+bee87e9    qam_tile              placement     +61.7     0           --      0.0986    --     3,941 (60%)         Top placement, summer read register
+bee87e9    qam_top               placement     +9.6      0           --      0.0990    --     82,763 (63%)        Top placement, summer read register
+(tree)     power, both levels    placement     --        --          --      --        --     --                  First power estimate
+13740bf    qam_tile              sign-off      +53.3     0           +3.9    --        0      6,871 die           Tile clock tree, routing and first whole sign-off
+(tree)     qam_top, run A        global rt.    --        --          --      149%      --     132,316 die         Top routing, band channels
+(tree)     qam_top, run C        routed        --        --          --      131%      1,887  147,461 die         Top routing, band channels
+979a0a0    qam_top               sign-off      met       0           -25.4   131%      2,341  147,461 die         Top routing, band channels
+dddf999    qam_tile              sign-off      +41.6     0           +7.7    --        0      6,871 die           Top and tile sign-off, second pass
+dddf999    qam_top               sign-off      met       0           met     131%      1,438  147,461 die         Top and tile sign-off, second pass
+dddf999    both, flat            flat timing   +34.6     0           +4.7    --        --     --                  Top and tile sign-off, second pass
+477c51e    qam_top, run I        routed        --        --          --      116%      0      147,461 die         Top routing, band channels
+(tree)     qam_top, run J        global rt.    --        --          --      114%      --     150,878 die         Top routing, band channels
+8d74134    qam_top               sign-off      +70.0     0           +4.9    116%      0      147,461 die         Top sign-off, third pass
+(tree)     top, SRAM clock fix   timing only   +87.7     0           -5.9    --        0      147,461 die         Top sign-off, third pass
+(tree)     top, shift margin 25  timing only   +70.2     0           -1.7    --        0      147,461 die         Top sign-off, third pass
+(tree)     top, scan_en timed    timing only   met       0           met     --        0      147,461 die         Top sign-off, third pass
+8d74134    both, flat            flat timing   +34.6     0           +7.7    --        --     skew fail           Top sign-off, third pass
+b9b8461    qam_tile              sign-off      +41.6     0           +7.7    --        0      6,871 die           Clean-checkout sign-off
+b9b8461    qam_top               sign-off      +42.0     0           +4.4    116%      0      147,461 die         Clean-checkout sign-off
+b9b8461    both, flat            flat timing   +34.6     0           +4.4    --        --     --                  Clean-checkout sign-off
+(tree)     tile, trial E2        timing only   +31.0     0           +8.2    --        0      6,871 die           Leakage and repair buffers
+(tree)     top, trial E2         timing only   +69.8     0           +6.7    --        0      147,461 die         Leakage and repair buffers
+(tree)     tile, trial E4        timing only   +30.0     0           +7.2    --        0      6,871 die           Leakage and repair buffers
+(tree)     top, trial E4         timing only   +19.0     0           +10.6   --        0      147,461 die         Leakage and repair buffers
+8753d2a    qam_tile              sign-off      +30.0     0           +7.2    --        0      6,871 die           Sign-off after leakage recovery
+4e80363    qam_tile              sign-off      +30.0     0           +7.2    --        0      6,871 die           Sign-off after leakage recovery
+4e80363    qam_top               sign-off      +24.4     0           +9.3    --        0      147,461 die         Sign-off after leakage recovery
+4e80363    both, flat            flat timing   +14.0     0           +8.4    --        --     --                  Sign-off after leakage recovery
+=========  ====================  ============  ========  ==========  ======  ========  =====  ==================  =================================
 
 "(tree)" marks trial runs on the working tree between commits, whose figures are
 not tied to one commit. Area of a placed level is the cell area with its
@@ -48,3 +56,8 @@ DRC the router's violations left.
 "Timing only" rows are sign-off runs with ``--only`` parasitics, slack, electrical
 and a few more checks on trial layouts; their hold column is sign-off's worst over
 both modes and all corners, and their DRC column the router's violations left.
+
+The runs of commits 1c579c3 and 969938d were stopped once a fault was known, and
+have no row; their findings are in run record Sign-off after leakage recovery.
+From that record on, the overflow column is left empty, since those runs did
+not read global routing's congestion report.

@@ -9,18 +9,18 @@ qam_tile,bench_input_stall_cycles,0
 qam_tile,bench_merge_only_end_ns,23538
 qam_tile,bench_merge_only_start_ns,13081
 qam_tile,bench_vector_max,29
-qam_tile,cell_area_um2,4259.37
+qam_tile,cell_area_um2,4110.98
 qam_tile,core_area_um2,6517.33
 qam_tile,die_area_um2,6870.75
 qam_tile,excepted_endpoints,0
 qam_tile,exceptions,3
-qam_tile,hold_slack_ns,0.007699
+qam_tile,hold_slack_ns,0.007242
 qam_tile,period_ns,1
-qam_tile,power_mw,1.15499
-qam_tile,setup_slack_ns,0.041648
+qam_tile,power_mw,3.31294
+qam_tile,setup_slack_ns,0.030021
 qam_tile,synth_cells,20422
 qam_tile,timed_endpoints,27966
-qam_tile,wire_length_um,164657
+qam_tile,wire_length_um,161257
 qam_top,bench_align_cycles_max,763
 qam_top,bench_full_load_end_ns,12018
 qam_top,bench_full_load_start_ns,4337
@@ -31,16 +31,16 @@ qam_top,bench_input_stall_cycles,0
 qam_top,bench_merge_only_end_ns,23538
 qam_top,bench_merge_only_start_ns,13081
 qam_top,bench_vector_max,29
-qam_top,cell_area_um2,9987.08
+qam_top,cell_area_um2,6698.82
 qam_top,core_area_um2,145800
 qam_top,die_area_um2,147461
-qam_top,excepted_endpoints,292
+qam_top,excepted_endpoints,260
 qam_top,exceptions,15
-qam_top,hold_slack_ns,0.004391
+qam_top,hold_slack_ns,0.009321
 qam_top,max_delays_ns,1
 qam_top,period_ns,1
-qam_top,power_mw,52.8931
-qam_top,setup_slack_ns,0.041955
-qam_top,synth_cells,37183
+qam_top,power_mw,73.7865
+qam_top,setup_slack_ns,0.024439
+qam_top,synth_cells,36133
 qam_top,timed_endpoints,42140
-qam_top,wire_length_um,1.3956e+06
+qam_top,wire_length_um,1.29815e+06
