@@ -88,13 +88,13 @@ First review
        pins.
      - Sign-off timing at SS, TT and FF after the clock tree, with the port
        budgets and the skew at port registers: slack (36 of 36 items) and
-       clocks passed at both levels in the clean-checkout sign-off of b9b8461.
+       clocks passed at both levels in the clean-checkout sign-off of 4e80363.
        The flat timing script lists each port group's worst setup path at SS
        and hold path at SS and FF, in both modes, with its budget and slack,
        and fails on a group that matches no port or has no timed path. On the
-       layouts of b9b8461 every group is met, the closest at +36.5 ps setup
-       (``m_axis_merge_tready``) and +25.3 ps hold at FF
-       (``m_axis_merge_tdata``) (Edgestack-QAM design plan, section Port
+       layouts of 4e80363 every group is met, the closest at +14.0 ps setup
+       (``m_axis_merge_tready``) and +41.8 ps hold at FF
+       (``m_axis_merge_tvalid``) (Edgestack-QAM design plan, section Port
        paths).
    * - DR-6
      - medium
@@ -133,8 +133,10 @@ First review
        specification's SRAM rule, on the placed netlists (run record First
        power estimate from the placed netlists). Merge pass 31.3% and idle
        11.0% at SS there, so the warp keeps two frames per read-modify-write.
-       On the routed layouts of b9b8461 with extracted parasitics, merge is
-       34.2% and idle 14.0% at SS (run record Clean-checkout sign-off).
+       On the routed layouts of b9b8461 with extracted parasitics, merge was
+       34.2% and idle 14.0% at SS (run record Clean-checkout sign-off), and on
+       those of 4e80363, after the leakage recovery, 28.6% and 6.8% (run
+       record Sign-off after leakage recovery).
    * - DR-9
      - medium
      - With one window bus, alignment was bus-bound. A cycle model gave about

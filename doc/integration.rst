@@ -20,7 +20,7 @@ Views
 ``make views`` writes the hand-off views of both levels from their routed
 databases into ``build/views/qam_tile`` and ``build/views/qam_top``, each with a
 ``SHA256SUMS`` file. The figures in this section come from the routed databases
-of commit b9b8461. ``make signoff`` builds the views after the sign-off runs and
+of commit 4e80363, release 1.0. ``make signoff`` builds the views after the sign-off runs and
 checks them with its own checks.
 
 ===========================  ====================================================  ======================
@@ -52,8 +52,8 @@ session with several corners gives every view the slow clock-to-output. The
 constraints for the views are the final ones with the ``set_driving_cell`` lines
 taken out, since the timing model would count the clock port's driving cell into
 every arc. At the smallest slew and load, the clock-to-output of the tile's
-``req_valid`` reads 302, 218 and 171 ps at SS, TT and FF, and that of the top's
-``m_axis_merge_tvalid`` 534, 394 and 313 ps. The models cover the functional mode, in which ``scan_en`` and
+``req_valid`` reads 358, 250 and 188 ps at SS, TT and FF, and that of the top's
+``m_axis_merge_tvalid`` 553, 402 and 315 ps. The models cover the functional mode, in which ``scan_en`` and
 ``test_mode`` are held low and have no arcs. Shift mode is timed from the
 netlist, the SPEF and the shift constraints.
 
@@ -175,17 +175,17 @@ levels hangs on one balanced tree below that pin, an H-tree to the eight tile
 clock pins and a separate root for the top's own registers (Edgestack-QAM design
 plan, section Clocking, reset and test). The chip's sensor receiver and DMA share
 the block's clock root and must be balanced against the block's insertion delay.
-Flat timing of both levels (``make flat_timing``, layouts of commit b9b8461,
+Flat timing of both levels (``make flat_timing``, layouts of commit 4e80363,
 sign-off's parasitics, 5% derate) measures from the ``clk`` pin:
 
 ===============================  ========  ========  ========  ========  =====
 From the ``clk`` pin (ps)        SS func   SS shift  FF func   FF shift  Limit
 ===============================  ========  ========  ========  ========  =====
-earliest flop or SRAM            411.2     411.2     250.2     250.2
-latest flop or SRAM              498.3     498.3     326.2     326.2     590
-skew                             87.1      87.1      76.0      76.0      100
-reference register, early        376.6     377.3     237.1     237.6
-reference register, late         436.2     435.6     273.0     272.6
+earliest flop or SRAM            413.5     413.5     252.1     252.1
+latest flop or SRAM              493.8     493.8     309.8     309.8     590
+skew                             80.3      80.3      57.7      57.7      100
+reference register, early        381.2     380.5     237.8     237.4
+reference register, late         438.0     438.9     273.9     274.4
 clock sinks                      50,110    50,306    50,110    50,306
 ===============================  ========  ========  ========  ========  =====
 
@@ -194,13 +194,13 @@ SRAM clock pins. The shift mode adds the 196 ring flops, which take ``clk``
 through the test clock mux, and moves neither end. The reference register is the
 register nearest the mean clock arrival, from which the port budgets count. The
 chip's tree must therefore bring ``clk`` to the sensor receiver, the DMA and the
-denoiser's port flops at the block's mean arrival, about 406 ps after the
-block's ``clk`` pin at SS and about 255 ps at FF, midway between the early and
+denoiser's port flops at the block's mean arrival, about 410 ps after the
+block's ``clk`` pin at SS and about 256 ps at FF, midway between the early and
 late arrivals of the reference register.
 
 ``ring_clk`` enters beside ``clk`` and clocks only the ring node and the ring
-side of the configuration crossings. Its reference register sees it 123.1 to
-142.8 ps after the pin at SS and 76.5 to 87.9 ps at FF, which the 9 ns ring
+side of the configuration crossings. Its reference register sees it 138.3 to
+160.7 ps after the pin at SS and 81.2 to 93.4 ps at FF, which the 9 ns ring
 budgets leave far from critical.
 
 Port timing
@@ -248,9 +248,9 @@ the ``clk`` pin. This rests on an assumption that the chip must keep:
 Counted from the ``clk`` pin, the balanced insertion inside the block would make
 the output paths miss by about 180 ps (Edgestack-QAM design review, DR-5). The
 flat timing lists the worst path of each port group, and every group is met on
-the layouts of commit b9b8461 (Edgestack-QAM design plan, section Port paths).
-The closest are ``m_axis_merge_tready`` at +36.5 ps of setup at SS and
-``m_axis_merge_tdata`` at +25.3 ps of hold at FF.
+the layouts of commit 4e80363 (Edgestack-QAM design plan, section Port paths).
+The closest are ``m_axis_merge_tready`` at +14.0 ps of setup at SS, ``scan_in``
+at +17.4 ps, and ``m_axis_merge_tvalid`` at +41.8 ps of hold at FF.
 
 Pins
 ----
@@ -258,14 +258,14 @@ Pins
 ``flow/top_pins.tcl`` places ``clk`` at the middle of the south edge, the frame
 input on the west edge and the merged output on the east edge within the band's
 height, and every other signal pin in the centre channel of the south edge.
-Positions are the pin centres in the routed DEF of commit b9b8461, from the
+Positions are the pin centres in the routed DEF of commit 4e80363, from the
 lower left corner of the outline.
 
 =====  ===============================================  ====  =====  ======================
 Edge   Ports                                            Pins  Layer  Position (um)
 =====  ===============================================  ====  =====  ======================
-west   ``s_axis_frame_*``                               37    M4     y = 144.78 to 156.59
-east   ``m_axis_merge_*``                               52    M4     y = 101.10 to 153.32
+west   ``s_axis_frame_*``                               37    M4     y = 199.98 to 214.00
+east   ``m_axis_merge_*``                               52    M4     y = 102.16 to 149.48
 south  ``clk``                                          1     M5     x = 210.88
 south  ``ring_clk``, ``rst_n``, ``ring_rst_n``,         93    M5     x = 205.45 to 216.30
        ``ring_in_*``, ``ring_out_*``, ``test_mode``,
@@ -294,15 +294,18 @@ The grids are built by ``flow/tile_pdn.tcl`` and ``flow/top_pdn.tcl``:
   straps every 10.8 um over the whole die, tiles included. A macro grid for the
   tile joins the top's M7 straps to the tile's M6 supply pins through V6 arrays,
   which is the only connection between the two grids.
-- Under the bumps an M8 and M9 mesh has a VDD and a VSS strap, 1.6 um wide and
-  6 um apart, every 50 um in each direction, so that both pass under every pad.
+- Under the bumps an M8 and M9 mesh has a pair of VDD and VSS straps, 2 um wide
+  and 6 um apart centre to centre, every 25 um in each direction: one pair
+  under every bump row and column, so that both pass under every pad, and a
+  second pair halfway between.
 - The SRAMs' supply pins run on M4 and join an M5 grid over each macro.
 
-At full load the block draws 69.35 mW at SS (Edgestack-QAM power and IR drop).
-At 1.25 times that it draws about 138 mA at 0.63 V, about 4.9 mA per bump of each
-rail. The static drop inside the block at that power is estimated at 17.3 mV on
-VDD and 16.1 mV on VSS (2.47% and 2.30% of the typical 0.70 V), within the
-specification's 3%, and the drop in the chip's bumps and package comes on top.
+At full load the block draws 59.33 mW at SS and 70.39 mW at TT (Edgestack-QAM
+power and IR drop). At 1.25 times the SS figure it draws about 118 mA at
+0.63 V, about 4.2 mA per bump of each rail. The static drop inside the block at
+1.25 times sign-off's full-load power is 10.5 mV on VDD and 10.2 mV on VSS
+(1.50% and 1.45% of the typical 0.70 V), within the specification's 3%, and
+the drop in the chip's bumps and package comes on top.
 
 Resets
 ------
@@ -389,7 +392,7 @@ and stitched by placement after the first global placement
 (``flow/scan_swap.tcl`` and ``flow/scan_stitch.tcl``). The block has 16 chains.
 Chain k runs from ``scan_in[k]`` through chain k mod 2 of tile k div 2, then
 through a lockup latch where it leaves the tile, then through its share of the
-top's own flops to ``scan_out[k]``. In the routed netlists of commit b9b8461
+top's own flops to ``scan_out[k]``. In the routed netlists of commit 4e80363
 (``make scan_shift-qam_tile`` and ``make scan_shift-qam_top``) the tile's two
 chains hold 2,782 and 2,783 flops and each top chain 3,142 to 3,144 flops, about
 31.5 us a load at 100 MHz.
@@ -405,8 +408,9 @@ chains hold 2,782 and 2,783 flops and each top chain 3,142 to 3,144 flops, about
 - Each lockup latch is open while its tile's ``clk`` is low, so the bit leaving
   the tile holds through the high phase and the top's first flop can see its
   clock later than the tile's last flop without a hold race.
-- No chain ends on the first stage of a reset synchronizer. ``rst_n`` and
-  ``ring_rst_n`` stay high through the test.
+- No chain ends on the first stage of a reset synchronizer, or on a flop that
+  ``ring_clk`` clocks in functional mode, so every ``scan_out`` port leaves a
+  ``clk`` flop. ``rst_n`` and ``ring_rst_n`` stay high through the test.
 - The shift-mode constraints (``constraints/qam_top_shift.sdc`` and
   ``constraints/qam_tile_shift.sdc``) time shift and capture at 100 MHz, with
   every data port driven and read by the tester 4 ns from the mean clock

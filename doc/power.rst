@@ -9,10 +9,10 @@ units, the clock spine and leakage are left. The specification limits idle
 power to 15% and the merge pass alone to 40% of full load, and the static drop
 of both levels together to 3% per rail at 1.25 times full-load power.
 
-Every figure below comes from the routed layouts of commit b9b8461, the
-clean-checkout sign-off run (run record Clean-checkout sign-off). The SRAM
-figures follow the specification's rule and the SRAM views are typical only, so
-every power and IR figure here is an estimate.
+Every figure below comes from the routed layouts of commit 4e80363, the
+clean-checkout sign-off run of release 1.0 (run record Sign-off after leakage
+recovery). The SRAM figures follow the specification's rule and the SRAM views
+are typical only, so every power and IR figure here is an estimate.
 
 Workloads
 ---------
@@ -75,24 +75,33 @@ rule's figure is added.
 Workload    Corner  Tiles   Top     SRAMs   Total   Leakage  Ratio  Limit  Margin
                     (mW)    (mW)    (mW)    (mW)    (mW)                   (points)
 ==========  ======  ======  ======  ======  ======  =======  =====  =====  ========
-full load   SS      48.30   16.18   4.87    69.35   5.41
-merge only  SS      3.94    11.42   8.33    23.69   6.70     34.2%  40%    5.8
-idle        SS      4.00    5.74    0       9.74    6.88     14.0%  15%    1.0
-full load   TT      54.53   17.02   4.87    76.42   0.66
-merge only  TT      0.48    10.82   8.33    19.64   0.84     25.7%
-idle        TT      0.55    3.80    0       4.35    0.86     5.7%
+full load   SS      43.23   11.23   4.87    59.33   1.04
+merge only  SS      1.24    7.39    8.33    16.97   1.37     28.6%  40%    11.4
+idle        SS      1.29    2.73    0       4.03    1.38     6.8%   15%    8.2
+full load   TT      51.74   13.78   4.87    70.39   0.10
+merge only  TT      0.15    9.02    8.33    17.50   0.14     24.9%
+idle        TT      0.21    3.24    0       3.45    0.14     4.9%
 ==========  ======  ======  ======  ======  ======  =======  =====  =====  ========
 
 The limits are judged at SS 0.63 V 100 C, the corner of the specification's
 targets, and TT 0.70 V 25 C is reported beside them. Tiles are the eight copies
 with their clock trees, and top is the top's own cells with the clock spine.
 
-- Idle keeps 1.0 point at SS, and 6.9 of its 9.7 mW are leakage. A tile idles at
-  0.50 mW, nearly all of it leakage.
-- The merge pass keeps 5.8 points at SS, more than the 3 points below which the
-  warp would take four frames per read-modify-write (Edgestack-QAM design
+- Idle keeps 8.2 points at SS. On the layouts of b9b8461 it kept 1.0 point
+  (14.0%, with 6.9 of its 9.7 mW leakage); the crosstalk repairs that are now
+  off and the threshold recovery after routing took the logic's leakage in the
+  idle window from 6.88 to 1.38 mW at SS (run record Leakage and repair
+  buffers).
+- The merge pass keeps 11.4 points at SS, more than the 3 points below which
+  the warp would take four frames per read-modify-write (Edgestack-QAM design
   review, DR-8), so the warp keeps two.
-- At full load a tile draws 5.87 to 6.18 mW at SS and 6.62 to 6.99 mW at TT.
+- At full load a tile draws 5.25 to 5.55 mW at SS and 6.41 to 6.64 mW at TT.
+  Sign-off's own power run of the tile gives 3.31 mW at TT for ``u_tile_0`` over
+  the same window. The project's script annotates only flops, clock-gate outputs
+  and input ports and lets the timer propagate activity through the logic,
+  while sign-off annotates every pin from the simulation; which of the two is
+  nearer has not been traced. The ratios above use the script's figures
+  throughout.
 
 Static IR drop
 --------------
@@ -108,9 +117,11 @@ at 1.25 times full load. The shares stand in each level's sign-off limits.
   in its own rows, and M7 straps (0.544 um every 10.8 um) over the whole die.
   Over each tile the M7 straps land on the tile's M6 supply pins through V6
   arrays. The SRAMs' M4 supply pins join an M5 grid over each macro.
-- M8 and M9 form the mesh under the bumps, with a VDD and a VSS strap, 1.6 um
-  wide and 6 um apart, every 50 um in each direction, so that both pass under
-  every bump pad.
+- M8 and M9 form the mesh under the bumps, with a pair of VDD and VSS straps,
+  2 um wide and 6 um apart centre to centre, every 25 um in each direction: one
+  pair under every bump row and column, so that both pass under every bump pad,
+  and a second pair halfway between. Until commit 8753d2a the mesh had one pair
+  of 1.6 um straps every 50 um, and M8 and M9 carried most of the top's drop.
 - Bumps stand on a 50 um VDD/VSS checkerboard over the block, 28 of each rail
   (Edgestack-QAM integration notes, section Supply and bumps). ``make bumps``
   (``scripts/bump_plan.py``) writes the bump plan into
@@ -119,71 +130,51 @@ at 1.25 times full load. The shares stand in each level's sign-off limits.
   each rail. Sign-off feeds the top's grid at those points, and the tile at its M6
   pins.
 
-Sign-off's own IR run gives each level's drop at sign-off's power, which is not
-full load. The top's sign-off averages the whole workload run (30.9 us at TT
-0.70 V) to 52.9 mW. Of that, 33.3 mW are the SRAMs at their Liberty power and
-9.2 mW the eight tiles, each at the 1.155 mW that the tile's own sign-off
-measures for ``u_tile_0`` over the same bench run. Percentages are of the 0.70 V
-supply, as sign-off gives them.
+Sign-off's IR run of each level takes the power of the workload's full-load
+window (4,337 to 12,018 ns of ``+test=workload``) at TT 0.70 V. The tile's run
+draws 3.31 mW. The top's draws 73.79 mW: each tile at that 3.31 mW, the SRAMs at
+their Liberty power (about 35 mW, some seven times the rule's full-load
+figure), and the top's own cells. Percentages are of the 0.70 V supply, as
+sign-off gives them.
 
 =====  =====  ========  ======  ===============================================  =====
 Level  Rail   Drop      (mV)    Worst spot (um from the level's corner)          Limit
 =====  =====  ========  ======  ===============================================  =====
-tile   VDD    0.037%    0.26    ``clkbuf_leaf_3__05566_`` at (37.2, 27.3)        0.6%
-tile   VSS    0.039%    0.27    ``clkbuf_leaf_3__05566_`` at (37.2, 27.5)        0.6%
-top    VDD    1.610%    11.27   ``u_frame_buffer.g_file[3]`` at (196.1, 124.9)   1.8%
-top    VSS    1.516%    10.62   ``u_frame_buffer.g_file[3]`` at (196.1, 124.6)   1.8%
+tile   VDD    0.121%    0.85    ``clkbuf_leaf_95__05566_`` at (36.1, 36.5)       0.6%
+tile   VSS    0.135%    0.95    ``clkbuf_leaf_95__05566_`` at (36.1, 36.2)       0.6%
+top    VDD    1.081%    7.57    ``clkbuf_3_1__f__09309_`` at (106.5, 200.6)      1.8%
+top    VSS    1.025%    7.18    ``clkbuf_3_2__f__09309_`` at (106.9, 213.8)      1.8%
 =====  =====  ========  ======  ===============================================  =====
 
 ``make ir_scaled`` adds the two levels and multiplies by 1.25, which gives
-2.06% (14.45 mV) on VDD and 1.94% (13.59 mV) on VSS. That is 1.25 times
-sign-off's 52.9 mW, not 1.25 times the 76.4 mW of full load at TT, in which a
-tile draws six times its sign-off figure.
+1.50% (10.52 mV) on VDD and 1.45% (10.16 mV) on VSS, against 3%.
 
-For full load we scale the tile's drop by the busiest tile's full-load power at
-TT over its sign-off power (6.99 / 1.155 mW = 6.05). For the top we ran
-sign-off's own grid script of the top again on the same database with the
-full-load powers: each tile at its full-load power at TT, each SRAM by the rule
-at full load, and the top's own cells scaled by 1.64 to the top's full-load
-17.02 mW, 76.4 mW in all. This grid run is an estimate and has no make target.
-
-=====  ======================  ======================  ======================  ======================  =====
-Rail   Tile at full load       Top at full load        Sum at full load        At 1.25 times           Limit
-=====  ======================  ======================  ======================  ======================  =====
-VDD    0.226% (1.58 mV)        1.750% (12.25 mV)       1.976% (13.83 mV)       2.47% (17.3 mV)         3%
-VSS    0.235% (1.65 mV)        1.604% (11.23 mV)       1.839% (12.88 mV)       2.30% (16.1 mV)         3%
-=====  ======================  ======================  ======================  ======================  =====
-
-At full load the top's worst spot moves from the frame buffer to the tiles'
-supply pins, on VDD at ``u_tile_6`` (257.8, 44.2) and on VSS at ``u_tile_3``
-(352.4, 305.1). Against the SS supply of 0.63 V the sums at 1.25 times are
-2.74% and 2.55%. With every SRAM kept at its Liberty power (98.2 mW in all) the
-top reaches 1.85% on VDD, over its 1.8% share, and the VDD sum at 1.25 times is
-2.59%, still inside 3%. Scaling sign-off's top figure by total power alone would
-give 2.33% for the top, which overstates it, because sign-off's worst spot is
-set by the frame buffer's Liberty power and the frame buffer is idle at full
-load.
+Sign-off's tile power is about half of the project script's full-load figure for
+a tile (section Power). Drop grows with current, so if every tile drew the
+busiest copy's 6.64 mW at TT, the tile's drop would be about 0.121% x 6.64 / 3.31
+= 0.24%, and the top's, with 26.6 mW more through its grid, at most about 1.081%
+x (73.79 + 26.6) / 73.79 = 1.47%. That gives 1.71% on VDD at full load and 2.14%
+at 1.25 times, still inside 3%. This bound is arithmetic on the figures above,
+not a run.
 
 Estimates
 ---------
 
-- The SRAMs count by the specification's rule, not by their own power, and
-  their Liberty views are typical only. In sign-off's IR run they count
-  at their Liberty power, which is about seven times the rule's full-load figure.
+- The SRAMs count by the specification's rule in the ratios, not by their own
+  power, and their Liberty views are typical only. In sign-off's IR run they
+  count at their Liberty power, which is about seven times the rule's full-load
+  figure, so the top's drop is overstated there.
 - The activity comes from a simulation without cell delays, so glitch power is
-  not counted. Only flops, clock gates and input ports take simulated activity,
-  and the timer estimates the rest.
+  not counted. In the project's script only flops, clock gates and input ports
+  take simulated activity, and the timer estimates the rest.
 - The same activity serves SS and TT, and the clock runs at 1.0 GHz in both.
-- The tile's full-load drop assumes that its current keeps the distribution of
-  its sign-off run.
 
 Reproducing
 -----------
 
 ``make power`` and ``make ir_scaled`` read sign-off's folders, so they follow
-``make signoff`` in the same build folder. ``make power`` runs the workload four
-times (once for the windows and once for each dump) and the flat power run of
-both levels, about three minutes on two cores. Run again on the sign-off folders
-of commit b9b8461, it gave the figures above to the last digit. ``make
-ir_scaled`` reads the two levels' sign-off reports. The full-load grid run of
-the top is not part of either target.
+``make signoff`` in the same build folder, which runs both. ``make power`` runs
+the workload for its windows and dumps, and the flat power run of both levels;
+in the run above the script's own steps took 38 s on six cores, after the
+workload simulations. ``make ir_scaled`` reads the two levels' sign-off
+reports.
