@@ -138,4 +138,6 @@ parameter runs at CANDIDATES 2 and 8, and the tile bench outside sign-off.
 
 ``make ci`` ran from a fresh checkout of commit 1c579c3 with an empty build
 folder, beside a flow run, and passed every job (about 30 minutes with the
-machine shared; 11.5 minutes alone at 7ed8762).
+machine shared; 11.5 minutes alone at 7ed8762). It ran again from a fresh
+checkout of f2d1c78, which differs from 4e80363 only in the tools notes, beside
+the top's release run, and passed every job in about 10 minutes.
