@@ -18,91 +18,118 @@ the mirrored south row, and the band of pyramid, frame-buffer and accumulator
 SRAMs between them, where almost all of the top's wiring runs.
 
 **The design is not signed off.** Both levels route clean and pass DRC, LVS,
-timing and every other sign-off check, but the tile's mutant score is 24 of 30
-against the 26 needed, so the tile's run is open on `mutants` and the top's on
-`levels`, which waits for the tile (see below).
+timing, electrical rules, power, IR drop and every other sign-off check but one:
+the tile's mutant score is 24 of 30 against the 26 needed, so the tile's run is
+open on `mutants` and the top's on `levels`, which waits for the tile (see
+below). Release 1.0 is commit 4e80363, with that row open (run record Release
+1.0).
 
 ## Targets and results
 
 Figures come from `make signoff SIGNOFF_ARGS=--record`, run once from a clean
-checkout of commit b9b8461 with an empty build folder (run record Clean-checkout
-sign-off). It rebuilt both levels to GDS, ran a whole `signoff run` on the tile
-and then the top, and the project's own checks on the same layouts.
+checkout of commit 4e80363 with an empty build folder, at 6 layout threads (run
+record Sign-off after leakage recovery). It rebuilt both levels to GDS, ran a
+whole `signoff run` on the tile and then the top, built the hand-off views and
+ran the project's own checks on the same layouts, and exited 0 after 1 h 36 min.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| `clk` 1.0 GHz at SS with 5% OCV, 30 ps setup uncertainty | tile +41.6 ps, top +42.0 ps (both modes, SS, TT and FF); flat over both levels +34.6 ps at SS | sign-off, flat timing |
-| hold at SS, TT and FF, 8 ps uncertainty | tile +7.7 ps, top +4.4 ps worst (both modes); flat +4.4 ps at FF | sign-off, flat timing |
+| `clk` 1.0 GHz at SS with 5% OCV, 30 ps setup uncertainty | tile +30.0 ps, top +24.4 ps (both modes, SS, TT and FF); flat over both levels +14.0 ps at SS | sign-off, flat timing |
+| hold at SS, TT and FF, 8 ps uncertainty | tile +7.2 ps, top +9.3 ps worst (both modes, at FF); flat +8.4 ps at FF | sign-off, flat timing |
 | `ring_clk` 50 MHz, scan shift 100 MHz on `clk` | timed in both modes at SS, TT and FF | sign-off |
-| frame input 400 ps, merged output 500 ps, ring 9 ns, from the mean clock arrival | constrained and met in the functional mode at every corner at both levels; port-register skew checks pass | sign-off |
-| insertion delay at most 590 ps, skew within 100 ps, every mode | 498.3 ps insertion and 87.1 ps skew at SS over every flop and SRAM of both levels (326.2 and 76.0 ps at FF), in both modes | flat timing |
-| idle at most 15% of full load | 14.0% at SS, 5.7% at TT (routed netlists, extracted parasitics, SRAM rule) | power script |
-| merge pass alone at most 40% of full load | 34.2% at SS, 25.7% at TT (as above) | power script |
-| static IR drop at most 3% per rail at 1.25 times full load | 2.06% on VDD and 1.94% on VSS (tile 0.037% and top 1.61% on VDD at full load, summed and scaled) | sign-off `ir`, IR script |
-| SLVT at most 28% of instances | tile 4.3%, top's own cells 15.4%, whole design 7.6% | Vt share script |
-| tile square at 58% utilization, signal on M1 to M6 | 82.89 um square (outline from 58% of the scan netlist), 65.8% after the tree and hold repair; routing clean on M2 to M6 | sign-off, floorplan script |
+| frame input 400 ps, merged output 500 ps, ring 9 ns, from the mean clock arrival | met in the functional mode at every corner at both levels; closest `m_axis_merge_tready` +14.0 ps at SS in flat timing; port-register skew checks pass | sign-off, flat timing |
+| insertion delay at most 590 ps, skew within 100 ps, every mode | 493.8 ps insertion and 80.3 ps skew at SS over every flop and SRAM of both levels (309.8 and 57.7 ps at FF), in both modes | flat timing |
+| idle at most 15% of full load | 6.8% at SS, 4.9% at TT (routed netlists, extracted parasitics, SRAM rule) | power script |
+| merge pass alone at most 40% of full load | 28.6% at SS, 24.9% at TT (as above) | power script |
+| static IR drop at most 3% per rail at 1.25 times full load | 1.50% on VDD and 1.45% on VSS (tile 0.121% and top 1.081% on VDD at full load, summed and scaled) | sign-off `ir`, IR script |
+| SLVT at most 28% of instances | tile 1.06%, top's own cells 0.26%, whole design 0.88% | Vt share script |
+| tile square at 58% utilization, signal on M1 to M6 | 82.89 um square (outline from 58% of the scan netlist), 63.5% after routing; routing clean on M2 to M6 | sign-off, floorplan script |
 | top channels between tiles at most 12 um, signal on M1 to M7 | 11.72 um; routing clean on M2 to M7, 0 DRC markers | sign-off, floorplan script |
-| frame input west, merged output east, clock and ring south | held by the layout check on both levels | `make ci` |
+| frame input west, merged output east, clock and ring south | the tile's layout check in `make ci`; the top's pins as placed are listed in the integration notes, section Pins | `make ci`, routed DEF |
 | functional and scan shift modes, full scan, clock gating | 2 chains a tile (2,782 and 2,783 flops) and 16 top chains (3,142 to 3,144 flops); scan shift simulation passes at both levels | scan shift script |
 | input never stalls in the sustained workload | `input_stall_cycles` 0 | bench `test=workload` |
 | alignment at most 1,400 cycles | 763 at CANDIDATES 4 | bench `test=workload` |
 | level hand-off at most 9 cycles without contention | 9 | bench `test=workload` |
-| tile about 21,000 instances, top about 16,000 | tile 20,422 at CANDIDATES 4; top 37,183 own cells (plan corrected) | sign-off `size` |
+| tile about 21,000 instances, top about 16,000 | tile 20,422 synthesized and 24,257 placed at CANDIDATES 4; top 36,133 own cells synthesized and 53,625 placed (plan corrected) | sign-off `size` |
 | both levels signed off | tile SIGNOFF OPEN (`mutants`), top SIGNOFF OPEN (`levels`) | sign-off |
 
 ## RTL freeze
 
 The RTL is frozen at commit dddf999; the RTL has not changed since d320d8f, and
-the runs of this pass called for no RTL change. From here on, any RTL change needs
-a reason from a report, a review or a failing test, and coverage runs in CI. The
-outlines that the 58% tile utilization and the top floorplan give are:
+the runs since called for no RTL change. Any RTL change needs a reason from a
+report, a review or a failing test, and coverage runs in CI. The outlines are
+fixed numbers in the flow (`flow/qam_tile/floorplan.mk`,
+`flow/qam_top/floorplan.mk`) and goals of the sign-off limits:
 
 | Level | Width (um) | Height (um) | Area (um2) | Run |
 |---|---|---|---|---|
-| `qam_tile` | 82.89 | 82.89 | 6,870.8 | sign-off of the tile, dddf999 |
-| `qam_top` | 421.74 | 349.65 | 147,461.4 | floorplan script on the routed top, dddf999 |
-
-The pin channels and clock changes after freeze kept both outlines; the clean
-sign-off run of b9b8461 gives the same die areas.
+| `qam_tile` | 82.89 | 82.89 | 6,870.8 | sign-off of the tile, dddf999; again at 4e80363 |
+| `qam_top` | 421.74 | 349.65 | 147,461.4 | floorplan script on the routed top, dddf999; again at 4e80363 |
 
 ## Closed and open
 
-Closed at commit b9b8461:
+Closed at commit 4e80363:
 
 - Full-size RTL of both levels, reference model, top testbench of twelve runs,
+  a second top bench for aborts, resets and extreme radii at the tile ports,
   tile testbench and the design review's directed tests, all passing.
-- Both levels from synthesis to GDS (`make final-qam_top`), with scan chains, the
-  tile's tree below its root gate, the top's H-tree, routing and fill. The top
-  routes with no violation left after pin channels sized by load and a second
-  detailed route (run record Top routing, band channels).
-- `make signoff` from a clean checkout: every level rebuilt to GDS, a whole
-  sign-off run on each, and every own check passing (scan shift at both levels,
-  four-state reset run, flat timing at SS and FF in both modes, power ratios, IR
-  at 1.25 times full load, SLVT share, floorplan figures). Both runs' figures
-  stand in `runs/signoff.csv`.
+- Both levels from synthesis to GDS (`make final-qam_top`), with scan chains,
+  the tile's tree below its root gate, the top's H-tree, routing, threshold
+  recovery and fill. Both route with no violation left.
+- Leakage: the layout tool's crosstalk repairs are off, and a scripted stage
+  after routing moves cells with setup slack to spare from SLVT to LVT and from
+  LVT to RVT. Idle fell from 14.0% to 6.8% of full load at SS, and the top from
+  87,877 to 53,625 placed cells (run record Leakage and repair buffers; the plan,
+  section Cells added by the layout).
+- `make signoff` from a clean checkout: both levels rebuilt to GDS, a whole
+  sign-off run on each, the hand-off views (`make views`) and every own check
+  passing (scan shift at both levels, four-state reset run, flat timing at SS
+  and FF in both modes with each port group's worst path, power ratios, IR at
+  1.25 times full load, SLVT share, floorplan figures, views read back and timed
+  flat against the flat script). Both runs' figures stand in `runs/signoff.csv`.
 - `qam_tile`: SIGNOFF OPEN, with only `mutants` open; `qam_top`: SIGNOFF OPEN,
   with only `levels` open, because the tile is. Routing, DRC, LVS, slack,
   electrical, clocks, IR, power, gate-level simulation, equivalence, crossings,
   coverage and the top's mutants (26 of 30 and 17 of 20) pass.
+- Hand-off views, power and IR figures with their workloads (`doc/power.rst`)
+  and the integration notes (`doc/integration.rst`).
 
 Open (each miss with its figure is in `signoff/pending`):
 
-- The tile's mutant score is 24 of 30 against 26. Its six survivors change no
-  port under any input that the interface allows: two are equivalent for every
-  input, and four show only when the radius inputs change while the tile
-  searches, which the interface forbids (run record Tile mutant survivors). No
-  test from the specification can catch them, and the draw and RTL stay as they
-  are, so the tile, and with it the top's `levels` check, stay open.
-- Idle power keeps only 1.0 point of margin at SS (14.0% against 15%), mostly
-  leakage. A Vt recovery pass on positive-slack cells would widen it; none has
-  been run. The SRAM Liberty is typical only, so SRAM timing and power are
-  estimates.
-- Hold at FF keeps 4.4 ps at the top and 7.7 ps in the tile; flat timing over
-  both levels agrees (+4.4 ps).
-- The ring ready ports carry the ring's 9 ns in `signoff/qam_top.toml`; the locked
-  limits give the ring ports only one direction each.
-- The clean-checkout run took 2 h 17 min on this machine, most of it the
-  top's DRC (about 75 minutes) and scan shift simulation (about 40 minutes).
+- The tile's mutant score is 24 of 30 against 26, after three attempts: the
+  tile bench as an extra bench (which a release does not count), a second top
+  bench that drives every sequence the top can produce at the tile's ports, and
+  longer proofs, which stop at their frame bound either way. Two survivors are
+  equivalent for every input, and four show only when the radius inputs change
+  while the tile searches, which the top never does (run record Tile mutant
+  survivors). The draw and the RTL stay as they are, so the tile, and with it
+  the top's `levels` check, stay open, and `signoff run --release` fails on
+  both levels (run record Release 1.0).
+- Setup margins are thin: the top keeps +24.4 ps in sign-off and the flat timing
+  of both levels +14.0 ps on `m_axis_merge_tready`, since the threshold
+  recovery spends slack down to a 20 ps margin in the flow. Hold keeps +7.2 ps
+  in the tile and +9.3 ps at the top.
+- The SRAM Liberty is typical only, so SRAM timing and power are estimates.
+- The ring ready ports carry the ring's 9 ns in `signoff/qam_top.toml`; the
+  locked limits give the ring ports only one direction each.
+- The top's layout check (`make layout_check-qam_top`), which is in neither CI
+  nor `make signoff`, fails on the layouts of 4e80363, on its placed and on its
+  globally placed DEF: it expects every scan flop's enable on the `scan_en` net
+  itself and the chains unbuffered, while the layout buffers both (5,516 of
+  5,770 top scan flops traced, 6,681 failures at global placement). The scan
+  shift simulation of the routed top traces and shifts all 16 chains with
+  `scan_en` at the port; the check's scan part needs rewriting for buffered
+  nets. CI runs only the tile's layout check.
+
+Noticed and left alone:
+
+- A tile request that the window fetch takes in the one or two cycles after an
+  abort goes to the tile that the abort has just stopped. Outputs stay correct
+  and the interface says nothing of it; the comment in `align_sequencer` that
+  claims otherwise is inaccurate. The RTL is frozen, so neither was changed.
+- The SPEF views of a level are one extraction written under each corner's name,
+  since the kit has one set of RC rules; the Liberty views cover the functional
+  mode only.
 
 ## Building and testing
 
@@ -122,6 +149,8 @@ and failed. CI takes about 12 minutes on an idle machine of 15 cores.
 | `make final-qam_tile`, `make final-qam_top` | each level to GDS, a database per stage (the top builds the tile and its views first) |
 | `make signoff` | both levels to GDS, a whole sign-off run on each, and the own checks below (`SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv`) |
 | `make own_checks` | scan shift through every chain, four-state reset run, flat timing at SS and FF in both modes, power ratios, IR at 1.25 times full load, SLVT share, floorplan figures |
+| `make views`, `make views_check` | the hand-off views of both levels in `build/views` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC), and their check against the flat timing (integration notes, section Views) |
+| `make cell_kinds` | each routed level's cells by the step that added them (a report) |
 | `make bumps` | the bump plan in `signoff/qam_top.bumps.toml` (generated, committed) |
 | `make pictures` | the layout pictures in `doc/images` |
 | `make tile_bench`, `make param_runs`, `make reset_x` | the tile testbench, CANDIDATES 2, 4 and 8, and the four-state reset run |
