@@ -40,6 +40,13 @@ b9b8461    both, flat            flat timing   +34.6     0           +4.4    -- 
 (tree)     tile, trial E4        timing only   +30.0     0           +7.2    --        0      6,871 die           Leakage and repair buffers
 (tree)     top, trial E4         timing only   +19.0     0           +10.6   --        0      147,461 die         Leakage and repair buffers
 8753d2a    qam_tile              sign-off      +30.0     0           +7.2    --        0      6,871 die           Sign-off after leakage recovery
+8753d2a    qam_top, stopped      sign-off      met       0           met     --        --     147,461 die         Sign-off after leakage recovery
+1c579c3    qam_tile              sign-off      +30.0     0           +7.2    --        0      6,871 die           Sign-off after leakage recovery
+1c579c3    qam_top, stopped      sign-off      met       0           met     --        --     147,461 die         Sign-off after leakage recovery
+1c579c3    both, flat            flat timing   +17.9     0           +8.3    --        --     --                  Sign-off after leakage recovery
+969938d    qam_tile              sign-off      +30.0     0           +7.2    --        0      6,871 die           Sign-off after leakage recovery
+969938d    qam_top, stopped      sign-off      met       0           met     --        --     147,461 die         Sign-off after leakage recovery
+093b6af    qam_top, stopped      routing       --        --          --      --        --     --                  Sign-off after leakage recovery
 4e80363    qam_tile              sign-off      +30.0     0           +7.2    --        0      6,871 die           Sign-off after leakage recovery
 4e80363    qam_top               sign-off      +24.4     0           +9.3    --        0      147,461 die         Sign-off after leakage recovery
 4e80363    both, flat            flat timing   +14.0     0           +8.4    --        --     --                  Sign-off after leakage recovery
@@ -57,7 +64,12 @@ DRC the router's violations left.
 and a few more checks on trial layouts; their hold column is sign-off's worst over
 both modes and all corners, and their DRC column the router's violations left.
 
-The runs of commits 1c579c3 and 969938d were stopped once a fault was known, and
-have no row; their findings are in run record Sign-off after leakage recovery.
+Rows marked stopped failed and were stopped once their fault was known: at
+8753d2a the top failed ``crossings`` and ``electrical`` (the machine stopped the
+run before its DRC), at 1c579c3 and 969938d ``electrical``, and at 093b6af the
+top's flow stopped in the threshold recovery before sign-off. Their slack
+checks passed ("met"; those runs wrote no report to read figures from), and
+their DRC did not finish. The tile rows at 1c579c3 and 969938d are the tiles'
+whole runs in the same make signoff, open on ``mutants`` alone.
 From that record on, the overflow column is left empty, since those runs did
 not read global routing's congestion report.

@@ -47,6 +47,21 @@ Commit      What failed                                       Cause and fix
                                                               inside a procedure (4e80363).
 ==========  ================================================  ==================================================
 
+Sign-off's report excerpts, from the top's run at 1c579c3::
+
+  FAIL  electrical   11 of 13 items passed, 460 s
+        fail slew/func/SS: 117 pins over; worst u_gate_warp.u_icg/SE 0.4862 ns (at most 0.32),
+        u_warp_accumulate.interp_frame[8]$_SDFFE_PP0P_/SE 0.4848 ns (at most 0.32)
+
+and at 969938d::
+
+  FAIL  electrical   11 of 13 items passed, 396 s
+        fail slew/func/SS: 15 pins over; worst u_gate_warp.u_icg/SE 0.3581 ns (at most 0.32),
+        u_warp_accumulate.interp_frame[8]$_SDFFE_PP0P_/SE 0.3533 ns (at most 0.32)
+
+The shift mode failed with the same pins. The log of the run at 8753d2a was
+lost with the machine; its figures above were read from it before.
+
 In the stopped runs every other check that had finished before the stop
 passed. At 1c579c3 and 969938d the tile was open on ``mutants`` alone. The top
 passed, among others, ``slack`` (36 of 36), ``crossings``, ``lvs``, ``ir`` and
@@ -85,6 +100,13 @@ qam_top     SIGNOFF OPEN    28 checks passed, ``levels`` open (the tile is open)
                             53,625 placed cells, 0 router violations, 0 DRC
                             markers, mutants 26 of 30 and 17 of 20
 ==========  ==============  ===========================================================
+
+The verdicts::
+
+  SIGNOFF OPEN qam_tile (not signed off): 26 passed; open: mutants; not applicable: frozen,
+    macros, antenna, rebuilt, levels, faults, record
+  SIGNOFF OPEN qam_top (not signed off): 28 passed; open: levels; not applicable: frozen,
+    antenna, rebuilt, faults, record
 
 The top's ``electrical`` check, which failed in the runs above, passed with 13
 of 13 items, and ``crossings`` with 8 of 8. Every other check of the top passed
