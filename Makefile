@@ -316,8 +316,8 @@ power:
 # the final constraints without driving cells, with the SRAMs' and the tile's views of that corner. ASAP7 has one
 # set of RC rules, so the three SPEF files of a level are copies of the flow's one extraction.
 VIEWS = $(BUILD)/views
-view_files = $(1).gds $(1).lef $(1).v $(1)_pg.v $(foreach corner,ss tt ff,$(1)_$(corner).lib $(1)_$(corner).spef) \
-	     $(1)_func.sdc $(1)_shift.sdc
+view_files = $(1).gds $(1).lef $(1).v $(1)_pg.v \
+	     $(foreach corner,ss tt ff,$(1)_$(corner).lib $(1)_shift_$(corner).lib $(1)_$(corner).spef) $(1)_func.sdc $(1)_shift.sdc
 
 # $(call view_session,LEVEL,MODE,MACRO LIBERTY,VARIABLES)
 define view_session
@@ -327,12 +327,34 @@ define view_session
 	  || { tail -20 $(VIEWS)/logs/$(1)_$(2).log; exit 1; }
 endef
 
-# $(call level_views,LEVEL,MACRO LIBERTY)
+# SHIFT-MODE LIBERTY
+# Each level's shift views are written by the flow's abstract step, one corner a session, from the shift constraints
+# that the views' session wrote, without driving cells. The step runs in a flow variant of its own, so that its LEF and
+# Liberty leave the functional views alone. The top's sessions read the tile's shift view of the same corner.
+shift_results = $(BUILD)/$(1)/results/asap7/$(1)/shift
+SHIFT_ABSTRACT_VARS_qam_top = ADDITIONAL_LIBS="$(SRAM_LIBS) $(abspath $(VIEWS))/qam_tile/qam_tile_shift_$$2.lib"
+
+# $(call shift_liberty,LEVEL)
+define shift_liberty
+	rm -rf $(call shift_results,$(1)) && mkdir -p $(call shift_results,$(1))
+	grep -v '^set_driving_cell' $(VIEWS)/$(1)/$(1)_shift.sdc > $(call shift_results,$(1))/6_abstract.sdc
+	cp $(R_$(1))/6_final.odb $(call shift_results,$(1))/6_abstract.odb
+	cp $(R_$(1))/6_final.spef $(call shift_results,$(1))/6_abstract.spef
+	for corner in WC:ss TC:tt BC:ff; do \
+	  set -- $$(echo $$corner | tr : ' '); \
+	  $(call orfs,$(1),generate_abstract,FLOW_VARIANT=shift ABSTRACT_SOURCE=6_abstract CORNERS= CORNER=$$1 $(SHIFT_ABSTRACT_VARS_$(1))) && \
+	  mv $(call shift_results,$(1))/$(1)_typ.lib $(VIEWS)/$(1)/$(1)_shift_$$2.lib && \
+	  cp $(BUILD)/$(1)/logs/asap7/$(1)/shift/generate_abstract.log $(VIEWS)/logs/$(1)_shift_abstract_$$2.log || exit 1; \
+	done
+endef
+
+# $(call level_views,LEVEL,MACRO LIBERTY,SHIFT MACRO LIBERTY)
 define level_views
 	cp $(R_$(1))/6_final.gds $(VIEWS)/$(1)/$(1).gds
 	for corner in ss tt ff; do cp $(R_$(1))/6_final.spef $(VIEWS)/$(1)/$(1)_$$corner.spef || exit 1; done
 	$(call view_session,$(1),func,$(2),NETLISTS=1)
-	$(call view_session,$(1),shift,$(2),)
+	$(call view_session,$(1),shift,$(3),)
+	$(call shift_liberty,$(1))
 	cd $(VIEWS)/$(1) && sha256sum $(call view_files,$(1)) > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
 endef
 
@@ -343,11 +365,11 @@ $(VIEWS)/qam_tile/SHA256SUMS: $(R_qam_tile)/6_final.gds $(TILE_VIEWS)/qam_tile.l
 	for corner in slow:ss typ:tt fast:ff; do \
 	  cp $(TILE_VIEWS)/qam_tile_$${corner%:*}.lib $(VIEWS)/qam_tile/qam_tile_$${corner#*:}.lib || exit 1; \
 	done
-	$(call level_views,qam_tile,)
+	$(call level_views,qam_tile,,)
 
 # The flow's abstract step reads the SRAMs' and the tile's Liberty from ADDITIONAL_LIBS, which names the tile's
-# slow view, so each corner's run is given its own list.
-$(VIEWS)/qam_top/SHA256SUMS: $(R_qam_top)/6_final.gds $(TILE_VIEWS)/qam_tile_slow.lib \
+# slow view, so each corner's run is given its own list. The top's shift views are written on the tile's.
+$(VIEWS)/qam_top/SHA256SUMS: $(R_qam_top)/6_final.gds $(TILE_VIEWS)/qam_tile_slow.lib $(VIEWS)/qam_tile/SHA256SUMS \
 		scripts/views.tcl constraints/qam_top_func.sdc constraints/qam_top_shift.sdc
 	@test -f $(R_qam_top)/6_final.spef || { echo "no parasitics from the top's final step: $(R_qam_top)/6_final.spef" \
 	  "(touch $(BUILD)/qam_top/final.sig to run that step again)"; exit 1; }
@@ -363,7 +385,7 @@ $(VIEWS)/qam_top/SHA256SUMS: $(R_qam_top)/6_final.gds $(TILE_VIEWS)/qam_tile_slo
 	  cp $(BUILD)/qam_top/logs/asap7/qam_top/base/generate_abstract.log $(VIEWS)/logs/qam_top_abstract_$$2.log || exit 1; \
 	done
 	mv $(R_qam_top)/qam_top.lef $(VIEWS)/qam_top/
-	$(call level_views,qam_top,$(SRAM_LIBS) $(TILE_VIEWS)/qam_tile_slow.lib)
+	$(call level_views,qam_top,$(SRAM_LIBS) $(TILE_VIEWS)/qam_tile_slow.lib,$(SRAM_LIBS) $(VIEWS)/qam_tile/qam_tile_shift_ss.lib)
 
 .PHONY: views views-qam_tile views-qam_top
 views: views-qam_tile views-qam_top
