@@ -393,10 +393,10 @@ views-qam_tile: $(VIEWS)/qam_tile/SHA256SUMS
 views-qam_top: $(VIEWS)/qam_top/SHA256SUMS
 
 # VIEWS CHECK
-# Each level's Liberty views read alone, then checked against its LEF and netlist views. The tile is timed from its
-# own views, and the top from its views with the tile by its LEF and Liberty, against the flat timing of the same
-# corner and mode. The merged GDS is checked against the tile's. The check reads the views that are there and
-# builds none, so that a missing view fails.
+# Each level's Liberty views of both modes read alone, then checked against its LEF and netlist views. The tile is
+# timed from its own views, and the top from its views with the tile by its LEF and its Liberty of the same mode,
+# against the flat timing of the same corner and mode. The merged GDS is checked against the tile's. The check reads
+# the views that are there and builds none, so that a missing view fails.
 FLAT_LOGS ?= $(BUILD)/flat_timing
 SRAM_LEFS  = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 corner_libs = $(filter-out %_250407.lib.gz,$(foreach vt,LVT SLVT RVT,$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*))))
@@ -413,9 +413,9 @@ views_check = ( VIEWS=$(VIEWS) LEVEL=$(1) CHECK=$(2) CORNER=$(3) MODE=$(4) TECH_
 views_check:
 	mkdir -p $(VIEWS)/check
 	status=0; \
-	for level in $(LEVELS); do for corner in ss tt ff; do \
-	  $(MAKE) --no-print-directory views_check-$$level-liberty-$$corner-func || status=1; \
-	done; done; \
+	for level in $(LEVELS); do for corner in ss tt ff; do for mode in func shift; do \
+	  $(MAKE) --no-print-directory views_check-$$level-liberty-$$corner-$$mode || status=1; \
+	done; done; done; \
 	for run in qam_tile:ss:func qam_tile:ff:func qam_top:ss:func qam_top:ff:func qam_top:ss:shift qam_top:ff:shift; do \
 	  set -- $$(echo $$run | tr : ' '); \
 	  $(MAKE) --no-print-directory views_check-$$1-timing-$$2-$$3 || status=1; \

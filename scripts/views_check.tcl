@@ -50,12 +50,17 @@ set blocks [optional BLOCKS]
 if {$check ni {liberty timing}} {
   stop "CHECK must be liberty or timing, not $check"
 }
+if {$mode ni {func shift}} {
+  stop "MODE must be func or shift, not $mode"
+}
+set lib_suffix [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
 puts "views check: $level, $check, corner $corner, mode $mode"
 
 # LIBERTY ALONE
-# Each corner's view is read first in a session without any other library, as a receiving team would read it.
+# Each corner's view of the mode is read first in a session without any other library, as a receiving team would
+# read it.
 if {$check eq "liberty"} {
-  set lib_file [view ${level}_$corner.lib]
+  set lib_file [view ${level}_$lib_suffix.lib]
   read_files read_liberty [list $lib_file]
   set cells [get_lib_cells -quiet */$level]
   if {[llength $cells] != 1} {
@@ -97,12 +102,12 @@ if {$check eq "liberty"} {
 
 # LINK
 # The netlist view is linked to the cell, SRAM and block LEF views, and the blocks inside are timed by their Liberty
-# views alone.
+# views of the mode alone.
 set lefs [concat [setting TECH_LEF] [setting CELL_LEFS] [optional MACRO_LEFS]]
 set libs [concat [setting CELL_LIBS] [optional MACRO_LIBS]]
 foreach block $blocks {
   lappend lefs [file join $views $block $block.lef]
-  lappend libs [file join $views $block ${block}_$corner.lib]
+  lappend libs [file join $views $block ${block}_$lib_suffix.lib]
 }
 if {$check eq "liberty"} {
   lappend lefs [view $level.lef]
@@ -195,13 +200,25 @@ if {$check eq "liberty"} {
   }
 
   # ARCS
-  # A port may go without arcs only when the functional mode holds it by case analysis, or when no cell reads it.
-  set stream [open [view ${level}_func.sdc]]
+  # A port may go without arcs only when the mode holds it by case analysis, when no cell reads it, or when the mode's
+  # constraints name it only for its driving cell or load (ring_clk in shift mode, where test_mode selects clk).
+  set stream [open [view ${level}_$mode.sdc]]
   set sdc_text [read $stream]
   close $stream
   set held [lmap {match name} [regexp -all -inline {set_case_analysis \S+ \[get_ports \{?([^\]\}]+)\}?\]} $sdc_text] {
     set name
   }]
+  set constrained {}
+  foreach line [split $sdc_text \n] {
+    if {[regexp {^set_(driving_cell|load) } $line]} {
+      continue
+    }
+    foreach {match names} [regexp -all -inline {\[get_ports \{?([^\]\}]+)\}?\]} $line] {
+      foreach name $names {
+        dict set constrained $name 1
+      }
+    }
+  }
   set exempt {}
   set bare {}
   foreach name [dict keys $ports] {
@@ -214,6 +231,8 @@ if {$check eq "liberty"} {
       lappend exempt "$name (held)"
     } elseif {[dict get $ports $name] eq "input" && ($net in {"" NULL} || ![llength [get_pins -quiet -of_objects $net]])} {
       lappend exempt "$name (unread)"
+    } elseif {![dict exists $constrained $name]} {
+      lappend exempt "$name (not timed in $mode)"
     } else {
       lappend bare $name
     }
