@@ -293,6 +293,21 @@ if {$check eq "timing"} {
   report_checks -path_delay max -group_path_count 1 -digits 1
   report_checks -path_delay min -group_path_count 1 -digits 1
 
+  # BLOCK INPUTS
+  # Paths into a block's input pins are timed by its Liberty view of the mode alone. The tiles' scan_en, for one, has
+  # arcs in the shift views only.
+  foreach block $blocks {
+    set inputs [get_pins -of_objects [get_cells * -filter "ref_name == $block"] -filter "direction == input"]
+    foreach {name side} {setup max hold min} {
+      with_output_to_variable text { report_checks -path_delay $side -to $inputs -format end -digits 1 }
+      if {[regexp -line {^(\S+) \(\S+\) +-?[0-9.]+ +-?[0-9.]+ +(-?[0-9.]+) } $text -> pin slack]} {
+        puts "block $block inputs: worst $name $slack ps at $pin"
+      } else {
+        fail "no $name path into the inputs of $block"
+      }
+    }
+  }
+
   # FLAT COMPARISON
   # The flat figures come from the flat timing script's log of the same corner and mode.
   if {[info exists ::env(FLAT_LOG)]} {
