@@ -32,6 +32,9 @@ File                         Contents                                           
 ``LEVEL_ss.lib``             timing model of the functional mode                   SS, 0.63 V, 100 C
 ``LEVEL_tt.lib``                                                                   TT, 0.70 V, 25 C
 ``LEVEL_ff.lib``                                                                   FF, 0.77 V, 0 C
+``LEVEL_shift_ss.lib``       timing model of the scan shift mode                   SS, 0.63 V, 100 C
+``LEVEL_shift_tt.lib``                                                             TT, 0.70 V, 25 C
+``LEVEL_shift_ff.lib``                                                             FF, 0.77 V, 0 C
 ``LEVEL.v``                  final netlist without supply pins, taps, fill and
                              decap cells left out
 ``LEVEL_pg.v``               final netlist with ``VDD`` and ``VSS`` on every
@@ -49,13 +52,36 @@ check below).
 
 Each Liberty view is written in a session with that corner alone, because a
 session with several corners gives every view the slow clock-to-output. The
-constraints for the views are the final ones with the ``set_driving_cell`` lines
-taken out, since the timing model would count the clock port's driving cell into
-every arc. At the smallest slew and load, the clock-to-output of the tile's
-``req_valid`` reads 358, 250 and 188 ps at SS, TT and FF, and that of the top's
-``m_axis_merge_tvalid`` 553, 402 and 315 ps. The models cover the functional mode, in which ``scan_en`` and
-``test_mode`` are held low and have no arcs. Shift mode is timed from the
-netlist, the SPEF and the shift constraints.
+functional views are written from the final constraints and the shift views from
+``LEVEL_shift.sdc``, both with the ``set_driving_cell`` lines taken out, since
+the timing model would count the clock port's driving cell into every arc. At
+the smallest slew and load, the clock-to-output of the tile's ``req_valid`` reads
+358, 250 and 188 ps at SS, TT and FF, and that of the top's
+``m_axis_merge_tvalid`` 553, 402 and 315 ps, in the views of both modes.
+
+Each mode must be timed with its own Liberty views:
+
+=========  ===============================  ===================================================
+Mode       Liberty views                    Constraints of the views
+=========  ===============================  ===================================================
+``func``   ``LEVEL_ss.lib`` and so on       ``clk`` at 1.0 GHz and ``ring_clk`` at 50 MHz,
+                                            ``scan_en`` and ``test_mode`` held low
+``shift``  ``LEVEL_shift_ss.lib`` and so    ``clk`` at 100 MHz, ``test_mode`` held high,
+           on                               ``scan_en`` free, every data port at 4 ns
+=========  ===============================  ===================================================
+
+The functional views have no arcs on ``scan_en`` and ``test_mode``, so a chip
+that times scan shift through the block needs the shift views, which carry the
+setup and hold arcs of ``scan_en`` and the shift timing of the scan ports. In
+the top's shift views ``ring_clk`` has no arcs, because ``test_mode`` hands the
+ring flops ``clk`` through the test clock mux. The top's shift views are written
+on the tile's shift views, so they include the paths from the top's ``scan_en``
+tree into the tiles.
+
+Note that the top's flow builds and repairs the top on the tile's functional
+views, so its shift-mode hold repair does not see the paths into the tiles'
+``scan_en``. The flat timing does, and finds the worst ``scan_en`` hold on the
+top's own flops (102.3 ps at SS and 35.0 ps at FF).
 
 The SDC views hold each port budget against a named reference register, the
 one whose clock arrival lies nearest the mean, so they need no helper
@@ -87,7 +113,7 @@ is used at every corner with a derate of 10% each way. Every figure that times a
 path through an SRAM is therefore an estimate.
 
 - The tile contains no SRAM, so none of its views rests on these models.
-- No arc of the top's Liberty passes an SRAM, because every data port is
+- No arc of the top's Liberty views passes an SRAM, because every data port is
   registered at its pin. Only the SRAMs' clock-pin loads enter its clock tree
   delays.
 - The top's slack from its views, as in the check below, covers the SRAM paths
@@ -98,66 +124,103 @@ Views check
 
 ``make views_check`` reads the views back into the timer as a receiving team
 would. It fails on a missing view, a Liberty view that does not read, a port
-without arcs, a port that one view lacks, a loaded net without parasitics, or a
-missing flat timing figure, and we saw it fail on damaged copies of each.
+without arcs, a port that one view lacks, a loaded net without parasitics, a
+tile whose inputs no path reaches, or a missing flat timing figure.
 
-- Each Liberty view is read alone, then compared with the LEF and netlist
-  views of its level, which are linked with the LEF views of the cells, the
-  SRAMs and the tile.
+- Each Liberty view of both modes is read alone, then compared with the LEF and
+  netlist views of its level, which are linked with the LEF views of the cells,
+  the SRAMs and the tile, and with the tile's Liberty view of the same mode.
 - The tile is timed from its own views at SS and FF.
 - The top is timed from its netlist, SPEF and SDC views, with the tile by its
-  LEF and Liberty views, at SS and FF in both modes, and compared with the flat
-  timing of both levels' netlists on sign-off's parasitics.
+  LEF view and its Liberty view of the same mode, at SS and FF in both modes,
+  and compared with the flat timing of both levels' netlists on sign-off's
+  parasitics. The worst paths into the tiles' inputs are reported on their own.
 - The top's GDS is compared with the tile's.
 
-Every view read without error. A port may go without arcs only when the
-functional mode holds it or no cell reads it.
+The top's shift runs read the tile's shift views. Before these existed they read
+the tile's functional views, which time nothing at the tiles' ``scan_en``.
 
-=============  ============  ======  ==========  =========================================================
-Level          Corners       Ports   Arc sets    Ports without arcs
-=============  ============  ======  ==========  =========================================================
-``qam_tile``   SS, TT, FF    444     822         ``scan_en`` and ``test_mode`` (held), ``win0_data`` and
-                                                 ``win1_data`` bits 127 to 112 (unread)
-``qam_top``    SS, TT, FF    183     364         ``scan_en`` and ``test_mode`` (held)
-=============  ============  ======  ==========  =========================================================
+The figures below come from ``make views views_check`` at commit 14fe687, with
+the build folder's final databases, SPEF and flat timing logs taken from the
+build of commit 4e80363. Every view read without error. A port may go without
+arcs only when the mode holds it, when no cell reads it, or when the mode's
+constraints time nothing at it.
+
+=============  =====  ============  ======  ========  ===================================================
+Level          Mode   Corners       Ports   Arc sets  Ports without arcs
+=============  =====  ============  ======  ========  ===================================================
+``qam_tile``   func   SS, TT, FF    444     822       ``scan_en`` and ``test_mode`` (held), ``win0_data``
+                                                      and ``win1_data`` bits 127 to 112 (unread)
+``qam_tile``   shift  SS, TT, FF    444     824       ``test_mode`` (held), ``win0_data`` and
+                                                      ``win1_data`` bits 127 to 112 (unread)
+``qam_top``    func   SS, TT, FF    183     364       ``scan_en`` and ``test_mode`` (held)
+``qam_top``    shift  SS, TT, FF    183     362       ``test_mode`` (held), ``ring_clk`` (not timed)
+=============  =====  ============  ======  ========  ===================================================
 
 Every loaded net of each SPEF view was annotated. Worst slack in ps:
 
 =============  ======  =====  ============  ===========  ===========  ==========
 Level          Corner  Mode   Setup, views  Setup, flat  Hold, views  Hold, flat
 =============  ======  =====  ============  ===========  ===========  ==========
-``qam_tile``   SS      func   30.1                       18.2
-``qam_tile``   FF      func   207.4                      6.6
-``qam_top``    SS      func   35.4          34.6         9.3          11.2
-``qam_top``    FF      func   225.4         223.3        2.7          4.4
-``qam_top``    SS      shift  836.7         840.1        9.3          11.2
-``qam_top``    FF      shift  916.6         916.8        2.7          4.4
+``qam_tile``   SS      func   24.1                       29.6
+``qam_tile``   FF      func   201.2                      6.1
+``qam_top``    SS      func   18.3          14.0         32.0         30.0
+``qam_top``    FF      func   220.7         208.6        9.3          8.4
+``qam_top``    SS      shift  678.1         675.7        32.0         30.0
+``qam_top``    FF      shift  839.5         835.2        9.3          8.4
 =============  ======  =====  ============  ===========  ===========  ==========
 
-The differences have three causes:
+In shift mode the worst setup path into the tiles runs from ``scan_en`` into
+``u_tile_1``. Its slack in ps, with the top's SPEF view replaced by sign-off's
+extraction in one row:
 
-- Hold, and setup in shift mode, differ only by the parasitics. The views carry
-  the flow's extraction and the flat timing takes sign-off's. With sign-off's
-  SPEF of the top in place of the views', the views give exactly the flat
-  figures for these six values (worst hold path
-  ``u_frame_rx.row_data[54]`` to ``u_block_summer.b_data_q[36]``).
-- At SS in ``func`` the flat worst setup path lies inside ``u_tile_7``
-  (``u_patch.patch_pixels[72]`` to ``u_sad.partial_q[28]``), which the tile's
-  Liberty does not show. The views' worst path is ``m_axis_merge_tready`` into
-  ``u_merge_readout``, at 39.8 ps on sign-off's parasitics.
-- At FF in ``func`` both take the same path from ``m_axis_merge_tready``, with
-  the same data delay. Its input delay counts from the clock arrival at the
-  reference register, which is 3.6 ps earlier in the views' SDC. That file
-  chooses the register among the top's own at SS, and the flat timing among
-  the registers of both levels at each corner.
+==================================================  ==========  ==========
+Timed with                                          SS          FF
+==================================================  ==========  ==========
+the tile's functional views                         not timed   not timed
+the tile's shift views                              3768.5      4699.5
+the tile's shift views and sign-off's SPEF          3798.3      4712.0
+flat timing, to a cell inside ``u_tile_1``          3794.7      4704.0
+==================================================  ==========  ==========
+
+The differences in the slack table have three causes:
+
+- The flat worst hold lies inside a tile at both corners (``u_tile_2`` at SS,
+  ``u_tile_3`` at FF), between two of the tile's own flops, which the tile's
+  Liberty view does not show. The views' worst hold is on the top's own paths.
+- The worst setup in shift mode is the bound on ``rst_n`` into its
+  synchronizer. With sign-off's SPEF of the top in place of the views', the
+  views give exactly the flat figures, 675.7 and 835.2 ps.
+- In ``func`` both take the same setup path from ``m_axis_merge_tready`` into
+  ``u_merge_readout``. With sign-off's SPEF the data delay and the required time
+  agree with the flat timing. What remains is the clock arrival at the reference
+  register, from which the input delay counts: 430.2 ps in the views against
+  438.0 ps flat at SS, and 260.2 against 273.9 ps at FF. The views' SDC chooses
+  the register among the top's own at SS, and the flat timing among the
+  registers of both levels at each corner.
+
+We saw the check fail on three damaged copies of the views, which
+``tests/cases/views_check/damage_views.py`` writes from a views folder
+(``python3 tests/cases/views_check/damage_views.py build/views build/views_cases``).
+Each was checked with ``make views_check-CHECK VIEWS=build/views_cases/COPY``:
+
+===================  ================================================  ==================================  ================================
+Copy                 Damage                                            Check                               Result
+===================  ================================================  ==================================  ================================
+``scan_en_arcs``     ``qam_tile_shift_ss.lib`` without the 2 timing    ``qam_tile-liberty-ss-shift``       ``scan_en`` has no arc
+                     groups of ``scan_en``
+``input_arcs``       ``qam_tile_shift_ss.lib`` without the 772 timing  ``qam_top-timing-ss-shift``         no setup or hold path into the
+                     groups of its inputs                                                                  inputs of ``qam_tile``
+``no_tile_shift``    no shift views of the tile                        ``qam_top-timing-ss-shift``         missing input
+===================  ================================================  ==================================  ================================
 
 The top's GDS holds 8 placements of ``qam_tile``, as its netlist has 8
-instances, and the merged cell has the tile's 354,873 instances and 294,355
-shapes. Its 136 cells shared with the tile have the same geometry at both
+instances, and the merged cell has the tile's 341,700 instances and 285,003
+shapes. Its 186 cells shared with the tile have the same geometry at both
 levels.
 
 We did not read the views into a chip-level floorplan or run LVS with the
-netlists that carry supply pins.
+netlists that carry supply pins. The views at TT are read back but not timed.
 
 Clocks
 ------

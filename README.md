@@ -128,8 +128,7 @@ Noticed and left alone:
   and the interface says nothing of it; the comment in `align_sequencer` that
   claims otherwise is inaccurate. The RTL is frozen, so neither was changed.
 - The SPEF views of a level are one extraction written under each corner's name,
-  since the kit has one set of RC rules; the Liberty views cover the functional
-  mode only.
+  since the kit has one set of RC rules.
 
 ## Building and testing
 
@@ -149,7 +148,7 @@ and failed. CI takes about 12 minutes on an idle machine of 15 cores.
 | `make final-qam_tile`, `make final-qam_top` | each level to GDS, a database per stage (the top builds the tile and its views first) |
 | `make signoff` | both levels to GDS, a whole sign-off run on each, and the own checks below (`SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv`) |
 | `make own_checks` | scan shift through every chain, four-state reset run, flat timing at SS and FF in both modes, power ratios, IR at 1.25 times full load, SLVT share, floorplan figures |
-| `make views`, `make views_check` | the hand-off views of both levels in `build/views` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC), and their check against the flat timing (integration notes, section Views) |
+| `make views`, `make views_check` | the hand-off views of both levels in `build/views` (GDS, LEF, Liberty of the functional and shift modes at SS, TT and FF, netlists, SPEF, SDC), and their check against the flat timing (integration notes, section Views) |
 | `make cell_kinds` | each routed level's cells by the step that added them (a report) |
 | `make bumps` | the bump plan in `signoff/qam_top.bumps.toml` (generated, committed) |
 | `make pictures` | the layout pictures in `doc/images` |
