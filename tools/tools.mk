@@ -51,6 +51,10 @@ tools_check:
 	@$(PNR_TOOL) -version 2>&1 | tail -1
 	@$(EQUIV_TOOL) --version 2>&1 | head -1
 
+# GATE-LEVEL SIMULATION
+# The simulator's build command takes Verilator's options.
+SIM_BUILD = poppy verilate
+
 # TIMING AND POWER OF THE FINAL NETLISTS
 # The layout tool runs the same OpenSTA commands and times the flat design about nine times faster than sta.
 TIMING_TOOL = $(PNR_TOOL) -threads 2 -no_splash
