@@ -299,15 +299,17 @@ flat_timing-%:
 TIMING_TOOL ?= sta
 
 # POWER
-# Activity of the workload's three windows on the RTL, applied to both levels' final netlists with sign-off's
-# parasitics, at SS and TT, with the SRAMs by the specification's rule.
+# The workload's three windows simulated on both levels' final netlists, every pin's activity read into the timer
+# with sign-off's parasitics, at SS and TT, with the SRAMs by the specification's rule.
 .PHONY: power
 power:
-	$(PIN) scripts/power_activity.sh $(BUILD)/power/activity
+	SIM_BUILD="$(SIM_BUILD)" FLOW_HOME=$(FLOW_HOME) $(PIN) scripts/power_activity.sh $(BUILD)/power/activity \
+	  $(SIGNOFF_OUT)/qam_top/layout/final.v $(SIGNOFF_OUT)/qam_tile/layout/final.v
 	FLOW_HOME=$(FLOW_HOME) $(PIN) python3 scripts/power_estimate.py --activity $(BUILD)/power/activity \
-	  --scope power_top.u_bench.dut --top-sdc constraints/qam_top_func.sdc \
+	  --scope power_top/u_bench/dut --top-sdc constraints/qam_top_func.sdc \
 	  --top-netlist $(SIGNOFF_OUT)/qam_top/layout/final.v --tile-netlist $(SIGNOFF_OUT)/qam_tile/layout/final.v \
 	  --top-spef $(SIGNOFF_OUT)/qam_top/parasitics/TT.spef --tile-spef $(SIGNOFF_OUT)/qam_tile/parasitics/TT.spef \
+	  --instances full:u_tile_0:tt full:top:tt merge:top:ss idle:top:ss \
 	  --tool "$(TIMING_TOOL)" --out $(BUILD)/power/final
 
 # VIEWS
