@@ -254,7 +254,7 @@ reset_x:
 # Scan shift through every chain of the final netlists, SLVT share, floorplan figures, the bump plan that
 # sign-off feeds the top's grid from, and static IR at 1.25 times full load from sign-off's drop figures.
 TOP_LEFS = $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(TILE_VIEWS)/qam_tile.lef
-.PHONY: scan_shift-qam_tile scan_shift-qam_top vt_share cell_kinds floorplan_figures-qam_tile floorplan_figures-qam_top bumps ir_scaled
+.PHONY: scan_shift-qam_tile scan_shift-qam_top vt_share cell_kinds nets_over_tiles floorplan_figures-qam_tile floorplan_figures-qam_top bumps ir_scaled
 scan_shift-qam_tile:
 	$(PIN) scripts/scan_shift.sh qam_tile $(BUILD)/scan_shift/qam_tile $(R_qam_tile)/6_final.v
 scan_shift-qam_top:
@@ -264,6 +264,15 @@ vt_share:
 # The cells of each routed level by the step that added them (a report, which judges nothing)
 cell_kinds:
 	python3 scripts/cell_kinds.py $(R_qam_tile)/6_final.def $(R_qam_top)/6_final.def
+# The top's nets with the longest wire over the tiles, with their worst slew and load at SS (a report, which judges
+# nothing, since no crosstalk is analysed)
+nets_over_tiles:
+	NETS="$$(python3 scripts/nets_over_tiles.py --def $(R_qam_top)/6_final.def --lef $(TILE_VIEWS)/qam_tile.lef \
+	  --count 20 | tee $(BUILD)/nets_over_tiles.txt | awk 'NR > 2 { print $$1 }' | tr '\n' ' ')" \
+	  LIBERTY="$(call corner_libs,SS) $(SRAM_LIBS) $(TILE_VIEWS)/qam_tile_slow.lib" \
+	  NETLIST=$(SIGNOFF_OUT)/qam_top/layout/final.v SPEF=$(SIGNOFF_OUT)/qam_top/parasitics/SS.spef \
+	  SDC=constraints/qam_top_func.sdc $(PIN) $(TIMING_TOOL) -no_init -exit scripts/nets_over_tiles.tcl \
+	  | grep -v -e '^\[' -e '^read' -e '^generated-by' | tee -a $(BUILD)/nets_over_tiles.txt
 floorplan_figures-qam_tile:
 	LEVEL=qam_tile DEF=$(R_qam_tile)/6_final.def TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
 	  openroad -no_init -no_splash -exit scripts/floorplan_figures.tcl
