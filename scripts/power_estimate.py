@@ -38,44 +38,59 @@ def run_tool(arguments, activity_files):
             raise PowerError(f"no {corner} Liberty in {library}")
         return found
 
-    result = os.path.join(arguments.out, "power.result")
-    environment = dict(os.environ)
-    environment.update({
-        "POWER_LIBS_SS": " ".join(cell_libs("SS")),
-        "POWER_LIBS_TT": " ".join(cell_libs("TT")),
-        "POWER_MACRO_LIBS": " ".join(os.path.join(library, f"{master}.lib") for master in SRAM_RULE),
-        "POWER_SDC": arguments.top_sdc,
-        "POWER_SRAM_CELLS": " ".join(SRAM_RULE),
-        "POWER_SRAM_ENABLES": " ".join(sorted({pin for _, pins in SRAM_RULE.values() for pin in pins})),
-        "POWER_ACTIVITY": " ".join(activity_files),
-        "POWER_SCOPE": arguments.scope,
-        "POWER_RESULT": result,
-        "POWER_TOP_MODULE": "qam_top",
-        "POWER_TILE_MODULE": "qam_tile",
-        "POWER_TOP_NETLIST": arguments.top_netlist,
-        "POWER_TILE_NETLIST": arguments.tile_netlist,
-        "POWER_TOP_SPEF": arguments.top_spef,
-        "POWER_TILE_SPEF": arguments.tile_spef,
-        "POWER_INSTANCES": " ".join(arguments.instances),
-    })
     for name in [arguments.top_sdc, arguments.top_netlist, arguments.tile_netlist, arguments.top_spef,
                  arguments.tile_spef] + activity_files:
         if not os.path.isfile(name):
             raise PowerError(f"missing input {name}")
-    if os.path.exists(result):
-        os.remove(result)
-    log = os.path.join(arguments.out, "power.log")
+
+    # Each window runs in a session of its own, so that no pin keeps the activity of another window.
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "power_estimate.tcl")
-    command = arguments.tool.split() + ["-no_init", "-exit", script]
-    with open(log, "w") as stream:
-        status = subprocess.run(command, env=environment, stdout=stream, stderr=subprocess.STDOUT).returncode
-    if status != 0 or not os.path.isfile(result):
-        raise PowerError(f"power run failed (exit {status}), see {log}")
-    with open(log) as stream:
-        errors = [line.strip() for line in stream if re.match(r"\[?ERROR|Error:", line)]
-    if errors:
-        raise PowerError(f"{errors[0]}, see {log}")
-    return read_result(result)
+    runs = []
+    for activity_file in activity_files:
+        label = os.path.splitext(os.path.basename(activity_file))[0]
+        result = os.path.join(arguments.out, f"{label}.result")
+        if os.path.exists(result):
+            os.remove(result)
+        environment = dict(os.environ)
+        environment.update({
+            "POWER_LIBS_SS": " ".join(cell_libs("SS")),
+            "POWER_LIBS_TT": " ".join(cell_libs("TT")),
+            "POWER_MACRO_LIBS": " ".join(os.path.join(library, f"{master}.lib") for master in SRAM_RULE),
+            "POWER_SDC": arguments.top_sdc,
+            "POWER_SRAM_CELLS": " ".join(SRAM_RULE),
+            "POWER_ACTIVITY": activity_file,
+            "POWER_SCOPE": arguments.scope,
+            "POWER_RESULT": result,
+            "POWER_TOP_MODULE": "qam_top",
+            "POWER_TILE_MODULE": "qam_tile",
+            "POWER_TOP_NETLIST": arguments.top_netlist,
+            "POWER_TILE_NETLIST": arguments.tile_netlist,
+            "POWER_TOP_SPEF": arguments.top_spef,
+            "POWER_TILE_SPEF": arguments.tile_spef,
+            "POWER_INSTANCES": " ".join(arguments.instances),
+        })
+        log = os.path.join(arguments.out, f"{label}.log")
+        stream = open(log, "w")
+        process = subprocess.Popen(arguments.tool.split() + ["-no_init", "-exit", script], env=environment,
+                                   stdout=stream, stderr=subprocess.STDOUT)
+        runs.append((label, process, stream, log, result))
+
+    merged = ([], {}, {}, {}, [])
+    for label, process, stream, log, result in runs:
+        status = process.wait()
+        stream.close()
+        if status != 0 or not os.path.isfile(result):
+            raise PowerError(f"power run of the {label} window failed (exit {status}), see {log}")
+        with open(log) as lines:
+            errors = [line.strip() for line in lines if re.match(r"\[?ERROR|Error:", line)]
+        if errors:
+            raise PowerError(f"{errors[0]}, see {log}")
+        power, annotation, srams, enables, steps = read_result(result)
+        merged[1].update(power)
+        merged[2].update(annotation)
+        merged[3].update(srams)
+        merged[4].extend((f"{label}: {name}", seconds) for name, seconds in steps)
+    return merged[1], merged[2], merged[3], {}, merged[4]
 
 
 def read_result(path):

@@ -90,7 +90,7 @@ set result [open $::env(POWER_RESULT) w]
 foreach name $sram_instances {
   puts $result "sram $name [get_property [get_cells $name] ref_name]"
 }
-foreach file_name $::env(POWER_ACTIVITY) {
+foreach file_name [list $::env(POWER_ACTIVITY)] {
   set label [file rootname [file tail $file_name]]
   read_saif -scope $::env(POWER_SCOPE) $file_name
   with_output_to_variable annotation { report_activity_annotation -report_unannotated }
