@@ -202,13 +202,31 @@ early-qam_top: synth-qam_top $(TOP_TILE_VIEWS)/qam_tile_slow.lib
 	$(CHECK_PIN) signoff run signoff/qam_top.toml -j $(CHECK_THREADS) -D tile_views=$(TOP_TILE_VIEWS) \
 	  --early $(BUILD)/qam_top/synth.v --out $(BUILD)/signoff/qam_top.early
 
+# LAYOUT CHECK
+# The tile is checked at global placement and the top after detailed placement, since the global placement
+# still leaves cells in the SRAMs' keep-outs. The final check reads the routed layouts.
+SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+LAYOUT_LEFS_qam_tile = $(CELL_LEFS)
+LAYOUT_LEFS_qam_top  = $(CELL_LEFS) $(SRAM_LEFS) $(TOP_TILE_VIEWS)/qam_tile.lef
+LAYOUT_CASES = $(sort $(wildcard tests/cases/layout_check/*.tcl))
+
+# $(call layout_check,LEVEL,DEF,VARIABLES)
+layout_check = LEVEL=$(1) DEF=$(2) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(LAYOUT_LEFS_$(1))" $(3) \
+	  $(CHECK_PIN) openroad -no_init -no_splash -exit scripts/check_layout.tcl
+
+LAYOUT_CHECKS_FINAL = $(foreach level,$(LEVELS),layout_check_final-$(level))
+.PHONY: layout_check_cases $(LAYOUT_CHECKS_FINAL)
 layout_check-qam_tile: $(R_qam_tile)/3_3_place_gp.odb
-	LEVEL=qam_tile DEF=$(R_qam_tile)/3_3_place_gp.def TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
-	  $(CHECK_PIN) openroad -no_init -no_splash -exit scripts/check_layout.tcl
+	$(call layout_check,qam_tile,$(R_qam_tile)/3_3_place_gp.def)
 layout_check-qam_top: $(R_qam_top)/3_place.odb
-	LEVEL=qam_top DEF=$(R_qam_top)/3_place.def TECH_LEF=$(TECH_LEF) \
-	  CELL_LEFS="$(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(TILE_VIEWS)/qam_tile.lef" \
-	  $(CHECK_PIN) openroad -no_init -no_splash -exit scripts/check_layout.tcl
+	$(call layout_check,qam_top,$(R_qam_top)/3_place.def)
+$(LAYOUT_CHECKS_FINAL): layout_check_final-%:
+	$(call layout_check,$*,$(R_$*)/6_final.def,STAGE=final)
+
+# Each case edits the top's placed layout, and the check must fail on it with the line that the case expects.
+layout_check_cases: $(R_qam_top)/3_place.odb
+	LEVEL=qam_top DEF=$(R_qam_top)/3_place.def TECH_LEF=$(TECH_LEF) CELL_LEFS="$(LAYOUT_LEFS_qam_top)" \
+	  $(CHECK_PIN) scripts/layout_check_cases.sh $(BUILD)/layout_check_cases $(LAYOUT_CASES)
 
 LOCK_DESIGN_BENCH = $(foreach level,$(LEVELS),lock_design_bench-$(level))
 MUTANTS           = $(foreach level,$(LEVELS),mutants-$(level))
@@ -376,7 +394,6 @@ views-qam_top: $(VIEWS)/qam_top/SHA256SUMS
 # corner and mode. The merged GDS is checked against the tile's. The check reads the views that are there and
 # builds none, so that a missing view fails.
 FLAT_LOGS ?= $(BUILD)/flat_timing
-SRAM_LEFS  = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 corner_libs = $(filter-out %_250407.lib.gz,$(foreach vt,LVT SLVT RVT,$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*))))
 VIEWS_CHECK_VARS_qam_top = MACRO_LEFS="$(SRAM_LEFS)" MACRO_LIBS="$(SRAM_LIBS)" BLOCKS=qam_tile
 
