@@ -63,7 +63,7 @@ define orfs
 	    DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/config.mk PROJECT_DIR=$(PROJECT_DIR) WORK_HOME=. \
 	    NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' FLOW_SDC=$(abspath $(SDC_$(1))) \
 	    SDC_FILE=$(abspath $(SDC_$(1))) LEVEL_SDC=$(abspath $(SDC_$(1))) LEVEL_SHIFT_SDC=$(abspath $(SHIFT_SDC_$(1))) VERILOG_FILES=$(abspath $(BUILD)/$(1)/synth.v) \
-	    TILE_VIEWS=$(abspath $(TILE_VIEWS)) $(PNR_VARS) $(3) || exit 1; \
+	    TILE_VIEWS=$(abspath $(TOP_TILE_VIEWS)) $(PNR_VARS) $(3) || exit 1; \
 	done)
 endef
 
@@ -79,7 +79,7 @@ CTS_SCRIPTS_qam_top        = flow/top_clock_tree.tcl flow/top_clock_attach.tcl f
 ROUTE_SCRIPTS_qam_tile     = flow/vt_recovery.tcl
 ROUTE_SCRIPTS_qam_top      = flow/route_again.tcl flow/vt_recovery.tcl
 GRT_SCRIPTS_qam_top        = flow/grt_shift_hold.tcl flow/shift_constraints.tcl
-FLOORPLAN_DEPS_qam_top     = $(TILE_VIEWS)/qam_tile.lef $(TILE_VIEWS)/qam_tile_slow.lib
+FLOORPLAN_DEPS_qam_top     = $(TOP_TILE_VIEWS)/qam_tile.lef $(TOP_TILE_VIEWS)/qam_tile_slow.lib
 SYNTH_DEPS_qam_top         = $(TOP_TILE_VIEWS)/qam_tile_slow.lib
 
 define level_rules
@@ -171,7 +171,9 @@ $(TILE_VIEWS)/qam_tile.lef $(TILE_VIEWS)/qam_tile_slow.lib: $(R_qam_tile)/6_fina
 abstract-qam_tile: $(TILE_VIEWS)/qam_tile.lef
 
 # CI synthesizes the top and runs its early checks on views of the placed tile, since these have the
-# tile's ports and arcs and the early run judges no slack. Routing the tile first would only delay them.
+# tile's ports and arcs and the early run judges no slack. Routing the tile first would only delay them. CI
+# also places the top on these views for its layout check, since the placed tile's LEF has the outline and
+# signal pins of the routed one. The top's flow takes the tile from TOP_TILE_VIEWS for that reason.
 PLACED_TILE_VIEWS = $(TILE_RESULTS)/placed
 $(PLACED_TILE_VIEWS)/qam_tile.lef $(PLACED_TILE_VIEWS)/qam_tile_slow.lib: $(R_qam_tile)/3_3_place_gp.odb
 	mkdir -p $(PLACED_TILE_VIEWS)
@@ -242,11 +244,12 @@ $(MUTANTS): mutants-%:
 
 # CI
 # Sign-off's source checks and coverage on both levels, the mutant draws, the tile through global placement
-# with its checks, equivalence of that netlist with the RTL, sign-off's early run on both levels and the
-# layout check. The jobs run side by side, and a failing job stops only the jobs that need its output, so
-# that one run shows every failure. The list at the end counts a job that could not run as failed.
+# with its checks, equivalence of that netlist with the RTL, sign-off's early run on both levels, the top
+# through detailed placement on the placed tile's views, and the layout check of both levels with its cases.
+# The jobs run side by side, and a failing job stops only the jobs that need its output, so that one run
+# shows every failure. The list at the end counts a job that could not run as failed.
 CI_JOBS = tools_check $(LOCK_DESIGN_BENCH) $(MUTANTS) global_place-qam_tile equivalence-qam_tile \
-	  layout_check-qam_tile early-qam_tile early-qam_top
+	  layout_check-qam_tile early-qam_tile early-qam_top layout_check-qam_top layout_check_cases
 CI_DONE = $(addprefix $(BUILD)/ci/,$(CI_JOBS))
 ci:
 	rm -rf $(BUILD)/ci && mkdir -p $(BUILD)/ci
