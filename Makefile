@@ -429,11 +429,12 @@ views_check-%:
 
 # SIGN-OFF
 # Every level from this checkout to GDS, a whole sign-off run on each level, tile first, then the hand-off
-# views and the project's own checks. Each step runs even when one before it fails, so that one run shows every
-# miss. The scan shift simulations read only the flow's netlists, so they run beside the sign-off runs on cores
-# of their own. The views check compares with the flat timing, so it comes after it.
+# views and the project's own checks, the layout check of both routed levels among them. Each step runs even
+# when one before it fails, so that one run shows every miss. The scan shift simulations read only the flow's
+# netlists, so they run beside the sign-off runs on cores of their own. The views check compares with the flat
+# timing, so it comes after it.
 LATE_CHECKS = reset_x flat_timing power ir_scaled vt_share floorplan_figures-qam_tile floorplan_figures-qam_top \
-	      views_check
+	      $(LAYOUT_CHECKS_FINAL) views_check
 OWN_CHECKS  = scan_shift-qam_tile scan_shift-qam_top $(LATE_CHECKS)
 SCAN_SHIFT_CPUS ?= 12-14
 .PHONY: signoff own_checks
