@@ -354,10 +354,12 @@ proc scan_loads { net } {
 }
 
 # SCAN ENABLE
-# Every scan flop's SE, and the scan enable of every tile, must be scan_en behind buffers and an even
+# The scan enable of every scan flop, clock gate and tile must be scan_en behind buffers and an even
 # number of inverters.
 set plain 0
 set scan_flops 0
+set clock_gates 0
+set tile_count 0
 set enable_faults {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -365,7 +367,11 @@ foreach inst [$block getInsts] {
   if { [string match SDFH* $master] } {
     incr scan_flops
     set pin SE
+  } elseif { [string match ICG* $master] } {
+    incr clock_gates
+    set pin SE
   } elseif { $master eq "qam_tile" } {
+    incr tile_count
     set pin scan_en
   } else {
     continue
@@ -382,7 +388,7 @@ if { [llength $enable_faults] } {
   foreach fault [lrange $enable_faults 0 9] { puts "  $fault" }
   fail "[llength $enable_faults] scan enable pins are not scan_en, first [lindex $enable_faults 0]"
 }
-puts "Scan enable: $scan_flops scan flops and the tiles, [llength $enable_faults] faults"
+puts "Scan enable: $scan_flops scan flops, $clock_gates clock gates, $tile_count tiles, [llength $enable_faults] faults"
 
 # CHAINS
 # A chain runs from scan_in[k] to scan_out[k] through SI and QN of scan flops, D and Q of lockup latches,
