@@ -796,8 +796,12 @@ These runs also stand outside sign-off:
   57d8fb8 and failed before it on the tile bus registers of the window fetch
   (run record Top RTL, first timing round).
 
-The layout check holds the placed design and the flow's settings to the
-floorplan and scan targets in CI (commit c1d1707). Our own scripts for the scan
+The layout check holds each placed level and the flow's settings to the
+floorplan and scan targets in CI, and each routed level in ``make signoff``. It
+traces the scan enable and the chains through the buffers and inverters that
+the layout adds, and at the top through the tiles' scan ports, and six edits
+of the placed top show that it fails (run record Layout check of buffered scan
+nets). Our own scripts for the scan
 shift through every chain, flat timing across both levels with the port paths,
 insertion delay and skew, the power ratios, IR drop at 1.25 times full load and
 the views check all passed on the layouts of commit 4e80363 in the

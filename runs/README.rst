@@ -50,6 +50,7 @@ b9b8461    both, flat            flat timing   +34.6     0           +4.4    -- 
 4e80363    qam_tile              sign-off      +30.0     0           +7.2    --        0      6,871 die           Sign-off after leakage recovery
 4e80363    qam_top               sign-off      +24.4     0           +9.3    --        0      147,461 die         Sign-off after leakage recovery
 4e80363    both, flat            flat timing   +14.0     0           +8.4    --        --     --                  Sign-off after leakage recovery
+f16d3b2    top on placed tile    placement     +82.0     0           --      0.0983    --     81,204 (56%)        Layout check of buffered scan nets
 =========  ====================  ============  ========  ==========  ======  ========  =====  ==================  =================================
 
 "(tree)" marks trial runs on the working tree between commits, whose figures are

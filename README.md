@@ -44,8 +44,8 @@ ran the project's own checks on the same layouts, and exited 0 after 1 h 36 min.
 | static IR drop at most 3% per rail at 1.25 times full load | 1.50% on VDD and 1.45% on VSS (tile 0.121% and top 1.081% on VDD at full load, summed and scaled) | sign-off `ir`, IR script |
 | SLVT at most 28% of instances | tile 1.06%, top's own cells 0.26%, whole design 0.88% | Vt share script |
 | tile square at 58% utilization, signal on M1 to M6 | 82.89 um square (outline from 58% of the scan netlist), 63.5% after routing; routing clean on M2 to M6 | sign-off, floorplan script |
-| top channels between tiles at most 12 um, signal on M1 to M7 | 11.72 um; routing clean on M2 to M7, 0 DRC markers | sign-off, floorplan script |
-| frame input west, merged output east, clock and ring south | the tile's layout check in `make ci`; the top's pins as placed are listed in the integration notes, section Pins | `make ci`, routed DEF |
+| top channels between tiles at most 12 um, signal on M1 to M7 | 11.72 um; routing clean on M2 to M7, 0 DRC markers | sign-off, floorplan script, layout check |
+| frame input west, merged output east, clock and ring south | 37 frame pins west, 52 merged-output pins east, clock, ring and test pins south; every tile pin south | layout check, placed and routed DEF |
 | functional and scan shift modes, full scan, clock gating | 2 chains a tile (2,782 and 2,783 flops) and 16 top chains (3,142 to 3,144 flops); scan shift simulation passes at both levels | scan shift script |
 | input never stalls in the sustained workload | `input_stall_cycles` 0 | bench `test=workload` |
 | alignment at most 1,400 cycles | 763 at CANDIDATES 4 | bench `test=workload` |
@@ -94,6 +94,15 @@ Closed at commit 4e80363:
 - Hand-off views, power and IR figures with their workloads (`doc/power.rst`)
   and the integration notes (`doc/integration.rst`).
 
+Closed since release 1.0, with no change to the layouts:
+
+- The layout check traces the scan enable and the chains through the buffers and
+  inverters that the layout adds, and at the top through the tiles' scan ports.
+  It passes on the layouts of 4e80363 for both levels, placed and routed, and
+  fails on six edits of the placed top. CI places the top to run it, and
+  `make signoff` runs it on both routed levels (run record Layout check of
+  buffered scan nets).
+
 Open (each miss with its figure is in `signoff/pending`):
 
 - The tile's mutant score is 24 of 30 against 26, after three attempts: the
@@ -112,14 +121,6 @@ Open (each miss with its figure is in `signoff/pending`):
 - The SRAM Liberty is typical only, so SRAM timing and power are estimates.
 - The ring ready ports carry the ring's 9 ns in `signoff/qam_top.toml`; the
   locked limits give the ring ports only one direction each.
-- The top's layout check (`make layout_check-qam_top`), which is in neither CI
-  nor `make signoff`, fails on the layouts of 4e80363, on its placed and on its
-  globally placed DEF: it expects every scan flop's enable on the `scan_en` net
-  itself and the chains unbuffered, while the layout buffers both (5,516 of
-  5,770 top scan flops traced, 6,681 failures at global placement). The scan
-  shift simulation of the routed top traces and shifts all 16 chains with
-  `scan_en` at the port; the check's scan part needs rewriting for buffered
-  nets. CI runs only the tile's layout check.
 
 Noticed and left alone:
 
@@ -136,11 +137,12 @@ Noticed and left alone:
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 command's source checks, testbench and coverage on both levels, the mutant draws,
 the tile through global placement with its placement checks, equivalence of that
-netlist with the RTL, the sign-off command's early checks on both levels and the
-layout check. The jobs run side by side on pinned cores. The top's mutant draw is
+netlist with the RTL, the sign-off command's early checks on both levels, the top
+through detailed placement, and the layout check of both levels with its test
+cases. The jobs run side by side on pinned cores. The top's mutant draw is
 the longest job and gets ten cores, the tile's draw gets two, and the other jobs
-take turns on the last three. For its early checks the top is synthesized on views
-of the placed tile, so CI does not route the tile. A failing job stops only the
+take turns on the last three. For its early checks and its layout check the top is
+synthesized and placed on views of the placed tile, so CI does not route the tile. A failing job stops only the
 jobs that need its output, and the run ends with a list of the jobs that passed
 and failed. CI takes about 12 minutes on an idle machine of 15 cores.
 
@@ -148,7 +150,8 @@ and failed. CI takes about 12 minutes on an idle machine of 15 cores.
 |---|---|
 | `make final-qam_tile`, `make final-qam_top` | each level to GDS, a database per stage (the top builds the tile and its views first) |
 | `make signoff` | both levels to GDS, a whole sign-off run on each, and the own checks below (`SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv`) |
-| `make own_checks` | scan shift through every chain, four-state reset run, flat timing at SS and FF in both modes, power ratios, IR at 1.25 times full load, SLVT share, floorplan figures |
+| `make own_checks` | scan shift through every chain, four-state reset run, flat timing at SS and FF in both modes, power ratios, IR at 1.25 times full load, SLVT share, floorplan figures, layout check of both routed levels |
+| `make layout_check-qam_tile`, `make layout_check-qam_top`, `make layout_check_cases` | the layout check of the placed tile and top, and the six edits of the placed top on which it must fail (`tests/cases/layout_check`) |
 | `make views`, `make views_check` | the hand-off views of both levels in `build/views` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC), and their check against the flat timing (integration notes, section Views) |
 | `make cell_kinds` | each routed level's cells by the step that added them (a report) |
 | `make bumps` | the bump plan in `signoff/qam_top.bumps.toml` (generated, committed) |
