@@ -20,13 +20,12 @@ input ``A`` and one output ``Y`` that is named as a buffer (``BUF*``, ``HB*``)
 or an inverter (``INV*``, ``CKINV*``) is passed through, and its inversions are
 counted. The SE pin of each scan flop and clock gate and each tile's
 ``scan_en`` must come from the ``scan_en`` port through such cells with an even
-number of inversions. A chain runs from
-``scan_in[k]`` through SI and QN of scan flops, the lockup latch and, at the
-top, one chain of a tile, and must end at ``scan_out[k]`` without a fork or a
-loop. Every tile chain must lie on exactly one top chain, and every scan flop on
-a chain.
+number of inversions. A chain runs from ``scan_in[k]`` through SI and QN of
+scan flops, the lockup latch and, at the top, one chain of a tile, and must end
+at ``scan_out[k]`` without a fork or a loop. Every tile chain must lie on
+exactly one top chain, and every scan flop on a chain.
 
-The same commit tightened the other checks:
+Commit 44041c1 also tightened the other checks:
 
 - Each pin group must hold at least one pin (frame input west, merged output
   east, clock and ring south, and the rest south).
@@ -38,7 +37,8 @@ The same commit tightened the other checks:
   (the tile grows from 60.0% to 63.1%).
 
 The top is checked after detailed placement, like before. Its global placement
-still leaves 910 cells in the SRAMs' keep-outs, which detailed placement clears.
+still leaves 910 cells in the SRAMs' keep-outs, which detailed placement clears,
+so the check fails there on those alone.
 
 Results on the released layouts
 -------------------------------
@@ -47,13 +47,14 @@ These runs used the layouts of 4e80363, read through links, at commit 811eccc
 (``make layout_check-qam_tile layout_check-qam_top layout_check_final-qam_tile
 layout_check_final-qam_top`` with ``-o`` on the placed databases, so that make
 rebuilt nothing). The "before" column is the check of 4e80363 on the same DEFs.
+The top's global placement is not a stage that the check judges.
 
 =====================  ===================  ================  =================
 Level and DEF          Before (4e80363)     After             Scan flops traced
 =====================  ===================  ================  =================
 tile, 3_3_place_gp     pass                 pass              5,565 of 5,565
 tile, 6_final          19 failures          pass              5,565 of 5,565
-top, 3_3_place_gp      6,681 failures       not judged        --
+top, 3_3_place_gp      6,681 failures       910 (keep-outs)   5,770 of 5,770
 top, 3_place           5,771 failures       pass              5,770 of 5,770
 top, 6_final           5,786 failures       pass              5,770 of 5,770
 =====================  ===================  ================  =================
@@ -80,9 +81,8 @@ Bad inputs
 ``make layout_check_cases`` applies seven edits of the top's placed layout from
 ``tests/cases/layout_check`` in the check's own session, one at a time, and
 requires the check to exit 1 with the line in the case's ``.expect`` file.
-All seven failed as expected on the released top at 811eccc. The six cases
-other than ``clock_gate_enable_tied``, which came later, also failed as expected
-on the top that CI places:
+All seven failed as expected on the released top at 811eccc and on the top
+that the whole ``make ci`` below placed:
 
 ======================  ============================================================================
 Case                    Failure line
@@ -112,7 +112,7 @@ synthesizes the top for the early run. The placed tile's LEF has the outline
 and signal pin shapes of the routed one. The top's flow therefore takes the
 tile from ``TOP_TILE_VIEWS``, which is the routed tile outside CI. The steps
 below ran from an empty build folder on three cores (9 to 11), one after the
-other, with the working tree of commit f16d3b2:
+other, with the flow and Makefile of commit f16d3b2:
 
 =======================================  ==========
 Step                                     Time (s)
@@ -124,13 +124,33 @@ top floorplan                            16
 top global placement                     36
 top detailed placement                   17
 top layout check                         14
-layout check cases                       67
+layout check, six cases                  67
 =======================================  ==========
 
 The added jobs take about 2.5 minutes of the check cores. On the placed tile's
 views the top placed at +82.0 ps WNS, 0 TNS and 81,204 um2 (56%), with a final
 overflow of 0.0983, against +20.7 ps and 81,281 um2 on the routed tile's views.
 CI judges no slack at this stage.
+
+The whole ``make ci`` then ran in the work tree from an empty build folder,
+with every core set (``CPUS``, ``CHECK_CPUS``, ``MUTANT_CPUS_qam_top``,
+``MUTANT_CPUS_qam_tile``) set to cores 9 to 11, so that all jobs took turns on
+one lock. It started at commit f16d3b2. The layout check and its cases read
+their script and edits when they ran, which was after commit 811eccc, and the
+Makefile changed after f16d3b2 only in the late checks, so the run stands for
+811eccc. Every job passed, in 2,221 s::
+
+  passed  mutants-qam_top
+  passed  global_place-qam_tile
+  passed  early-qam_top
+  passed  layout_check-qam_top
+  passed  layout_check_cases
+
+The mutant draws took 1,237 s (top) and 416 s (tile) of that. The other jobs,
+which share the three check cores in CI, took the remaining 568 s together.
+That is below the 640 s of the top's draw on its ten cores in the last CI run
+of the main line, so we expect CI to stay near its earlier time. The 15-core
+time of CI was not measured again.
 
 Not run
 -------

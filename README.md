@@ -144,7 +144,9 @@ the longest job and gets ten cores, the tile's draw gets two, and the other jobs
 take turns on the last three. For its early checks and its layout check the top is
 synthesized and placed on views of the placed tile, so CI does not route the tile. A failing job stops only the
 jobs that need its output, and the run ends with a list of the jobs that passed
-and failed. CI takes about 12 minutes on an idle machine of 15 cores.
+and failed. CI took about 12 minutes on an idle machine of 15 cores before the
+top's placement and layout check joined it. With every job on the same three
+cores it took 37 minutes (run record Layout check of buffered scan nets).
 
 | Target | What it makes |
 |---|---|
