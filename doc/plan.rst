@@ -799,7 +799,7 @@ These runs also stand outside sign-off:
 The layout check holds each placed level and the flow's settings to the
 floorplan and scan targets in CI, and each routed level in ``make signoff``. It
 traces the scan enable and the chains through the buffers and inverters that
-the layout adds, and at the top through the tiles' scan ports, and six edits
+the layout adds, and at the top through the tiles' scan ports, and seven edits
 of the placed top show that it fails (run record Layout check of buffered scan
 nets). Our own scripts for the scan
 shift through every chain, flat timing across both levels with the port paths,

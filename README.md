@@ -99,7 +99,7 @@ Closed since release 1.0, with no change to the layouts:
 - The layout check traces the scan enable and the chains through the buffers and
   inverters that the layout adds, and at the top through the tiles' scan ports.
   It passes on the layouts of 4e80363 for both levels, placed and routed, and
-  fails on six edits of the placed top. CI places the top to run it, and
+  fails on seven edits of the placed top. CI places the top to run it, and
   `make signoff` runs it on both routed levels (run record Layout check of
   buffered scan nets).
 
@@ -153,7 +153,7 @@ cores it took 37 minutes (run record Layout check of buffered scan nets).
 | `make final-qam_tile`, `make final-qam_top` | each level to GDS, a database per stage (the top builds the tile and its views first) |
 | `make signoff` | both levels to GDS, a whole sign-off run on each, and the own checks below (`SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv`) |
 | `make own_checks` | scan shift through every chain, four-state reset run, flat timing at SS and FF in both modes, power ratios, IR at 1.25 times full load, SLVT share, floorplan figures, layout check of both routed levels |
-| `make layout_check-qam_tile`, `make layout_check-qam_top`, `make layout_check_cases` | the layout check of the placed tile and top, and the six edits of the placed top on which it must fail (`tests/cases/layout_check`) |
+| `make layout_check-qam_tile`, `make layout_check-qam_top`, `make layout_check_cases` | the layout check of the placed tile and top, and the seven edits of the placed top on which it must fail (`tests/cases/layout_check`) |
 | `make views`, `make views_check` | the hand-off views of both levels in `build/views` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC), and their check against the flat timing (integration notes, section Views) |
 | `make cell_kinds` | each routed level's cells by the step that added them (a report) |
 | `make bumps` | the bump plan in `signoff/qam_top.bumps.toml` (generated, committed) |
