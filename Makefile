@@ -63,7 +63,7 @@ define orfs
 	    DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/config.mk PROJECT_DIR=$(PROJECT_DIR) WORK_HOME=. \
 	    NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' FLOW_SDC=$(abspath $(SDC_$(1))) \
 	    SDC_FILE=$(abspath $(SDC_$(1))) LEVEL_SDC=$(abspath $(SDC_$(1))) LEVEL_SHIFT_SDC=$(abspath $(SHIFT_SDC_$(1))) VERILOG_FILES=$(abspath $(BUILD)/$(1)/synth.v) \
-	    TILE_VIEWS=$(abspath $(TILE_VIEWS)) $(PNR_VARS) $(3) || exit 1; \
+	    TILE_VIEWS=$(abspath $(TOP_TILE_VIEWS)) $(PNR_VARS) $(3) || exit 1; \
 	done)
 endef
 
@@ -79,7 +79,7 @@ CTS_SCRIPTS_qam_top        = flow/top_clock_tree.tcl flow/top_clock_attach.tcl f
 ROUTE_SCRIPTS_qam_tile     = flow/vt_recovery.tcl
 ROUTE_SCRIPTS_qam_top      = flow/route_again.tcl flow/vt_recovery.tcl
 GRT_SCRIPTS_qam_top        = flow/grt_shift_hold.tcl flow/shift_constraints.tcl
-FLOORPLAN_DEPS_qam_top     = $(TILE_VIEWS)/qam_tile.lef $(TILE_VIEWS)/qam_tile_slow.lib
+FLOORPLAN_DEPS_qam_top     = $(TOP_TILE_VIEWS)/qam_tile.lef $(TOP_TILE_VIEWS)/qam_tile_slow.lib
 SYNTH_DEPS_qam_top         = $(TOP_TILE_VIEWS)/qam_tile_slow.lib
 
 define level_rules
@@ -171,7 +171,9 @@ $(TILE_VIEWS)/qam_tile.lef $(TILE_VIEWS)/qam_tile_slow.lib: $(R_qam_tile)/6_fina
 abstract-qam_tile: $(TILE_VIEWS)/qam_tile.lef
 
 # CI synthesizes the top and runs its early checks on views of the placed tile, since these have the
-# tile's ports and arcs and the early run judges no slack. Routing the tile first would only delay them.
+# tile's ports and arcs and the early run judges no slack. Routing the tile first would only delay them. CI
+# also places the top on these views for its layout check, since the placed tile's LEF has the outline and
+# signal pins of the routed one. The top's flow takes the tile from TOP_TILE_VIEWS for that reason.
 PLACED_TILE_VIEWS = $(TILE_RESULTS)/placed
 $(PLACED_TILE_VIEWS)/qam_tile.lef $(PLACED_TILE_VIEWS)/qam_tile_slow.lib: $(R_qam_tile)/3_3_place_gp.odb
 	mkdir -p $(PLACED_TILE_VIEWS)
@@ -202,13 +204,31 @@ early-qam_top: synth-qam_top $(TOP_TILE_VIEWS)/qam_tile_slow.lib
 	$(CHECK_PIN) signoff run signoff/qam_top.toml -j $(CHECK_THREADS) -D tile_views=$(TOP_TILE_VIEWS) \
 	  --early $(BUILD)/qam_top/synth.v --out $(BUILD)/signoff/qam_top.early
 
+# LAYOUT CHECK
+# The tile is checked at global placement and the top after detailed placement, since the global placement
+# still leaves cells in the SRAMs' keep-outs. The final check reads the routed layouts.
+SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+LAYOUT_LEFS_qam_tile = $(CELL_LEFS)
+LAYOUT_LEFS_qam_top  = $(CELL_LEFS) $(SRAM_LEFS) $(TOP_TILE_VIEWS)/qam_tile.lef
+LAYOUT_CASES = $(sort $(wildcard tests/cases/layout_check/*.tcl))
+
+# $(call layout_check,LEVEL,DEF,VARIABLES)
+layout_check = LEVEL=$(1) DEF=$(2) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(LAYOUT_LEFS_$(1))" $(3) \
+	  $(CHECK_PIN) openroad -no_init -no_splash -exit scripts/check_layout.tcl
+
+LAYOUT_CHECKS_FINAL = $(foreach level,$(LEVELS),layout_check_final-$(level))
+.PHONY: layout_check_cases $(LAYOUT_CHECKS_FINAL)
 layout_check-qam_tile: $(R_qam_tile)/3_3_place_gp.odb
-	LEVEL=qam_tile DEF=$(R_qam_tile)/3_3_place_gp.def TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
-	  $(CHECK_PIN) openroad -no_init -no_splash -exit scripts/check_layout.tcl
+	$(call layout_check,qam_tile,$(R_qam_tile)/3_3_place_gp.def)
 layout_check-qam_top: $(R_qam_top)/3_place.odb
-	LEVEL=qam_top DEF=$(R_qam_top)/3_place.def TECH_LEF=$(TECH_LEF) \
-	  CELL_LEFS="$(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(TILE_VIEWS)/qam_tile.lef" \
-	  $(CHECK_PIN) openroad -no_init -no_splash -exit scripts/check_layout.tcl
+	$(call layout_check,qam_top,$(R_qam_top)/3_place.def)
+$(LAYOUT_CHECKS_FINAL): layout_check_final-%:
+	$(call layout_check,$*,$(R_$*)/6_final.def,STAGE=final)
+
+# Each case edits the top's placed layout, and the check must fail on it with the line that the case expects.
+layout_check_cases: $(R_qam_top)/3_place.odb
+	LEVEL=qam_top DEF=$(R_qam_top)/3_place.def TECH_LEF=$(TECH_LEF) CELL_LEFS="$(LAYOUT_LEFS_qam_top)" \
+	  $(CHECK_PIN) scripts/layout_check_cases.sh $(BUILD)/layout_check_cases $(LAYOUT_CASES)
 
 LOCK_DESIGN_BENCH = $(foreach level,$(LEVELS),lock_design_bench-$(level))
 MUTANTS           = $(foreach level,$(LEVELS),mutants-$(level))
@@ -224,11 +244,12 @@ $(MUTANTS): mutants-%:
 
 # CI
 # Sign-off's source checks and coverage on both levels, the mutant draws, the tile through global placement
-# with its checks, equivalence of that netlist with the RTL, sign-off's early run on both levels and the
-# layout check. The jobs run side by side, and a failing job stops only the jobs that need its output, so
-# that one run shows every failure. The list at the end counts a job that could not run as failed.
+# with its checks, equivalence of that netlist with the RTL, sign-off's early run on both levels, the top
+# through detailed placement on the placed tile's views, and the layout check of both levels with its cases.
+# The jobs run side by side, and a failing job stops only the jobs that need its output, so that one run
+# shows every failure. The list at the end counts a job that could not run as failed.
 CI_JOBS = tools_check $(LOCK_DESIGN_BENCH) $(MUTANTS) global_place-qam_tile equivalence-qam_tile \
-	  layout_check-qam_tile early-qam_tile early-qam_top
+	  layout_check-qam_tile early-qam_tile early-qam_top layout_check-qam_top layout_check_cases
 CI_DONE = $(addprefix $(BUILD)/ci/,$(CI_JOBS))
 ci:
 	rm -rf $(BUILD)/ci && mkdir -p $(BUILD)/ci
@@ -409,7 +430,6 @@ views-qam_top: $(VIEWS)/qam_top/SHA256SUMS
 # against the flat timing of the same corner and mode. The merged GDS is checked against the tile's. The check reads
 # the views that are there and builds none, so that a missing view fails.
 FLAT_LOGS ?= $(BUILD)/flat_timing
-SRAM_LEFS  = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 corner_libs = $(filter-out %_250407.lib.gz,$(foreach vt,LVT SLVT RVT,$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*))))
 VIEWS_CHECK_VARS_qam_top = MACRO_LEFS="$(SRAM_LEFS)" MACRO_LIBS="$(SRAM_LIBS)" BLOCKS=qam_tile
 
@@ -442,11 +462,12 @@ views_check-%:
 
 # SIGN-OFF
 # Every level from this checkout to GDS, a whole sign-off run on each level, tile first, then the hand-off
-# views and the project's own checks. Each step runs even when one before it fails, so that one run shows every
-# miss. The scan shift simulations read only the flow's netlists, so they run beside the sign-off runs on cores
-# of their own. The views check compares with the flat timing, so it comes after it.
+# views and the project's own checks, the layout check of both routed levels among them. Each step runs even
+# when one before it fails, so that one run shows every miss. The scan shift simulations read only the flow's
+# netlists, so they run beside the sign-off runs on cores of their own. The views check compares with the flat
+# timing, so it comes after it.
 LATE_CHECKS = reset_x flat_timing power ir_scaled vt_share floorplan_figures-qam_tile floorplan_figures-qam_top \
-	      views_check
+	      $(LAYOUT_CHECKS_FINAL) views_check
 OWN_CHECKS  = scan_shift-qam_tile scan_shift-qam_top $(LATE_CHECKS)
 SCAN_SHIFT_CPUS ?= 12-14
 .PHONY: signoff own_checks
