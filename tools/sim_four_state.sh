@@ -1,3 +1,7 @@
 #!/bin/sh
 set -eu
-poppy sim -f "$1" --top "$2" --seed 1 > "$3" 2>&1
+files=$1
+top=$2
+log=$3
+shift 3
+poppy sim -f "$files" --top "$top" --seed 1 "$@" > "$log" 2>&1
