@@ -53,10 +53,13 @@ module qam_top (
   logic              clk_fetch;
   logic              clk_frames;
   logic              clk_warp;
+  logic              clk_vectors;
   logic              summer_enable;
   logic              fetch_enable;
   logic              frames_enable;
   logic              warp_enable;
+  logic              vectors_enable;
+  logic              vector_busy;
 
   // ring and configuration
   logic              commit;
@@ -222,6 +225,8 @@ module qam_top (
   assign fetch_enable = align_running | fetch_busy | align_abort | reset_pending;
   assign frames_enable = ~merge_idle | merge_begin | mrow_valid | merge_abort | reset_pending;
   assign warp_enable = ~merge_idle | merge_begin | merge_abort | reset_pending;
+  assign vectors_enable = vector_busy | align_begin_block | align_abort | vec_valid | merge_begin | merge_abort
+                          | burst_done | interp_request | reset_pending;
 
   clock_gate u_gate_summer (
     .clk         (clk),
@@ -249,6 +254,13 @@ module qam_top (
     .enable      (warp_enable),
     .test_enable (scan_en),
     .gated_clk   (clk_warp)
+  );
+
+  clock_gate u_gate_vectors (
+    .clk         (clk),
+    .enable      (vectors_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_vectors)
   );
 
   // REGISTER RING
@@ -713,7 +725,7 @@ module qam_top (
 
   // VECTORS
   vector_unit u_vector_unit (
-    .clk                (clk),
+    .clk                (clk_vectors),
     .rst_n              (rst_n_sync),
     .align_begin_block  (align_begin_block),
     .align_abort        (align_abort),
@@ -739,7 +751,8 @@ module qam_top (
     .interp_frame       (interp_frame),
     .interp_patch_row   (interp_patch_row),
     .interp_valid       (interp_valid),
-    .interp_vectors     (interp_vectors)
+    .interp_vectors     (interp_vectors),
+    .busy               (vector_busy)
   );
 
   // MERGE PATH
@@ -759,7 +772,7 @@ module qam_top (
     .read_data       (frame_read_data)
   );
 
-  warp_accumulate u_warp_accumulate (
+  warp_accumulate #(.FRAMES_PER_GROUP(4)) u_warp_accumulate (
     .clk                (clk_warp),
     .rst_n              (rst_n_sync),
     .merge_begin        (merge_begin),

@@ -34,7 +34,10 @@ module vector_unit (
   input  logic [9:0]   interp_frame,
   input  logic [1:0]   interp_patch_row,
   output logic         interp_valid,
-  output logic [63:0]  interp_vectors
+  output logic [63:0]  interp_vectors,
+
+  // clock gate
+  output logic         busy
 );
 
   // ASSEMBLY AND STORE WRITE
@@ -52,6 +55,7 @@ module vector_unit (
   logic        context_complete;
   logic [5:0]  context_last_block;
   logic        release_bits;
+  logic        mask_load;       // the mask follows a new context in this cycle
 
   // PORT CONTROL
 
@@ -148,6 +152,14 @@ module vector_unit (
   end
 
   // The mask follows one cycle after the context starts, and until then every write is held.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mask_load <= 1'b0;
+    end else begin
+      mask_load <= merge_begin;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || release_bits || !context_active) begin
       needed_blocks <= '0;
@@ -447,6 +459,12 @@ module vector_unit (
       end
     end
   end
+
+  // CLOCK GATE
+  // The unit's clock runs while any register here can change without an input event. The top adds the
+  // input events and a pending reset.
+  assign busy = mask_load | write_pending | vs_req | read_returned | vectors_done | interp_valid | (state != IDLE)
+                | stage1_valid | stage2_valid | stage3_valid | last_result;
 
   // RESULT
 
