@@ -19,7 +19,7 @@ cpu_count = $(words $(shell seq $(firstword $(subst -, ,$(1))) $(lastword $(subs
 include tools/tools.mk
 include flow/common.mk
 
-.PHONY: all ci mutants pictures tile_bench param_runs reset_x synth floorplan global_place place abstract-qam_tile lock_design_bench clean FORCE
+.PHONY: all ci mutants pictures tile_bench param_runs reset_x clock_gate_check synth floorplan global_place place abstract-qam_tile lock_design_bench clean FORCE
 all: place
 
 # PLATFORM FILES
@@ -228,7 +228,7 @@ $(MUTANTS): mutants-%:
 # layout check. The jobs run side by side, and a failing job stops only the jobs that need its output, so
 # that one run shows every failure. The list at the end counts a job that could not run as failed.
 CI_JOBS = tools_check $(LOCK_DESIGN_BENCH) $(MUTANTS) global_place-qam_tile equivalence-qam_tile \
-	  layout_check-qam_tile early-qam_tile early-qam_top
+	  layout_check-qam_tile early-qam_tile early-qam_top clock_gate_check
 CI_DONE = $(addprefix $(BUILD)/ci/,$(CI_JOBS))
 ci:
 	rm -rf $(BUILD)/ci && mkdir -p $(BUILD)/ci
@@ -249,6 +249,9 @@ param_runs:
 	OUT=$(BUILD)/param_runs scripts/param_runs.sh
 reset_x:
 	scripts/reset_x.sh . $(BUILD)/reset_x
+# Each test of both benches with a shadow of the vector unit on the free-running clock beside the gated one
+clock_gate_check:
+	$(PIN) scripts/clock_gate_check.sh $(BUILD)/clock_gate_check
 
 # OWN LAYOUT CHECKS
 # Scan shift through every chain of the final netlists, SLVT share, floorplan figures, the bump plan that
@@ -445,7 +448,7 @@ views_check-%:
 # views and the project's own checks. Each step runs even when one before it fails, so that one run shows every
 # miss. The scan shift simulations read only the flow's netlists, so they run beside the sign-off runs on cores
 # of their own. The views check compares with the flat timing, so it comes after it.
-LATE_CHECKS = reset_x flat_timing power ir_scaled vt_share floorplan_figures-qam_tile floorplan_figures-qam_top \
+LATE_CHECKS = reset_x clock_gate_check flat_timing power ir_scaled vt_share floorplan_figures-qam_tile floorplan_figures-qam_top \
 	      views_check
 OWN_CHECKS  = scan_shift-qam_tile scan_shift-qam_top $(LATE_CHECKS)
 SCAN_SHIFT_CPUS ?= 12-14
