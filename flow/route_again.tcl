@@ -22,7 +22,7 @@ proc violating_nets {report} {
 }
 
 set block [ord::get_db_block]
-for {set round 1} {$round <= 2} {incr round} {
+for {set round 1} {$round <= 4} {incr round} {
   set nets [violating_nets $drc_report]
   if { ![llength $nets] } { break }
   puts "Route again, round $round: wires of [llength $nets] nets with violations taken out"
