@@ -54,6 +54,8 @@ module qam_top (
   logic              clk_frames;
   logic              clk_warp;
   logic              clk_vectors;
+  logic              clk_sum;
+  logic              sum_load;
   logic              summer_enable;
   logic              fetch_enable;
   logic              frames_enable;
@@ -254,6 +256,13 @@ module qam_top (
     .enable      (warp_enable),
     .test_enable (scan_en),
     .gated_clk   (clk_warp)
+  );
+
+  clock_gate u_gate_sum (
+    .clk         (clk),
+    .enable      (sum_load),
+    .test_enable (scan_en),
+    .gated_clk   (clk_sum)
   );
 
   clock_gate u_gate_vectors (
@@ -774,6 +783,7 @@ module qam_top (
 
   warp_accumulate #(.FRAMES_PER_GROUP(4)) u_warp_accumulate (
     .clk                (clk_warp),
+    .clk_sum            (clk_sum),
     .rst_n              (rst_n_sync),
     .merge_begin        (merge_begin),
     .merge_blocks       (merge_blocks),
@@ -796,7 +806,8 @@ module qam_top (
     .acc_we             (acc_we),
     .acc_addr           (acc_addr),
     .acc_wdata          (acc_wdata),
-    .acc_rdata          (acc_rdata)
+    .acc_rdata          (acc_rdata),
+    .sum_load           (sum_load)
   );
 
   // The readout reads the accumulators whenever a buffer is full, so this group stays on the ungated clock.

@@ -3,6 +3,7 @@ module warp_accumulate #(
   parameter int FRAMES_PER_GROUP = 2    // frames per read-modify-write, 2 or 4
 ) (
   input  logic             clk,
+  input  logic             clk_sum,         // gated by sum_load
   input  logic             rst_n,
 
   // merge context
@@ -33,7 +34,8 @@ module warp_accumulate #(
   output logic             acc_we,
   output logic [5:0]       acc_addr,
   output logic [767:0]     acc_wdata,
-  input  logic [767:0]     acc_rdata
+  input  logic [767:0]     acc_rdata,
+  output logic             sum_load
 );
 
   localparam int LANES = FRAMES_PER_GROUP;
@@ -403,7 +405,10 @@ module warp_accumulate #(
     return {high + 1'b1, low[COUNT_BITS-1:0]};
   endfunction
 
-  always_ff @(posedge clk) begin
+  // The sum register takes one row in four cycles, so its clock runs only in the cycles that load it.
+  assign sum_load = accumulate_valid;
+
+  always_ff @(posedge clk_sum) begin
     if (accumulate_valid) begin
       for (int pixel = 0; pixel < 64; pixel++) begin
         acc_wdata[12 * pixel +: 12] <= saturating_sum(increment_first ? 12'd0 : acc_rdata[12 * pixel +: 12],
