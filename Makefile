@@ -245,7 +245,8 @@ $(MUTANTS): mutants-%:
 # CI
 # Sign-off's source checks and coverage on both levels, the mutant draws, the tile through global placement
 # with its checks, equivalence of that netlist with the RTL, sign-off's early run on both levels, the top
-# through detailed placement on the placed tile's views, and the layout check of both levels with its cases.
+# through detailed placement on the placed tile's views, the layout check of both levels with its cases, and the
+# clock gate check.
 # The jobs run side by side, and a failing job stops only the jobs that need its output, so that one run
 # shows every failure. The list at the end counts a job that could not run as failed.
 CI_JOBS = tools_check $(LOCK_DESIGN_BENCH) $(MUTANTS) global_place-qam_tile equivalence-qam_tile \

@@ -28,10 +28,11 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_shift_hold.tcl
 
 
 # THRESHOLD VOLTAGE RECOVERY
-# After routing, SLVT cells with 25 ps of setup slack to spare become LVT, and then LVT logic with 35 ps
+# After routing, SLVT cells with 35 ps of setup slack to spare become LVT, and then LVT logic with 45 ps
 # becomes RVT. The RVT step keeps more in hand because each swap also moves its neighbours a little.
-# Sign-off reads the tile about 6 ps better than the flow, and flat timing a few ps worse.
+# The top keeps 10 ps more than the tile, which costs no measurable power here, since the tiles hold most
+# of the leakage. Sign-off reads the window buses into the tiles about 18 ps worse than the flow.
 export PRE_FILLCELL_TCL   = $(FLOW_DIR)/vt_recovery.tcl
-export VT_RECOVERY_STEPS  = SL:L:25 L:R:35
-export VT_RECOVERY_MARGIN = 20
+export VT_RECOVERY_STEPS  = SL:L:35 L:R:45
+export VT_RECOVERY_MARGIN = 30
 export VT_RECOVERY_SLEW   = 250
