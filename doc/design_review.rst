@@ -236,3 +236,44 @@ A second review of the plan found the four faults below.
        ``ring_clk`` cycles after release are held while ``ring_in_ready`` is low
        and executed exactly once, and every run checks that no response comes
        without an access outstanding. Passes at 4aa4c58.
+
+Power of release 1.0
+--------------------
+
+Release 1.0 gave its power ratios from a script that annotated only flops,
+clock-gate outputs and input ports and let the timer propagate activity through
+the logic between them. For a tile at full load that gave about twice sign-off's
+figure, and full load is the denominator of both ratios. The fault below was
+found when every figure was redone from the activity of every pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-15
+     - high
+     - The merge pass alone on the layouts of 4e80363, with every pin's
+       activity from a gate-level simulation of the final netlists. Full load
+       fell from 59.33 to 36.50 mW at SS, because a tile draws 2.70 mW there
+       and not 5.40, and the merge pass came to 44.4% of it against the 40%
+       limit. The accumulator's SRAMs drew 4.50 mW by the specification's rule,
+       the vector unit's 749 flops 0.72 mW with no data moving, and the
+       warp's 768-bit sum register most of the warp's 1.51 mW, loading one
+       cycle in four.
+     - The warp takes four frames per read-modify-write, the fallback of
+       DR-8, which halves the accumulator's accesses. The vector unit gets a
+       clock gate that is open while any of its registers can change, and the
+       warp's sum register a clock gate of its own, open in the cycles that
+       load it. The detailed route's repair of violating nets runs up to four
+       rounds, since the new top left 30 violations at the frame buffer's pins
+       after two.
+     - ``make power`` on the layouts of 4fc2141: the merge pass 35.5% and
+       idle 8.1% of full load at SS (run record Power from every pin). The
+       locked benches pass unchanged and bit-exact with the model, and
+       ``make clock_gate_check`` compares the gated vector unit with a
+       free-running copy in every test of both benches.
