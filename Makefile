@@ -312,6 +312,21 @@ power:
 	  --instances full:u_tile_0:tt full:top:tt merge:top:ss idle:top:ss \
 	  --tool "$(TIMING_TOOL)" --out $(BUILD)/power/final
 
+# POWER TRACE
+# The release's power estimate, rebuilt from its own activity file, set beside the gate-level estimate and
+# sign-off's power of the same layouts, by component, kind of cell, unit and net.
+RELEASE_ACTIVITY ?=
+POWER_SAIF       ?= $(BUILD)/power/activity/full.saif
+.PHONY: power_trace
+power_trace:
+	@test -n "$(RELEASE_ACTIVITY)" || { echo "POWER TRACE FAIL: set RELEASE_ACTIVITY to the release estimate's full.act"; exit 1; }
+	FLOW_HOME=$(FLOW_HOME) $(PIN) python3 scripts/power_trace.py --release-activity $(RELEASE_ACTIVITY) \
+	  --saif $(POWER_SAIF) --scope power_top/u_bench/dut --top-sdc constraints/qam_top_func.sdc \
+	  --top-netlist $(SIGNOFF_OUT)/qam_top/layout/final.v --tile-netlist $(SIGNOFF_OUT)/qam_tile/layout/final.v \
+	  --top-spef $(SIGNOFF_OUT)/qam_top/parasitics/TT.spef --tile-spef $(SIGNOFF_OUT)/qam_tile/parasitics/TT.spef \
+	  --signoff-tile $(SIGNOFF_OUT)/qam_tile/power/instances.tsv --signoff-top $(SIGNOFF_OUT)/qam_top/power/instances.tsv \
+	  $(if $(POWER_TABLES),--power-tables $(POWER_TABLES)) --tool "$(TIMING_TOOL)" --out $(BUILD)/power/trace
+
 # VIEWS
 # Each level's hand-off views, from its routed database into $(BUILD)/views/LEVEL. The tile's LEF and Liberty are
 # those that the top is built on. The top's are written the same way, each corner in a session of its own from
