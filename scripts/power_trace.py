@@ -375,6 +375,24 @@ def net_rows(release_pins, gate_pins, instances, units, voltage, count):
     return rows[:count], rows
 
 
+def over_one(rows):
+    # Without delays a data net toggles at most once a cycle, so a higher rate comes from propagation alone. The
+    # margin covers a net that toggles every cycle of a window that holds one edge more than its cycles.
+    lines = []
+    data = [row for row in rows if kind_of(row[0].rsplit("/", 1)[0], row[2]) not in ("clock tree buffers",
+                                                                                      "clock gates")]
+    for label, index in (("release", 4), ("gate level", 5)):
+        over = [row for row in data if row[index] > 1.01]
+        drivers = Counter(re.sub(r"x\w*$", "", base(row[2])) for row in over)
+        units = Counter(row[3] for row in over)
+        released = sum(row[8] for row in over) * 1e3
+        simulated = sum(row[9] for row in over) * 1e3
+        lines.append(f"{label}: {len(over)} data nets above 1.01 toggles a cycle, switching {released:.3f} mW "
+                     f"released and {simulated:.3f} mW at gate level, drivers {dict(drivers.most_common(6))}, "
+                     f"units {dict(units)}")
+    return lines
+
+
 def check_factor(release_pins, release, activity_file, prefix, voltage, lines):
     # A flop output whose release activity is read from the activity file shows the factor between a pin's
     # switching power, its net's capacitance and its toggles per cycle.
@@ -489,6 +507,7 @@ def main():
             count = arguments.nets if level == "tile" else arguments.nets // 2
             top_nets, all_nets = net_rows(release_pins, gate_pins, instances, units, voltage, count)
             lines += compare(f"{module} ({region})", release, gate, signoff, units, top_nets)
+            lines += over_one(all_nets) + [""]
             with open(os.path.join(arguments.out, f"{level}.nets.tsv"), "w") as stream:
                 stream.write("pin\tnet\tcell\tunit\tloads\tcapacitance_f\trelease_toggles\tgate_toggles\t"
                              "release_switching_w\tgate_switching_w\n")
