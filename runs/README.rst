@@ -50,10 +50,12 @@ b9b8461    both, flat            flat timing   +34.6     0           +4.4    -- 
 4e80363    qam_tile              sign-off      +30.0     0           +7.2    --        0      6,871 die           Sign-off after leakage recovery
 4e80363    qam_top               sign-off      +24.4     0           +9.3    --        0      147,461 die         Sign-off after leakage recovery
 4e80363    both, flat            flat timing   +14.0     0           +8.4    --        --     --                  Sign-off after leakage recovery
+f2b6e22    power trace, TT       routed        --        --          --      --        --     --                  Power trace against sign-off
 =========  ====================  ============  ========  ==========  ======  ========  =====  ==================  =================================
 
 "(tree)" marks trial runs on the working tree between commits, whose figures are
-not tied to one commit. Area of a placed level is the cell area with its
+not tied to one commit. The power trace ran at f2b6e22 on the routed layouts of
+4e80363. Area of a placed level is the cell area with its
 utilization (the top's includes SRAMs and tiles); routed levels give the die
 area. Slack of a sign-off row is sign-off's worst over both modes and all
 corners, with extracted parasitics; for routed rows the overflow column gives
