@@ -1,11 +1,19 @@
-Release 1.0
-===========
+Release 1.0 of Edgestack-QAM is commit b2048e2. Its figures come from one run of
+``make signoff SIGNOFF_ARGS=--record`` from a fresh checkout of commit 4e80363
+with an empty build folder (run record Sign-off after leakage recovery). The
+three commits from 4e80363 to b2048e2 change documents, records and the layout
+pictures only, and no file that the flow, the sign-off configurations or the
+own checks read, so both commits rebuild the same layouts.
 
-Release 1.0 of Edgestack-QAM is commit 4e80363. Its figures come from one run of
-``make signoff SIGNOFF_ARGS=--record`` from a fresh checkout of that commit with
-an empty build folder (run record Sign-off after leakage recovery). The commits
-after it change documents and records only, and no file that the flow, the
-sign-off configurations or the own checks read.
+This record first named 4e80363 itself. That commit's ``runs/signoff.csv``
+still holds the figures of b9b8461, since the run's own figures were committed
+after it, in b2048e2: the tile's cell area is recorded there as 4,259.37 um2
+against the run's 4,110.98, its power as 1.155 against 3.313 mW, and the top's
+cell area as 9,987.08 against 6,698.82 um2, with other figures of both levels
+apart too. A clean ``make signoff`` of 4e80363 therefore fails sign-off's
+``record`` check at both levels, although its layouts are those of the run. A
+release is the first commit whose ``runs/signoff.csv`` holds the figures of
+the run that the README cites, which is b2048e2.
 
 The design is not signed off: ``qam_tile`` is SIGNOFF OPEN on ``mutants`` and
 ``qam_top`` SIGNOFF OPEN on ``levels``, which waits for the tile.
