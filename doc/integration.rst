@@ -20,7 +20,7 @@ Views
 ``make views`` writes the hand-off views of both levels from their routed
 databases into ``build/views/qam_tile`` and ``build/views/qam_top``, each with a
 ``SHA256SUMS`` file. The figures in this section come from the routed databases
-of commit 4e80363, release 1.0. ``make signoff`` builds the views after the sign-off runs and
+of commit 4e80363 unless they name release 1.1 (layouts of 4ffefdf). ``make signoff`` builds the views after the sign-off runs and
 checks them with its own checks.
 
 ===========================  ====================================================  ======================
@@ -142,7 +142,10 @@ the tile's functional views, which time nothing at the tiles' ``scan_en``.
 
 The figures below come from ``make views views_check`` at commit 14fe687, with
 the build folder's final databases, SPEF and flat timing logs taken from the
-build of commit 4e80363. Every view read without error. A port may go without
+build of commit 4e80363. In the run of release 1.1 (layouts of 4ffefdf) all 18
+checks and the GDS check passed again. There the top in shift mode read +667.9
+ps of setup from its views against +673.3 flat at SS, and +8.9 ps of hold
+against +6.0 flat at FF. Every view read without error. A port may go without
 arcs only when the mode holds it, when no cell reads it, or when the mode's
 constraints time nothing at it.
 
@@ -238,18 +241,19 @@ levels hangs on one balanced tree below that pin, an H-tree to the eight tile
 clock pins and a separate root for the top's own registers (Edgestack-QAM design
 plan, section Clocking, reset and test). The chip's sensor receiver and DMA share
 the block's clock root and must be balanced against the block's insertion delay.
-Flat timing of both levels (``make flat_timing``, layouts of commit 4e80363,
-sign-off's parasitics, 5% derate) measures from the ``clk`` pin:
+Flat timing of both levels (``make flat_timing``, layouts of release 1.1,
+sign-off's parasitics, 5% derate) measures from the ``clk`` pin. The reference
+register rows are from the layouts of commit 4e80363.
 
 ===============================  ========  ========  ========  ========  =====
 From the ``clk`` pin (ps)        SS func   SS shift  FF func   FF shift  Limit
 ===============================  ========  ========  ========  ========  =====
-earliest flop or SRAM            413.5     413.5     252.1     252.1
-latest flop or SRAM              493.8     493.8     309.8     309.8     590
-skew                             80.3      80.3      57.7      57.7      100
+earliest flop or SRAM            429.1     429.1     262.3     262.3
+latest flop or SRAM              509.8     509.8     321.8     321.8     590
+skew                             80.8      80.8      59.5      59.5      100
 reference register, early        381.2     380.5     237.8     237.4
 reference register, late         438.0     438.9     273.9     274.4
-clock sinks                      50,110    50,306    50,110    50,306
+clock sinks                      50,398    50,594    50,398    50,594
 ===============================  ========  ========  ========  ========  =====
 
 The limits apply at SS, and FF is reported beside them. The latest sinks are
@@ -363,11 +367,11 @@ The grids are built by ``flow/tile_pdn.tcl`` and ``flow/top_pdn.tcl``:
   second pair halfway between.
 - The SRAMs' supply pins run on M4 and join an M5 grid over each macro.
 
-At full load the block draws 59.33 mW at SS and 70.39 mW at TT (Edgestack-QAM
-power and IR drop). At 1.25 times the SS figure it draws about 118 mA at
-0.63 V, about 4.2 mA per bump of each rail. The static drop inside the block at
-1.25 times sign-off's full-load power is 10.5 mV on VDD and 10.2 mV on VSS
-(1.50% and 1.45% of the typical 0.70 V), within the specification's 3%, and
+At full load the block draws 35.25 mW at SS and 41.62 mW at TT (Edgestack-QAM
+power and IR drop, release 1.1). At 1.25 times the SS figure it draws about
+70 mA at 0.63 V, about 2.5 mA per bump of each rail. The static drop inside the
+block at 1.25 times sign-off's full-load power is 9.8 mV on VDD and 10.7 mV on
+VSS (1.40% and 1.52% of the typical 0.70 V), within the specification's 3%, and
 the drop in the chip's bumps and package comes on top.
 
 Resets
@@ -455,10 +459,10 @@ and stitched by placement after the first global placement
 (``flow/scan_swap.tcl`` and ``flow/scan_stitch.tcl``). The block has 16 chains.
 Chain k runs from ``scan_in[k]`` through chain k mod 2 of tile k div 2, then
 through a lockup latch where it leaves the tile, then through its share of the
-top's own flops to ``scan_out[k]``. In the routed netlists of commit 4e80363
+top's own flops to ``scan_out[k]``. In the routed netlists of release 1.1
 (``make scan_shift-qam_tile`` and ``make scan_shift-qam_top``) the tile's two
-chains hold 2,782 and 2,783 flops and each top chain 3,142 to 3,144 flops, about
-31.5 us a load at 100 MHz.
+chains hold 2,782 and 2,783 flops and each top chain 3,160 to 3,162 flops, about
+31.6 us a load at 100 MHz.
 
 - ``test_mode`` is static, 1 for the whole test session and 0 in functional
   mode. It hands the ring flops ``clk`` through the test clock mux, so
@@ -478,3 +482,32 @@ chains hold 2,782 and 2,783 flops and each top chain 3,142 to 3,144 flops, about
   ``constraints/qam_tile_shift.sdc``) time shift and capture at 100 MHz, with
   every data port driven and read by the tester 4 ns from the mean clock
   arrival.
+
+Crosstalk and noise
+-------------------
+
+No crosstalk or noise analysis has been run on either level. Sign-off times no
+crosstalk, no limit of the specification asks for it, and the layout tool's own
+crosstalk repairs are off in both levels' flows (``tools/layout_settings.tcl``),
+because at the top's global routing step they added 31,703 buffers (run record
+Leakage and repair buffers). The integrator should run a
+crosstalk-aware timing of the chip before tape-out.
+
+The top routes no signal over a tile's cells except on M7, since each tile's
+abstract blocks M1 to M6. ``make nets_over_tiles`` lists the top's nets by their
+wire over the tiles and gives their worst slew and extracted load at SS. On the
+layouts of release 1.1, 9 nets cross a whole tile (82.9 um), all of them port
+nets, which can run there on M7 only. The longest nets that end on a tile's
+port edge are branches of the pattern bus to tiles 4 to 6.
+
+======================================  ===============  ==========  =========  =========
+Net                                     Over tiles (um)  Wire (um)   Slew (ps)  Load (fF)
+======================================  ===============  ==========  =========  =========
+``scan_out[13]``                        82.9             143.1       114.5      20.10
+``scan_out[12]``                        82.9             135.9       102.3      17.76
+``scan_out[8]``                         82.9             134.3       106.8      18.56
+``ring_out_data[13]``                   82.9             93.9        117.9      14.29
+``net17178`` (``pat_data[66]``)         at the edge      243.0       213.7      50.90
+``net19202`` (``pat_data[96]``)         at the edge      240.2       227.6      40.39
+``net20179`` (``pat_data[106]``)        at the edge      232.1       224.6      49.94
+======================================  ===============  ==========  =========  =========

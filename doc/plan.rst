@@ -273,19 +273,24 @@ took position p0 is therefore in file (p0 + f) mod 4. None of this is seen at
 the ports. ``vector_unit`` interpolates a vector for every frame and patch from
 the vector-store words (Edgestack-QAM interface, section Interpolation).
 
-``warp_accumulate`` takes frames in pairs. For output row y it reads, in four
-cycles, source row y + dy of each patch column from both frames' files, shifts
-each by dx, adds the two frames' bits into the 64 counts of row y and writes the
-row back. With one read-modify-write every four cycles a pair takes 256 cycles,
-exactly the time in which two frames arrive. The warp has no spare throughput
-and must keep streaming. The first pair of a burst writes without reading. An
-odd frame count (a burst of an odd number of blocks) ends with its last frame
-warped alone, with a zero partner, in the normal slot.
+``warp_accumulate`` takes frames in groups of four. A group starts once its four
+frames are in the frame buffer. For output row y the warp reads, in four cycles,
+source row y + dy of each patch column from the four frames' files, shifts each
+by dx, adds the four frames' bits into the 64 counts of row y and writes the row
+back. With one read-modify-write every four cycles a group takes 256 cycles, half
+the 512 in which four frames arrive, so the accumulator is read and written half
+as often as with pairs. The first group of a burst writes without reading. A
+frame count that is not a multiple of four ends with a group whose missing
+frames count as zero.
 
-The eight frame slots hold the pair in the warp, the frame being written and
-five more frames, so the warp can fall about 640 cycles behind the input before
-``tready`` drops. That slack covers the wait for the last block's vectors,
-because the warp waits until every vector-store word that it needs is valid.
+The eight frame slots hold the group in the warp, the frame being written and
+three more. The warp waits until every vector-store word that it needs is
+valid. In the workload run the input never stalls, merge pass included
+(``input_stall_cycles`` 0). Groups of four were DR-8's fallback, taken when every pin's simulated
+activity put the merge pass over its power limit (design review, DR-15). The
+vector unit runs on a clock gate that is open while any of its registers can
+change, and the warp's 768-bit sum register on a gate opened in the cycles
+that load it.
 
 ``accumulator_banks`` holds buffers X and Y of three SRAMs each. Row y of a
 buffer is word y of its three banks, 768 bits with pixel x in bits [12x+11:12x].
@@ -653,13 +658,25 @@ as predicted.
   that need it. LVT is the default Vt for flops and clock buffers.
 - No unit is left clocking to raise full load.
 
-The figures of the routed layouts, with the clock trees and sign-off's
-extracted parasitics, and the workloads behind them are in Edgestack-QAM power
-and IR drop. On the layouts of commit 4e80363 the merge pass comes to 28.6% and
-idle to 6.8% of full load at SS. On those of b9b8461 they were 34.2% and 14.0%,
-with idle mostly leakage; the leakage recovery took idle to 8.2 points of
-margin (run record Leakage and repair buffers). The merge pass keeps 11.4
-points, so the warp keeps two frames per read-modify-write.
+The figures of the routed layouts, with the clock trees, sign-off's extracted
+parasitics and every pin's activity from a gate-level simulation, and the
+workloads behind them are in Edgestack-QAM power and IR drop. The estimates
+above propagated activity from the flops and gave a tile about twice its
+simulated power at full load, which flattered both ratios. Simulated pin by pin,
+the layouts of 4e80363 came to 44.4% for the merge pass and 10.9% for idle at
+SS, over the merge limit (design review, DR-15). The warp therefore takes four
+frames per read-modify-write, and the vector unit and the warp's sum register
+each have a clock gate of their own. The merge pass then comes to 35.4% and
+idle to 8.1% of full load at SS (run record Release 1.1).
+
+Threshold recovery after routing trades setup slack for leakage. The tiles hold
+most of the leakage, 1.24 of the 2.86 mW of idle at SS, so the tile's recovery
+spends slack down to 20 ps, and its routed slack before recovery (29.8 ps)
+leaves no room for more. The top's own leakage is 0.15 mW, and a margin of 30 ps
+there cost no measurable power (35.40 against 35.39 mW at full load), so the
+top keeps 30 ps. Sign-off reads the window buses into the tiles about 18 ps
+worse than the flow, and these set the top's worst setup path whichever margin
+is chosen (run record Power from every pin).
 
 Timing budgets
 --------------

@@ -9,9 +9,8 @@ units, the clock spine and leakage are left. The specification limits idle
 power to 15% and the merge pass alone to 40% of full load, and the static drop
 of both levels together to 3% per rail at 1.25 times full-load power.
 
-Every figure below comes from the routed layouts of commit 4e80363, the
-clean-checkout sign-off run of release 1.0 (run record Sign-off after leakage
-recovery). The SRAM figures follow the specification's rule and the SRAM views
+Every figure below comes from the routed layouts of commit 4ffefdf, the
+clean-checkout sign-off run of release 1.1 (run record Release 1.1). The SRAM figures follow the specification's rule and the SRAM views
 are typical only, so every power and IR figure here is an estimate.
 
 Workloads
@@ -33,30 +32,35 @@ idle           ``idle_start_ns``, ``_end_ns``             25,597 to 28,597    3,
 =============  =========================================  ==================  ======  ==========================================================
 
 Full load starts at block 2 because block 2 is the first to arrive while the
-tiles align the block before it. The merge window holds frames warped in pairs,
-two frames to each read-modify-write of the accumulator.
+tiles align the block before it. The merge window holds frames warped in groups
+of four, four frames to each read-modify-write of the accumulator.
 
-The simulator runs the RTL without cell delays and dumps each window's toggle
-counts. The power script annotates every flop, clock-gate output and data input
-port of the final netlists from the dump, matching flops by their RTL register
-names, and the timer propagates that activity through the logic between them.
-All 5,596 annotated pins of each tile copy and 9,102 of the top's 9,118 matched
-a signal, and the other 16 take the mean of their unit.
+The simulator runs the workload on the final netlists of both levels, the top's
+with eight copies of the tile's, with zero-delay models of the cells written
+from the typical Liberty (``scripts/power_cells.py``) and the project's SRAM
+models. The netlists pass the bench with the same windows as the RTL. Each
+window is dumped as SAIF and cut to the window (``scripts/saif_window.py``),
+and the timer reads it with ``read_saif``, so every pin of both levels takes
+its own simulated activity and nothing is propagated. Each window is read in a
+timer session of its own. A pin that the file does not name is counted, listed
+in ``WINDOW.unannotated`` and fails the run. In the run below all 1,122,505 pins
+took their activity in each window.
 
 The SRAMs count by the specification's rule, 3.0 mW for each 64x256 SRAM and
 1.5 mW for each 128x64 file at one access a cycle, scaled by the enable activity
 in the window (``ce_in`` of the 64x256 SRAMs, ``wen_in`` plus ``ren_in`` of the
-two-port files). The figure is the same at every corner.
+two-port files), read from the same files. The figure is the same at every
+corner.
 
 ==================================  ======  =========  =============  =====
 SRAM group                          Macros  Full load  Merge only     Idle
 ==================================  ======  =========  =============  =====
-current pyramid, buffers A and B    4       0.35       0.006 or less  0
-reference pyramid                   2       0.11       0.006 or less  0
-accumulator buffer in the warp      3       0          0.50           0
+current pyramid, buffers A and B    4       0.35       0.004 or less  0
+reference pyramid                   2       0.11       0.004 or less  0
+accumulator buffer in the warp      3       0          0.26           0
 other accumulator buffer            3       0          0              0
-frame-buffer files, both ports      4       0          0.62 to 0.63   0
-SRAM rule, all 16 (mW)                      4.87       8.33           0
+frame-buffer files, both ports      4       0          0.63 to 0.64   0
+SRAM rule, all 16 (mW)                      4.87       6.16           0
 ==================================  ======  =========  =============  =====
 
 The activities are per macro and per cycle, from the ``sram`` lines of the power
@@ -68,40 +72,39 @@ Power
 ``make power`` links the final netlists of both levels flat, with each tile
 copy under its own instance path, reads sign-off's extracted parasitics of both
 levels and the functional constraints with propagated clocks, so the clock trees
-and their gates are counted. The SRAMs' own Liberty power is taken out and the
-rule's figure is added.
+and their gates are counted. Each region is the sum of its cells, so the SRAMs'
+own Liberty power is left out and the rule's figure is added.
 
 ==========  ======  ======  ======  ======  ======  =======  =====  =====  ========
 Workload    Corner  Tiles   Top     SRAMs   Total   Leakage  Ratio  Limit  Margin
                     (mW)    (mW)    (mW)    (mW)    (mW)                   (points)
 ==========  ======  ======  ======  ======  ======  =======  =====  =====  ========
-full load   SS      43.23   11.23   4.87    59.33   1.04
-merge only  SS      1.24    7.39    8.33    16.97   1.37     28.6%  40%    11.4
-idle        SS      1.29    2.73    0       4.03    1.38     6.8%   15%    8.2
-full load   TT      51.74   13.78   4.87    70.39   0.10
-merge only  TT      0.15    9.02    8.33    17.50   0.14     24.9%
-idle        TT      0.21    3.24    0       3.45    0.14     4.9%
+full load   SS      21.60   8.78    4.87    35.25   1.08
+merge only  SS      1.23    5.11    6.16    12.49   1.37     35.4%  40%    4.6
+idle        SS      1.24    1.61    0       2.85    1.39     8.1%   15%    6.9
+full load   TT      25.91   10.84   4.87    41.62   0.10
+merge only  TT      0.14    6.23    6.16    12.52   0.14     30.1%
+idle        TT      0.16    1.81    0       1.97    0.14     4.7%
 ==========  ======  ======  ======  ======  ======  =======  =====  =====  ========
 
 The limits are judged at SS 0.63 V 100 C, the corner of the specification's
 targets, and TT 0.70 V 25 C is reported beside them. Tiles are the eight copies
 with their clock trees, and top is the top's own cells with the clock spine.
 
-- Idle keeps 8.2 points at SS. On the layouts of b9b8461 it kept 1.0 point
-  (14.0%, with 6.9 of its 9.7 mW leakage); the crosstalk repairs that are now
-  off and the threshold recovery after routing took the logic's leakage in the
-  idle window from 6.88 to 1.38 mW at SS (run record Leakage and repair
-  buffers).
-- The merge pass keeps 11.4 points at SS, more than the 3 points below which
-  the warp would take four frames per read-modify-write (Edgestack-QAM design
-  review, DR-8), so the warp keeps two.
-- At full load a tile draws 5.25 to 5.55 mW at SS and 6.41 to 6.64 mW at TT.
-  Sign-off's own power run of the tile gives 3.31 mW at TT for ``u_tile_0`` over
-  the same window. The project's script annotates only flops, clock-gate outputs
-  and input ports and lets the timer propagate activity through the logic,
-  while sign-off annotates every pin from the simulation; which of the two is
-  nearer has not been traced. The ratios above use the script's figures
-  throughout.
+- A tile at full load draws 3.315 mW at TT for ``u_tile_0``, and sign-off's
+  own power run of the tile gives 3.313 mW for the same netlist and window.
+- The merge pass keeps 4.6 points at SS and idle 6.9. The
+  merge pass is the top's warp, frame buffer and vector requests with the tiles
+  stopped at their root gates, so the tiles add only their leakage.
+- Release 1.0 stated 28.6% and 6.8% at SS from a script that annotated only
+  flops, clock-gate outputs and input ports and let the timer propagate
+  activity through the logic. That gave a tile about twice its simulated power
+  at full load (run record Power trace against sign-off). With every pin
+  annotated, the layouts of 4e80363 came to 44.4% and 10.9%, over the merge
+  limit (Edgestack-QAM design review, DR-15).
+- The warp now takes four frames per read-modify-write, which halves the
+  accumulator's accesses, and the vector unit and the warp's sum register have
+  clock gates of their own (run record Power from every pin).
 
 Static IR drop
 --------------
@@ -132,7 +135,7 @@ at 1.25 times full load. The shares stand in each level's sign-off limits.
 
 Sign-off's IR run of each level takes the power of the workload's full-load
 window (4,337 to 12,018 ns of ``+test=workload``) at TT 0.70 V. The tile's run
-draws 3.31 mW. The top's draws 73.79 mW: each tile at that 3.31 mW, the SRAMs at
+draws 3.31 mW. The top's draws 72.19 mW: each tile at that 3.31 mW, the SRAMs at
 their Liberty power (about 35 mW, some seven times the rule's full-load
 figure), and the top's own cells. Percentages are of the 0.70 V supply, as
 sign-off gives them.
@@ -142,20 +145,14 @@ Level  Rail   Drop      (mV)    Worst spot (um from the level's corner)         
 =====  =====  ========  ======  ===============================================  =====
 tile   VDD    0.121%    0.85    ``clkbuf_leaf_95__05566_`` at (36.1, 36.5)       0.6%
 tile   VSS    0.135%    0.95    ``clkbuf_leaf_95__05566_`` at (36.1, 36.2)       0.6%
-top    VDD    1.081%    7.57    ``clkbuf_3_1__f__09309_`` at (106.5, 200.6)      1.8%
-top    VSS    1.025%    7.18    ``clkbuf_3_2__f__09309_`` at (106.9, 213.8)      1.8%
+top    VDD    1.002%    7.01    ``clk_sram_buffer_14`` at (208.5, 195.8)         1.8%
+top    VSS    1.084%    7.59    ``clk_sram_buffer_17`` at (124.7, 241.4)         1.8%
 =====  =====  ========  ======  ===============================================  =====
 
 ``make ir_scaled`` adds the two levels and multiplies by 1.25, which gives
-1.50% (10.52 mV) on VDD and 1.45% (10.16 mV) on VSS, against 3%.
-
-Sign-off's tile power is about half of the project script's full-load figure for
-a tile (section Power). Drop grows with current, so if every tile drew the
-busiest copy's 6.64 mW at TT, the tile's drop would be about 0.121% x 6.64 / 3.31
-= 0.24%, and the top's, with 26.6 mW more through its grid, at most about 1.081%
-x (73.79 + 26.6) / 73.79 = 1.47%. That gives 1.71% on VDD at full load and 2.14%
-at 1.25 times, still inside 3%. This bound is arithmetic on the figures above,
-not a run.
+1.40% (9.82 mV) on VDD and 1.52% (10.67 mV) on VSS, against 3%. Sign-off's tile
+power and the project's gate-level figure for ``u_tile_0`` agree (section
+Power), so the drop needs no allowance for a busier tile.
 
 Estimates
 ---------
@@ -165,16 +162,17 @@ Estimates
   count at their Liberty power, which is about seven times the rule's full-load
   figure, so the top's drop is overstated there.
 - The activity comes from a simulation without cell delays, so glitch power is
-  not counted. In the project's script only flops, clock gates and input ports
-  take simulated activity, and the timer estimates the rest.
+  not counted. The SAD adder trees would glitch most, so the tiles' full-load
+  figure is a floor, and a higher full load would lower both ratios.
 - The same activity serves SS and TT, and the clock runs at 1.0 GHz in both.
 
 Reproducing
 -----------
 
 ``make power`` and ``make ir_scaled`` read sign-off's folders, so they follow
-``make signoff`` in the same build folder, which runs both. ``make power`` runs
-the workload for its windows and dumps, and the flat power run of both levels;
-in the run above the script's own steps took 38 s on six cores, after the
-workload simulations. ``make ir_scaled`` reads the two levels' sign-off
+``make signoff`` in the same build folder, which runs both. ``make power``
+builds the gate-level simulation of both levels' final netlists (about 10 s),
+runs the workload for its windows and dumps (about 30 s each, side by side),
+and then the three timer sessions. On the layouts of 4e80363 it took 2 min 40 s
+on three cores (run record Power from every pin). ``make ir_scaled`` reads the two levels' sign-off
 reports.

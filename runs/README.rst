@@ -52,11 +52,20 @@ b9b8461    both, flat            flat timing   +34.6     0           +4.4    -- 
 4e80363    both, flat            flat timing   +14.0     0           +8.4    --        --     --                  Sign-off after leakage recovery
 f16d3b2    top on placed tile    placement     +82.0     0           --      0.0983    --     81,204 (56%)        Layout check of buffered scan nets
 f2b6e22    power trace, TT       routed        --        --          --      --        --     --                  Power trace against sign-off
+(tree)     top, four-frame warp  power trial   --        --          --      --        --     --                  Power from every pin
+1c2b4ee    top, vector gate      power trial   --        --          --      --        --     147,461 die         Power from every pin
+4fc2141    qam_top, sum gate     timing only   +16.3     0           +5.2    --        --     147,461 die         Power from every pin
+ad084ee    qam_top, margin 30    timing only   +16.5     0           --      --        --     147,461 die         Power from every pin
+ad084ee    both, flat            flat timing   +20.0     0           --      --        --     --                  Power from every pin
+4ffefdf    qam_tile              sign-off      +30.0     0           +7.2    --        0      6,871 die           Release 1.1
+4ffefdf    qam_top               sign-off      +16.5     0           +5.2    --        0      147,461 die         Release 1.1
+4ffefdf    both, flat            flat timing   +20.0     0           +6.0    --        --     --                  Release 1.1
 =========  ====================  ============  ========  ==========  ======  ========  =====  ==================  =================================
 
 "(tree)" marks trial runs on the working tree between commits, whose figures are
 not tied to one commit. The power trace ran at f2b6e22 on the routed layouts of
-4e80363. Area of a placed level is the cell area with its
+4e80363. The power trials rebuilt the top on the tile of 4e80363 and ran the
+power scripts, and those at 4fc2141 and ad084ee also sign-off's slack check. Area of a placed level is the cell area with its
 utilization (the top's includes SRAMs and tiles); routed levels give the die
 area. Slack of a sign-off row is sign-off's worst over both modes and all
 corners, with extracted parasitics; for routed rows the overflow column gives

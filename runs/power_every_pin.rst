@@ -34,7 +34,7 @@ window that copy fails with its two pins listed
 On the layouts of 4e80363 all 1,107,502 pins of both levels took their activity
 from the simulation, and ``u_tile_0`` drew 3.315 mW at TT at full load, against
 sign-off's 3.313 mW for the same netlist and window. The trace of the
-difference from the old script is in run record Power trace of the release estimate against sign-off.
+difference from the old script is in run record Power trace against sign-off.
 
 The merge pass over its limit
 -----------------------------

@@ -1,5 +1,5 @@
-Power trace of the release estimate against sign-off
-====================================================
+Power trace against sign-off
+============================
 
 Release 1.0 (layouts of commit 4e80363) stated its power from the release's
 power script. That script annotated the outputs of flops, clock gates and SRAMs

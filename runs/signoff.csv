@@ -31,16 +31,16 @@ qam_top,bench_input_stall_cycles,0
 qam_top,bench_merge_only_end_ns,23538
 qam_top,bench_merge_only_start_ns,13081
 qam_top,bench_vector_max,29
-qam_top,cell_area_um2,6698.82
+qam_top,cell_area_um2,7047.53
 qam_top,core_area_um2,145800
 qam_top,die_area_um2,147461
-qam_top,excepted_endpoints,260
+qam_top,excepted_endpoints,256
 qam_top,exceptions,15
-qam_top,hold_slack_ns,0.009321
+qam_top,hold_slack_ns,0.005174
 qam_top,max_delays_ns,1
 qam_top,period_ns,1
-qam_top,power_mw,73.7865
-qam_top,setup_slack_ns,0.024439
-qam_top,synth_cells,36133
-qam_top,timed_endpoints,42140
-qam_top,wire_length_um,1.29815e+06
+qam_top,power_mw,72.1851
+qam_top,setup_slack_ns,0.016509
+qam_top,synth_cells,37573
+qam_top,timed_endpoints,43586
+qam_top,wire_length_um,1.31166e+06
