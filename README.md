@@ -21,87 +21,98 @@ SRAMs between them, where almost all of the top's wiring runs.
 timing, electrical rules, power, IR drop and every other sign-off check but one:
 the tile's mutant score is 24 of 30 against the 26 needed, so the tile's run is
 open on `mutants` and the top's on `levels`, which waits for the tile (see
-below). Release 1.0 is commit 4e80363, with that row open (run record Release
-1.0).
+below). Release 1.1 is commit 139a72b, with that row open (run record Release
+1.1). Release 1.0 is commit b2048e2, not 4e80363 as first stated (run record
+Release 1.0).
 
 ## Targets and results
 
 Figures come from `make signoff SIGNOFF_ARGS=--record`, run once from a clean
-checkout of commit 4e80363 with an empty build folder, at 6 layout threads (run
-record Sign-off after leakage recovery). It rebuilt both levels to GDS, ran a
-whole `signoff run` on the tile and then the top, built the hand-off views and
-ran the project's own checks on the same layouts, and exited 0 after 1 h 36 min.
+checkout of commit 4ffefdf with an empty build folder, at 6 layout threads (run
+record Release 1.1). It rebuilt both levels to GDS, ran a whole `signoff run` on
+the tile and then the top, built the hand-off views and ran the project's own
+checks on the same layouts, and exited 0 after 1 h 53 min. Release 1.1 is the
+first commit that holds these figures in `runs/signoff.csv`, and it differs from
+4ffefdf in documents, records and scripts that `make signoff` does not call.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| `clk` 1.0 GHz at SS with 5% OCV, 30 ps setup uncertainty | tile +30.0 ps, top +24.4 ps (both modes, SS, TT and FF); flat over both levels +14.0 ps at SS | sign-off, flat timing |
-| hold at SS, TT and FF, 8 ps uncertainty | tile +7.2 ps, top +9.3 ps worst (both modes, at FF); flat +8.4 ps at FF | sign-off, flat timing |
+| `clk` 1.0 GHz at SS with 5% OCV, 30 ps setup uncertainty | tile +30.0 ps, top +16.5 ps (both modes, SS, TT and FF); flat over both levels +20.0 ps at SS | sign-off, flat timing |
+| hold at SS, TT and FF, 8 ps uncertainty | tile +7.2 ps, top +5.2 ps worst (at FF, shift mode); flat +6.0 ps at FF | sign-off, flat timing |
 | `ring_clk` 50 MHz, scan shift 100 MHz on `clk` | timed in both modes at SS, TT and FF | sign-off |
-| frame input 400 ps, merged output 500 ps, ring 9 ns, from the mean clock arrival | met in the functional mode at every corner at both levels; closest `m_axis_merge_tready` +14.0 ps at SS in flat timing; port-register skew checks pass | sign-off, flat timing |
-| insertion delay at most 590 ps, skew within 100 ps, every mode | 493.8 ps insertion and 80.3 ps skew at SS over every flop and SRAM of both levels (309.8 and 57.7 ps at FF), in both modes | flat timing |
-| idle at most 15% of full load | 6.8% at SS, 4.9% at TT (routed netlists, extracted parasitics, SRAM rule) | power script |
-| merge pass alone at most 40% of full load | 28.6% at SS, 24.9% at TT (as above) | power script |
-| static IR drop at most 3% per rail at 1.25 times full load | 1.50% on VDD and 1.45% on VSS (tile 0.121% and top 1.081% on VDD at full load, summed and scaled) | sign-off `ir`, IR script |
-| SLVT at most 28% of instances | tile 1.06%, top's own cells 0.26%, whole design 0.88% | Vt share script |
+| frame input 400 ps, merged output 500 ps, ring 9 ns, from the mean clock arrival | met in the functional mode at every corner at both levels; port-register skew checks pass | sign-off, flat timing |
+| insertion delay at most 590 ps, skew within 100 ps, every mode | 509.8 ps insertion and 80.8 ps skew at SS over every flop and SRAM of both levels (321.8 and 59.5 ps at FF), in both modes | flat timing |
+| idle at most 15% of full load | 8.1% at SS, 4.7% at TT (every pin's activity simulated on the final netlists, extracted parasitics, SRAM rule) | power script |
+| merge pass alone at most 40% of full load | 35.4% at SS, 30.1% at TT (as above), of 35.25 mW at SS | power script |
+| static IR drop at most 3% per rail at 1.25 times full load | 1.40% on VDD and 1.52% on VSS (tile 0.135% and top 1.084% on VSS at full load, summed and scaled) | sign-off `ir`, IR script |
+| SLVT at most 28% of instances | tile 1.06%, top's own cells 0.20%, whole design 0.86% | Vt share script |
 | tile square at 58% utilization, signal on M1 to M6 | 82.89 um square (outline from 58% of the scan netlist), 63.5% after routing; routing clean on M2 to M6 | sign-off, floorplan script |
 | top channels between tiles at most 12 um, signal on M1 to M7 | 11.72 um; routing clean on M2 to M7, 0 DRC markers | sign-off, floorplan script, layout check |
-| frame input west, merged output east, clock and ring south | 37 frame pins west, 52 merged-output pins east, clock, ring and test pins south; every tile pin south | layout check, placed and routed DEF |
-| functional and scan shift modes, full scan, clock gating | 2 chains a tile (2,782 and 2,783 flops) and 16 top chains (3,142 to 3,144 flops); scan shift simulation passes at both levels | scan shift script |
+| frame input west, merged output east, clock and ring south | both levels' pins on their edges, placed and routed | layout check (`make ci`, `make signoff`) |
+| functional and scan shift modes, full scan, clock gating | 2 chains a tile (2,782 and 2,783 flops) and 16 top chains (3,160 to 3,162 flops); scan shift simulation passes at both levels; 6 clock gates at the top, 31 in each tile | scan shift script, layout check |
 | input never stalls in the sustained workload | `input_stall_cycles` 0 | bench `test=workload` |
 | alignment at most 1,400 cycles | 763 at CANDIDATES 4 | bench `test=workload` |
 | level hand-off at most 9 cycles without contention | 9 | bench `test=workload` |
-| tile about 21,000 instances, top about 16,000 | tile 20,422 synthesized and 24,257 placed at CANDIDATES 4; top 36,133 own cells synthesized and 53,625 placed (plan corrected) | sign-off `size` |
+| tile about 21,000 instances, top about 16,000 | tile 20,422 synthesized and 24,257 placed at CANDIDATES 4; top 37,573 own cells synthesized and 58,650 placed (plan corrected) | sign-off `size` |
 | both levels signed off | tile SIGNOFF OPEN (`mutants`), top SIGNOFF OPEN (`levels`) | sign-off |
 
 ## RTL freeze
 
-The RTL is frozen at commit dddf999; the RTL has not changed since d320d8f, and
-the runs since called for no RTL change. Any RTL change needs a reason from a
-report, a review or a failing test, and coverage runs in CI. The outlines are
+The RTL was frozen at commit dddf999. The top's RTL changed once since, for
+release 1.1, with the power report as its reason: every pin's simulated activity
+put the merge pass at 44.4% of full load at SS, over its limit (design review,
+DR-15). The warp now takes four frames per read-modify-write, and the vector
+unit and the warp's sum register have clock gates of their own. The tile's RTL
+and the benches have not changed, and the benches are locked. The outlines are
 fixed numbers in the flow (`flow/qam_tile/floorplan.mk`,
 `flow/qam_top/floorplan.mk`) and goals of the sign-off limits:
 
 | Level | Width (um) | Height (um) | Area (um2) | Run |
 |---|---|---|---|---|
-| `qam_tile` | 82.89 | 82.89 | 6,870.8 | sign-off of the tile, dddf999; again at 4e80363 |
-| `qam_top` | 421.74 | 349.65 | 147,461.4 | floorplan script on the routed top, dddf999; again at 4e80363 |
+| `qam_tile` | 82.89 | 82.89 | 6,870.8 | sign-off of the tile, dddf999; again at 4ffefdf |
+| `qam_top` | 421.74 | 349.65 | 147,461.4 | floorplan script on the routed top, dddf999; again at 4ffefdf |
 
 ## Closed and open
 
-Closed at commit 4e80363:
+Closed at release 1.1 (layouts of 4ffefdf):
 
 - Full-size RTL of both levels, reference model, top testbench of twelve runs,
   a second top bench for aborts, resets and extreme radii at the tile ports,
-  tile testbench and the design review's directed tests, all passing.
+  tile testbench and the design review's directed tests, all passing. `tb/` is
+  locked.
 - Both levels from synthesis to GDS (`make final-qam_top`), with scan chains,
   the tile's tree below its root gate, the top's H-tree, routing, threshold
   recovery and fill. Both route with no violation left.
-- Leakage: the layout tool's crosstalk repairs are off, and a scripted stage
-  after routing moves cells with setup slack to spare from SLVT to LVT and from
-  LVT to RVT. Idle fell from 14.0% to 6.8% of full load at SS, and the top from
-  87,877 to 53,625 placed cells (run record Leakage and repair buffers; the plan,
-  section Cells added by the layout).
+- Power from the activity of every pin: the workload runs on both levels' final
+  netlists and each window is read into the timer, and a pin without activity
+  fails the run. The tile's figure agrees with sign-off's (3.315 against
+  3.313 mW at TT). The release 1.0 script propagated activity from the flops and
+  gave a tile twice that, mostly in the SAD adder trees and the window shifter's
+  row selects (run records Power trace against sign-off and Power from every
+  pin).
+- The merge pass within its limit with 4.6 points to spare at SS, and idle with
+  6.9, after the changes above. `make clock_gate_check` compares the gated vector
+  unit with a free-running copy in every test of both benches.
+- Threshold recovery: the tile keeps 20 ps of setup slack and the top 30 ps,
+  which costs no measurable power at the top (plan, section Power).
 - `make signoff` from a clean checkout: both levels rebuilt to GDS, a whole
-  sign-off run on each, the hand-off views (`make views`) and every own check
-  passing (scan shift at both levels, four-state reset run, flat timing at SS
-  and FF in both modes with each port group's worst path, power ratios, IR at
-  1.25 times full load, SLVT share, floorplan figures, views read back and timed
-  flat against the flat script). Both runs' figures stand in `runs/signoff.csv`.
+  sign-off run on each, the hand-off views and every own check passing (scan
+  shift at both levels, four-state reset run, clock gate check, flat timing at SS
+  and FF in both modes, power ratios, IR at 1.25 times full load, SLVT share,
+  floorplan figures, the layout check of both routed levels, views read back and
+  timed against the flat timing).
 - `qam_tile`: SIGNOFF OPEN, with only `mutants` open; `qam_top`: SIGNOFF OPEN,
   with only `levels` open, because the tile is. Routing, DRC, LVS, slack,
   electrical, clocks, IR, power, gate-level simulation, equivalence, crossings,
   coverage and the top's mutants (26 of 30 and 17 of 20) pass.
-- Hand-off views, power and IR figures with their workloads (`doc/power.rst`)
-  and the integration notes (`doc/integration.rst`).
-
-Closed since release 1.0, with no change to the layouts:
-
 - The layout check traces the scan enable and the chains through the buffers and
-  inverters that the layout adds, and at the top through the tiles' scan ports.
-  It passes on the layouts of 4e80363 for both levels, placed and routed, and
-  fails on seven edits of the placed top. CI places the top to run it, and
-  `make signoff` runs it on both routed levels (run record Layout check of
-  buffered scan nets).
+  inverters that the layout adds, and at the top through the tiles' scan ports,
+  and checks pin edges and channels. It fails on seven edits of the placed top.
+  CI places the top to run it (run record Layout check of buffered scan nets).
+- Hand-off views with Liberty of both modes at SS, TT and FF, each corner
+  written in a session of its own (integration notes, section Views), power and
+  IR figures with their workloads (`doc/power.rst`) and the integration notes
+  (`doc/integration.rst`).
 
 Open (each miss with its figure is in `signoff/pending`):
 
@@ -113,12 +124,17 @@ Open (each miss with its figure is in `signoff/pending`):
   while the tile searches, which the top never does (run record Tile mutant
   survivors). The draw and the RTL stay as they are, so the tile, and with it
   the top's `levels` check, stay open, and `signoff run --release` fails on
-  both levels (run record Release 1.0).
-- Setup margins are thin: the top keeps +24.4 ps in sign-off and the flat timing
-  of both levels +14.0 ps on `m_axis_merge_tready`, since the threshold
-  recovery spends slack down to a 20 ps margin in the flow. Hold keeps +7.2 ps
-  in the tile and +9.3 ps at the top.
-- The SRAM Liberty is typical only, so SRAM timing and power are estimates.
+  both levels (run record Release 1.0; not run again for release 1.1).
+- No crosstalk or noise analysis runs. Sign-off times none, and the layout
+  tool's crosstalk repairs are off in both flows. Nine port nets cross a whole
+  tile on M7, and the longest nets into the tiles are pattern-bus branches of
+  about 240 um with slews up to 228 ps at SS (`make nets_over_tiles`;
+  integration notes, section Crosstalk and noise).
+- Setup and hold margins at the top are thin: +16.5 ps of setup in sign-off, on
+  the window bus into `u_tile_3`, which sign-off reads about 18 ps worse than the
+  flow, and +5.2 ps of hold at FF in shift mode.
+- The SRAM Liberty is typical only, so SRAM timing and power are estimates, and
+  the power figures count no glitches.
 - The ring ready ports carry the ring's 9 ns in `signoff/qam_top.toml`; the
   locked limits give the ring ports only one direction each.
 
@@ -127,9 +143,14 @@ Noticed and left alone:
 - A tile request that the window fetch takes in the one or two cycles after an
   abort goes to the tile that the abort has just stopped. Outputs stay correct
   and the interface says nothing of it; the comment in `align_sequencer` that
-  claims otherwise is inaccurate. The RTL is frozen, so neither was changed.
+  claims otherwise is inaccurate. Neither was changed, since the release's RTL
+  change was for power only.
 - The SPEF views of a level are one extraction written under each corner's name,
   since the kit has one set of RC rules.
+- The top's functional Liberty views are written with the tile's functional
+  views, and its flow repairs shift-mode hold with them too, so paths into the
+  tiles' `scan_en` are timed there only by the flat timing and the shift views
+  (integration notes, section Views).
 
 ## Building and testing
 
@@ -137,15 +158,15 @@ The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 command's source checks, testbench and coverage on both levels, the mutant draws,
 the tile through global placement with its placement checks, equivalence of that
 netlist with the RTL, the sign-off command's early checks on both levels, the top
-through detailed placement, and the layout check of both levels with its test
-cases. The jobs run side by side on pinned cores. The top's mutant draw is
-the longest job and gets ten cores, the tile's draw gets two, and the other jobs
-take turns on the last three. For its early checks and its layout check the top is
-synthesized and placed on views of the placed tile, so CI does not route the tile. A failing job stops only the
-jobs that need its output, and the run ends with a list of the jobs that passed
-and failed. CI took about 12 minutes on an idle machine of 15 cores before the
-top's placement and layout check joined it. With every job on the same three
-cores it took 37 minutes (run record Layout check of buffered scan nets).
+through detailed placement, the layout check of both levels with its test cases,
+and the clock gate check. The jobs run side by side on pinned cores. The top's
+mutant draw is the longest job and gets ten cores, the tile's draw gets two, and
+the other jobs take turns on the last three. For its early checks and its layout
+check the top is synthesized and placed on views of the placed tile, so CI does
+not route the tile. A failing job stops only the jobs that need its output, and
+the run ends with a list of the jobs that passed and failed. From a fresh
+checkout of 4ffefdf CI passed in 14 min 34 s on nine of the cores, beside a
+sign-off run (run record Release 1.1).
 
 | Target | What it makes |
 |---|---|
@@ -154,6 +175,10 @@ cores it took 37 minutes (run record Layout check of buffered scan nets).
 | `make own_checks` | scan shift through every chain, four-state reset run, flat timing at SS and FF in both modes, power ratios, IR at 1.25 times full load, SLVT share, floorplan figures, layout check of both routed levels |
 | `make layout_check-qam_tile`, `make layout_check-qam_top`, `make layout_check_cases` | the layout check of the placed tile and top, and the seven edits of the placed top on which it must fail (`tests/cases/layout_check`) |
 | `make views`, `make views_check` | the hand-off views of both levels in `build/views` (GDS, LEF, Liberty of the functional and shift modes at SS, TT and FF, netlists, SPEF, SDC), and their check against the flat timing (integration notes, section Views) |
+| `make power`, `make ir_scaled` | power of the three workload windows at SS and TT from every pin's simulated activity, and static drop at 1.25 times full load (after `make signoff`) |
+| `make clock_gate_check` | every test of both benches with a free-running copy of the vector unit beside the gated one |
+| `make power_trace` | the release 1.0 power script beside the gate-level figures and sign-off's, cell by cell (a report) |
+| `make nets_over_tiles` | the top's nets with the most wire over the tiles, with slew and load at SS (a report) |
 | `make cell_kinds` | each routed level's cells by the step that added them (a report) |
 | `make bumps` | the bump plan in `signoff/qam_top.bumps.toml` (generated, committed) |
 | `make pictures` | the layout pictures in `doc/images` |
