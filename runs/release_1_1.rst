@@ -98,7 +98,10 @@ CI
 ``make ci`` passed from a fresh checkout of 4ffefdf with an empty build folder,
 beside the sign-off run, on nine cores (top mutants on six, tile mutants on one,
 the rest on two), in 14 min 34 s: all 13 jobs, the top's layout check and its
-cases and the clock gate check among them.
+cases and the clock gate check among them. ``.ci/run`` passed again from a fresh
+checkout of f564279, the commit that names this release in the README, with an
+empty build folder and an unset ``HOME``, on the idle machine's 15 cores in
+12 min 36 s.
 
 Not run
 -------
