@@ -52,6 +52,8 @@ b9b8461    both, flat            flat timing   +34.6     0           +4.4    -- 
 4e80363    both, flat            flat timing   +14.0     0           +8.4    --        --     --                  Sign-off after leakage recovery
 f16d3b2    top on placed tile    placement     +82.0     0           --      0.0983    --     81,204 (56%)        Layout check of buffered scan nets
 f2b6e22    power trace, TT       routed        --        --          --      --        --     --                  Power trace against sign-off
+(tree)     top, 4 frames, fail   routed        --        --          --      --        30     147,461 die         Power from every pin
+(tree)     tile, margin 30 fail  routed        +28.3     0           +7.8    --        --     6,871 die           Power from every pin
 (tree)     top, four-frame warp  power trial   --        --          --      --        --     --                  Power from every pin
 1c2b4ee    top, vector gate      power trial   --        --          --      --        --     147,461 die         Power from every pin
 4fc2141    qam_top, sum gate     timing only   +16.3     0           +5.2    --        --     147,461 die         Power from every pin
@@ -65,7 +67,11 @@ ad084ee    both, flat            flat timing   +20.0     0           --      -- 
 "(tree)" marks trial runs on the working tree between commits, whose figures are
 not tied to one commit. The power trace ran at f2b6e22 on the routed layouts of
 4e80363. The power trials rebuilt the top on the tile of 4e80363 and ran the
-power scripts, and those at 4fc2141 and ad084ee also sign-off's slack check. Area of a placed level is the cell area with its
+power scripts, and those at 4fc2141 and ad084ee also sign-off's slack check.
+The first four-frame top stopped in the threshold recovery, because routing left
+30 violations at the frame buffer's pins (DRC is the router's count there); a
+third round of repair on that database cleared them. The tile trial at a 30 ps
+recovery margin stopped in the recovery with 28.3 ps left (flow timing). Area of a placed level is the cell area with its
 utilization (the top's includes SRAMs and tiles); routed levels give the die
 area. Slack of a sign-off row is sign-off's worst over both modes and all
 corners, with extracted parasitics; for routed rows the overflow column gives
