@@ -19,9 +19,10 @@ Views
 
 ``make views`` writes the hand-off views of both levels from their routed
 databases into ``build/views/qam_tile`` and ``build/views/qam_top``, each with a
-``SHA256SUMS`` file. The figures in this section come from the routed databases
-of commit 4e80363 unless they name release 1.1 (layouts of 4ffefdf). ``make signoff`` builds the views after the sign-off runs and
-checks them with its own checks.
+``SHA256SUMS`` file. The figures in this section come from the layouts of
+release 1.1, rebuilt from commit a6acd84, unless they name another commit.
+``make signoff`` builds the views after the sign-off runs and checks them with
+its own checks.
 
 ===========================  ====================================================  ======================
 File                         Contents                                              Corner or mode
@@ -57,7 +58,7 @@ functional views are written from the final constraints and the shift views from
 the timing model would count the clock port's driving cell into every arc. At
 the smallest slew and load, the clock-to-output of the tile's ``req_valid`` reads
 358, 250 and 188 ps at SS, TT and FF, and that of the top's
-``m_axis_merge_tvalid`` 553, 402 and 315 ps, in the views of both modes.
+``m_axis_merge_tvalid`` 555, 404 and 318 ps, in the views of both modes.
 
 Each mode must be timed with its own Liberty views:
 
@@ -80,8 +81,8 @@ tree into the tiles.
 
 Note that the top's flow builds and repairs the top on the tile's functional
 views, so its shift-mode hold repair does not see the paths into the tiles'
-``scan_en``. The flat timing does, and finds the worst ``scan_en`` hold on the
-top's own flops (102.3 ps at SS and 35.0 ps at FF).
+``scan_en``. The flat timing does, and on the layouts of 4e80363 found the worst
+``scan_en`` hold on the top's own flops (102.3 ps at SS and 35.0 ps at FF).
 
 The SDC views hold each port budget against a named reference register, the
 one whose clock arrival lies nearest the mean, so they need no helper
@@ -140,13 +141,16 @@ tile whose inputs no path reaches, or a missing flat timing figure.
 The top's shift runs read the tile's shift views. Before these existed they read
 the tile's functional views, which time nothing at the tiles' ``scan_en``.
 
-The figures below come from ``make views views_check`` at commit 14fe687, with
-the build folder's final databases, SPEF and flat timing logs taken from the
-build of commit 4e80363. In the run of release 1.1 (layouts of 4ffefdf) all 18
-checks and the GDS check passed again. There the top in shift mode read +667.9
-ps of setup from its views against +673.3 flat at SS, and +8.9 ps of hold
-against +6.0 flat at FF. Every view read without error. A port may go without
-arcs only when the mode holds it, when no cell reads it, or when the mode's
+The figures below come from ``make views views_check`` on the layouts of
+release 1.1, rebuilt from commit a6acd84. Every view read without error. The
+twelve Liberty checks, the two timing checks of the tile and the GDS check
+passed. The four timing checks of the top printed their slack and then failed,
+because no flat timing had been run on the rebuilt layouts. The flat figures
+below are therefore those of the release 1.1 run (``make signoff`` of 4ffefdf,
+run record Release 1.1), in which all 18 checks and the GDS check passed. Where
+that record gives a figure of the views (+667.9 ps of setup in shift mode at
+SS, +8.9 ps of hold at FF), this run gives the same. A port may go without arcs
+only when the mode holds it, when no cell reads it, or when the mode's
 constraints time nothing at it.
 
 =============  =====  ============  ======  ========  ===================================================
@@ -167,42 +171,46 @@ Level          Corner  Mode   Setup, views  Setup, flat  Hold, views  Hold, flat
 =============  ======  =====  ============  ===========  ===========  ==========
 ``qam_tile``   SS      func   24.1                       29.6
 ``qam_tile``   FF      func   201.2                      6.1
-``qam_top``    SS      func   18.3          14.0         32.0         30.0
-``qam_top``    FF      func   220.7         208.6        9.3          8.4
-``qam_top``    SS      shift  678.1         675.7        32.0         30.0
-``qam_top``    FF      shift  839.5         835.2        9.3          8.4
+``qam_top``    SS      func   30.1          20.0         32.2         30.0
+``qam_top``    FF      func   233.3         234.6        8.9          8.4
+``qam_top``    SS      shift  667.9         673.3        32.2         30.0
+``qam_top``    FF      shift  823.0         not given    8.9          6.0
 =============  ======  =====  ============  ===========  ===========  ==========
 
+The release 1.1 record gives one flat hold figure at SS for both modes and no
+flat setup figure for shift mode at FF.
+
 In shift mode the worst setup path into the tiles runs from ``scan_en`` into
-``u_tile_1``. Its slack in ps, with the top's SPEF view replaced by sign-off's
-extraction in one row:
+``u_tile_3``. Its slack in ps:
 
 ==================================================  ==========  ==========
 Timed with                                          SS          FF
 ==================================================  ==========  ==========
 the tile's functional views                         not timed   not timed
-the tile's shift views                              3768.5      4699.5
-the tile's shift views and sign-off's SPEF          3798.3      4712.0
-flat timing, to a cell inside ``u_tile_1``          3794.7      4704.0
+the tile's shift views                              3,245.9     4,590.5
 ==================================================  ==========  ==========
 
-The differences in the slack table have three causes:
+On the layouts of 4e80363 this path ran into ``u_tile_1``, and sign-off's SPEF
+and the flat timing gave it within 30 ps of the views. Neither comparison was
+repeated on the rebuilt layouts.
 
-- The flat worst hold lies inside a tile at both corners (``u_tile_2`` at SS,
-  ``u_tile_3`` at FF), between two of the tile's own flops, which the tile's
-  Liberty view does not show. The views' worst hold is on the top's own paths.
-- The worst setup in shift mode is the bound on ``rst_n`` into its
-  synchronizer. With sign-off's SPEF of the top in place of the views', the
-  views give exactly the flat figures, 675.7 and 835.2 ps.
-- In ``func`` both take the same setup path from ``m_axis_merge_tready`` into
-  ``u_merge_readout``. With sign-off's SPEF the data delay and the required time
-  agree with the flat timing. What remains is the clock arrival at the reference
-  register, from which the input delay counts: 430.2 ps in the views against
-  438.0 ps flat at SS, and 260.2 against 273.9 ps at FF. The views' SDC chooses
-  the register among the top's own at SS, and the flat timing among the
-  registers of both levels at each corner.
+The views and the flat timing differ for these reasons. The paths behind each
+difference were not traced on the rebuilt layouts.
 
-We saw the check fail on three damaged copies of the views, which
+- The flat timing also sees the paths between two flops inside a tile, which
+  the tile's Liberty view does not show. The views' worst hold paths are on the
+  top's own flops, in ``u_ring_node`` at SS and in ``u_config_cdc`` at FF.
+- The views are timed on the flow's extraction and the flat timing on
+  sign-off's. In ``func`` the views' worst setup at SS is on the window bus into
+  ``u_tile_3``, the bus on which sign-off finds the top's worst path (+16.5 ps,
+  run record Release 1.1), and at FF it runs from ``m_axis_merge_tready`` into
+  ``u_merge_readout``. In shift mode it is the bound on ``ring_rst_n`` into its
+  synchronizer at both corners.
+- The views' SDC chooses the reference register among the top's own registers,
+  and the flat timing among the registers of both levels at each corner, so the
+  port budgets count from different clock arrivals.
+
+We saw the check fail on three damaged copies of the views of this run, which
 ``tests/cases/views_check/damage_views.py`` writes from a views folder
 (``python3 tests/cases/views_check/damage_views.py build/views build/views_cases``).
 Each was checked with ``make views_check-CHECK VIEWS=build/views_cases/COPY``:
@@ -325,14 +333,14 @@ Pins
 ``flow/top_pins.tcl`` places ``clk`` at the middle of the south edge, the frame
 input on the west edge and the merged output on the east edge within the band's
 height, and every other signal pin in the centre channel of the south edge.
-Positions are the pin centres in the routed DEF of commit 4e80363, from the
-lower left corner of the outline.
+Positions are the pin centres in the routed DEF of release 1.1 (rebuilt from
+commit a6acd84), from the lower left corner of the outline.
 
 =====  ===============================================  ====  =====  ======================
 Edge   Ports                                            Pins  Layer  Position (um)
 =====  ===============================================  ====  =====  ======================
-west   ``s_axis_frame_*``                               37    M4     y = 199.98 to 214.00
-east   ``m_axis_merge_*``                               52    M4     y = 102.16 to 149.48
+west   ``s_axis_frame_*``                               37    M4     y = 158.32 to 198.44
+east   ``m_axis_merge_*``                               52    M4     y = 116.27 to 143.24
 south  ``clk``                                          1     M5     x = 210.88
 south  ``ring_clk``, ``rst_n``, ``ring_rst_n``,         93    M5     x = 205.45 to 216.30
        ``ring_in_*``, ``ring_out_*``, ``test_mode``,

@@ -62,26 +62,37 @@ Cells added by the layout
 The layout adds buffers to the synthesized netlist. ``make cell_kinds``
 (``scripts/cell_kinds.py``) counts the cells of each routed DEF by the names
 that the layout's steps give them, with taps, fillers and decaps left out and
-the 24 macros counted. The top came to 87,901 cells on the layouts of commit
-b9b8461, which sign-off counts as 87,877 placed cells without the macros, and
-to 53,649 on those of commit 4e80363 (run record Sign-off after leakage
+the 24 macros counted. The last column is the run of ``make cell_kinds`` on the
+layouts of release 1.1, rebuilt from commit a6acd84. There the top comes to
+58,674 cells, which sign-off's size check in the release 1.1 run counts as
+58,650 placed cells without the macros. It came to 87,901 on the layouts of
+commit b9b8461 (87,877 placed cells in sign-off) and to 53,649 on those of
+commit 4e80363, the layouts of release 1.0 (run record Sign-off after leakage
 recovery; the reasons are in run record Leakage and repair buffers).
 
-===============================  ============  ============  ===========================================
-Kind                             b9b8461       4e80363       Added by
-===============================  ============  ============  ===========================================
-synthesis, scan flops swapped    36,831        36,036        synthesis and the scan swap
-SRAMs and tiles                  24            24
-design repair (slew, load,       29,324        977           global routing's repair, and at 4e80363 its
-wire length)                                                 shift-mode pass on the scan enable's tree
-timing repair                    12,422        10,739        timing-driven placement and setup repair
-hold buffers                     8,343         5,260         hold repair after the tree and at global
-                                                             routing
-clock tree                       404           353           the top's H-tree, register tree and SRAM
-                                                             clock buffers
-port buffers and rebuilt cells   553           260
-total                            87,901        53,649
-===============================  ============  ============  ===========================================
+===============================  ========  =============  =============
+Kind                             b9b8461   4e80363        a6acd84
+                                           (release 1.0)  (release 1.1)
+===============================  ========  =============  =============
+synthesis, scan flops swapped    36,831    36,036         37,187
+SRAMs and tiles                  24        24             24
+design repair                    29,324    977            713
+timing repair                    12,422    10,739         14,172
+hold buffers                     8,343     5,260          5,542
+clock tree                       404       353            345
+port buffers and rebuilt cells   553       260            691
+total                            87,901    53,649         58,674
+===============================  ========  =============  =============
+
+The kinds come from these steps:
+
+- Synthesis and the scan swap give the first row.
+- Design repair is global routing's repair of slew, load and wire length, with
+  its shift-mode pass on the scan enable's tree from 4e80363 on.
+- Timing repair comes from timing-driven placement and setup repair.
+- Hold buffers are added by hold repair after the clock tree and at global
+  routing.
+- The clock tree holds the top's H-tree, register tree and SRAM clock buffers.
 
 At b9b8461 almost all of the design repair came from one step. At global
 routing the layout tool's repair also cured nets into and over the tiles and
@@ -91,12 +102,22 @@ adds a few hundred buffers, and timing-driven placement grows the top's cell
 area by 12.4% in place of 22.3%. The timing repair left is on the band buses
 between the SRAMs and the tiles, which cross up to 236 um in one cycle. The
 top's hold buffers fell with the RVT flops, whose later clock-to-output covers
-more of each hold margin. A tile has 20,299 synthesized cells and 3,958 added
-on 4e80363 (hold 2,081, timing repair 1,056, port buffers and rebuilt cells
-467, clock tree 354), against 6,096 on b9b8461. The b9b8461 column comes from a
-count by instance name on that run's databases (run record Leakage and repair
-buffers) made before the script was written; the script has been run only on
-the layouts of 4e80363.
+more of each hold margin.
+
+Release 1.1 has 5,025 more top cells than release 1.0. Synthesis gives 1,151
+more, timing repair 3,433, hold repair 282 and the port buffers and rebuilt
+cells 431, while design repair adds 264 fewer and the clock tree 8 fewer.
+Between the two the top's RTL changed for the power rework (design review,
+DR-15), and its flow keeps 30 ps of setup slack in the threshold recovery and
+repairs violating nets for up to four rounds after routing (run record Release
+1.1). We have not traced the counts to these changes one by one.
+
+The tile's counts are the same in both releases, since its RTL and flow did
+not change. It has 20,299 synthesized cells and 3,958 added (hold 2,081, timing
+repair 1,056, port buffers and rebuilt cells 467, clock tree 354), 24,257 in
+all, against 6,096 added on b9b8461. The b9b8461 column comes from a count by
+instance name on that run's databases (run record Leakage and repair buffers)
+made before the script was written.
 
 =====  =====================  ========================================================================
 Level  Unit                   Job

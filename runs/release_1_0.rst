@@ -65,7 +65,9 @@ Row                        Figure
 ``qam_tile:mutants:all``   80%, 24 of 30 caught against 85%, after three attempts: the tile
                            bench as an extra bench, a second top bench for every sequence that
                            the top can produce at the tile's ports, and the proofs with more
-                           patience. Survivors 5 and 12 change no port under any input, and 19,
+                           patience. Survivors 5 and 12 changed no port in simulation, and by
+                           reasoning change none under any input (the proofs found a difference
+                           for 5 in their model and stopped undecided for 12). By reasoning 19,
                            20, 23 and 28 show only when the radius inputs change while the tile
                            searches, which the top never does (run record Tile mutant
                            survivors).

@@ -21,7 +21,7 @@ twelve runs:
 - a group's first row starts at column 0 and row 0
 
 ==========  =====================================================  ============================================
-Mutant      Change                                                  Why no port changes
+Mutant      Change                                                  Why no port changes (reasoning)
 ==========  =====================================================  ============================================
 5           beat 7's clock gate on the falling edge                 the register takes the same data half a
                                                                     cycle early and is read on rising edges
@@ -40,6 +40,9 @@ specification, which change the radius inputs while the tile searches, stop
 ``tile_en`` in mid-search or toggle ``scan_en``, made 20 and 23 diverge. Mutants
 5 and 12 never diverged, and 19 and 28 did not diverge in those runs either.
 Given to sign-off as an extra bench, the tile testbench misses the same six.
+The reasons in the table are arguments from the RTL, which these traces
+support. No proof confirms any of them (next section), so that 5 and 12
+change no port under any input is known by reasoning only.
 
 Proofs and patience
 -------------------
@@ -57,6 +60,9 @@ replaced:
 We ran the mutants check once more with ``patience = 10`` in a copy of the
 configuration. The proof commands were the same (20 s of CPU, 8 frames) and so
 were the six verdicts, so patience does not reach these proofs and is not set.
+The mutants check at commit a6acd84 (``signoff run signoff/qam_tile.toml -j 2
+--only mutants``, 490 s) gave the same draw, the same nine survivors of both
+draws and the same proof verdicts.
 
 What the top drives at the tile ports
 -------------------------------------

@@ -119,8 +119,11 @@ Open (each miss with its figure is in `signoff/pending`):
 - The tile's mutant score is 24 of 30 against 26, after three attempts: the
   tile bench as an extra bench (which a release does not count), a second top
   bench that drives every sequence the top can produce at the tile's ports, and
-  longer proofs, which stop at their frame bound either way. Two survivors are
-  equivalent for every input, and four show only when the radius inputs change
+  longer proofs, which stop at their frame bound either way. Two survivors (5
+  and 12) changed no port in 15,000 simulated alignments. That they change none
+  for any input is reasoning only, because sign-off's proof found a difference
+  for 5 in its model and stopped undecided for 12. The other four stopped
+  undecided too, and by reasoning they show only when the radius inputs change
   while the tile searches, which the top never does (run record Tile mutant
   survivors). The draw and the RTL stay as they are, so the tile, and with it
   the top's `levels` check, stay open, and `signoff run --release` fails on
