@@ -277,3 +277,23 @@ found when every figure was redone from the activity of every pin.
        locked benches pass unchanged and bit-exact with the model, and
        ``make clock_gate_check`` compares the gated vector unit with a
        free-running copy in every test of both benches.
+   * - DR-16
+     - low
+     - An abort in the L1 or L0 search of block 1 (``abort_search`` of the
+       second top bench). A tile request raised in the cycle after the abort
+       pulse is still taken by the window fetch, because the tile's reset
+       register falls only at the end of that cycle. The fetch then sends the
+       window, or the final vector, to a tile that is being reset, and reads
+       the pyramid banks for it while the next burst's summer writes the
+       reference pyramid. The run shows 3 such windows and 4 final vectors.
+       The outputs stay correct, but the interface said nothing of these
+       transfers.
+     - The fetch takes each tile's reset register as an input and refuses a
+       tile's request while that register is low. The interface states the
+       outcome in every cycle from the cancel to the first cycle after the
+       release (Tile ports, Cancel and tile reset). The change is made as an
+       ECO on the routed top of release 1.1, with the RTL change as a patch.
+     - ``make fetch_reset_check``: the unit bench of the sequencer and the
+       fetch fails on the frozen RTL with 16 refused requests served and
+       passes on the changed RTL, and the top bench ``fetch_reset_top_tb``
+       passes on both, with every output tile against the model.

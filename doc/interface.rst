@@ -265,6 +265,7 @@ accumulator buffer switch               a merge pass starts in the buffer whose 
 warp and vector store word              the warp waits until the word of every block that it needs is marked valid
 ring write and ``clk`` commit           a write changes only the staged set, and the committed set changes on ``COMMIT`` alone
 transfer against a reset                no handshake completes into logic in reset (see Reset)
+tile request against a cancel           refused from the cancel cycle until the tile's ``rst_n`` rises (see Cancel and tile reset)
 ======================================  =============================================================================
 
 Tile ports
@@ -343,3 +344,29 @@ Radius of the next level  L2 to L1    L1 to L0
 1                         10          10
 0                         11          10
 ========================  ==========  ==========
+
+Cancel and tile reset
+~~~~~~~~~~~~~~~~~~~~~
+
+An abort or a reset of the ``clk`` domain cancels the alignment. Call the cycle
+in which the top's abort pulse is high, or the cycle that ends at E4 of a reset
+(see Reset), the cancel cycle. Each tile's ``rst_n`` comes from a top register,
+which is low from the cycle after the cancel cycle. After an abort it stays low
+for 3 cycles. After a reset it rises at R4. The window fetch takes a tile's
+request only while that tile's ``rst_n`` is high.
+
+================================================  ============================================
+``req_valid`` high in                             Outcome
+================================================  ============================================
+the cancel cycle                                  refused
+any cycle in which the tile's ``rst_n`` is low    refused
+the first cycle after the tile's ``rst_n`` rises  taken and served as any other request
+================================================  ============================================
+
+A refused request gets no window row, patch beat or final vector, and it sets
+no tile's done flag and records no hand-off. A tile in reset raises no request,
+so only a request that the tile raised before its ``rst_n`` fell can be refused.
+The window rows and patch beat on the buses in the cancel cycle are the last of
+the window in service. From the next cycle on, no row, beat or vector reaches
+any tile until a new request is taken, and a final vector that was requested
+before the cancel and has not left the fetch is dropped.
