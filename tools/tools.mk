@@ -12,7 +12,7 @@ space := $(subst ,, )
 # $(call synthesize,LEVEL)
 define synthesize
 	rm -rf $(BUILD)/$(1)/synth && mkdir -p $(BUILD)/$(1)/synth
-	env DESIGN_NAME=$(1) RTL_FILES="$(RTL_$(1))" SDC_FILE=$(SDC_$(1)) SYNTH_SDC="$(wildcard flow/$(1)/synthesis.sdc)" SDC_DIR=$(SIGNOFF_SDC_DIR) \
+	env DESIGN_NAME=$(or $(TOP_$(1)),$(1)) RTL_FILES="$(RTL_$(1))" SDC_FILE=$(SDC_$(1)) SYNTH_SDC="$(wildcard flow/$(or $(TOP_$(1)),$(1))/synthesis.sdc)" SDC_DIR=$(SIGNOFF_SDC_DIR) \
 	  SYNTH_DIR=$(abspath $(BUILD)/$(1)/synth) SYNTH_LIBS="$(SLOW_LIBS)" MACRO_LIBS="$(MACRO_LIBS_$(1))" \
 	  SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS)" SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	  SET_RC_TCL=$(PLATFORM_DIR)/setRC.tcl NUM_CORES=$(NUM_CORES) \
