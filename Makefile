@@ -19,7 +19,7 @@ cpu_count = $(words $(shell seq $(firstword $(subst -, ,$(1))) $(lastword $(subs
 include tools/tools.mk
 include flow/common.mk
 
-.PHONY: all ci mutants pictures tile_bench param_runs reset_x clock_gate_check synth floorplan global_place place abstract-qam_tile lock_design_bench clean FORCE
+.PHONY: all ci mutants pictures fetch_reset_check tile_bench param_runs reset_x clock_gate_check synth floorplan global_place place abstract-qam_tile lock_design_bench clean FORCE
 all: place
 
 # PLATFORM FILES
@@ -65,6 +65,15 @@ define orfs
 	    SDC_FILE=$(abspath $(SDC_$(1))) LEVEL_SDC=$(abspath $(SDC_$(1))) LEVEL_SHIFT_SDC=$(abspath $(SHIFT_SDC_$(1))) VERILOG_FILES=$(abspath $(BUILD)/$(1)/synth.v) \
 	    TILE_VIEWS=$(abspath $(TOP_TILE_VIEWS)) $(PNR_VARS) $(3) || exit 1; \
 	done)
+endef
+
+# $(call orfs_run,LEVEL,SCRIPT,VARIABLES)
+define orfs_run
+	(cd $(BUILD)/$(1) && $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile run RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=eco \
+	    DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/config.mk PROJECT_DIR=$(PROJECT_DIR) WORK_HOME=. \
+	    NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' FLOW_SDC=$(abspath $(SDC_$(1))) \
+	    SDC_FILE=$(abspath $(SDC_$(1))) LEVEL_SDC=$(abspath $(SDC_$(1))) LEVEL_SHIFT_SDC=$(abspath $(SHIFT_SDC_$(1))) \
+	    TILE_VIEWS=$(abspath $(TOP_TILE_VIEWS)) $(PNR_VARS) $(3) > /dev/null || { tail -30 logs/asap7/$(1)/*/eco.log; exit 1; })
 endef
 
 # STAGES OF EACH LEVEL
@@ -181,6 +190,69 @@ $(PLACED_TILE_VIEWS)/qam_tile.lef $(PLACED_TILE_VIEWS)/qam_tile_slow.lib: $(R_qa
 	cp $(R_qam_tile)/3_3_place_gp.odb $(PLACED_TILE_VIEWS)/3_abstract.odb
 	$(call tile_views,placed,3)
 
+# ECO
+# The released top stays as the frozen base, rebuilt by the rules above from rtl/. The change is a patch in
+# eco/ on a copy of the RTL, synthesized as the base was. The cones whose function changed are copied from
+# that netlist into the routed base, and the final steps then run in a flow variant of their own.
+ECO_RTL            = $(BUILD)/eco/rtl
+ECO_PATCH          = eco/rtl.patch
+TOP_qam_top_eco    = qam_top
+RTL_qam_top_eco    = $(call design_files,qam_top_eco)
+SDC_qam_top_eco    = $(SDC_qam_top)
+MACRO_LIBS_qam_top_eco = $(MACRO_LIBS_qam_top)
+BLACKBOXES_qam_top_eco = $(BLACKBOXES_qam_top)
+R_qam_top_eco      = $(BUILD)/qam_top/results/asap7/qam_top/eco
+ECO_SIGNOFF_BASE   = $(BUILD)/signoff/qam_top.eco_base
+ECO_LEFS           = $(CELL_LEFS) $(SRAM_LEFS) $(TILE_VIEWS)/qam_tile.lef
+ECO_LIBS           = $(SLOW_LIBS)
+
+$(BUILD)/eco/rtl.sig: FORCE
+	$(call signature,$(wildcard rtl/*.sv) $(ECO_PATCH),)
+$(ECO_RTL)/.patched: $(BUILD)/eco/rtl.sig
+	rm -rf $(ECO_RTL) && mkdir -p $(ECO_RTL)
+	cp rtl/*.sv $(ECO_RTL)/
+	patch -s -d $(BUILD)/eco -p1 < $(ECO_PATCH)
+	touch $@
+eco_rtl: $(ECO_RTL)/.patched
+
+$(BUILD)/qam_top_eco/synth.sig: FORCE $(ECO_RTL)/.patched $(SYNTH_DEPS_qam_top)
+	$(call signature,$(RTL_qam_top_eco) $(SDC_qam_top) flow/qam_top/synthesis.sdc tools/synth.tcl flow/common.mk $(MACRO_LIBS_qam_top),$(RTL_qam_top_eco) $(FLOW_DONT_USE))
+$(BUILD)/qam_top_eco/synth.v: $(BUILD)/qam_top_eco/synth.sig
+	$(call synthesize,qam_top_eco)
+	cp $(BUILD)/qam_top_eco/synth/synth.v $@
+synth-qam_top_eco: $(BUILD)/qam_top_eco/synth.v
+
+# Sign-off's extraction of the base, which the ECO reads for its slack before the edits
+$(ECO_SIGNOFF_BASE)/parasitics/SS.spef: $(R_qam_top)/6_final.gds
+	$(PIN) signoff run signoff/qam_top.toml -j $(NUM_CORES) --only parasitics --out $(ECO_SIGNOFF_BASE)
+
+$(BUILD)/qam_top_eco/patch.tcl: $(BUILD)/qam_top/synth.v $(BUILD)/qam_top_eco/synth.v $(R_qam_top)/6_final.gds scripts/eco_patch.py
+	$(PIN) python3 scripts/eco_patch.py --old $(BUILD)/qam_top/synth.v --new $(BUILD)/qam_top_eco/synth.v \
+	  --routed $(R_qam_top)/6_final.v --lef $(ECO_LEFS) --liberty $(ECO_LIBS) --out $@.new > $(BUILD)/qam_top_eco/patch.log
+	grep -v "^changed endpoint\|^copied" $(BUILD)/qam_top_eco/patch.log
+	mv $@.new $@
+
+$(BUILD)/qam_top_eco/eco.sig: FORCE $(BUILD)/qam_top_eco/patch.tcl $(ECO_SIGNOFF_BASE)/parasitics/SS.spef
+	$(call signature,$(BUILD)/qam_top_eco/patch.tcl $(R_qam_top)/6_final.odb flow/eco_top.tcl flow/route_again.tcl flow/qam_top/route.mk,)
+$(R_qam_top_eco)/6_1_fill.odb: $(BUILD)/qam_top_eco/eco.sig
+	rm -rf $(R_qam_top_eco) && mkdir -p $(R_qam_top_eco)
+	cp $(R_qam_top)/5_route.sdc $(R_qam_top)/6_1_fill.sdc $(R_qam_top_eco)/
+	$(call orfs_run,qam_top,$(PROJECT_DIR)/flow/eco_top.tcl,FLOW_VARIANT=eco ECO_BASE_ODB=../base/6_final.odb \
+	  ECO_BASE_SDC=../base/6_final.sdc ECO_PATCH=$(abspath $(BUILD)/qam_top_eco/patch.tcl) \
+	  ECO_SPEF_DIR=$(abspath $(ECO_SIGNOFF_BASE))/parasitics ECO_REPORT=$(abspath $(BUILD)/qam_top_eco/eco_report.txt) \
+	  ECO_TIMING_BEFORE=$(abspath $(BUILD)/qam_top_eco/paths_before.txt))
+	@test -f $@ || { echo "the ECO stopped: $(BUILD)/qam_top/logs/asap7/qam_top/eco/eco.log"; exit 1; }
+$(R_qam_top_eco)/6_final.gds: $(R_qam_top_eco)/6_1_fill.odb
+	$(call orfs,qam_top,6_final.sdc 6_report gds,FLOW_VARIANT=eco $(FINAL_VARS_qam_top))
+eco-qam_top: $(R_qam_top_eco)/6_final.gds
+.PHONY: eco_rtl synth-qam_top_eco eco-qam_top
+
+# The delivered top is the ECO's, and the own checks, views and pictures read it.
+TOP_CONFIG     = qam_top_eco
+R_TOP          = $(R_qam_top_eco)
+FINAL_qam_tile = $(R_qam_tile)
+FINAL_qam_top  = $(R_TOP)
+
 synth: $(foreach level,$(LEVELS),synth-$(level))
 floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
 global_place: $(foreach level,$(LEVELS),global_place-$(level))
@@ -189,7 +261,7 @@ place: $(foreach level,$(LEVELS),place-$(level))
 # CHECKS
 # The top's mutant draw is the longest job in CI, so it gets ten cores and the tile's draw two. Sign-off's
 # other checks before layout, the layout check and, in CI, the flow share the last three.
-MUTANT_CPUS_qam_top  ?= 0-9
+MUTANT_CPUS_qam_top_eco ?= 0-9
 MUTANT_CPUS_qam_tile ?= 10-11
 CHECK_CPUS           ?= 12-14
 CHECK_PIN             = $(call pin,$(CHECK_CPUS))
@@ -203,6 +275,9 @@ early-qam_tile: $(R_qam_tile)/3_3_place_gp.odb
 early-qam_top: synth-qam_top $(TOP_TILE_VIEWS)/qam_tile_slow.lib
 	$(CHECK_PIN) signoff run signoff/qam_top.toml -j $(CHECK_THREADS) -D tile_views=$(TOP_TILE_VIEWS) \
 	  --early $(BUILD)/qam_top/synth.v --out $(BUILD)/signoff/qam_top.early
+early-qam_top_eco: synth-qam_top_eco $(TOP_TILE_VIEWS)/qam_tile_slow.lib
+	$(CHECK_PIN) signoff run signoff/qam_top_eco.toml -j $(CHECK_THREADS) -D tile_views=$(TOP_TILE_VIEWS) \
+	  --early $(BUILD)/qam_top_eco/synth.v --out $(BUILD)/signoff/qam_top_eco.early
 
 # LAYOUT CHECK
 # The tile is checked at global placement and the top after detailed placement, since the global placement
@@ -223,17 +298,20 @@ layout_check-qam_tile: $(R_qam_tile)/3_3_place_gp.odb
 layout_check-qam_top: $(R_qam_top)/3_place.odb
 	$(call layout_check,qam_top,$(R_qam_top)/3_place.def)
 $(LAYOUT_CHECKS_FINAL): layout_check_final-%:
-	$(call layout_check,$*,$(R_$*)/6_final.def,STAGE=final)
+	$(call layout_check,$*,$(FINAL_$*)/6_final.def,STAGE=final)
 
 # Each case edits the top's placed layout, and the check must fail on it with the line that the case expects.
 layout_check_cases: $(R_qam_top)/3_place.odb
 	LEVEL=qam_top DEF=$(R_qam_top)/3_place.def TECH_LEF=$(TECH_LEF) CELL_LEFS="$(LAYOUT_LEFS_qam_top)" \
 	  $(CHECK_PIN) scripts/layout_check_cases.sh $(BUILD)/layout_check_cases $(LAYOUT_CASES)
 
-LOCK_DESIGN_BENCH = $(foreach level,$(LEVELS),lock_design_bench-$(level))
-MUTANTS           = $(foreach level,$(LEVELS),mutants-$(level))
+# The top is checked in its ECO's configuration, on the changed RTL.
+CHECKED_CONFIGS   = qam_tile $(TOP_CONFIG)
+LOCK_DESIGN_BENCH = $(foreach config,$(CHECKED_CONFIGS),lock_design_bench-$(config))
+MUTANTS           = $(foreach config,$(CHECKED_CONFIGS),mutants-$(config))
 .PHONY: $(LOCK_DESIGN_BENCH) $(MUTANTS)
 lock_design_bench: $(LOCK_DESIGN_BENCH)
+$(LOCK_DESIGN_BENCH) $(MUTANTS): $(ECO_RTL)/.patched
 $(LOCK_DESIGN_BENCH): lock_design_bench-%:
 	$(CHECK_PIN) signoff run signoff/$*.toml -j $(CHECK_THREADS) --only lock,design,bench,coverage \
 	  --out $(BUILD)/signoff/$*.ldb
@@ -243,14 +321,15 @@ $(MUTANTS): mutants-%:
 	  --out $(BUILD)/signoff/$*.mutants
 
 # CI
-# Sign-off's source checks and coverage on both levels, the mutant draws, the tile through global placement
+# Sign-off's source checks and coverage on the tile and the ECO's top, the mutant draws, the tile through global placement
 # with its checks, equivalence of that netlist with the RTL, sign-off's early run on both levels, the top
-# through detailed placement on the placed tile's views, the layout check of both levels with its cases, and the
-# clock gate check.
+# through detailed placement on the placed tile's views, the layout check of both levels with its cases, the
+# clock gate check and the fetch's refusal test on the frozen and the changed RTL.
 # The jobs run side by side, and a failing job stops only the jobs that need its output, so that one run
 # shows every failure. The list at the end counts a job that could not run as failed.
 CI_JOBS = tools_check $(LOCK_DESIGN_BENCH) $(MUTANTS) global_place-qam_tile equivalence-qam_tile \
-	  layout_check-qam_tile early-qam_tile early-qam_top layout_check-qam_top layout_check_cases clock_gate_check
+	  layout_check-qam_tile early-qam_tile early-qam_top early-qam_top_eco layout_check-qam_top layout_check_cases \
+	  clock_gate_check fetch_reset_check
 CI_DONE = $(addprefix $(BUILD)/ci/,$(CI_JOBS))
 ci:
 	rm -rf $(BUILD)/ci && mkdir -p $(BUILD)/ci
@@ -269,11 +348,14 @@ tile_bench:
 	OUT=$(BUILD)/tile_bench scripts/tile_bench.sh
 param_runs:
 	OUT=$(BUILD)/param_runs scripts/param_runs.sh
-reset_x:
-	scripts/reset_x.sh . $(BUILD)/reset_x
+reset_x: $(ECO_RTL)/.patched
+	DESIGN=$(TOP_CONFIG) scripts/reset_x.sh . $(BUILD)/reset_x
+# The fetch's unit bench must fail on the frozen RTL and pass on the changed one.
+fetch_reset_check: $(ECO_RTL)/.patched
+	$(CHECK_PIN) scripts/fetch_reset_check.sh $(BUILD)/fetch_reset_check
 # Each test of both benches with a shadow of the vector unit on the free-running clock beside the gated one
-clock_gate_check:
-	$(PIN) scripts/clock_gate_check.sh $(BUILD)/clock_gate_check
+clock_gate_check: $(ECO_RTL)/.patched
+	DESIGN=$(TOP_CONFIG) $(PIN) scripts/clock_gate_check.sh $(BUILD)/clock_gate_check
 
 # OWN LAYOUT CHECKS
 # Scan shift through every chain of the final netlists, SLVT share, floorplan figures, the bump plan that
@@ -283,19 +365,19 @@ TOP_LEFS = $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/
 scan_shift-qam_tile:
 	$(PIN) scripts/scan_shift.sh qam_tile $(BUILD)/scan_shift/qam_tile $(R_qam_tile)/6_final.v
 scan_shift-qam_top:
-	$(PIN) scripts/scan_shift.sh qam_top $(BUILD)/scan_shift/qam_top $(R_qam_top)/6_final.v $(R_qam_tile)/6_final.v
+	$(PIN) scripts/scan_shift.sh qam_top $(BUILD)/scan_shift/qam_top $(R_TOP)/6_final.v $(R_qam_tile)/6_final.v
 vt_share:
-	python3 scripts/vt_share.py $(R_qam_tile)/6_final.def $(R_qam_top)/6_final.def
+	python3 scripts/vt_share.py $(R_qam_tile)/6_final.def $(R_TOP)/6_final.def
 # The cells of each routed level by the step that added them (a report, which judges nothing)
 cell_kinds:
 	python3 scripts/cell_kinds.py $(R_qam_tile)/6_final.def $(R_qam_top)/6_final.def
 # The top's nets with the longest wire over the tiles, with their worst slew and load at SS (a report, which judges
 # nothing, since no crosstalk is analysed)
 nets_over_tiles:
-	NETS="$$(python3 scripts/nets_over_tiles.py --def $(R_qam_top)/6_final.def --lef $(TILE_VIEWS)/qam_tile.lef \
+	NETS="$$(python3 scripts/nets_over_tiles.py --def $(R_TOP)/6_final.def --lef $(TILE_VIEWS)/qam_tile.lef \
 	  --count 20 | tee $(BUILD)/nets_over_tiles.txt | awk 'NR > 2 { print $$1 }' | tr '\n' ' ')" \
 	  LIBERTY="$(call corner_libs,SS) $(SRAM_LIBS) $(TILE_VIEWS)/qam_tile_slow.lib" \
-	  NETLIST=$(SIGNOFF_OUT)/qam_top/layout/final.v SPEF=$(SIGNOFF_OUT)/qam_top/parasitics/SS.spef \
+	  NETLIST=$(SIGNOFF_OUT)/$(TOP_CONFIG)/layout/final.v SPEF=$(SIGNOFF_OUT)/$(TOP_CONFIG)/parasitics/SS.spef \
 	  SDC=constraints/qam_top_func.sdc $(PIN) $(TIMING_TOOL) -no_init -exit scripts/nets_over_tiles.tcl \
 	  | grep -v -e '^\[' -e '^read' -e '^generated-by' | tee -a $(BUILD)/nets_over_tiles.txt
 floorplan_figures-qam_tile:
@@ -305,17 +387,17 @@ floorplan_figures-qam_top:
 	LEVEL=qam_top DEF=$(R_qam_top)/6_final.def TECH_LEF=$(TECH_LEF) CELL_LEFS="$(TOP_LEFS)" \
 	  openroad -no_init -no_splash -exit scripts/floorplan_figures.tcl
 bumps:
-	python3 scripts/bump_plan.py $(R_qam_top)/6_final.def signoff/qam_top.bumps.toml
+	python3 scripts/bump_plan.py $(R_TOP)/6_final.def signoff/qam_top.bumps.toml
 ir_scaled:
-	python3 scripts/ir_scaled.py $(SIGNOFF_OUT)/qam_tile/report.json $(SIGNOFF_OUT)/qam_top/report.json
+	python3 scripts/ir_scaled.py $(SIGNOFF_OUT)/qam_tile/report.json $(SIGNOFF_OUT)/$(TOP_CONFIG)/report.json
 
 # FLAT TIMING
 # Both levels' netlists and sign-off's parasitics, each tile copy by its own path, at SS and FF in both
 # modes, with the clock insertion and skew over every flop and SRAM of both levels.
 SIGNOFF_OUT = $(BUILD)/signoff
-flat_timing = CORNER=$(1) MODE=$(2) TOP_NETLIST=$(SIGNOFF_OUT)/qam_top/layout/final.v \
+flat_timing = CORNER=$(1) MODE=$(2) TOP_NETLIST=$(SIGNOFF_OUT)/$(TOP_CONFIG)/layout/final.v \
 	  TILE_NETLIST=$(SIGNOFF_OUT)/qam_tile/layout/final.v \
-	  TOP_SPEF=$(SIGNOFF_OUT)/qam_top/parasitics/$(shell echo $(1) | tr a-z A-Z).spef \
+	  TOP_SPEF=$(SIGNOFF_OUT)/$(TOP_CONFIG)/parasitics/$(shell echo $(1) | tr a-z A-Z).spef \
 	  TILE_SPEF=$(SIGNOFF_OUT)/qam_tile/parasitics/$(shell echo $(1) | tr a-z A-Z).spef \
 	  $(PIN) $(TIMING_TOOL) -no_init -exit scripts/flat_timing.tcl > $(BUILD)/flat_timing/$(1)_$(2).log 2>&1; \
 	  status=$$?; grep -E "^(FAIL|FLAT TIMING|setup|hold|insertion|skew)" $(BUILD)/flat_timing/$(1)_$(2).log; exit $$status
@@ -332,17 +414,34 @@ flat_timing-%:
 
 TIMING_TOOL ?= sta
 
+# ECO SLACK
+# Setup at SS and hold at FF in both modes, at the changed registers and through every net that the ECO made,
+# tapped or left, on the base and on the ECO, each with its own sign-off extraction (a report, which judges
+# nothing). The base's extraction is the one that the ECO read.
+eco_slack_run = NETLIST=$(2)/layout/final.v SPEF=$(2)/parasitics/$$(echo $(3) | tr a-z A-Z).spef \
+	  TILE_LIB=$(TILE_VIEWS)/qam_tile_$$(if [ $(3) = ss ]; then echo slow; else echo fast; fi).lib PATCH=$(BUILD)/qam_top_eco/patch.tcl \
+	  REPORT=$(BUILD)/qam_top_eco/eco_report.txt CORNER=$(3) MODE=$(4) LABEL=$(1) TIMER_SETTINGS=tools/timer_settings.tcl \
+	  FLOW_HOME=$(FLOW_HOME) $(PIN) $(TIMING_TOOL) -no_init -exit scripts/eco_slack.tcl > $(BUILD)/eco_slack/$(1)_$(3)_$(4).log 2>&1; \
+	  grep "^ECO SLACK" $(BUILD)/eco_slack/$(1)_$(3)_$(4).log || { tail -5 $(BUILD)/eco_slack/$(1)_$(3)_$(4).log; exit 1; }
+.PHONY: eco_slack
+eco_slack:
+	rm -rf $(BUILD)/eco_slack && mkdir -p $(BUILD)/eco_slack
+	for mode in func shift; do for corner in ss ff; do \
+	  $(call eco_slack_run,base,$(ECO_SIGNOFF_BASE),$$corner,$$mode) || exit 1; \
+	  $(call eco_slack_run,eco,$(SIGNOFF_OUT)/$(TOP_CONFIG),$$corner,$$mode) || exit 1; \
+	done; done
+
 # POWER
 # The workload's three windows simulated on both levels' final netlists, every pin's activity read into the timer
 # with sign-off's parasitics, at SS and TT, with the SRAMs by the specification's rule.
 .PHONY: power
 power:
 	SIM_BUILD="$(SIM_BUILD)" FLOW_HOME=$(FLOW_HOME) $(PIN) scripts/power_activity.sh $(BUILD)/power/activity \
-	  $(SIGNOFF_OUT)/qam_top/layout/final.v $(SIGNOFF_OUT)/qam_tile/layout/final.v
+	  $(SIGNOFF_OUT)/$(TOP_CONFIG)/layout/final.v $(SIGNOFF_OUT)/qam_tile/layout/final.v
 	FLOW_HOME=$(FLOW_HOME) $(PIN) python3 scripts/power_estimate.py --activity $(BUILD)/power/activity \
 	  --scope power_top/u_bench/dut --top-sdc constraints/qam_top_func.sdc \
-	  --top-netlist $(SIGNOFF_OUT)/qam_top/layout/final.v --tile-netlist $(SIGNOFF_OUT)/qam_tile/layout/final.v \
-	  --top-spef $(SIGNOFF_OUT)/qam_top/parasitics/TT.spef --tile-spef $(SIGNOFF_OUT)/qam_tile/parasitics/TT.spef \
+	  --top-netlist $(SIGNOFF_OUT)/$(TOP_CONFIG)/layout/final.v --tile-netlist $(SIGNOFF_OUT)/qam_tile/layout/final.v \
+	  --top-spef $(SIGNOFF_OUT)/$(TOP_CONFIG)/parasitics/TT.spef --tile-spef $(SIGNOFF_OUT)/qam_tile/parasitics/TT.spef \
 	  --instances full:u_tile_0:tt full:top:tt merge:top:ss idle:top:ss \
 	  --tool "$(TIMING_TOOL)" --out $(BUILD)/power/final
 
@@ -356,9 +455,9 @@ power_trace:
 	@test -n "$(RELEASE_ACTIVITY)" || { echo "POWER TRACE FAIL: set RELEASE_ACTIVITY to the release estimate's full.act"; exit 1; }
 	FLOW_HOME=$(FLOW_HOME) $(PIN) python3 scripts/power_trace.py --release-activity $(RELEASE_ACTIVITY) \
 	  --saif $(POWER_SAIF) --scope power_top/u_bench/dut --top-sdc constraints/qam_top_func.sdc \
-	  --top-netlist $(SIGNOFF_OUT)/qam_top/layout/final.v --tile-netlist $(SIGNOFF_OUT)/qam_tile/layout/final.v \
-	  --top-spef $(SIGNOFF_OUT)/qam_top/parasitics/TT.spef --tile-spef $(SIGNOFF_OUT)/qam_tile/parasitics/TT.spef \
-	  --signoff-tile $(SIGNOFF_OUT)/qam_tile/power/instances.tsv --signoff-top $(SIGNOFF_OUT)/qam_top/power/instances.tsv \
+	  --top-netlist $(SIGNOFF_OUT)/$(TOP_CONFIG)/layout/final.v --tile-netlist $(SIGNOFF_OUT)/qam_tile/layout/final.v \
+	  --top-spef $(SIGNOFF_OUT)/$(TOP_CONFIG)/parasitics/TT.spef --tile-spef $(SIGNOFF_OUT)/qam_tile/parasitics/TT.spef \
+	  --signoff-tile $(SIGNOFF_OUT)/qam_tile/power/instances.tsv --signoff-top $(SIGNOFF_OUT)/$(TOP_CONFIG)/power/instances.tsv \
 	  $(if $(POWER_TABLES),--power-tables $(POWER_TABLES)) --tool "$(TIMING_TOOL)" --out $(BUILD)/power/trace
 
 # VIEWS
@@ -372,7 +471,7 @@ view_files = $(1).gds $(1).lef $(1).v $(1)_pg.v \
 
 # $(call view_session,LEVEL,MODE,MACRO LIBERTY,VARIABLES)
 define view_session
-	$(4) LEVEL=$(1) MODE=$(2) DATABASE=$(R_$(1))/6_final.odb SPEF=$(R_$(1))/6_final.spef \
+	$(4) LEVEL=$(1) MODE=$(2) DATABASE=$(FINAL_$(1))/6_final.odb SPEF=$(FINAL_$(1))/6_final.spef \
 	  LIBERTY="$(call corner_libs,SS) $(3)" SDC=constraints/$(1)_$(2).sdc OUT=$(VIEWS)/$(1) \
 	  $(PIN) $(TIMING_TOOL) -no_init -exit scripts/views.tcl > $(VIEWS)/logs/$(1)_$(2).log 2>&1 \
 	  || { tail -20 $(VIEWS)/logs/$(1)_$(2).log; exit 1; }
@@ -389,8 +488,8 @@ SHIFT_ABSTRACT_VARS_qam_top = ADDITIONAL_LIBS="$(SRAM_LIBS) $(abspath $(VIEWS))/
 define shift_liberty
 	rm -rf $(call shift_results,$(1)) && mkdir -p $(call shift_results,$(1))
 	grep -v '^set_driving_cell' $(VIEWS)/$(1)/$(1)_shift.sdc > $(call shift_results,$(1))/6_abstract.sdc
-	cp $(R_$(1))/6_final.odb $(call shift_results,$(1))/6_abstract.odb
-	cp $(R_$(1))/6_final.spef $(call shift_results,$(1))/6_abstract.spef
+	cp $(FINAL_$(1))/6_final.odb $(call shift_results,$(1))/6_abstract.odb
+	cp $(FINAL_$(1))/6_final.spef $(call shift_results,$(1))/6_abstract.spef
 	for corner in WC:ss TC:tt BC:ff; do \
 	  set -- $$(echo $$corner | tr : ' '); \
 	  $(call orfs,$(1),generate_abstract,FLOW_VARIANT=shift ABSTRACT_SOURCE=6_abstract CORNERS= CORNER=$$1 $(SHIFT_ABSTRACT_VARS_$(1))) && \
@@ -401,8 +500,8 @@ endef
 
 # $(call level_views,LEVEL,MACRO LIBERTY,SHIFT MACRO LIBERTY)
 define level_views
-	cp $(R_$(1))/6_final.gds $(VIEWS)/$(1)/$(1).gds
-	for corner in ss tt ff; do cp $(R_$(1))/6_final.spef $(VIEWS)/$(1)/$(1)_$$corner.spef || exit 1; done
+	cp $(FINAL_$(1))/6_final.gds $(VIEWS)/$(1)/$(1).gds
+	for corner in ss tt ff; do cp $(FINAL_$(1))/6_final.spef $(VIEWS)/$(1)/$(1)_$$corner.spef || exit 1; done
 	$(call view_session,$(1),func,$(2),NETLISTS=1)
 	$(call view_session,$(1),shift,$(3),)
 	$(call shift_liberty,$(1))
@@ -420,22 +519,22 @@ $(VIEWS)/qam_tile/SHA256SUMS: $(R_qam_tile)/6_final.gds $(TILE_VIEWS)/qam_tile.l
 
 # The flow's abstract step reads the SRAMs' and the tile's Liberty from ADDITIONAL_LIBS, which names the tile's
 # slow view, so each corner's run is given its own list. The top's shift views are written on the tile's.
-$(VIEWS)/qam_top/SHA256SUMS: $(R_qam_top)/6_final.gds $(TILE_VIEWS)/qam_tile_slow.lib $(VIEWS)/qam_tile/SHA256SUMS \
+$(VIEWS)/qam_top/SHA256SUMS: $(R_TOP)/6_final.gds $(TILE_VIEWS)/qam_tile_slow.lib $(VIEWS)/qam_tile/SHA256SUMS \
 		scripts/views.tcl constraints/qam_top_func.sdc constraints/qam_top_shift.sdc
-	@test -f $(R_qam_top)/6_final.spef || { echo "no parasitics from the top's final step: $(R_qam_top)/6_final.spef" \
-	  "(touch $(BUILD)/qam_top/final.sig to run that step again)"; exit 1; }
+	@test -f $(R_TOP)/6_final.spef || { echo "no parasitics from the top's final step: $(R_TOP)/6_final.spef" \
+	  "(remove $(R_TOP)/6_final.gds to run that step again)"; exit 1; }
 	rm -rf $(VIEWS)/qam_top && mkdir -p $(VIEWS)/qam_top $(VIEWS)/logs
-	grep -v '^set_driving_cell' $(R_qam_top)/6_final.sdc > $(R_qam_top)/6_abstract.sdc
-	cp $(R_qam_top)/6_final.odb $(R_qam_top)/6_abstract.odb
-	cp $(R_qam_top)/6_final.spef $(R_qam_top)/6_abstract.spef
+	grep -v '^set_driving_cell' $(R_TOP)/6_final.sdc > $(R_TOP)/6_abstract.sdc
+	cp $(R_TOP)/6_final.odb $(R_TOP)/6_abstract.odb
+	cp $(R_TOP)/6_final.spef $(R_TOP)/6_abstract.spef
 	for corner in WC:ss:slow TC:tt:typ BC:ff:fast; do \
 	  set -- $$(echo $$corner | tr : ' '); \
-	  $(call orfs,qam_top,generate_abstract,ABSTRACT_SOURCE=6_abstract CORNERS= CORNER=$$1 \
+	  $(call orfs,qam_top,generate_abstract,FLOW_VARIANT=eco ABSTRACT_SOURCE=6_abstract CORNERS= CORNER=$$1 \
 	    ADDITIONAL_LIBS="$(SRAM_LIBS) $(abspath $(TILE_VIEWS))/qam_tile_$$3.lib") && \
-	  mv $(R_qam_top)/qam_top_typ.lib $(VIEWS)/qam_top/qam_top_$$2.lib && \
-	  cp $(BUILD)/qam_top/logs/asap7/qam_top/base/generate_abstract.log $(VIEWS)/logs/qam_top_abstract_$$2.log || exit 1; \
+	  mv $(R_TOP)/qam_top_typ.lib $(VIEWS)/qam_top/qam_top_$$2.lib && \
+	  cp $(BUILD)/qam_top/logs/asap7/qam_top/eco/generate_abstract.log $(VIEWS)/logs/qam_top_abstract_$$2.log || exit 1; \
 	done
-	mv $(R_qam_top)/qam_top.lef $(VIEWS)/qam_top/
+	mv $(R_TOP)/qam_top.lef $(VIEWS)/qam_top/
 	$(call level_views,qam_top,$(SRAM_LIBS) $(TILE_VIEWS)/qam_tile_slow.lib,$(SRAM_LIBS) $(VIEWS)/qam_tile/qam_tile_shift_ss.lib)
 
 .PHONY: views views-qam_tile views-qam_top
@@ -485,7 +584,7 @@ views_check-%:
 # when one before it fails, so that one run shows every miss. The scan shift simulations read only the flow's
 # netlists, so they run beside the sign-off runs on cores of their own. The views check compares with the flat
 # timing, so it comes after it.
-LATE_CHECKS = reset_x clock_gate_check flat_timing power ir_scaled vt_share floorplan_figures-qam_tile \
+LATE_CHECKS = reset_x clock_gate_check fetch_reset_check eco_slack flat_timing power ir_scaled vt_share floorplan_figures-qam_tile \
 	      floorplan_figures-qam_top $(LAYOUT_CHECKS_FINAL) views_check
 OWN_CHECKS  = scan_shift-qam_tile scan_shift-qam_top $(LATE_CHECKS)
 SCAN_SHIFT_CPUS ?= 12-14
@@ -493,17 +592,17 @@ SCAN_SHIFT_CPUS ?= 12-14
 # The sign-off runs sit on a line without a recursive make, so that make -n only prints them. After a change
 # that moves the recorded figures, SIGNOFF_ARGS=--record writes them to runs/signoff.csv.
 SIGNOFF_ARGS ?=
-signoff: final-qam_top
+signoff: final-qam_top eco-qam_top
 	mkdir -p $(BUILD)/signoff
 	( status=0; \
 	  $(call pin,$(SCAN_SHIFT_CPUS)) scripts/scan_shift.sh qam_tile $(BUILD)/scan_shift/qam_tile $(R_qam_tile)/6_final.v \
 	    || status=1; \
-	  $(call pin,$(SCAN_SHIFT_CPUS)) scripts/scan_shift.sh qam_top $(BUILD)/scan_shift/qam_top $(R_qam_top)/6_final.v \
+	  $(call pin,$(SCAN_SHIFT_CPUS)) scripts/scan_shift.sh qam_top $(BUILD)/scan_shift/qam_top $(R_TOP)/6_final.v \
 	    $(R_qam_tile)/6_final.v || status=1; \
 	  echo $$status > $(BUILD)/signoff/scan_shift_status ) > $(BUILD)/signoff/scan_shift.log 2>&1 & \
 	status=0; \
 	signoff run signoff/qam_tile.toml -j 4 $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/qam_top.toml -j 4 $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/$(TOP_CONFIG).toml -j 4 $(SIGNOFF_ARGS) || status=1; \
 	echo $$status > $(BUILD)/signoff/runs_status; \
 	wait
 	grep -E "^(Chain|SCAN_SHIFT|FAIL)" $(BUILD)/signoff/scan_shift.log || true
@@ -515,10 +614,14 @@ own_checks: $(OWN_CHECKS)
 # The committed pictures in doc/images are made by this target from the routed DEFs.
 picture = QT_QPA_PLATFORM=offscreen DEF=$(2) OUT=$(3) WIDTH=$(4) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS) $(5)" \
 	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl
-pictures: $(R_qam_tile)/6_final.gds $(R_qam_top)/6_final.gds
+# The ECO's cells are drawn in the window around the window fetch, with the wires left out.
+eco_picture = QT_QPA_PLATFORM=offscreen DEF=$(1) OUT=$(2) WIDTH=$(3) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS) $(4)" \
+	  HIGHLIGHT='eco_*' WIRES=0 AREA="140 60 250 210" openroad -gui -no_init -no_splash scripts/layout_picture.tcl
+pictures: $(R_qam_tile)/6_final.gds $(R_TOP)/6_final.gds
 	mkdir -p doc/images
 	$(call picture,qam_tile,$(R_qam_tile)/6_final.def,doc/images/qam_tile_layout.png,480,)
-	$(call picture,qam_top,$(R_qam_top)/6_final.def,doc/images/qam_top_layout.png,720,$(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(TILE_VIEWS)/qam_tile.lef)
+	$(call picture,qam_top,$(R_TOP)/6_final.def,doc/images/qam_top_layout.png,720,$(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(TILE_VIEWS)/qam_tile.lef)
+	echo exit | $(call eco_picture,$(R_TOP)/6_final.def,doc/images/qam_top_eco_cells.png,600,$(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(TILE_VIEWS)/qam_tile.lef)
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))

@@ -13,7 +13,7 @@ fail() {
 
 # FILE LISTS
 # The design, its cell and macro models and the shadow check, then each bench.
-python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$root/designs/qam_top.json" \
+python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$root/designs/${DESIGN:-qam_top}.json" \
   | sed "s|^|$root/|" > "$out/design.f"
 ls "$root"/rtl/models/*.sv "$root"/tb/cells/*.sv >> "$out/design.f"
 echo "$root/tests/clock_gates/vector_gate_check.sv" >> "$out/design.f"
@@ -26,7 +26,7 @@ done < "$out/qam_sequences_tb.f"
 # RUNS
 # Every test of both benches, four at a time.
 tests=$(python3 -c 'import json, sys; print(" ".join(a.split("=")[1] for a in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
-  "$root/designs/qam_top.json")
+  "$root/designs/${DESIGN:-qam_top}.json")
 runs=""
 for test in $tests; do
   runs="$runs qam_tb:$test"

@@ -8,7 +8,7 @@ mkdir -p "$out"
 
 # FILE LIST
 # The design's own files, the simulation models of its macros and cells, then the bench.
-description="$design_root/designs/qam_top.json"
+description="$design_root/designs/${DESIGN:-qam_top}.json"
 if [ ! -f "$description" ]; then
   echo "RESET_X FAIL: $description is missing"
   exit 1
