@@ -695,15 +695,31 @@ most of the leakage, 1.24 of the 2.86 mW of idle at SS, so the tile's recovery
 spends slack down to 20 ps, and its routed slack before recovery (29.8 ps)
 leaves no room for more. The top's own leakage is 0.15 mW, and a margin of 30 ps
 there cost no measurable power (35.40 against 35.39 mW at full load), so the
-top keeps 30 ps. Sign-off reads the window buses into the tiles about 18 ps
-worse than the flow, and these set the top's worst setup path whichever margin
-is chosen (run record Power from every pin).
+top keeps 30 ps. The window buses into the tiles set the top's worst setup
+path whichever margin is chosen, and sign-off reads them worse than the flow
+does (see Timing budgets).
 
 Timing budgets
 --------------
 
 Setup is closed at SS with 30 ps uncertainty and a 5% derate on every path, and
-hold at FF and SS with 8 ps. Every port is registered at its pin. Port budgets
+hold at FF and SS with 8 ps.
+
+The flow reads the top's worst setup path, the window bus from
+``u_window_fetch.win0_data[20]`` into ``u_tile_3``, at +45.0 ps and sign-off at
++16.5 ps, a difference of 28.5 ps (earlier notes gave about 18 ps, which compared
+the flow's worst path, in the warp, with sign-off's). Derates, uncertainty, the
+tile's timing view and the clock model are the same on both sides, and the two
+timers agree to 0.7 ps on the same parasitics. The whole difference is in the
+extraction. Sign-off's keeps each straight piece of wire as one resistor and
+puts its coupling capacitance on one end node, where the flow's splits every
+wire into resistors of at most 50 ohm and spreads the capacitance along them.
+Long single-layer runs such as this bus and the clock trunk are therefore 20 to
+35% slower in sign-off, while most other paths read better there (a median of
+14 ps over 2,813 endpoints). The layout tool reads +17.2 ps on this path from
+sign-off's extraction, so the ECO judges its timing on sign-off's extraction of
+the base and of the changed layout (run record Window bus slack, flow against
+sign-off). Every port is registered at its pin. Port budgets
 count from the mean clock arrival at the port registers, which is an assumption
 about the DMA and the denoiser that chip integration must keep (Edgestack-QAM
 integration notes, section Port timing).
