@@ -193,12 +193,13 @@ foreach cell $eco_cells {
   lappend added $inst
 }
 set touched_nets {}
-set added_names [lmap inst $added {$inst getName}]
+set tapped_nets {}
 foreach connection $eco_connections {
   set inst [$block findInst [lindex $connection 0]]
   set net [reference_net [lrange $connection 2 end] $target([lindex $connection 0])]
   [$inst findITerm [lindex $connection 1]] connect $net
   lappend touched_nets $net
+  if {[lindex $connection 2] ne "new"} { lappend tapped_nets $net }
 }
 foreach inst $added {
   foreach iterm [$inst getITerms] {
@@ -215,6 +216,7 @@ foreach endpoint $eco_endpoints {
   set old [$iterm getNet]
   set net [reference_net [lrange $endpoint 2 end] [register_centre [lindex $endpoint 0]]]
   if {$old eq $net} { continue }
+  if {[lindex $endpoint 2] ne "new"} { lappend tapped_nets $net }
   $iterm disconnect
   $iterm connect $net
   lappend old_nets [list $old [lindex $endpoint 0]]
@@ -297,7 +299,9 @@ proc legalize_new {block added} {
 legalize_new $block $added
 
 # REPAIR OF THE NEW LOGIC
-# Every cell and net of the base is held, so that repair only sizes the new cells and buffers their nets.
+# Every cell and net of the base is held, apart from the nets that the new cells tap, so that repair only
+# sizes the new cells and buffers their nets and the tapped ones. Sign-off's extraction gives long wires
+# more slew than the flow's estimate, so repair keeps a quarter of each slew and load limit in hand.
 array set base_inst {}
 foreach inst [$block getInsts] {
   if {[lsearch -exact $added $inst] < 0} {
@@ -305,15 +309,19 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 1
   }
 }
+array set tapped {}
+foreach net [lsort -unique $tapped_nets] {
+  if {![catch {$net getName}]} { set tapped([$net getName]) 1 }
+}
 foreach net [$block getNets] {
-  if {![string match eco_* [$net getName]]} { $net setDoNotTouch 1 }
+  if {![string match eco_* [$net getName]] && ![info exists tapped([$net getName])]} { $net setDoNotTouch 1 }
 }
 # The flow's own cell rules hold for the new cells, so repair adds no RVT cell and no weak size.
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 note [format "placed: setup slack %.1f ps, hold slack %.1f ps at the changed registers" \
   [endpoint_slack $endpoint_pins max] [endpoint_slack $endpoint_pins min]]
-repair_design
+repair_design -slew_margin 25 -cap_margin 25
 repair_timing -setup -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 foreach inst [$block getInsts] {
