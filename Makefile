@@ -370,7 +370,7 @@ vt_share:
 	python3 scripts/vt_share.py $(R_qam_tile)/6_final.def $(R_TOP)/6_final.def
 # The cells of each routed level by the step that added them (a report, which judges nothing)
 cell_kinds:
-	python3 scripts/cell_kinds.py $(R_qam_tile)/6_final.def $(R_qam_top)/6_final.def
+	python3 scripts/cell_kinds.py $(R_qam_tile)/6_final.def $(R_qam_top)/6_final.def $(R_TOP)/6_final.def
 # The top's nets with the longest wire over the tiles, with their worst slew and load at SS (a report, which judges
 # nothing, since no crosstalk is analysed)
 nets_over_tiles:

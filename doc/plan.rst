@@ -62,27 +62,29 @@ Cells added by the layout
 The layout adds buffers to the synthesized netlist. ``make cell_kinds``
 (``scripts/cell_kinds.py``) counts the cells of each routed DEF by the names
 that the layout's steps give them, with taps, fillers and decaps left out and
-the 24 macros counted. The last column is the run of ``make cell_kinds`` on the
-layouts of release 1.1, rebuilt from commit a6acd84. There the top comes to
+the 24 macros counted. The a6acd84 column is the run of ``make cell_kinds`` on the
+layouts of release 1.1, rebuilt from commit a6acd84, and the last column that
+of the ECO's top on them. There the top comes to
 58,674 cells, which sign-off's size check in the release 1.1 run counts as
 58,650 placed cells without the macros. It came to 87,901 on the layouts of
 commit b9b8461 (87,877 placed cells in sign-off) and to 53,649 on those of
 commit 4e80363, the layouts of release 1.0 (run record Sign-off after leakage
 recovery; the reasons are in run record Leakage and repair buffers).
 
-===============================  ========  =============  =============
-Kind                             b9b8461   4e80363        a6acd84
-                                           (release 1.0)  (release 1.1)
-===============================  ========  =============  =============
-synthesis, scan flops swapped    36,831    36,036         37,187
-SRAMs and tiles                  24        24             24
-design repair                    29,324    977            713
-timing repair                    12,422    10,739         14,172
-hold buffers                     8,343     5,260          5,542
-clock tree                       404       353            345
-port buffers and rebuilt cells   553       260            691
-total                            87,901    53,649         58,674
-===============================  ========  =============  =============
+===============================  ========  =============  =============  =============
+Kind                             b9b8461   4e80363        a6acd84        ECO
+                                           (release 1.0)  (release 1.1)  (release 1.2)
+===============================  ========  =============  =============  =============
+synthesis, scan flops swapped    36,831    36,036         37,187         37,146
+SRAMs and tiles                  24        24             24             24
+design repair                    29,324    977            713            717
+timing repair                    12,422    10,739         14,172         14,168
+hold buffers                     8,343     5,260          5,542          5,542
+clock tree                       404       353            345            345
+port buffers and rebuilt cells   553       260            691            689
+ECO copies                       --        --             --             111
+total                            87,901    53,649         58,674         58,742
+===============================  ========  =============  =============  =============
 
 The kinds come from these steps:
 
@@ -93,6 +95,8 @@ The kinds come from these steps:
 - Hold buffers are added by hold repair after the clock tree and at global
   routing.
 - The clock tree holds the top's H-tree, register tree and SRAM clock buffers.
+- The ECO copies are the new cones of the 40 registers that the window fetch's
+  change feeds (run record ECO of the window fetch).
 
 At b9b8461 almost all of the design repair came from one step. At global
 routing the layout tool's repair also cured nets into and over the tiles and
@@ -112,7 +116,12 @@ DR-15), and its flow keeps 30 ps of setup slack in the threshold recovery and
 repairs violating nets for up to four rounds after routing (run record Release
 1.1). We have not traced the counts to these changes one by one.
 
-The tile's counts are the same in both releases, since its RTL and flow did
+The ECO keeps every cell of release 1.1 in place but 47, which it removes: 41
+synthesized gates, 4 of timing repair and 2 rebuilt cells, all of them left
+without load by the new cones. It adds 111 copies and 4 buffers of its own
+repair on the nets that the copies tap.
+
+The tile's counts are the same in all three releases, since its RTL and flow did
 not change. It has 20,299 synthesized cells and 3,958 added (hold 2,081, timing
 repair 1,056, port buffers and rebuilt cells 467, clock tree 354), 24,257 in
 all, against 6,096 added on b9b8461. The b9b8461 column comes from a count by

@@ -19,10 +19,11 @@ NAME_RULES = [
     ("design repair", r"^(load_slew|max_length|wire|max_cap|fanout)\d"),
     ("clock tree", r"^(clkbuf|clkload|clknet|cts|clk_)"),
     ("port buffers and rebuilt cells", r"^(input|output|remap)\d"),
+    ("ECO copies", r"^eco_\d"),
 ]
 MACRO_MASTERS = r"^(fakeram|fakeregfile|qam_tile$)"
 KINDS = ["synthesis, scan flops swapped", "SRAMs and tiles", "design repair", "timing repair", "hold buffers",
-         "clock tree", "port buffers and rebuilt cells"]
+         "clock tree", "port buffers and rebuilt cells", "ECO copies"]
 
 
 def count(path):
