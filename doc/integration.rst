@@ -491,6 +491,28 @@ chains hold 2,782 and 2,783 flops and each top chain 3,160 to 3,162 flops, about
   every data port driven and read by the tester 4 ns from the mean clock
   arrival.
 
+ECO and spare cells
+-------------------
+
+The top of release 1.2 is the routed top of release 1.1 with one functional
+ECO, in which the window fetch refuses a tile's request while that tile's reset
+register is low (Edgestack-QAM interface, section Cancel and tile reset). The
+frozen RTL stays in ``rtl/``, and the change is the patch ``eco/rtl.patch``,
+which make applies to a copy. ``make eco-qam_top`` rebuilds the base from the
+committed files and then runs the ECO on it (run record ECO of the window
+fetch). The tile is not changed.
+
+- Ports, pins, pin order, outline, clock tree and the place of every base cell
+  are those of release 1.1, as sign-off's ``frozen`` check shows. The ECO only
+  adds and removes cells, and reroutes the nets whose pins changed.
+- The released layouts hold no spare cells, neither gates nor flops, at either
+  level. This ECO and any later change therefore place new cells on the base
+  layers, in the space that the filler cells held, and a change on the metal
+  layers alone is not possible.
+- The hand-off views of the top are written from the ECO's layout, and the
+  figures in sections Views and Views check are those of release 1.2 where
+  they name it.
+
 Crosstalk and noise
 -------------------
 
