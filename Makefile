@@ -616,12 +616,12 @@ picture = QT_QPA_PLATFORM=offscreen DEF=$(2) OUT=$(3) WIDTH=$(4) TECH_LEF=$(TECH
 	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl
 # The ECO's cells are drawn in the window around the window fetch, with the wires left out.
 eco_picture = QT_QPA_PLATFORM=offscreen DEF=$(1) OUT=$(2) WIDTH=$(3) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS) $(4)" \
-	  HIGHLIGHT='eco_*' WIRES=0 AREA="140 60 250 210" openroad -gui -no_init -no_splash scripts/layout_picture.tcl
+	  HIGHLIGHT='eco_*' WIRES=0 AREA="140 60 250 210" openroad -gui -no_init -no_splash -exit scripts/layout_picture.tcl
 pictures: $(R_qam_tile)/6_final.gds $(R_TOP)/6_final.gds
 	mkdir -p doc/images
 	$(call picture,qam_tile,$(R_qam_tile)/6_final.def,doc/images/qam_tile_layout.png,480,)
 	$(call picture,qam_top,$(R_TOP)/6_final.def,doc/images/qam_top_layout.png,720,$(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(TILE_VIEWS)/qam_tile.lef)
-	echo exit | $(call eco_picture,$(R_TOP)/6_final.def,doc/images/qam_top_eco_cells.png,600,$(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(TILE_VIEWS)/qam_tile.lef)
+	$(call eco_picture,$(R_TOP)/6_final.def,doc/images/qam_top_eco_cells.png,600,$(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(TILE_VIEWS)/qam_tile.lef)
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
