@@ -141,15 +141,10 @@ tile whose inputs no path reaches, or a missing flat timing figure.
 The top's shift runs read the tile's shift views. Before these existed they read
 the tile's functional views, which time nothing at the tiles' ``scan_en``.
 
-The figures below come from ``make views views_check`` on the layouts of
-release 1.1, rebuilt from commit a6acd84. Every view read without error. The
-twelve Liberty checks, the two timing checks of the tile and the GDS check
-passed. The four timing checks of the top printed their slack and then failed,
-because no flat timing had been run on the rebuilt layouts. The flat figures
-below are therefore those of the release 1.1 run (``make signoff`` of 4ffefdf,
-run record Release 1.1), in which all 18 checks and the GDS check passed. Where
-that record gives a figure of the views (+667.9 ps of setup in shift mode at
-SS, +8.9 ps of hold at FF), this run gives the same. A port may go without arcs
+The figures below come from ``make signoff`` of release 1.2 (commit 2ccd9ab,
+run record Release 1.2), whose views of the top are written from the ECO's
+layout. Every view read without error, and all 18 checks and the GDS check
+passed. A port may go without arcs
 only when the mode holds it, when no cell reads it, or when the mode's
 constraints time nothing at it.
 
@@ -171,14 +166,18 @@ Level          Corner  Mode   Setup, views  Setup, flat  Hold, views  Hold, flat
 =============  ======  =====  ============  ===========  ===========  ==========
 ``qam_tile``   SS      func   24.1                       29.6
 ``qam_tile``   FF      func   201.2                      6.1
-``qam_top``    SS      func   30.1          20.0         32.2         30.0
-``qam_top``    FF      func   233.3         234.6        8.9          8.4
+``qam_top``    SS      func   6.3           20.0         32.2         30.0
+``qam_top``    FF      func   231.9         234.5        8.6          8.4
 ``qam_top``    SS      shift  667.9         673.3        32.2         30.0
-``qam_top``    FF      shift  823.0         not given    8.9          6.0
+``qam_top``    FF      shift  823.0         824.3        8.6          5.5
 =============  ======  =====  ============  ===========  ===========  ==========
 
-The release 1.1 record gives one flat hold figure at SS for both modes and no
-flat setup figure for shift mode at FF.
+The top's worst setup from its views at SS, func, runs from
+``u_window_fetch.win_pending_q[5]`` through the fetch's arbitration to an
+address pin of a pyramid SRAM. The ECO's new cells load ``win_pending_q``, and
+the views read the flow's extraction, on which this path is the worst (+30.1 ps
+on release 1.1's layouts, on another path). On sign-off's extraction it keeps
+28.4 ps (``make eco_slack``), above the window bus into ``u_tile_3``.
 
 In shift mode the worst setup path into the tiles runs from ``scan_en`` into
 ``u_tile_3``. Its slack in ps:
@@ -187,7 +186,7 @@ In shift mode the worst setup path into the tiles runs from ``scan_en`` into
 Timed with                                          SS          FF
 ==================================================  ==========  ==========
 the tile's functional views                         not timed   not timed
-the tile's shift views                              3,245.9     4,590.5
+the tile's shift views                              3,245.3     4,590.5
 ==================================================  ==========  ==========
 
 On the layouts of 4e80363 this path ran into ``u_tile_1``, and sign-off's SPEF

@@ -62,6 +62,14 @@ ad084ee    both, flat            flat timing   +20.0     0           --      -- 
 4ffefdf    qam_tile              sign-off      +30.0     0           +7.2    --        0      6,871 die           Release 1.1
 4ffefdf    qam_top               sign-off      +16.5     0           +5.2    --        0      147,461 die         Release 1.1
 4ffefdf    both, flat            flat timing   +20.0     0           +6.0    --        --     --                  Release 1.1
+a6acd84    qam_top, base         sign-off      +16.5     0           +5.2    --        0      147,461 die         ECO of the window fetch
+(tree)     top ECO, trial 1      equiv only    --        --          --      --        --     --                  ECO of the window fetch
+(tree)     top ECO, trial 2      equiv only    --        --          --      --        --     --                  ECO of the window fetch
+(tree)     top ECO, trial 3      sign-off      --        --          --      --        --     147,461 die         ECO of the window fetch
+(tree)     top ECO, repair       timing only   +16.4     0           +5.6    --        0      147,461 die         ECO of the window fetch
+2ccd9ab    qam_tile              sign-off      +30.0     0           +7.2    --        0      6,871 die           Release 1.2
+2ccd9ab    qam_top_eco           sign-off      +16.4     0           +5.6    --        0      147,461 die         Release 1.2
+2ccd9ab    both, flat            flat timing   +20.0     0           +5.5    --        --     --                  Release 1.2
 =========  ====================  ============  ========  ==========  ======  ========  =====  ==================  =================================
 
 "(tree)" marks trial runs on the working tree between commits, whose figures are
@@ -81,6 +89,12 @@ DRC the router's violations left.
 "Timing only" rows are sign-off runs with ``--only`` parasitics, slack, electrical
 and a few more checks on trial layouts; their hold column is sign-off's worst over
 both modes and all corners, and their DRC column the router's violations left.
+
+The base row at a6acd84 is a whole sign-off run of the rebuilt release 1.1
+top without the tile's own run, so it failed ``levels`` and the power figure of
+``record``. ECO trials 1 and 2 failed sign-off's ``equiv`` (40 and 8 registers),
+and trial 3 passed it but failed ``electrical`` (3 pins over the slew limit) and
+``frozen`` (an unmatched except entry), and was stopped before its DRC finished.
 
 Rows marked stopped failed and were stopped once their fault was known: at
 8753d2a the top failed ``crossings`` and ``electrical`` (the machine stopped the

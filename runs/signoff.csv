@@ -44,3 +44,26 @@ qam_top,setup_slack_ns,0.016509
 qam_top,synth_cells,37573
 qam_top,timed_endpoints,43586
 qam_top,wire_length_um,1.31166e+06
+qam_top_eco,bench_align_cycles_max,763
+qam_top_eco,bench_full_load_end_ns,12018
+qam_top_eco,bench_full_load_start_ns,4337
+qam_top_eco,bench_handoff_cycles_max,9
+qam_top_eco,bench_idle_end_ns,28597
+qam_top_eco,bench_idle_start_ns,25597
+qam_top_eco,bench_input_stall_cycles,0
+qam_top_eco,bench_merge_only_end_ns,23538
+qam_top_eco,bench_merge_only_start_ns,13081
+qam_top_eco,bench_vector_max,29
+qam_top_eco,cell_area_um2,7053.44
+qam_top_eco,core_area_um2,145800
+qam_top_eco,die_area_um2,147461
+qam_top_eco,excepted_endpoints,256
+qam_top_eco,exceptions,15
+qam_top_eco,hold_slack_ns,0.005557
+qam_top_eco,max_delays_ns,1
+qam_top_eco,period_ns,1
+qam_top_eco,power_mw,72.188
+qam_top_eco,setup_slack_ns,0.016449
+qam_top_eco,synth_cells,37600
+qam_top_eco,timed_endpoints,43586
+qam_top_eco,wire_length_um,1.31356e+06
