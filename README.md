@@ -23,7 +23,7 @@ wiring runs. The ECO's 111 new cells sit in that band around the window fetch
 timing, electrical rules, power, IR drop and every other sign-off check but one:
 the tile's mutant score is 24 of 30 against the 26 needed, so the tile's run is
 open on `mutants` and the top's on `levels`, which waits for the tile (see
-below). Release 1.2 is the commit that adds run record Release 1.2, with that
+below). Release 1.2 is commit 6dd32de, the first that holds its figures, with that
 row open: the top of release 1.1 with one functional ECO, in which the window
 fetch refuses the requests of a tile being reset. Release 1.1 is commit 139a72b
 (run record Release 1.1). Release 1.0 is commit b2048e2, not 4e80363 as first stated (run record
