@@ -133,7 +133,8 @@ module align_sequencer (
   end
 
   // TILE RESETS
-  // A cancelled burst resets the tiles for two cycles, so that no request or vector of it survives.
+  // A cancel holds the tile resets low for three cycles. The window fetch refuses every tile request while
+  // the resets are low, so no request or vector of the cancelled burst is served.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cancel_hold_q <= 2'd0;

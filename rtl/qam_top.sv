@@ -450,6 +450,7 @@ module qam_top (
     .clk                  (clk_fetch),
     .rst_n                (rst_n_sync),
     .cancel               (align_abort),
+    .tile_rst_n           (tile_rst_n),
     .req_valid            (tile_req_valid),
     .req_kind             (tile_req_kind),
     .req_patch            (tile_req_patch),

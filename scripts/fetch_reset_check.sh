@@ -1,10 +1,9 @@
 #!/bin/sh
-# Usage: scripts/fetch_reset_check.sh OUT [CHANGED_RTL]
+# Usage: scripts/fetch_reset_check.sh OUT
 set -eu
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=${1:-$root/build/fetch_reset_check}
-changed=${2:-$root/build/eco/rtl}
-released=$root/rtl
+current=$root/rtl
 rm -rf "$out"
 mkdir -p "$out"
 
@@ -13,8 +12,14 @@ fail() {
   exit 1
 }
 
-[ -d "$changed" ] || fail "$changed is missing"
-changed=$(cd "$changed" && pwd)
+# RELEASE 1.1 RTL
+# The window fetch of release 1.1, which served a tile's request while that tile was in reset, is rebuilt from
+# the RTL by the reverse of its change.
+release_1_1=$out/release_1_1/rtl
+mkdir -p "$release_1_1"
+cp "$root"/rtl/*.sv "$release_1_1"/
+patch -s -d "$out/release_1_1" -p1 < "$root/tests/cases/fetch_reset/release_1_1.patch" \
+  || fail "the release 1.1 patch does not apply to rtl/"
 
 # FILE LISTS
 # The design's files from one RTL folder, the macro and cell models, then the bench.
@@ -30,14 +35,14 @@ file_list() {
 }
 
 for bench in fetch_reset_tb fetch_reset_top_tb; do
-  file_list "$changed" $bench "$out/changed.$bench.f"
-  file_list "$released" $bench "$out/released.$bench.f"
+  file_list "$current" $bench "$out/current.$bench.f"
+  file_list "$release_1_1" $bench "$out/release_1_1.$bench.f"
 done
 
 # RUNS
-runs="changed:fetch_reset_tb: released:fetch_reset_tb:"
+runs="current:fetch_reset_tb: release_1_1:fetch_reset_tb:"
 for test in abort reset; do
-  runs="$runs changed:fetch_reset_top_tb:$test released:fetch_reset_top_tb:$test"
+  runs="$runs current:fetch_reset_top_tb:$test release_1_1:fetch_reset_top_tb:$test"
 done
 echo $runs | tr ' ' '\n' | xargs -P 2 -I RUN sh -c '
   design=${1%%:*}; rest=${1#*:}; bench=${rest%%:*}; test=${rest#*:}
@@ -45,8 +50,8 @@ echo $runs | tr ' ' '\n' | xargs -P 2 -I RUN sh -c '
 ' run RUN "$root" "$out"
 
 # VERDICT
-# The unit bench must pass on the changed RTL and fail on the released RTL by a refused request that was
-# served, having run to its end. The top bench must pass on both.
+# The unit bench must pass on the RTL and fail on release 1.1's by a refused request that was served, having
+# run to its end. The top bench must pass on both.
 status=0
 for run in $runs; do
   design=${run%%:*}
@@ -56,7 +61,7 @@ for run in $runs; do
   log="$out/$design.$bench${test:+.$test}.log"
   result=$(tail -1 "$log" 2>/dev/null | grep -E "^BENCH (PASS|FAIL)$" || echo "no verdict")
   want="BENCH PASS"
-  if [ "$design:$bench" = "released:fetch_reset_tb" ]; then
+  if [ "$design:$bench" = "release_1_1:fetch_reset_tb" ]; then
     want="BENCH FAIL by refused requests served"
     if [ "$result" = "BENCH FAIL" ]; then
       served=$(grep -c "REFUSED REQUEST SERVED" "$log" || true)
@@ -69,7 +74,7 @@ for run in $runs; do
   elif [ "$result" != "$want" ]; then
     status=1
   fi
-  echo "$bench${test:+ +test=$test} on the $design RTL: $result (expected $want)"
+  echo "$bench${test:+ +test=$test} on the $([ "$design" = current ] && echo current || echo "release 1.1") RTL: $result (expected $want)"
 done
 [ $status -eq 0 ] || fail "see $out"
 echo "FETCH RESET CHECK PASS: logs in $out"

@@ -3,11 +3,14 @@ design = "designs/qam_top.json"
 
 [vars]
 tile_views = "build/qam_tile/results/asap7/qam_tile/base"
+# The routed layout. The flow reads this level's extraction of its detailed route (5_2_route) before the
+# threshold recovery.
+layout = "build/qam_top/results/asap7/qam_top/base/6_final"
 
 [files]
 synth = "build/qam_top/synth.v"
-def = "build/qam_top/results/asap7/qam_top/base/6_final.def"
-gds = "build/qam_top/results/asap7/qam_top/base/6_final.gds"
+def = "$layout.def"
+gds = "$layout.gds"
 
 # MODES
 [[mode]]
@@ -135,3 +138,11 @@ reason = "the interpolation state has seven codes in three bits, and no input le
 module = "window_fetch"
 text = ["tile_bits[t] = (tile_x1[t] > 8'd46) ? 9'd28", "tile_bits[t] = (tile_x0[t] > 8'd86) ? 9'd24"]
 reason = "a window request carries a vector whose patch lies inside the image at the level before, so an L1 or L0 window reaches at most 3 pixels past an edge and always overlaps the image"
+
+# EXTRA BENCH
+# Aborts and resets placed so that tile requests fall in each cycle around the cancel, every output tile
+# against the model.
+[[extra_bench]]
+top = "fetch_reset_top_tb"
+files = ["tb/qam_model.sv", "tb/fetch_reset_top_tb.sv"]
+plusargs = ["+test=abort", "+test=reset"]

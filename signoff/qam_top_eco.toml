@@ -1,205 +1,0 @@
-include = ["signoff/qam_top.limits.toml", "signoff/qam_top.bumps.toml"]
-design = "designs/qam_top_eco.json"
-
-[vars]
-tile_views = "build/qam_tile/results/asap7/qam_tile/base"
-eco = "build/qam_top/results/asap7/qam_top/eco"
-
-[files]
-synth = "build/qam_top_eco/synth.v"
-def = "$eco/6_final.def"
-gds = "$eco/6_final.gds"
-
-# ECO
-# The routed top of the release is the start. Only the cells that the ECO adds or removes may differ in place.
-[frozen]
-start = "build/qam_top/results/asap7/qam_top/base/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# The cells that the ECO removes, as its report lists them (build/qam_top_eco/eco_report.txt). The cells that it
-# adds (eco_*, the new cones of the 40 changed registers) move no start cell, so the check counts them in
-# cells_added and they need no entry.
-except = [
-  "_49895_",  # removed: left without load, fed only u_window_fetch.handoff_valid_q[0]
-  "remap22467",  # removed: left without load, fed only u_window_fetch.handoff_valid_q[1]
-  "_49901_",  # removed: left without load, fed only u_window_fetch.handoff_valid_q[2]
-  "_49904_",  # removed: left without load, fed only u_window_fetch.handoff_valid_q[3]
-  "_49907_",  # removed: left without load, fed only u_window_fetch.handoff_valid_q[4]
-  "_49910_",  # removed: left without load, fed only u_window_fetch.handoff_valid_q[5]
-  "_49913_",  # removed: left without load, fed only u_window_fetch.handoff_valid_q[6]
-  "_49916_",  # removed: left without load, fed only u_window_fetch.handoff_valid_q[7]
-  "_72985_",  # removed: left without load, fed only u_window_fetch.tile_done[0]
-  "_72986_",  # removed: left without load, fed only u_window_fetch.tile_done[1]
-  "_72987_",  # removed: left without load, fed only u_window_fetch.tile_done[2]
-  "_72988_",  # removed: left without load, fed only u_window_fetch.tile_done[3]
-  "_72989_",  # removed: left without load, fed only u_window_fetch.tile_done[4]
-  "_72990_",  # removed: left without load, fed only u_window_fetch.tile_done[5]
-  "_72991_",  # removed: left without load, fed only u_window_fetch.tile_done[6]
-  "_72992_",  # removed: left without load, fed only u_window_fetch.tile_done[7]
-  "_72984_",  # removed: left without load, fed only u_window_fetch.vec_pending_q[0]
-  "_73353_",  # removed: left without load, fed only u_window_fetch.vec_pending_q[1]
-  "_73354_",  # removed: left without load, fed only u_window_fetch.vec_pending_q[2]
-  "_73355_",  # removed: left without load, fed only u_window_fetch.vec_pending_q[3]
-  "_73356_",  # removed: left without load, fed only u_window_fetch.vec_pending_q[4]
-  "_73357_",  # removed: left without load, fed only u_window_fetch.vec_pending_q[5]
-  "_73358_",  # removed: left without load, fed only u_window_fetch.vec_pending_q[6]
-  "_73359_",  # removed: left without load, fed only u_window_fetch.vec_pending_q[7]
-  "_73185_",  # removed: left without load, fed only u_window_fetch.win_pending_q[0]
-  "_73186_",  # removed: left without load, fed only u_window_fetch.win_pending_q[1]
-  "_73187_",  # removed: left without load, fed only u_window_fetch.win_pending_q[2]
-  "_73188_",  # removed: left without load, fed only u_window_fetch.win_pending_q[3]
-  "_73189_",  # removed: left without load, fed only u_window_fetch.win_pending_q[4]
-  "_73190_",  # removed: left without load, fed only u_window_fetch.win_pending_q[5]
-  "_73191_",  # removed: left without load, fed only u_window_fetch.win_pending_q[6]
-  "_73192_",  # removed: left without load, fed only u_window_fetch.win_pending_q[7]
-  "rebuffer8256",  # removed: left without load, fed only u_window_fetch.handoff_valid_q[0]
-  "_49900_",  # removed: left without load, fed only u_window_fetch.handoff_valid_q[2]
-  "rebuffer8259",  # removed: left without load, fed only u_window_fetch.handoff_valid_q[3]
-  "_49906_",  # removed: left without load, fed only u_window_fetch.handoff_valid_q[4]
-  "rebuffer1647",  # removed: left without load, fed only u_window_fetch.handoff_valid_q[6]
-  "_49912_",  # removed: left without load, fed only u_window_fetch.handoff_valid_q[6]
-  "_72976_",  # removed: left without load, fed only u_window_fetch.win_pending_q[0]
-  "_72977_",  # removed: left without load, fed only u_window_fetch.win_pending_q[1]
-  "remap24421",  # removed: left without load, fed only u_window_fetch.win_pending_q[2]
-  "_72979_",  # removed: left without load, fed only u_window_fetch.win_pending_q[3]
-  "_72980_",  # removed: left without load, fed only u_window_fetch.win_pending_q[4]
-  "_72981_",  # removed: left without load, fed only u_window_fetch.win_pending_q[5]
-  "rebuffer8267",  # removed: left without load, fed only u_window_fetch.win_pending_q[6]
-  "_72982_",  # removed: left without load, fed only u_window_fetch.win_pending_q[6]
-  "_72983_",  # removed: left without load, fed only u_window_fetch.win_pending_q[7]
-]
-reason = "functional ECO on the routed top: the window fetch refuses tile requests while the tile resets are low"
-
-# EXTRA BENCH
-# Aborts and resets placed so that tile requests fall in each cycle around the cancel, every output tile
-# against the model.
-[[extra_bench]]
-top = "fetch_reset_top_tb"
-files = ["tb/qam_model.sv", "tb/fetch_reset_top_tb.sv"]
-plusargs = ["+test=abort", "+test=reset"]
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/qam_top_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/qam_top_shift.sdc"]
-
-# PORT BUDGETS
-# The two ready signals of the ring run against their hop's data, so each takes the ring's 9 ns.
-[[timing.port]]
-name = ["ring_in_ready"]
-modes = ["func"]
-output_ns = [0.0, 9.0]
-
-[[timing.port]]
-name = ["ring_out_ready"]
-modes = ["func"]
-input_ns = [0.0, 9.0]
-
-# The first and last flops of each chain are live functional flops, so the scan ports take the frame input's budget.
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["func"]
-input_ns = [0.0, 0.4]
-output_ns = [0.0, 0.4]
-
-# The tester drives and reads every data port on clk at 100 MHz.
-[[timing.port]]
-name = ["*"]
-modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-
-# The neighbours' repeaters drive and load every port.
-[[timing.port]]
-name = ["*"]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 4.0
-
-# CROSSINGS
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "ring_rst_n"]
-modes = ["func"]
-reason = "asynchronous reset pins, each into a three-stage synchronizer of its own domain"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "the resets stay high in test, and the first synchronizer stages are scan flops whose scan mux the raw reset passes"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_config_cdc.commit_request_q*", "u_config_cdc.status_request_q*", "u_config_cdc.commit_ack_q*",
-        "u_config_cdc.status_ack_q*", "u_config_cdc.cfg_loaded*"]
-reason = "request and acknowledge levels of the four-phase configuration and status handshakes"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_config_cdc.transfer_*", "u_config_cdc.clear_transfer_q*", "u_config_cdc.snapshot_q*"]
-reason = "handshake data, held from the request until the acknowledge falls and loaded by the synchronized request or acknowledge"
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the muxed-D scan flops are swapped in and stitched after placement, so the RTL leaves scan_out low and scan_in unread"
-
-# Each chain that leaves a tile passes a lockup latch, open while clk is low, ahead of the top's flops.
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "scan lockup latches, one where each top chain leaves its tile, so that a hop between the two clock trees holds for half a cycle"
-
-# POWER AND DROP
-# The drop limit holds at the full-load workload, so power and drop take the workload run's full-load
-# window, not its average.
-[power]
-from_ns = "full_load_start_ns"
-to_ns = "full_load_end_ns"
-
-# MACROS
-[[macro]]
-name = "fakeram7_64x256"
-model = ["rtl/models/fakeram7_64x256.sv"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["rtl/models/fakeregfile_128x64.sv"]
-
-[[macro]]
-name = "qam_tile"
-lef = "$tile_views/qam_tile.lef"
-gds = "$tile_views/6_final.gds"
-lib = { slow = "$tile_views/qam_tile_slow.lib", typical = "$tile_views/qam_tile_typ.lib", fast = "$tile_views/qam_tile_fast.lib" }
-
-# COVERAGE EXCLUSIONS
-[[coverage.exclude]]
-module = "tile_ctrl"
-text = ["if (two_rows && group_end >= span + span) begin"]
-reason = "at CANDIDATES = 4 a group ends a second whole candidate row only at span 3 from column 2 on, and at span 3 the groups start at columns 0, 0 and 1"
-
-[[coverage.exclude]]
-module = "tile_ctrl"
-text = ["if (state == DRAIN && level_last_e && level != LEVEL_L0 && !window_complete) begin"]
-reason = "the top sends a window's rows two a cycle without a gap, and the last candidate-cycle of an L2 or L1 level needs row 8 or later, so rows 12 and 13 are in before that level ends four cycles later"
-
-
-[[coverage.exclude]]
-module = "merge_readout"
-text = ["if (buffer_state[fill_buffer] == FILLING) begin"]
-reason = "burst_done and merge_abort come only from a merge pass that has begun and not ended, and the buffer that it fills stays FILLING until one of them"
-
-[[coverage.exclude]]
-module = "vector_unit"
-text = ["default: begin"]
-reason = "the interpolation state has seven codes in three bits, and no input leads to the eighth"
-
-[[coverage.exclude]]
-module = "window_fetch"
-text = ["tile_bits[t] = (tile_x1[t] > 8'd46) ? 9'd28", "tile_bits[t] = (tile_x0[t] > 8'd86) ? 9'd24"]
-reason = "a window request carries a vector whose patch lies inside the image at the level before, so an L1 or L0 window reaches at most 3 pixels past an edge and always overlaps the image"
