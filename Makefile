@@ -19,7 +19,7 @@ cpu_count = $(words $(shell seq $(firstword $(subst -, ,$(1))) $(lastword $(subs
 include tools/tools.mk
 include flow/common.mk
 
-.PHONY: all ci mutants pictures fetch_reset_check tile_bench param_runs reset_x clock_gate_check synth floorplan global_place place abstract-qam_tile lock_design_bench clean FORCE
+.PHONY: all ci mutants pictures eco_picture fetch_reset_check tile_bench param_runs reset_x clock_gate_check synth floorplan global_place place abstract-qam_tile lock_design_bench clean FORCE
 all: place
 
 # PLATFORM FILES
@@ -84,12 +84,14 @@ PLACE_SCRIPTS_qam_top      = flow/top_pins.tcl flow/scan_stitch.tcl flow/placeme
 # The GDS merge takes in the routed tile. The final step leaves out the flow's own drop analysis, which stops on
 # M8 and M9 because the kit gives them no resistance (PSM-0021). Sign-off analyses the drop with its own values.
 FINAL_VARS_qam_top         = ADDITIONAL_GDS=$(abspath $(TILE_VIEWS))/6_final.gds PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES=
-CTS_SCRIPTS_qam_top        = flow/top_clock_tree.tcl flow/top_clock_attach.tcl flow/shift_constraints.tcl
-ROUTE_SCRIPTS_qam_tile     = flow/vt_recovery.tcl
-ROUTE_SCRIPTS_qam_top      = flow/route_again.tcl flow/vt_recovery.tcl
-GRT_SCRIPTS_qam_top        = flow/grt_shift_hold.tcl flow/shift_constraints.tcl
+CTS_SCRIPTS_qam_top        = flow/top_clock_tree.tcl flow/top_clock_attach.tcl
+ROUTE_SCRIPTS_qam_tile     = flow/route_def.tcl flow/vt_recovery.tcl flow/shift_constraints.tcl
+ROUTE_SCRIPTS_qam_top      = flow/route_def.tcl flow/route_again.tcl flow/vt_recovery.tcl flow/shift_constraints.tcl
+GRT_SCRIPTS_qam_tile       = flow/grt_repair.tcl
+GRT_SCRIPTS_qam_top        = flow/grt_repair.tcl flow/grt_shift_hold.tcl flow/shift_constraints.tcl
 FLOORPLAN_DEPS_qam_top     = $(TOP_TILE_VIEWS)/qam_tile.lef $(TOP_TILE_VIEWS)/qam_tile_slow.lib
 SYNTH_DEPS_qam_top         = $(TOP_TILE_VIEWS)/qam_tile_slow.lib
+ROUTE_SIGNOFF_VARS_qam_top = -D tile_views=$(TOP_TILE_VIEWS)
 
 define level_rules
 R_$(1) = $(BUILD)/$(1)/results/asap7/$(1)/base
@@ -130,8 +132,17 @@ $$(R_$(1))/5_1_grt.odb: $(BUILD)/$(1)/grt.sig
 
 $(BUILD)/$(1)/route.sig: FORCE $$(R_$(1))/5_1_grt.odb
 	$$(call signature,$$(filter-out FORCE,$$^) flow/$(1)/route.mk $$(ROUTE_SCRIPTS_$(1)),)
-$$(R_$(1))/5_route.odb: $(BUILD)/$(1)/route.sig
-	$$(call orfs,$(1),5_2_route 5_3_fillcell 5_route 5_route.sdc)
+$$(R_$(1))/5_2_route.odb: $(BUILD)/$(1)/route.sig
+	$$(call orfs,$(1),5_2_route)
+
+# Sign-off's extraction of the detailed route. The threshold recovery and the flow's last timing read it, and the
+# tile's views are written on it, since the recovery and the fill leave the wires as they are.
+$(BUILD)/signoff/$(1).route/parasitics/FF.spef: $$(R_$(1))/5_2_route.odb
+	$$(PIN) signoff run signoff/$(1).toml -j $(NUM_CORES) --only parasitics -D layout=$$(R_$(1))/5_2_route \
+	  $$(ROUTE_SIGNOFF_VARS_$(1)) --out $(BUILD)/signoff/$(1).route > /dev/null || { tail -20 $(BUILD)/signoff/$(1).route/parasitics/SS.log; exit 1; }
+$$(R_$(1))/5_route.odb: $(BUILD)/signoff/$(1).route/parasitics/FF.spef
+	$$(call orfs,$(1),5_3_fillcell 5_route 5_route.sdc,ROUTE_SPEF_DIR=$(abspath $(BUILD))/signoff/$(1).route/parasitics \
+	  SHIFT_REPORT_SDC=$(abspath constraints/$(1)_shift.sdc))
 
 $(BUILD)/$(1)/final.sig: FORCE $$(R_$(1))/5_route.odb
 	$$(call signature,$$(filter-out FORCE,$$^) flow/$(1)/route.mk $$(FINAL_SCRIPTS_$(1)),$$(FINAL_VARS_$(1)))
@@ -158,16 +169,18 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # TILE ABSTRACT
-# The top is built on the routed tile's LEF and Liberty views, timed on its extracted parasitics. Each
-# corner's view is written in a session of its own, since one session with several corners gives the fast
-# view the slow clock-to-output. The views are written from the tile's final constraints without the
+# The top is built on the routed tile's LEF and Liberty views, timed on sign-off's extraction of the tile.
+# Each corner's view is written in a session of its own, since one session with several corners gives the
+# fast view the slow clock-to-output. The views are written from the tile's final constraints without the
 # driving cell of its inputs, which the timing model would count into every arc; the step names its one
 # view typ, whatever the corner.
-# $(call tile_views,VARIANT,STAGE)
+# $(call tile_views,VARIANT,STAGE,PARASITICS FOLDER)
 define tile_views
-	for corner in WC:slow TC:typ BC:fast; do \
-	  $(call orfs,qam_tile,generate_abstract,FLOW_VARIANT=$(1) ABSTRACT_SOURCE=$(2)_abstract CORNERS= CORNER=$${corner%:*}) && \
-	  mv $(TILE_RESULTS)/$(1)/qam_tile_typ.lib $(TILE_RESULTS)/$(1)/qam_tile_$${corner#*:}.lib.new || exit 1; \
+	for corner in WC:slow:SS TC:typ:TT BC:fast:FF; do \
+	  set -- $$(echo $$corner | tr : ' '); \
+	  $(if $(3),cp $(3)/$$3.spef $(TILE_RESULTS)/$(1)/$(2)_abstract.spef &&) \
+	  $(call orfs,qam_tile,generate_abstract,FLOW_VARIANT=$(1) ABSTRACT_SOURCE=$(2)_abstract CORNERS= CORNER=$$1) && \
+	  mv $(TILE_RESULTS)/$(1)/qam_tile_typ.lib $(TILE_RESULTS)/$(1)/qam_tile_$$2.lib.new || exit 1; \
 	done
 	for view in slow typ fast; do mv $(TILE_RESULTS)/$(1)/qam_tile_$$view.lib.new $(TILE_RESULTS)/$(1)/qam_tile_$$view.lib; done
 endef
@@ -175,8 +188,7 @@ endef
 $(TILE_VIEWS)/qam_tile.lef $(TILE_VIEWS)/qam_tile_slow.lib: $(R_qam_tile)/6_final.gds
 	grep -v '^set_driving_cell' $(R_qam_tile)/6_final.sdc > $(R_qam_tile)/6_abstract.sdc
 	cp $(R_qam_tile)/6_final.odb $(R_qam_tile)/6_abstract.odb
-	cp $(R_qam_tile)/6_final.spef $(R_qam_tile)/6_abstract.spef
-	$(call tile_views,base,6)
+	$(call tile_views,base,6,$(BUILD)/signoff/qam_tile.route/parasitics)
 abstract-qam_tile: $(TILE_VIEWS)/qam_tile.lef
 
 # CI synthesizes the top and runs its early checks on views of the placed tile, since these have the
@@ -191,11 +203,14 @@ $(PLACED_TILE_VIEWS)/qam_tile.lef $(PLACED_TILE_VIEWS)/qam_tile_slow.lib: $(R_qa
 	$(call tile_views,placed,3)
 
 # ECO
-# The released top stays as the frozen base, rebuilt by the rules above from rtl/. The change is a patch in
-# eco/ on a copy of the RTL, synthesized as the base was. The cones whose function changed are copied from
-# that netlist into the routed base, and the final steps then run in a flow variant of their own.
+# The project's ECO stage for a change on the released top. The routed top that the rules above rebuild from rtl/
+# is the base, and ECO_PATCH names the change, a patch on a copy of rtl/, which is synthesized as the base was.
+# The cones whose function changed are copied from that netlist into the routed base, and the final steps then
+# run in a flow variant of their own. The ECO needs a sign-off configuration of its own, with a [frozen] table
+# (ECO_CONFIG), for its sign-off and its slack report.
+ECO_PATCH          ?=
+ECO_CONFIG         ?= qam_top_eco
 ECO_RTL            = $(BUILD)/eco/rtl
-ECO_PATCH          = eco/rtl.patch
 TOP_qam_top_eco    = qam_top
 RTL_qam_top_eco    = $(call design_files,qam_top_eco)
 SDC_qam_top_eco    = $(SDC_qam_top)
@@ -207,6 +222,7 @@ ECO_LEFS           = $(CELL_LEFS) $(SRAM_LEFS) $(TILE_VIEWS)/qam_tile.lef
 ECO_LIBS           = $(SLOW_LIBS)
 
 $(BUILD)/eco/rtl.sig: FORCE
+	@test -n "$(ECO_PATCH)" || { echo "set ECO_PATCH to the patch of the change on rtl/"; exit 1; }
 	$(call signature,$(wildcard rtl/*.sv) $(ECO_PATCH),)
 $(ECO_RTL)/.patched: $(BUILD)/eco/rtl.sig
 	rm -rf $(ECO_RTL) && mkdir -p $(ECO_RTL)
@@ -247,9 +263,9 @@ $(R_qam_top_eco)/6_final.gds: $(R_qam_top_eco)/6_1_fill.odb
 eco-qam_top: $(R_qam_top_eco)/6_final.gds
 .PHONY: eco_rtl synth-qam_top_eco eco-qam_top
 
-# The delivered top is the ECO's, and the own checks, views and pictures read it.
-TOP_CONFIG     = qam_top_eco
-R_TOP          = $(R_qam_top_eco)
+# The delivered top is the one laid out from rtl/, and the own checks, views and pictures read it.
+TOP_CONFIG     = qam_top
+R_TOP          = $(R_qam_top)
 FINAL_qam_tile = $(R_qam_tile)
 FINAL_qam_top  = $(R_TOP)
 
@@ -261,7 +277,7 @@ place: $(foreach level,$(LEVELS),place-$(level))
 # CHECKS
 # The top's mutant draw is the longest job in CI, so it gets ten cores and the tile's draw two. Sign-off's
 # other checks before layout, the layout check and, in CI, the flow share the last three.
-MUTANT_CPUS_qam_top_eco ?= 0-9
+MUTANT_CPUS_qam_top ?= 0-9
 MUTANT_CPUS_qam_tile ?= 10-11
 CHECK_CPUS           ?= 12-14
 CHECK_PIN             = $(call pin,$(CHECK_CPUS))
@@ -275,9 +291,6 @@ early-qam_tile: $(R_qam_tile)/3_3_place_gp.odb
 early-qam_top: synth-qam_top $(TOP_TILE_VIEWS)/qam_tile_slow.lib
 	$(CHECK_PIN) signoff run signoff/qam_top.toml -j $(CHECK_THREADS) -D tile_views=$(TOP_TILE_VIEWS) \
 	  --early $(BUILD)/qam_top/synth.v --out $(BUILD)/signoff/qam_top.early
-early-qam_top_eco: synth-qam_top_eco $(TOP_TILE_VIEWS)/qam_tile_slow.lib
-	$(CHECK_PIN) signoff run signoff/qam_top_eco.toml -j $(CHECK_THREADS) -D tile_views=$(TOP_TILE_VIEWS) \
-	  --early $(BUILD)/qam_top_eco/synth.v --out $(BUILD)/signoff/qam_top_eco.early
 
 # LAYOUT CHECK
 # The tile is checked at global placement and the top after detailed placement, since the global placement
@@ -305,13 +318,11 @@ layout_check_cases: $(R_qam_top)/3_place.odb
 	LEVEL=qam_top DEF=$(R_qam_top)/3_place.def TECH_LEF=$(TECH_LEF) CELL_LEFS="$(LAYOUT_LEFS_qam_top)" \
 	  $(CHECK_PIN) scripts/layout_check_cases.sh $(BUILD)/layout_check_cases $(LAYOUT_CASES)
 
-# The top is checked in its ECO's configuration, on the changed RTL.
 CHECKED_CONFIGS   = qam_tile $(TOP_CONFIG)
 LOCK_DESIGN_BENCH = $(foreach config,$(CHECKED_CONFIGS),lock_design_bench-$(config))
 MUTANTS           = $(foreach config,$(CHECKED_CONFIGS),mutants-$(config))
 .PHONY: $(LOCK_DESIGN_BENCH) $(MUTANTS)
 lock_design_bench: $(LOCK_DESIGN_BENCH)
-$(LOCK_DESIGN_BENCH) $(MUTANTS): $(ECO_RTL)/.patched
 $(LOCK_DESIGN_BENCH): lock_design_bench-%:
 	$(CHECK_PIN) signoff run signoff/$*.toml -j $(CHECK_THREADS) --only lock,design,bench,coverage \
 	  --out $(BUILD)/signoff/$*.ldb
@@ -321,14 +332,14 @@ $(MUTANTS): mutants-%:
 	  --out $(BUILD)/signoff/$*.mutants
 
 # CI
-# Sign-off's source checks and coverage on the tile and the ECO's top, the mutant draws, the tile through global placement
+# Sign-off's source checks and coverage on both levels, the mutant draws, the tile through global placement
 # with its checks, equivalence of that netlist with the RTL, sign-off's early run on both levels, the top
 # through detailed placement on the placed tile's views, the layout check of both levels with its cases, the
-# clock gate check and the fetch's refusal test on the frozen and the changed RTL.
+# clock gate check and the fetch's refusal test on the RTL and on release 1.1's window fetch.
 # The jobs run side by side, and a failing job stops only the jobs that need its output, so that one run
 # shows every failure. The list at the end counts a job that could not run as failed.
 CI_JOBS = tools_check $(LOCK_DESIGN_BENCH) $(MUTANTS) global_place-qam_tile equivalence-qam_tile \
-	  layout_check-qam_tile early-qam_tile early-qam_top early-qam_top_eco layout_check-qam_top layout_check_cases \
+	  layout_check-qam_tile early-qam_tile early-qam_top layout_check-qam_top layout_check_cases \
 	  clock_gate_check fetch_reset_check
 CI_DONE = $(addprefix $(BUILD)/ci/,$(CI_JOBS))
 ci:
@@ -348,13 +359,13 @@ tile_bench:
 	OUT=$(BUILD)/tile_bench scripts/tile_bench.sh
 param_runs:
 	OUT=$(BUILD)/param_runs scripts/param_runs.sh
-reset_x: $(ECO_RTL)/.patched
+reset_x:
 	DESIGN=$(TOP_CONFIG) scripts/reset_x.sh . $(BUILD)/reset_x
-# The fetch's unit bench must fail on the frozen RTL and pass on the changed one.
-fetch_reset_check: $(ECO_RTL)/.patched
+# The fetch's unit bench must fail on release 1.1's window fetch and pass on the RTL.
+fetch_reset_check:
 	$(CHECK_PIN) scripts/fetch_reset_check.sh $(BUILD)/fetch_reset_check
 # Each test of both benches with a shadow of the vector unit on the free-running clock beside the gated one
-clock_gate_check: $(ECO_RTL)/.patched
+clock_gate_check:
 	DESIGN=$(TOP_CONFIG) $(PIN) scripts/clock_gate_check.sh $(BUILD)/clock_gate_check
 
 # OWN LAYOUT CHECKS
@@ -428,8 +439,55 @@ eco_slack:
 	rm -rf $(BUILD)/eco_slack && mkdir -p $(BUILD)/eco_slack
 	for mode in func shift; do for corner in ss ff; do \
 	  $(call eco_slack_run,base,$(ECO_SIGNOFF_BASE),$$corner,$$mode) || exit 1; \
-	  $(call eco_slack_run,eco,$(SIGNOFF_OUT)/$(TOP_CONFIG),$$corner,$$mode) || exit 1; \
+	  $(call eco_slack_run,eco,$(SIGNOFF_OUT)/$(ECO_CONFIG),$$corner,$$mode) || exit 1; \
 	done; done
+
+# HOLD AND REPAIR BUFFERS
+# Every hold buffer of each level traced to the path that it serves, at SS and FF in both modes, the top's
+# timing-repair buffers by net class, and the cells of each stage's database by kind, on sign-off's netlists and
+# extraction (reports, which judge nothing).
+hold_margin = $(shell sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' flow/$(1)/route.mk)
+.PHONY: hold_buffers repair_buffers stage_cells
+hold_buffers:
+	rm -rf $(BUILD)/hold_buffers && mkdir -p $(BUILD)/hold_buffers
+	for level in $(LEVELS); do for corner in SS FF; do for mode in func shift; do \
+	  run=$(BUILD)/hold_buffers/$${level}_$${corner}_$$mode; \
+	  tile_lib=$$([ $$level = qam_top ] && echo $(TILE_VIEWS)/qam_tile_$$([ $$corner = SS ] && echo slow || echo fast).lib); \
+	  LEVEL=$$level NETLIST=$(SIGNOFF_OUT)/$$level/layout/final.v SPEF=$(SIGNOFF_OUT)/$$level/parasitics/$$corner.spef \
+	    CORNER=$$corner MODE=$$mode TILE_LIB=$$tile_lib OUT=$$run.tsv TIMER_SETTINGS=tools/timer_settings.tcl \
+	    $(PIN) $(TIMING_TOOL) -no_init -exit scripts/hold_buffers.tcl > $$run.log 2>&1; \
+	  grep -q "^HOLD BUFFERS DONE" $$run.log || { tail -5 $$run.log; exit 1; }; \
+	done; done; done
+	python3 scripts/hold_buffers.py qam_tile $(BUILD)/hold_buffers --margin $(call hold_margin,qam_tile) | tee $(BUILD)/hold_buffers/qam_tile.txt
+	python3 scripts/hold_buffers.py qam_top $(BUILD)/hold_buffers --margin $(call hold_margin,qam_top) | tee $(BUILD)/hold_buffers/qam_top.txt
+repair_buffers:
+	rm -rf $(BUILD)/repair_buffers && mkdir -p $(BUILD)/repair_buffers
+	NETLIST=$(SIGNOFF_OUT)/$(TOP_CONFIG)/layout/final.v SPEF=$(SIGNOFF_OUT)/$(TOP_CONFIG)/parasitics/SS.spef \
+	  TILE_LIB=$(TILE_VIEWS)/qam_tile_slow.lib TIMER_SETTINGS=tools/timer_settings.tcl FLOW_HOME=$(FLOW_HOME) \
+	  REPORT=$(BUILD)/repair_buffers/repair_pins.txt $(PIN) $(TIMING_TOOL) -no_init -exit scripts/repair_buffers.tcl \
+	  > $(BUILD)/repair_buffers/timing.log 2>&1 || { tail -5 $(BUILD)/repair_buffers/timing.log; exit 1; }
+	python3 scripts/repair_buffers.py --def $(SIGNOFF_OUT)/$(TOP_CONFIG)/layout/final.def \
+	  --netlist $(SIGNOFF_OUT)/$(TOP_CONFIG)/layout/final.v --pins $(BUILD)/repair_buffers/repair_pins.txt \
+	  --out $(BUILD)/repair_buffers $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(TILE_VIEWS)/qam_tile.lef,--lef $(lef))
+stage_cells:
+	for level in $(LEVELS); do \
+	  DATABASES="$$(for stage in 3_3_place_gp 3_4_place_resized 3_place 4_cts 5_1_grt 5_2_route 6_final; do \
+	    echo $(BUILD)/$$level/results/asap7/$$level/base/$$stage.odb; done)" \
+	    $(PIN) $(TIMING_TOOL) -no_init -exit scripts/stage_cells.tcl || exit 1; \
+	done
+
+# SLACK ON THE FLOW'S EXTRACTION
+# Each level's final netlist timed on the flow's own extraction of the final layout (6_final.spef), in each mode at
+# SS and FF, with the constraints read as sign-off reads them, to set beside sign-off's figures (a report, which
+# judges nothing). The steps after routing time on sign-off's extraction instead.
+.PHONY: flow_extraction_slack
+flow_extraction_slack:
+	for level in $(LEVELS); do for mode in func shift; do for corner in SS FF; do \
+	  LEVEL=$$level CORNER=$$corner MODE=$$mode NETLIST=$(BUILD)/$$level/results/asap7/$$level/base/6_final.v SPEF=$(BUILD)/$$level/results/asap7/$$level/base/6_final.spef \
+	    TILE_LIB=$(TILE_VIEWS)/qam_tile_$$([ $$corner = SS ] && echo slow || echo fast).lib \
+	    TIMER_SETTINGS=tools/timer_settings.tcl FLOW_HOME=$(FLOW_HOME) \
+	    $(PIN) $(TIMING_TOOL) -no_init -exit scripts/level_slack.tcl | grep "^LEVEL SLACK" || exit 1; \
+	done; done; done
 
 # POWER
 # The workload's three windows simulated on both levels' final netlists, every pin's activity read into the timer
@@ -463,15 +521,19 @@ power_trace:
 # VIEWS
 # Each level's hand-off views, from its routed database into $(BUILD)/views/LEVEL. The tile's LEF and Liberty are
 # those that the top is built on. The top's are written the same way, each corner in a session of its own from
-# the final constraints without driving cells, with the SRAMs' and the tile's views of that corner. ASAP7 has one
-# set of RC rules, so the three SPEF files of a level are copies of the flow's one extraction.
+# the final constraints without driving cells, with the SRAMs' and the tile's views of that corner. The SPEF files
+# and every Liberty view come from the extraction that the level's whole sign-off run timed, so the views need that
+# run. ASAP7 has one set of RC rules, so its three corners' files are equal but for their date.
 VIEWS = $(BUILD)/views
+CONFIG_qam_tile = qam_tile
+CONFIG_qam_top  = $(TOP_CONFIG)
+signoff_spef    = $(SIGNOFF_OUT)/$(CONFIG_$(1))/parasitics/$(2).spef
 view_files = $(1).gds $(1).lef $(1).v $(1)_pg.v \
 	     $(foreach corner,ss tt ff,$(1)_$(corner).lib $(1)_shift_$(corner).lib $(1)_$(corner).spef) $(1)_func.sdc $(1)_shift.sdc
 
 # $(call view_session,LEVEL,MODE,MACRO LIBERTY,VARIABLES)
 define view_session
-	$(4) LEVEL=$(1) MODE=$(2) DATABASE=$(FINAL_$(1))/6_final.odb SPEF=$(FINAL_$(1))/6_final.spef \
+	$(4) LEVEL=$(1) MODE=$(2) DATABASE=$(FINAL_$(1))/6_final.odb SPEF=$(call signoff_spef,$(1),SS) \
 	  LIBERTY="$(call corner_libs,SS) $(3)" SDC=constraints/$(1)_$(2).sdc OUT=$(VIEWS)/$(1) \
 	  $(PIN) $(TIMING_TOOL) -no_init -exit scripts/views.tcl > $(VIEWS)/logs/$(1)_$(2).log 2>&1 \
 	  || { tail -20 $(VIEWS)/logs/$(1)_$(2).log; exit 1; }
@@ -489,9 +551,9 @@ define shift_liberty
 	rm -rf $(call shift_results,$(1)) && mkdir -p $(call shift_results,$(1))
 	grep -v '^set_driving_cell' $(VIEWS)/$(1)/$(1)_shift.sdc > $(call shift_results,$(1))/6_abstract.sdc
 	cp $(FINAL_$(1))/6_final.odb $(call shift_results,$(1))/6_abstract.odb
-	cp $(FINAL_$(1))/6_final.spef $(call shift_results,$(1))/6_abstract.spef
 	for corner in WC:ss TC:tt BC:ff; do \
 	  set -- $$(echo $$corner | tr : ' '); \
+	  cp $(SIGNOFF_OUT)/$(CONFIG_$(1))/parasitics/$$(echo $$2 | tr a-z A-Z).spef $(call shift_results,$(1))/6_abstract.spef && \
 	  $(call orfs,$(1),generate_abstract,FLOW_VARIANT=shift ABSTRACT_SOURCE=6_abstract CORNERS= CORNER=$$1 $(SHIFT_ABSTRACT_VARS_$(1))) && \
 	  mv $(call shift_results,$(1))/$(1)_typ.lib $(VIEWS)/$(1)/$(1)_shift_$$2.lib && \
 	  cp $(BUILD)/$(1)/logs/asap7/$(1)/shift/generate_abstract.log $(VIEWS)/logs/$(1)_shift_abstract_$$2.log || exit 1; \
@@ -501,7 +563,11 @@ endef
 # $(call level_views,LEVEL,MACRO LIBERTY,SHIFT MACRO LIBERTY)
 define level_views
 	cp $(FINAL_$(1))/6_final.gds $(VIEWS)/$(1)/$(1).gds
-	for corner in ss tt ff; do cp $(FINAL_$(1))/6_final.spef $(VIEWS)/$(1)/$(1)_$$corner.spef || exit 1; done
+	@for corner in SS TT FF; do test -f $(call signoff_spef,$(1),$$corner) \
+	  || { echo "no sign-off extraction: $(call signoff_spef,$(1),$$corner) (run the level's sign-off first)"; exit 1; }; done
+	for corner in ss tt ff; do \
+	  cp $(SIGNOFF_OUT)/$(CONFIG_$(1))/parasitics/$$(echo $$corner | tr a-z A-Z).spef $(VIEWS)/$(1)/$(1)_$$corner.spef || exit 1; \
+	done
 	$(call view_session,$(1),func,$(2),NETLISTS=1)
 	$(call view_session,$(1),shift,$(3),)
 	$(call shift_liberty,$(1))
@@ -521,18 +587,18 @@ $(VIEWS)/qam_tile/SHA256SUMS: $(R_qam_tile)/6_final.gds $(TILE_VIEWS)/qam_tile.l
 # slow view, so each corner's run is given its own list. The top's shift views are written on the tile's.
 $(VIEWS)/qam_top/SHA256SUMS: $(R_TOP)/6_final.gds $(TILE_VIEWS)/qam_tile_slow.lib $(VIEWS)/qam_tile/SHA256SUMS \
 		scripts/views.tcl constraints/qam_top_func.sdc constraints/qam_top_shift.sdc
-	@test -f $(R_TOP)/6_final.spef || { echo "no parasitics from the top's final step: $(R_TOP)/6_final.spef" \
-	  "(remove $(R_TOP)/6_final.gds to run that step again)"; exit 1; }
+	@test -f $(call signoff_spef,qam_top,SS) || { echo "no sign-off extraction: $(call signoff_spef,qam_top,SS)" \
+	  "(run the top's sign-off first)"; exit 1; }
 	rm -rf $(VIEWS)/qam_top && mkdir -p $(VIEWS)/qam_top $(VIEWS)/logs
 	grep -v '^set_driving_cell' $(R_TOP)/6_final.sdc > $(R_TOP)/6_abstract.sdc
 	cp $(R_TOP)/6_final.odb $(R_TOP)/6_abstract.odb
-	cp $(R_TOP)/6_final.spef $(R_TOP)/6_abstract.spef
 	for corner in WC:ss:slow TC:tt:typ BC:ff:fast; do \
 	  set -- $$(echo $$corner | tr : ' '); \
-	  $(call orfs,qam_top,generate_abstract,FLOW_VARIANT=eco ABSTRACT_SOURCE=6_abstract CORNERS= CORNER=$$1 \
+	  cp $(SIGNOFF_OUT)/$(TOP_CONFIG)/parasitics/$$(echo $$2 | tr a-z A-Z).spef $(R_TOP)/6_abstract.spef && \
+	  $(call orfs,qam_top,generate_abstract,ABSTRACT_SOURCE=6_abstract CORNERS= CORNER=$$1 \
 	    ADDITIONAL_LIBS="$(SRAM_LIBS) $(abspath $(TILE_VIEWS))/qam_tile_$$3.lib") && \
 	  mv $(R_TOP)/qam_top_typ.lib $(VIEWS)/qam_top/qam_top_$$2.lib && \
-	  cp $(BUILD)/qam_top/logs/asap7/qam_top/eco/generate_abstract.log $(VIEWS)/logs/qam_top_abstract_$$2.log || exit 1; \
+	  cp $(BUILD)/qam_top/logs/asap7/qam_top/base/generate_abstract.log $(VIEWS)/logs/qam_top_abstract_$$2.log || exit 1; \
 	done
 	mv $(R_TOP)/qam_top.lef $(VIEWS)/qam_top/
 	$(call level_views,qam_top,$(SRAM_LIBS) $(TILE_VIEWS)/qam_tile_slow.lib,$(SRAM_LIBS) $(VIEWS)/qam_tile/qam_tile_shift_ss.lib)
@@ -584,7 +650,7 @@ views_check-%:
 # when one before it fails, so that one run shows every miss. The scan shift simulations read only the flow's
 # netlists, so they run beside the sign-off runs on cores of their own. The views check compares with the flat
 # timing, so it comes after it.
-LATE_CHECKS = reset_x clock_gate_check fetch_reset_check eco_slack flat_timing power ir_scaled vt_share floorplan_figures-qam_tile \
+LATE_CHECKS = reset_x clock_gate_check fetch_reset_check flat_timing power ir_scaled vt_share floorplan_figures-qam_tile \
 	      floorplan_figures-qam_top $(LAYOUT_CHECKS_FINAL) views_check
 OWN_CHECKS  = scan_shift-qam_tile scan_shift-qam_top $(LATE_CHECKS)
 SCAN_SHIFT_CPUS ?= 12-14
@@ -592,7 +658,7 @@ SCAN_SHIFT_CPUS ?= 12-14
 # The sign-off runs sit on a line without a recursive make, so that make -n only prints them. After a change
 # that moves the recorded figures, SIGNOFF_ARGS=--record writes them to runs/signoff.csv.
 SIGNOFF_ARGS ?=
-signoff: final-qam_top eco-qam_top
+signoff: final-qam_top
 	mkdir -p $(BUILD)/signoff
 	( status=0; \
 	  $(call pin,$(SCAN_SHIFT_CPUS)) scripts/scan_shift.sh qam_tile $(BUILD)/scan_shift/qam_tile $(R_qam_tile)/6_final.v \
@@ -621,7 +687,10 @@ pictures: $(R_qam_tile)/6_final.gds $(R_TOP)/6_final.gds
 	mkdir -p doc/images
 	$(call picture,qam_tile,$(R_qam_tile)/6_final.def,doc/images/qam_tile_layout.png,480,)
 	$(call picture,qam_top,$(R_TOP)/6_final.def,doc/images/qam_top_layout.png,720,$(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(TILE_VIEWS)/qam_tile.lef)
-	$(call eco_picture,$(R_TOP)/6_final.def,doc/images/qam_top_eco_cells.png,600,$(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(TILE_VIEWS)/qam_tile.lef)
+# The ECO stage's picture, which release 1.2's record shows
+eco_picture: $(R_qam_top_eco)/6_final.gds
+	mkdir -p doc/images
+	$(call eco_picture,$(R_qam_top_eco)/6_final.def,doc/images/qam_top_eco_cells.png,600,$(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(TILE_VIEWS)/qam_tile.lef)
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))

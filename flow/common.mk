@@ -11,7 +11,10 @@ export FLOW_DIR     = $(PROJECT_DIR)/flow
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFLQN* DFFASRHQN* *_ASAP7_75t_R
 
 # PLACEMENT
+# The timing-driven placement's own repair passes stay out of the netlist. Kept, they put about 11,200 buffers
+# into the top at an overflow of 0.3, with the cells far from their final places, and most stayed.
 export GPL_TIMING_DRIVEN      = 1
+export GPL_KEEP_OVERFLOW      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS    = 1
 export SKIP_LAST_GASP         = 1

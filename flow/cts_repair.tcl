@@ -5,30 +5,13 @@ set ::clock_tree_built 1
 source $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 
-# TIMING REPAIR
-# Every scan input needs a little hold at FF, since its chain neighbour sits next to it. The hold buffers of
-# the kit, which synthesis leaves out, do this with one cell an input.
-unset_dont_use [get_lib_cells HB*]
+# SETUP REPAIR
+# Hold waits for global routing, where the skew is nearer its final value. Repaired here on placement
+# parasitics, hold took about half of the top's hold buffers onto paths that routing then left with slack.
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
-
-# SCAN SHIFT HOLD
-# At the top the chains pass from clk flops to the ring flops, which take clk only in test, so the
-# functional constraints leave those hops untimed. Hold is repaired once more under the shift mode's
-# constraints, which are then replaced by the functional ones again.
-if { [info exists ::env(LEVEL_SHIFT_SDC)] && $::env(LEVEL_SHIFT_SDC) ne "" } {
-  source $::env(FLOW_DIR)/shift_constraints.tcl
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-  report_worst_slack -min -digits 1
-  source $::env(LEVEL_SDC)
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
-  detailed_placement
-}
 
 # REPORTS
 report_clock_skew -digits 1

@@ -4,6 +4,7 @@
 # on the global routes' parasitics, and the functional constraints are restored for the files that the
 # stage writes.
 set ::clock_tree_built 1
+set shift_sdc $::env(LEVEL_SHIFT_SDC)
 source $::env(FLOW_DIR)/shift_constraints.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
@@ -14,7 +15,9 @@ global_route -start_incremental
 # low, while sign-off judges its slew in every mode. Under the shift constraints it carries edges, so its
 # slew and load are repaired here, with a margin for detailed routing's longer wires.
 repair_design -slew_margin 20 -cap_margin 20
+unset_dont_use [get_lib_cells HB*]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+set_dont_use [get_lib_cells HB*]
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_shift_hold.rpt
 estimate_parasitics -global_routing

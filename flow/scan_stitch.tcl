@@ -1,20 +1,40 @@
-# SCAN CHAINS BY LOCATION
-# The flops are ordered in a snake over bands of rows from the first global placement, and the order is cut
-# into SCAN_CHAINS chains of nearly equal length. SDFH has QN only, so every chain inverts at each flop,
-# which the scan shift simulation allows for.
+# SCAN CHAINS BY CLOCK BRANCH AND LOCATION
+# The flops are grouped by the clock gate or port that drives their clock pin, and ordered in a snake over
+# bands of rows from the first global placement within each group. The tree builder balances the branches
+# of different gates only coarsely, so a hop between two branches can see tens of ps of skew and then needs
+# hold buffers, while a hop inside one branch sees a few. The groups follow one another by the snake position
+# of their first flop, and the order is cut into SCAN_CHAINS chains of nearly equal length. SDFH has QN only,
+# so every chain inverts at each flop, which the scan shift simulation allows for.
 set block [ord::get_db_block]
 set band [expr { 8 * [[[lindex [$block getRows] 0] getSite] getHeight] }]
+
+proc clock_branch { flop } {
+  set net [[$flop findITerm CLK] getNet]
+  if { $net eq "NULL" } { return "" }
+  foreach term [$net getITerms] {
+    if { [$term isOutputSignal] } { return [[$term getInst] getName] }
+  }
+  return [$net getName]
+}
+
 set flops {}
 foreach inst [$block getInsts] {
   if { ![string match SDFH* [[$inst getMaster] getName]] } { continue }
   set box [$inst getBBox]
   set row [expr { [$box yMin] / $band }]
   set x [expr { $row % 2 ? -[$box xMin] : [$box xMin] }]
-  lappend flops [list $row $x $inst]
+  lappend flops [list $row $x $inst [clock_branch $inst]]
 }
 # lsort is a merge sort, so the second sort keeps the order of the first within a band
 set flops [lsort -integer -index 1 $flops]
 set flops [lsort -integer -index 0 $flops]
+
+set branches {}
+foreach entry $flops {
+  dict lappend branches [lindex $entry 3] $entry
+}
+set flops [concat {*}[dict values $branches]]
+puts "Scan order: [llength $flops] flops in [dict size $branches] clock branches"
 
 proc port_net { block name } {
   set bterm [$block findBTerm $name]

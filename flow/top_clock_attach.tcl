@@ -52,6 +52,25 @@ foreach entry $::sram_clock_pins {
   foreach input [$best getITerms] {
     if { [$input isInputSignal] } { set feed [$input getNet] }
   }
+
+  # The pin's own wire and load clock an SRAM some 40 ps after the registers of its leaf, which the SRAM's
+  # 50 ps hold then adds to every input. SRAMs with setup to spare on their inputs are fed from one level
+  # higher in the tree instead, through a buffer and never past a clock gate, whose branch the SRAM must stay on.
+  set early 0
+  foreach pattern $::env(SRAM_EARLY_CLOCK) {
+    if { [string match $pattern $inst_name] } { set early 1 }
+  }
+  if { $early } {
+    set early 0
+    foreach term [$feed getITerms] {
+      set parent [$term getInst]
+      if { [$term isOutputSignal] && [string match BUF* [[$parent getMaster] getName]] } {
+        set feed [[$parent findITerm A] getNet]
+        set early 1
+      }
+    }
+  }
+
   # A pin far from every leaf of its tree gets a strong buffer beside that leaf to drive the long wire,
   # since a buffer at the pin would hang the wire on the leaf's own feed and slow every leaf there.
   set net [odb::dbNet_create $block clk_sram_$count]
@@ -73,7 +92,7 @@ foreach entry $::sram_clock_pins {
     if { [$pin isOutputSignal] } { $pin connect $net }
   }
   $iterm connect $net
-  puts "SRAM clock $inst_name/$pin_name fed beside leaf [$best getName], [expr { $best_distance / $dbu }] um away"
+  puts "SRAM clock $inst_name/$pin_name fed beside leaf [$best getName], [expr { $best_distance / $dbu }] um away[expr { $early ? ", one level up" : "" }]"
   incr count
 }
 detailed_placement

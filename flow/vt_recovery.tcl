@@ -8,15 +8,16 @@ set slew_limit $::env(VT_RECOVERY_SLEW)
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# EXTRACTED PARASITICS
+# SIGN-OFF'S PARASITICS
+# Each corner reads sign-off's extraction of this routed layout. The flow's own extraction read the worst
+# paths up to 28.5 ps better.
 set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_2_route_recovery.spef
-write_spef $spef
-foreach corner [sta::corners] {
-  read_spef -corner [$corner name] $spef
+proc read_signoff_parasitics {} {
+  foreach corner [sta::corners] {
+    read_spef -corner [$corner name] $::env(ROUTE_SPEF_DIR)/[dict get {slow SS fast FF} [$corner name]].spef
+  }
 }
+read_signoff_parasitics
 
 # The worst setup slack through a cell is the least at any of its pins, in ps. At a flop's data pin
 # that includes its setup time, which a slower twin lengthens.
@@ -26,7 +27,7 @@ proc cell_pins {inst {direction ""}} {
   return $pins
 }
 
-proc worst_slack {inst} {
+proc cell_slack {inst} {
   set worst 1e30
   foreach pin [cell_pins $inst] {
     set slack [get_property $pin slack_max]
@@ -79,7 +80,7 @@ foreach step $::env(VT_RECOVERY_STEPS) {
     # A cell on no timed path keeps its threshold, since neither its slack nor its slew is known here: the
     # flow's constraints hold scan_en by case analysis, so the scan enable's tree carries no edge, while
     # sign-off judges its slew in every mode.
-    set slack [worst_slack $inst]
+    set slack [cell_slack $inst]
     if { $slack >= 1e29 } { incr untimed; continue }
     lappend candidates [list $inst $twin $slack]
   }
@@ -95,7 +96,7 @@ foreach step $::env(VT_RECOVERY_STEPS) {
     if { $slack < $step_margin } { break }
     set master [$inst getMaster]
     $inst swapMaster $twin
-    if { [worst_slack $inst] < $step_margin || [worst_slew $inst] > $slew_limit } {
+    if { [cell_slack $inst] < $step_margin || [worst_slew $inst] > $slew_limit } {
       $inst swapMaster $master
       incr undone
     } else {
@@ -147,4 +148,27 @@ if { $hold_after < $hold_before - 0.5 } {
 if { $slew_after > $slew_before || $load_after > $load_before } {
   error "Vt recovery broke slew or load limits: $slew_before to $slew_after slew, $load_before to $load_after load"
 }
-file delete $spef
+
+# LAST TIMING
+# The worst slack in each mode and corner after the recovery, on sign-off's parasitics, in ps. Nothing after
+# this step changes a cell or a wire. Each mode's SDC is read as sign-off reads it, with the tree built and the
+# clock's arrivals known, so that the port budgets count from the same mean arrival, and the parasitics are read
+# again after it, since a set_load is not seen on nets annotated before it.
+proc last_timing {mode} {
+  set_propagated_clock [all_clocks]
+  read_signoff_parasitics
+  foreach corner [sta::corners] {
+    set setup [worst_slack -max -corner [$corner name]]
+    set hold [worst_slack -min -corner [$corner name]]
+    puts [format "Last timing %s %s: setup %.1f ps, hold %.1f ps" $mode [dict get {slow SS fast FF} [$corner name]] \
+      $setup $hold]
+  }
+}
+set ::clock_tree_built 1
+source $::env(LEVEL_SDC)
+last_timing func
+set shift_sdc $::env(SHIFT_REPORT_SDC)
+source $::env(FLOW_DIR)/shift_constraints.tcl
+last_timing shift
+source $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]

@@ -1,10 +1,15 @@
 include = "signoff/qam_tile.limits.toml"
 design = "designs/qam_tile.json"
 
+# The routed layout. The flow reads this level's extraction of its detailed route (5_2_route) before the
+# threshold recovery.
+[vars]
+layout = "build/qam_tile/results/asap7/qam_tile/base/6_final"
+
 [files]
 synth = "build/qam_tile/synth.v"
-def = "build/qam_tile/results/asap7/qam_tile/base/6_final.def"
-gds = "build/qam_tile/results/asap7/qam_tile/base/6_final.gds"
+def = "$layout.def"
+gds = "$layout.gds"
 
 # MODES
 [[mode]]

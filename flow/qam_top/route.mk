@@ -17,21 +17,26 @@ export CTS_ARGS               = -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -
 export PRE_CTS_TCL            = $(FLOW_DIR)/top_clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/top_clock_attach.tcl
-export HOLD_SLACK_MARGIN      = 10
+# The accumulator and frame buffer SRAMs keep over 90 ps of setup slack at SS on every input, so they are
+# clocked one tree level early, which takes most of the 50 ps SRAM hold off their inputs.
+export SRAM_EARLY_CLOCK       = u_accumulator_banks.* u_frame_buffer.*
+# Hold is repaired at global routing with 3 ps in hand for the routed wires, which gave some of it back.
+export HOLD_SLACK_MARGIN      = 3
 export SETUP_SLACK_MARGIN     = 0
 
 # ROUTING
-export SKIP_INCREMENTAL_REPAIR = 0
-export POST_DETAIL_ROUTE_TCL   = $(FLOW_DIR)/route_again.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/grt_repair.tcl
+export POST_DETAIL_ROUTE_TCL   = $(FLOW_DIR)/route_def.tcl
+export ROUTE_AGAIN             = 1
 export FASTROUTE_TCL = $(FLOW_DIR)/top_fastroute.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_shift_hold.tcl
 
 
 # THRESHOLD VOLTAGE RECOVERY
 # After routing, SLVT cells with 35 ps of setup slack to spare become LVT, and then LVT logic with 45 ps
 # becomes RVT. The RVT step keeps more in hand because each swap also moves its neighbours a little.
-# The top keeps 10 ps more than the tile, which costs no measurable power here, since the tiles hold most
-# of the leakage. Sign-off reads the window buses into the tiles about 18 ps worse than the flow.
+# The recovery times on sign-off's extraction of the routed top. The flow's own extraction read the window
+# buses into the tiles 28.5 ps better than sign-off's.
 export PRE_FILLCELL_TCL   = $(FLOW_DIR)/vt_recovery.tcl
 export VT_RECOVERY_STEPS  = SL:L:35 L:R:45
 export VT_RECOVERY_MARGIN = 30

@@ -1,0 +1,53 @@
+# REPAIR ON GLOBAL ROUTES
+# The stock repair of this stage is off and runs here instead, so that hold is repaired once, on the global
+# routes' parasitics, with the kit's hold buffers, which the flow's cell list otherwise bars.
+estimate_parasitics -global_routing
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+
+# SETUP
+estimate_parasitics -global_routing
+repair_timing_helper -setup
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_setup.rpt
+
+# HOLD
+# Setup repair also mends the hold of the ends whose hold its own moves broke, at the clock tree on placement
+# parasitics and with the flow's buffers. Those buffers come out here, and hold is repaired once for every end.
+set block [ord::get_db_block]
+set padding {}
+foreach inst [$block getInsts] {
+  if { [string match hold* [$inst getName]] } { lappend padding [$inst getName] }
+}
+puts "Hold buffers of the setup repairs taken out: [llength $padding]"
+if { [llength $padding] } {
+  remove_buffers [get_cells $padding]
+}
+# Each port's buffer feeds every path from its port, so it keeps its cell through hold repair. Sized to a hold
+# cell, the buffer of the merged output's ready input took about 45 ps of setup from the readout's registers.
+set port_buffers [get_cells -quiet {input* output*}]
+if { [llength $port_buffers] } {
+  set_dont_touch $port_buffers
+}
+unset_dont_use [get_lib_cells HB*]
+estimate_parasitics -global_routing
+repair_timing_helper -hold
+set_dont_use [get_lib_cells HB*]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_hold.rpt
+
+# SCAN SHIFT
+if { [info exists ::env(LEVEL_SHIFT_SDC)] && $::env(LEVEL_SHIFT_SDC) ne "" } {
+  source $::env(FLOW_DIR)/grt_shift_hold.tcl
+}
+if { [llength $port_buffers] } {
+  unset_dont_touch $port_buffers
+}
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
