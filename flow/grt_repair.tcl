@@ -26,15 +26,23 @@ puts "Hold buffers of the setup repairs taken out: [llength $padding]"
 if { [llength $padding] } {
   remove_buffers [get_cells $padding]
 }
-# Each port's buffer feeds every path from its port, so it keeps its cell through hold repair. Sized to a hold
-# cell, the buffer of the merged output's ready input took about 45 ps of setup from the readout's registers.
-set port_buffers [get_cells -quiet {input* output*}]
+# At the top each port's buffer keeps its cell through hold repair, since it feeds every path from its port
+# and the handshake inputs have little setup to spare. Sized to a hold cell, the buffer of the merged output's
+# ready input took about 45 ps of setup from the readout's registers. The tile's band inputs have over 150 ps,
+# and a hold cell in the port's buffer serves all its loads at once.
+set port_buffers {}
+if { $::env(KEEP_PORT_BUFFERS) } {
+  set port_buffers [get_cells -quiet {input* output*}]
+}
 if { [llength $port_buffers] } {
   set_dont_touch $port_buffers
 }
 unset_dont_use [get_lib_cells HB*]
 estimate_parasitics -global_routing
 repair_timing_helper -hold
+# Hold cells are weak, and hold repair can leave one on a long or heavily loaded net. Slew and load are
+# repaired once more with the hold cells free, so that such a cell can grow to a stronger one.
+repair_design -slew_margin 20 -cap_margin 20
 set_dont_use [get_lib_cells HB*]
 global_route -start_incremental
 detailed_placement

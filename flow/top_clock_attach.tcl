@@ -55,7 +55,8 @@ foreach entry $::sram_clock_pins {
 
   # The pin's own wire and load clock an SRAM some 40 ps after the registers of its leaf, which the SRAM's
   # 50 ps hold then adds to every input. SRAMs with setup to spare on their inputs are fed from one level
-  # higher in the tree instead, through a buffer and never past a clock gate, whose branch the SRAM must stay on.
+  # higher in the tree instead, through one of the tree builder's buffers. A clock gate, whose branch the SRAM
+  # must stay on, and the register root's own delay line are never passed.
   set early 0
   foreach pattern $::env(SRAM_EARLY_CLOCK) {
     if { [string match $pattern $inst_name] } { set early 1 }
@@ -64,8 +65,10 @@ foreach entry $::sram_clock_pins {
     set early 0
     foreach term [$feed getITerms] {
       set parent [$term getInst]
-      if { [$term isOutputSignal] && [string match BUF* [[$parent getMaster] getName]] } {
-        set feed [[$parent findITerm A] getNet]
+      if { ![$term isOutputSignal] || ![string match clkbuf_* [$parent getName]] } { continue }
+      set above [[$parent findITerm A] getNet]
+      if { ![$above isDoNotTouch] } {
+        set feed $above
         set early 1
       }
     }

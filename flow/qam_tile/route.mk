@@ -19,6 +19,7 @@ export SETUP_SLACK_MARGIN     = 0
 # ROUTING
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/grt_repair.tcl
+export KEEP_PORT_BUFFERS       = 0
 export POST_DETAIL_ROUTE_TCL   = $(FLOW_DIR)/route_def.tcl
 
 # THRESHOLD VOLTAGE RECOVERY

@@ -27,6 +27,7 @@ export SETUP_SLACK_MARGIN     = 0
 # ROUTING
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/grt_repair.tcl
+export KEEP_PORT_BUFFERS       = 1
 export POST_DETAIL_ROUTE_TCL   = $(FLOW_DIR)/route_def.tcl
 export ROUTE_AGAIN             = 1
 export FASTROUTE_TCL = $(FLOW_DIR)/top_fastroute.tcl
