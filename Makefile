@@ -79,8 +79,8 @@ endef
 # STAGES OF EACH LEVEL
 FLOORPLAN_SCRIPTS_qam_tile = flow/tile_size.tcl flow/scan_cells.tcl flow/scan_swap.tcl flow/tile_pdn.tcl
 FLOORPLAN_SCRIPTS_qam_top  = flow/scan_cells.tcl flow/scan_swap.tcl flow/top_size.tcl flow/top_macros.tcl flow/top_pdn.tcl
-PLACE_SCRIPTS_qam_tile     = flow/tile_clock_root.tcl flow/tile_pins.tcl flow/scan_stitch.tcl flow/placement_checks.tcl
-PLACE_SCRIPTS_qam_top      = flow/top_pins.tcl flow/scan_stitch.tcl flow/placement_checks.tcl
+PLACE_SCRIPTS_qam_tile     = flow/tile_clock_root.tcl flow/tile_pins.tcl flow/qam_tile/pins.tcl flow/scan_stitch.tcl flow/placement_checks.tcl
+PLACE_SCRIPTS_qam_top      = flow/top_pins.tcl flow/qam_top/pins.tcl flow/scan_stitch.tcl flow/placement_checks.tcl
 # The GDS merge takes in the routed tile. The final step leaves out the flow's own drop analysis, which stops on
 # M8 and M9 because the kit gives them no resistance (PSM-0021). Sign-off analyses the drop with its own values.
 FINAL_VARS_qam_top         = ADDITIONAL_GDS=$(abspath $(TILE_VIEWS))/6_final.gds PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES=
@@ -488,6 +488,17 @@ flow_extraction_slack:
 	    TIMER_SETTINGS=tools/timer_settings.tcl FLOW_HOME=$(FLOW_HOME) \
 	    $(PIN) $(TIMING_TOOL) -no_init -exit scripts/level_slack.tcl | grep "^LEVEL SLACK" || exit 1; \
 	done; done; done
+
+# PIN POSITIONS
+# The committed pin files hold each level's pins as the routed DEF of a release placed them, and the pin scripts
+# place every pin from them. Writing them again from another release moves the pins that the chip is built on:
+# make pin_positions PIN_DEF_qam_tile=DEF PIN_DEF_qam_top=DEF PIN_RELEASE="release N (commit X)"
+.PHONY: pin_positions
+pin_positions:
+	@test -n "$(PIN_DEF_qam_tile)" -a -n "$(PIN_DEF_qam_top)" -a -n "$(PIN_RELEASE)" \
+	  || { echo "set PIN_DEF_qam_tile, PIN_DEF_qam_top and PIN_RELEASE"; exit 1; }
+	python3 scripts/pin_positions.py $(PIN_DEF_qam_tile) "$(PIN_RELEASE)" > flow/qam_tile/pins.tcl
+	python3 scripts/pin_positions.py $(PIN_DEF_qam_top) "$(PIN_RELEASE)" > flow/qam_top/pins.tcl
 
 # POWER
 # The workload's three windows simulated on both levels' final netlists, every pin's activity read into the timer

@@ -40,10 +40,18 @@ if { [llength $port_buffers] } {
 unset_dont_use [get_lib_cells HB*]
 estimate_parasitics -global_routing
 repair_timing_helper -hold
-# Hold cells are weak, and hold repair can leave one on a long or heavily loaded net. Slew and load are
-# repaired once more with the hold cells free, so that such a cell can grow to a stronger one.
-repair_design -slew_margin 20 -cap_margin 20
 set_dont_use [get_lib_cells HB*]
+# Hold cells are weak, and hold repair can leave one on a long or heavily loaded net. Slew and load are
+# repaired once more with the hold cells held, so that a buffer goes behind such a cell and keeps its delay.
+# A hold cell free for that repair would also serve as a slow buffer on paths that need their setup.
+set hold_cells [get_cells -quiet hold*]
+if { [llength $hold_cells] } {
+  set_dont_touch $hold_cells
+}
+repair_design -slew_margin 20 -cap_margin 20
+if { [llength $hold_cells] } {
+  unset_dont_touch $hold_cells
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_hold.rpt
@@ -55,6 +63,17 @@ if { [info exists ::env(LEVEL_SHIFT_SDC)] && $::env(LEVEL_SHIFT_SDC) ne "" } {
 if { [llength $port_buffers] } {
   unset_dont_touch $port_buffers
 }
+
+# SETUP AFTER HOLD
+# Hold repair takes setup slack freely from paths that share a net with an end that needs hold, such as the
+# merged output's ready input, whose late loads need hold and whose early ones little setup. Setup is repaired
+# once more under the functional constraints, and that repair mends the hold of the ends that its own moves
+# touch.
+estimate_parasitics -global_routing
+repair_timing_helper -setup
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_setup_again.rpt
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1

@@ -17,10 +17,18 @@ global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 unset_dont_use [get_lib_cells HB*]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-# Hold cells are weak, and hold repair can leave one on a long or heavily loaded net. Slew and load are
-# repaired once more with the hold cells free, so that such a cell can grow to a stronger one.
-repair_design -slew_margin 20 -cap_margin 20
 set_dont_use [get_lib_cells HB*]
+# Hold cells are weak, and hold repair can leave one on a long or heavily loaded net. Slew and load are
+# repaired once more with the hold cells held, so that a buffer goes behind such a cell and keeps its delay.
+# A hold cell free for that repair would also serve as a slow buffer on paths that need their setup.
+set hold_cells [get_cells -quiet hold*]
+if { [llength $hold_cells] } {
+  set_dont_touch $hold_cells
+}
+repair_design -slew_margin 20 -cap_margin 20
+if { [llength $hold_cells] } {
+  unset_dont_touch $hold_cells
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_shift_hold.rpt
 estimate_parasitics -global_routing

@@ -1,3 +1,8 @@
+# RELEASED PIN POSITIONS
+# The chip is built on the top's released pins, so every pin goes back where the released layout has it. Only
+# a pin that the file does not name is left to the rules below.
+source $::env(PIN_POSITIONS)
+
 # CLOCK PIN
 # clk enters at the middle of the south edge, in the channel between the two middle tiles of the south row.
 set block [ord::get_db_block]
@@ -28,6 +33,12 @@ foreach bterm [$block getBTerms] {
     lappend south $name
   }
 }
-set_io_pin_constraint -region left:$band_low-$band_high -pin_names $west
-set_io_pin_constraint -region right:$band_low-$band_high -pin_names $east
-set_io_pin_constraint -region bottom:[expr { $middle - $half_channel }]-[expr { $middle + $half_channel }] -pin_names $south
+if { [llength $west] } {
+  set_io_pin_constraint -region left:$band_low-$band_high -pin_names $west
+}
+if { [llength $east] } {
+  set_io_pin_constraint -region right:$band_low-$band_high -pin_names $east
+}
+if { [llength $south] } {
+  set_io_pin_constraint -region bottom:[expr { $middle - $half_channel }]-[expr { $middle + $half_channel }] -pin_names $south
+}

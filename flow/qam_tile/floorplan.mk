@@ -18,6 +18,7 @@ export ROOT_GATE_PATTERN  = u_root_gate*
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/tile_clock_root.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/tile_pins.tcl
+export PIN_POSITIONS = $(FLOW_DIR)/qam_tile/pins.tcl
 
 # POWER GRID
 export PDN_TCL = $(FLOW_DIR)/tile_pdn.tcl

@@ -54,6 +54,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/top_pins.tcl
+export PIN_POSITIONS = $(FLOW_DIR)/qam_top/pins.tcl
 
 # POWER GRID
 export BUMP_PITCH = 50

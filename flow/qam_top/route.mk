@@ -17,11 +17,12 @@ export CTS_ARGS               = -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -
 export PRE_CTS_TCL            = $(FLOW_DIR)/top_clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/top_clock_attach.tcl
-# The accumulator and frame buffer SRAMs keep over 90 ps of setup slack at SS on every input, so they are
-# clocked one tree level early, which takes most of the 50 ps SRAM hold off their inputs.
+# The accumulator and frame buffer SRAMs kept at least 94 ps of setup slack at SS on every input in a trial
+# layout, so they are clocked one tree level (about 40 ps at SS) early, which takes most of the 50 ps SRAM
+# hold off their inputs.
 export SRAM_EARLY_CLOCK       = u_accumulator_banks.* u_frame_buffer.*
-# Hold is repaired at global routing with 3 ps in hand for the routed wires, which gave some of it back.
-export HOLD_SLACK_MARGIN      = 3
+# Hold is repaired at global routing with 5 ps in hand for the routed wires, which took up to 4 ps of it.
+export HOLD_SLACK_MARGIN      = 5
 export SETUP_SLACK_MARGIN     = 0
 
 # ROUTING
