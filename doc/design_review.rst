@@ -297,3 +297,80 @@ found when every figure was redone from the activity of every pin.
        fetch fails on the frozen RTL with 16 refused requests served and
        passes on the changed RTL, and the top bench ``fetch_reset_top_tb``
        passes on both, with every output tile against the model.
+
+Release 1.3
+-----------
+
+Release 1.3 changed the clocking of eight SRAMs, the order of the scan chains
+and the place of hold repair in the flow (plan, sections Clocking, reset and
+test and Timing budgets). A review of those changes, on the requirements and
+the plan alone, found the faults below. It found none in the scan order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-17
+     - medium
+     - The repair of slew and load that follows each hold repair, with the
+       hold cells free, can resize or rebuffer the hold cells just placed, or
+       use a hold cell as an ordinary buffer on a setup path such as the
+       window bus (+16.5 ps in release 1.2) or ``m_axis_merge_tready``, and
+       neither hold nor setup is repaired after it. The plan also called the
+       hold repair "once", where the top repairs hold again in the shift mode.
+     - The slew repair after each hold repair holds the hold cells, so that
+       it puts a buffer behind a weak one and uses none as an ordinary buffer,
+       and setup is repaired once more after both hold repairs, which mends
+       the hold of the ends that its own moves touch. The plan states both
+       hold repairs.
+     - Release 1.3 run: sign-off's ``slack`` and ``electrical`` pass at both
+       levels (setup +32.2 and +35.1 ps, hold +4.2 and +5.9 ps), and flat
+       timing meets setup and hold (+26.5 and +8.3 ps).
+   * - DR-18
+     - medium
+     - The ECO stage repairs the nets that it creates or taps on placement
+       estimates (``flow/eco_top.tcl``), although the plan said that every
+       step after detailed routing times on sign-off's extraction. The
+       release 1.2 ECO failed sign-off's ``electrical`` on a tapped net this
+       way before its last repair.
+     - The plan names the ECO stage as the exception and says how its result
+       is judged (``make eco_slack`` on sign-off's extraction of the changed
+       layout).
+     - Not run for release 1.3, which has no ECO.
+   * - DR-19
+     - low
+     - The plan gave the tile's threshold recovery margin as 31 ps in one
+       section and 20 ps in two others, with power ratios from the 20 ps
+       recovery.
+     - One margin, 31 ps, with its reason. The older ratios are named with
+       their release.
+     - Release 1.3 run: ``make power`` (merge pass 34.9%, idle 7.7% at SS).
+   * - DR-20
+     - low
+     - The setup slack quoted for the SRAM inputs that decides the early
+       clocks ("over 90 ps", pyramid "76 to 120 ps") was not sign-off's. In
+       sign-off's timing of the release 1.1 base an accumulator ``ce_in`` had
+       +88.6 ps and the pyramid SRAMs' worst inputs +43.3 to +63.9 ps.
+     - The plan quotes the figures of the trial layout that decided it, with
+       the derate, and keeps the pyramid SRAMs on the leaf level. The
+       accumulators keep about 49 ps after one level by the review's own
+       figure, above the top's 30 ps recovery margin.
+     - Release 1.3 run: sign-off's ``slack`` passes at +35.1 ps. The skew over
+       every SRAM in flat timing fails (DR-21).
+   * - DR-21
+     - high
+     - Clock skew over every flop and SRAM with the early SRAM clocks. An SRAM
+       fed one tree level early (about 40 ps at SS) can arrive before the
+       earliest flop, and one fed early from beside a far leaf keeps its long
+       wire. The plan gave no arrival for each SRAM, so the 100 ps skew limit
+       was left unsettled by the review.
+     - None yet. The next layout feeds an SRAM early only where it lands
+       inside the flops' span.
+     - Release 1.3 run: ``make flat_timing`` fails at SS with 115.5 ps, the
+       SRAM pins spanning 390.6 to 506.0 ps against the flops' 407.6 to 494.2
+       ps. Listed in ``signoff/pending``.

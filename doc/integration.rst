@@ -45,11 +45,13 @@ File                         Contents                                           
 ``LEVEL_shift.sdc``                                                                ``shift``
 ===========================  ====================================================  ======================
 
-The three SPEF files of a level come from the same RC rules and are identical.
-The kit has one set of rules for every corner, so we write one extraction of the
-routed layout under each corner's name. Sign-off extracts the layout again with
-its own extractor, and the two differ in hold slack by up to 2 ps (see the
-check below).
+The SPEF views are the extraction that the level's whole sign-off run timed,
+one file for each corner. The kit has one set of RC rules for every corner, so
+the three files differ only in their date. The Liberty views of both modes are
+written on the same parasitics. The flow's own extractor, which the views used
+up to release 1.2, reads each level's worst slack up to 6.1 ps away from
+sign-off's in setup and 3.0 ps in hold (run record Flow and sign-off slack by
+mode and corner), so a view written on it would not agree with sign-off.
 
 Each Liberty view is written in a session with that corner alone, because a
 session with several corners gives every view the slow clock-to-output. The
@@ -141,10 +143,10 @@ tile whose inputs no path reaches, or a missing flat timing figure.
 The top's shift runs read the tile's shift views. Before these existed they read
 the tile's functional views, which time nothing at the tiles' ``scan_en``.
 
-The figures below come from ``make signoff`` of release 1.2 (commit 2ccd9ab,
-run record Release 1.2), whose views of the top are written from the ECO's
-layout. Every view read without error, and all 18 checks and the GDS check
-passed. A port may go without arcs
+The figures below come from ``make signoff`` of release 1.3 (commit bfcefe5,
+run record Release 1.3), whose views are written on sign-off's extraction.
+Every view read without error, and all 18 checks and the GDS check passed. The
+table of ports and arcs is that of release 1.2, whose ports are the same. A port may go without arcs
 only when the mode holds it, when no cell reads it, or when the mode's
 constraints time nothing at it.
 
@@ -164,20 +166,20 @@ Every loaded net of each SPEF view was annotated. Worst slack in ps:
 =============  ======  =====  ============  ===========  ===========  ==========
 Level          Corner  Mode   Setup, views  Setup, flat  Hold, views  Hold, flat
 =============  ======  =====  ============  ===========  ===========  ==========
-``qam_tile``   SS      func   24.1                       29.6
-``qam_tile``   FF      func   201.2                      6.1
-``qam_top``    SS      func   6.3           20.0         32.2         30.0
-``qam_top``    FF      func   231.9         234.5        8.6          8.4
-``qam_top``    SS      shift  667.9         673.3        32.2         30.0
-``qam_top``    FF      shift  823.0         824.3        8.6          5.5
+``qam_tile``   SS      func   32.1                       16.9
+``qam_tile``   FF      func   215.1                      5.2
+``qam_top``    SS      func   34.2          26.5         28.0         23.9
+``qam_top``    FF      func   239.5         231.7        8.3          8.3
+``qam_top``    SS      shift  900.0         900.0        28.0         23.9
+``qam_top``    FF      shift  949.6         949.6        4.3          8.3
 =============  ======  =====  ============  ===========  ===========  ==========
 
-The top's worst setup from its views at SS, func, runs from
-``u_window_fetch.win_pending_q[5]`` through the fetch's arbitration to an
-address pin of a pyramid SRAM. The ECO's new cells load ``win_pending_q``, and
-the views read the flow's extraction, on which this path is the worst (+30.1 ps
-on release 1.1's layouts, on another path). On sign-off's extraction it keeps
-28.4 ps (``make eco_slack``), above the window bus into ``u_tile_3``.
+On release 1.2's layouts the views read the flow's extraction, and the top's
+worst setup from its views at SS, func, was +6.3 ps on a path that sign-off
+read at +28.4 ps. On sign-off's extraction the views read the top's setup at
+SS within 1 ps of sign-off's own +35.1 ps, and the flat timing lower, since it
+also times the tiles' inside and counts the port budgets from the mean over
+both levels' registers.
 
 In shift mode the worst setup path into the tiles runs from ``scan_en`` into
 ``u_tile_3``. Its slack in ps:
@@ -186,7 +188,7 @@ In shift mode the worst setup path into the tiles runs from ``scan_en`` into
 Timed with                                          SS          FF
 ==================================================  ==========  ==========
 the tile's functional views                         not timed   not timed
-the tile's shift views                              3,245.3     4,590.5
+the tile's shift views                              3,683.8     4,729.1
 ==================================================  ==========  ==========
 
 On the layouts of 4e80363 this path ran into ``u_tile_1``, and sign-off's SPEF
@@ -199,12 +201,8 @@ difference were not traced on the rebuilt layouts.
 - The flat timing also sees the paths between two flops inside a tile, which
   the tile's Liberty view does not show. The views' worst hold paths are on the
   top's own flops, in ``u_ring_node`` at SS and in ``u_config_cdc`` at FF.
-- The views are timed on the flow's extraction and the flat timing on
-  sign-off's. In ``func`` the views' worst setup at SS is on the window bus into
-  ``u_tile_3``, the bus on which sign-off finds the top's worst path (+16.5 ps,
-  run record Release 1.1), and at FF it runs from ``m_axis_merge_tready`` into
-  ``u_merge_readout``. In shift mode it is the bound on ``ring_rst_n`` into its
-  synchronizer at both corners.
+- Up to release 1.2 the views were timed on the flow's extraction and the flat
+  timing on sign-off's. From release 1.3 on both read sign-off's.
 - The views' SDC chooses the reference register among the top's own registers,
   and the flat timing among the registers of both levels at each corner, so the
   port budgets count from different clock arrivals.
@@ -329,11 +327,15 @@ at +17.4 ps, and ``m_axis_merge_tvalid`` at +41.8 ps of hold at FF.
 Pins
 ----
 
-``flow/top_pins.tcl`` places ``clk`` at the middle of the south edge, the frame
+``flow/top_pins.tcl`` placed ``clk`` at the middle of the south edge, the frame
 input on the west edge and the merged output on the east edge within the band's
 height, and every other signal pin in the centre channel of the south edge.
 Positions are the pin centres in the routed DEF of release 1.1 (rebuilt from
-commit a6acd84), from the lower left corner of the outline.
+commit a6acd84), from the lower left corner of the outline. Releases 1.2 and
+1.3 keep every pin of both levels where it is there: from release 1.3 on the pin
+scripts place each pin from ``flow/qam_tile/pins.tcl`` and
+``flow/qam_top/pins.tcl``, written from the routed DEFs of release 1.2, and the
+placer's own rules only serve a pin that those files do not name.
 
 =====  ===============================================  ====  =====  ======================
 Edge   Ports                                            Pins  Layer  Position (um)
@@ -493,24 +495,34 @@ chains hold 2,782 and 2,783 flops and each top chain 3,160 to 3,162 flops, about
 ECO and spare cells
 -------------------
 
-The top of release 1.2 is the routed top of release 1.1 with one functional
-ECO, in which the window fetch refuses a tile's request while that tile's reset
-register is low (Edgestack-QAM interface, section Cancel and tile reset). The
-frozen RTL stays in ``rtl/``, and the change is the patch ``eco/rtl.patch``,
-which make applies to a copy. ``make eco-qam_top`` rebuilds the base from the
-committed files and then runs the ECO on it (run record ECO of the window
-fetch). The tile is not changed.
+The window fetch's refusal of a tile's request while that tile's reset register
+is low (Edgestack-QAM interface, section Cancel and tile reset) came into
+release 1.2 as a functional ECO on the routed top of release 1.1. From release
+1.3 on it is part of ``rtl/``, and the top is laid out from it. The release 1.1
+window fetch can be rebuilt from ``rtl/`` by the reverse patch in
+``tests/cases/fetch_reset``, on which ``make fetch_reset_check`` requires the
+unit bench to fail.
 
-- Ports, pins, pin order, outline, clock tree and the place of every base cell
-  are those of release 1.1, as sign-off's ``frozen`` check shows. The ECO only
-  adds and removes cells, and reroutes the nets whose pins changed.
+The ECO stage stays as the project's means for the next change on a released
+top. ``make eco-qam_top ECO_PATCH=FILE`` rebuilds the routed top from the
+committed files as the base, applies the patch to a copy of ``rtl/``,
+synthesizes it as the base was, copies the cones of the registers whose function
+changed into the routed base (``scripts/eco_patch.py``, ``flow/eco_top.tcl``),
+and runs the final steps in the flow variant ``eco``. The ECO's timing reads
+sign-off's extraction of the base. The stage needs a sign-off configuration of
+its own with a ``[frozen]`` table that lists the cells that the ECO removes
+(``ECO_CONFIG``, by default ``signoff/qam_top_eco.toml``, which each ECO
+writes), and ``make eco_slack`` reads that configuration's sign-off run. The
+stage was last run on the top of release 1.1 for release 1.2 (commit 6dd32de
+holds that configuration), not on the top of release 1.3.
+
+- A released top's ports, pins, pin order, outline, clock tree and the place of
+  every cell stay as they are under an ECO, as the ``frozen`` check shows. The
+  ECO only adds and removes cells and reroutes the nets whose pins changed.
 - The released layouts hold no spare cells, neither gates nor flops, at either
-  level. This ECO and any later change therefore place new cells on the base
-  layers, in the space that the filler cells held, and a change on the metal
-  layers alone is not possible.
-- The hand-off views of the top are written from the ECO's layout, and the
-  figures in sections Views and Views check are those of release 1.2 where
-  they name it.
+  level. Any change therefore places new cells on the base layers, in the space
+  that the filler cells hold, and a change on the metal layers alone is not
+  possible.
 
 Crosstalk and noise
 -------------------

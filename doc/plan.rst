@@ -63,50 +63,61 @@ The layout adds buffers to the synthesized netlist. ``make cell_kinds``
 (``scripts/cell_kinds.py``) counts the cells of each routed DEF by the names
 that the layout's steps give them, with taps, fillers and decaps left out and
 the 24 macros counted. The a6acd84 column is the run of ``make cell_kinds`` on the
-layouts of release 1.1, rebuilt from commit a6acd84, and the last column that
-of the ECO's top on them. There the top comes to
-58,674 cells, which sign-off's size check in the release 1.1 run counts as
-58,650 placed cells without the macros. It came to 87,901 on the layouts of
-commit b9b8461 (87,877 placed cells in sign-off) and to 53,649 on those of
-commit 4e80363, the layouts of release 1.0 (run record Sign-off after leakage
-recovery; the reasons are in run record Leakage and repair buffers).
+layouts of release 1.1, rebuilt from commit a6acd84, the ECO column that of the
+ECO's top on them, and the last column that of the release 1.3 run. The top came
+to 87,901 cells on the layouts of commit b9b8461 (87,877 placed cells in
+sign-off) and to 53,649 on those of commit 4e80363, the layouts of release 1.0
+(run record Sign-off after leakage recovery; the reasons are in run record
+Leakage and repair buffers).
 
-===============================  ========  =============  =============  =============
-Kind                             b9b8461   4e80363        a6acd84        ECO
+===============================  ========  =============  =============  =============  =============
+Kind                             b9b8461   4e80363        a6acd84        ECO            release 1.3
                                            (release 1.0)  (release 1.1)  (release 1.2)
-===============================  ========  =============  =============  =============
-synthesis, scan flops swapped    36,831    36,036         37,187         37,146
-SRAMs and tiles                  24        24             24             24
-design repair                    29,324    977            713            717
-timing repair                    12,422    10,739         14,172         14,168
-hold buffers                     8,343     5,260          5,542          5,542
-clock tree                       404       353            345            345
-port buffers and rebuilt cells   553       260            691            689
-ECO copies                       --        --             --             111
-total                            87,901    53,649         58,674         58,742
-===============================  ========  =============  =============  =============
+===============================  ========  =============  =============  =============  =============
+synthesis, scan flops swapped    36,831    36,036         37,187         37,146         37,176
+SRAMs and tiles                  24        24             24             24             24
+design repair                    29,324    977            713            717            3,240
+timing repair                    12,422    10,739         14,172         14,168         6,821
+hold buffers                     8,343     5,260          5,542          5,542          2,355
+clock tree                       404       353            345            345            293
+port buffers and rebuilt cells   553       260            691            689            914
+ECO copies                       --        --             --             111            --
+total                            87,901    53,649         58,674         58,742         50,823
+===============================  ========  =============  =============  =============  =============
 
 The kinds come from these steps:
 
 - Synthesis and the scan swap give the first row.
-- Design repair is global routing's repair of slew, load and wire length, with
-  its shift-mode pass on the scan enable's tree from 4e80363 on.
-- Timing repair comes from timing-driven placement and setup repair.
-- Hold buffers are added by hold repair after the clock tree and at global
-  routing.
+- Design repair is the repair of slew, load and wire length after placement and
+  at global routing, with a shift-mode pass on the scan enable's tree from
+  4e80363 on, and after each hold repair from release 1.3 on.
+- Timing repair comes from setup repair after the clock tree and at global
+  routing, and up to release 1.2 also from the repair passes of timing-driven
+  placement, which put 11,225 of release 1.2's 14,168 into the top.
+- Hold buffers are added by hold repair, after the clock tree and at global
+  routing up to release 1.2, and at global routing alone from release 1.3 on.
 - The clock tree holds the top's H-tree, register tree and SRAM clock buffers.
 - The ECO copies are the new cones of the 40 registers that the window fetch's
   change feeds (run record ECO of the window fetch).
+
+Every hold buffer and the top's repair buffers of release 1.2 were traced to the
+paths and nets that they serve (run record Hold and repair buffers). The hold
+buffers went mostly to scan hops between clock branches and to a 10 ps hold
+margin that sign-off does not ask for (tile), and to SRAM inputs and other ends
+repaired on placement parasitics before routing set the skew (top). Most of the
+top's timing repair came from the placement's repair passes, on cells far from
+their final places. Release 1.3 stitches the chains inside each clock branch,
+repairs hold once at global routing with smaller margins, clocks the
+accumulator and frame buffer SRAMs one tree level early, and keeps the
+placement's repair passes out of the netlist.
 
 At b9b8461 almost all of the design repair came from one step. At global
 routing the layout tool's repair also cured nets into and over the tiles and
 SRAMs against crosstalk, 31,703 buffers on 23,736 nets, which no limit asks for
 and which sign-off does not time. With those cures off, global routing's repair
-adds a few hundred buffers, and timing-driven placement grows the top's cell
-area by 12.4% in place of 22.3%. The timing repair left is on the band buses
-between the SRAMs and the tiles, which cross up to 236 um in one cycle. The
-top's hold buffers fell with the RVT flops, whose later clock-to-output covers
-more of each hold margin.
+adds a few hundred buffers. The timing repair left is on the band buses
+between the SRAMs and the tiles, which cross up to 236 um in one cycle, with
+about twice the repeaters that a planned spacing needs.
 
 Release 1.1 has 5,025 more top cells than release 1.0. Synthesis gives 1,151
 more, timing repair 3,433, hold repair 282 and the port buffers and rebuilt
@@ -114,19 +125,18 @@ cells 431, while design repair adds 264 fewer and the clock tree 8 fewer.
 Between the two the top's RTL changed for the power rework (design review,
 DR-15), and its flow keeps 30 ps of setup slack in the threshold recovery and
 repairs violating nets for up to four rounds after routing (run record Release
-1.1). We have not traced the counts to these changes one by one.
+1.1). The ECO of release 1.2 kept every cell of release 1.1 in place but 47,
+which it removed, and added 111 copies and 4 buffers of its own repair.
 
-The ECO keeps every cell of release 1.1 in place but 47, which it removes: 41
-synthesized gates, 4 of timing repair and 2 rebuilt cells, all of them left
-without load by the new cones. It adds 111 copies and 4 buffers of its own
-repair on the nets that the copies tap.
-
-The tile's counts are the same in all three releases, since its RTL and flow did
-not change. It has 20,299 synthesized cells and 3,958 added (hold 2,081, timing
-repair 1,056, port buffers and rebuilt cells 467, clock tree 354), 24,257 in
-all, against 6,096 added on b9b8461. The b9b8461 column comes from a count by
-instance name on that run's databases (run record Leakage and repair buffers)
-made before the script was written.
+The tile has 20,415 cells from synthesis and the scan swap in release 1.3
+(20,299 in releases 1.0 to 1.2, whose repairs took more of them out) and
+1,758 added (hold 293, design repair 542, timing repair 130, port buffers and
+rebuilt cells 409, clock tree 384), 22,173 in all, against 3,958 added and
+24,257 in all in releases 1.0 to 1.2 (hold 2,081, timing repair 1,056, port
+buffers and rebuilt cells 467, clock tree 354) and
+6,096 added on b9b8461. The b9b8461 column comes from a count by instance name
+on that run's databases (run record Leakage and repair buffers) made before the
+script was written.
 
 =====  =====================  ========================================================================
 Level  Unit                   Job
@@ -379,7 +389,17 @@ tree builder would put them on a tree of their own, and each gets a buffer of it
 own fed from the nearest leaf buffer's input net of its register tree
 (``flow/top_clock_attach.tcl``). The buffer stands at the pin, or, for a pin more
 than 40 um from that leaf, is a BUFx12 beside the leaf that drives the long wire,
-so that the leaf's own feed does not carry it. Inside a tile the tree hangs below the root
+so that the leaf's own feed does not carry it. That wire and the macro's clock
+pin put an SRAM about 40 ps after the registers of its leaf, and the SRAM's 50
+ps hold then adds to every input. On the first trial layout of release 1.3, timed on
+sign-off's extraction with the 5% derate, every input of the accumulator SRAMs
+kept at least 153 ps of setup slack at SS and every input of the frame buffer's
+at least 94 ps, so their buffers are fed one level higher, from the input of the
+leaf's parent in the tree builder's tree (never past a clock gate or the
+register root's delay line). One level is about 40 ps at SS. The pyramid SRAMs,
+with 76 ps on their worst inputs there and 28 ps on release 1.2's path from
+``win_pending_q`` to an address pin, stay on the leaf level (run record Hold and
+repair buffers). Inside a tile the tree hangs below the root
 gate at the clock pin.
 
 Flat timing over both levels (``make flat_timing``, on sign-off's parasitics of
@@ -400,6 +420,14 @@ The shift mode adds the ring flops, which take ``clk`` through the test clock mu
 and gives the same insertion and skew at SS (494 and 80.3 ps). The SRAM pins are
 the latest sinks; their buffers drive the 25 fF clock pin of the macro. Each
 tile copy spans 19.0 ps at SS and 19.1 ps at FF.
+
+On the layouts of release 1.3 the flops of both levels span 407.6 to 494.2 ps
+at SS, but the SRAM clock pins span 390.6 to 506.0 ps, which takes the skew over
+every sink to 115.5 ps, over its 100 ps budget (71.1 ps at FF). Two SRAMs fed
+one tree level early land outside the flops' span: an accumulator SRAM 17 ps
+before it, and a frame buffer file, fed from beside a leaf 141 um away, 12 ps
+after it (design review, DR-21; run record Release 1.3). An early feed must
+therefore land inside the flops' span, which the flow does not yet check.
 
 Each tile's root clock gate (``clock_gate``) is the first cell after the tile's
 clock pin, and ``tile_en`` opens it from a tile's start until its last vector is
@@ -433,7 +461,11 @@ takes new settings at the first beat of an align pass.
 Both levels have full scan with muxed-D flops, swapped in and stitched by our
 own script, since the router has no scan commands. A tile has two chains and the
 top has 16, each running through one tile chain and a share of the top's flops
-(Edgestack-QAM integration notes, section Scan). In test mode the clock mux
+(Edgestack-QAM integration notes, section Scan). The flops are grouped by the
+clock gate or port that drives their clock pin and chained in a snake over the
+rows inside each group, so that a hop between two flops sees the skew of one
+branch. Only the hops from one group to the next cross branches (30 of 5,565 in
+a tile). In test mode the clock mux
 gives the ring flops ``clk``, and every chain shifts on ``clk``. Clock gates
 take ``scan_en`` on their test-enable pin.
 
@@ -474,7 +506,12 @@ total                                          444
 An 82.89 um edge has about 1,726 M5 tracks at the 48 nm pitch, and the pins
 take about one track in four. ``clk`` sits at the middle of the edge beside the
 root gate. The north-row tiles face the band with their south edge and the mirrored
-south-row tiles with their north edge.
+south-row tiles with their north edge. The pin placer set each pin's slot along
+the edge from the placement up to release 1.2. From release 1.3 on every pin of
+both levels is placed at its position in the release 1.2 layout
+(``flow/qam_tile/pins.tcl`` and ``flow/qam_top/pins.tcl``, written by
+``scripts/pin_positions.py`` from the routed DEFs of release 1.2), so that the
+top and the chip keep the pins that they were built on.
 
 Top
 ~~~
@@ -700,13 +737,14 @@ each have a clock gate of their own. The merge pass then comes to 35.4% and
 idle to 8.1% of full load at SS (run record Release 1.1).
 
 Threshold recovery after routing trades setup slack for leakage. The tiles hold
-most of the leakage, 1.24 of the 2.86 mW of idle at SS, so the tile's recovery
-spends slack down to 20 ps, and its routed slack before recovery (29.8 ps)
-leaves no room for more. The top's own leakage is 0.15 mW, and a margin of 30 ps
-there cost no measurable power (35.40 against 35.39 mW at full load), so the
-top keeps 30 ps. The window buses into the tiles set the top's worst setup
-path whichever margin is chosen, and sign-off reads them worse than the flow
-does (see Timing budgets).
+most of the leakage, 1.24 of the 2.86 mW of idle at SS in release 1.2. Up to
+release 1.2 the tile's recovery spent slack down to 20 ps on the flow's
+extraction, which read the tile about 6 ps worse than sign-off. From release
+1.3 on it times on sign-off's extraction and keeps 31 ps, so that the tile
+keeps release 1.2's +30.0 ps in sign-off. The top's own leakage is 0.15 mW, and
+a margin of 30 ps there cost no measurable power (35.40 against 35.39 mW at
+full load), so the top keeps 30 ps. The ratios above are those of the release
+named with them, and release 1.3's are in its run record.
 
 Timing budgets
 --------------
@@ -725,10 +763,41 @@ puts its coupling capacitance on one end node, where the flow's splits every
 wire into resistors of at most 50 ohm and spreads the capacitance along them.
 Long single-layer runs such as this bus and the clock trunk are therefore 20 to
 35% slower in sign-off, while most other paths read better there (a median of
-14 ps over 2,813 endpoints). The layout tool reads +17.2 ps on this path from
-sign-off's extraction, so the ECO judges its timing on sign-off's extraction of
-the base and of the changed layout (run record Window bus slack, flow against
-sign-off). Every port is registered at its pin. Port budgets
+14 ps over 2,813 endpoints; run record Window bus slack, flow against sign-off).
+
+Every step after detailed routing that spends or repairs slack therefore times
+on sign-off's own extraction of the routed layout. Once the detailed route
+(``5_2_route``) is written as DEF, make runs sign-off's parasitics check on it
+(``signoff run ... --only parasitics -D layout=...``), and the threshold
+recovery reads its SPEF for each corner. The recovery swaps cells for their
+twins of the same footprint and the fill adds no wire, so the final layout has
+the wires of that extraction, and the tile's Liberty views for the top and the
+hand-off SPEF views are written on sign-off's extraction too. The flow's last
+timing, in each mode at SS and FF, is the recovery step's report on those
+parasitics, with each mode's constraints read as sign-off reads them (run
+record Flow and sign-off slack by mode and corner). No step of the flow after
+detailed routing repairs timing, and the flow's own extraction, which its final
+report still writes, is read by no step. The ECO stage is the exception. It
+reads sign-off's extraction of its base for the slack before its edits, but
+repairs the nets that it creates or taps on placement estimates before it routes
+them, as the wires do not exist yet, and its result is judged on sign-off's
+extraction of the changed layout (``make eco_slack``).
+
+Hold is repaired only at global routing (``flow/grt_repair.tcl``), with the
+kit's hold cells, once under the functional constraints and at the top once
+more under the shift constraints. The hold cells that setup repair added for its
+own moves after the clock tree come out first, and the top's port buffers keep
+their cells. After each hold repair, slew and load are repaired with the hold
+cells held, so that a buffer goes behind a weak hold cell. Setup is then
+repaired once more under the functional constraints, since hold repair takes
+setup slack from paths that share a net with an end that needs hold, and that
+repair mends the hold of the ends that its own moves touch. Hold repair keeps
+5 ps in hand at both levels for the routed wires, against the 0 ps beyond the
+8 ps uncertainty that sign-off asks. In the trial layouts the routed wires
+moved the tile's hold by -2 to -3 ps and the top's by -4 to +5 ps (run record
+Hold and repair buffers). The threshold recovery keeps 31 ps of
+setup slack at the tile and 30 ps at the top, above release 1.2's sign-off
+figures of +30.0 and +16.4 ps. Every port is registered at its pin. Port budgets
 count from the mean clock arrival at the port registers, which is an assumption
 about the DMA and the denoiser that chip integration must keep (Edgestack-QAM
 integration notes, section Port timing).
@@ -805,9 +874,9 @@ The closest are the handshake input ``m_axis_merge_tready`` into the load
 enable of the output register (+14.0 ps), ``scan_in[1]`` into the first flop of
 a tile chain (+17.4 ps) and ``s_axis_frame_tvalid`` into the enable of the
 input register (+42.6 ps), and the hold of ``m_axis_merge_tvalid`` at FF
-(+41.8 ps). The threshold recovery after routing spends setup slack down to its
-20 ps margin in the flow, which is why the setup figures fell from the layouts
-of b9b8461 (+36.5 ps on ``m_axis_merge_tready`` there). ``test_mode`` in both modes and ``scan_en`` in functional mode
+(+41.8 ps). The threshold recovery after routing of release 1.0 spent setup
+slack down to its 20 ps margin in the flow, which is why the setup figures fell
+from the layouts of b9b8461 (+36.5 ps on ``m_axis_merge_tready`` there). ``test_mode`` in both modes and ``scan_en`` in functional mode
 are held by case analysis and have no path. The clock arrivals from which the
 budgets count are given in Edgestack-QAM integration notes, section Clocks.
 

@@ -9,8 +9,10 @@ units, the clock spine and leakage are left. The specification limits idle
 power to 15% and the merge pass alone to 40% of full load, and the static drop
 of both levels together to 3% per rail at 1.25 times full-load power.
 
-Every figure below comes from the routed layouts of commit 4ffefdf, the
-clean-checkout sign-off run of release 1.1 (run record Release 1.1). The SRAM figures follow the specification's rule and the SRAM views
+Every figure below comes from the routed layouts of commit bfcefe5, the
+clean-checkout sign-off run of release 1.3 (run record Release 1.3), but the
+SRAM table and the IR grid description, which come from release 1.1 (commit
+4ffefdf) and whose SRAM activities do not depend on the layout. The SRAM figures follow the specification's rule and the SRAM views
 are typical only, so every power and IR figure here is an estimate.
 
 Workloads
@@ -79,21 +81,21 @@ own Liberty power is left out and the rule's figure is added.
 Workload    Corner  Tiles   Top     SRAMs   Total   Leakage  Ratio  Limit  Margin
                     (mW)    (mW)    (mW)    (mW)    (mW)                   (points)
 ==========  ======  ======  ======  ======  ======  =======  =====  =====  ========
-full load   SS      21.60   8.78    4.87    35.25   1.08
-merge only  SS      1.23    5.11    6.16    12.49   1.37     35.4%  40%    4.6
-idle        SS      1.24    1.61    0       2.85    1.39     8.1%   15%    6.9
-full load   TT      25.91   10.84   4.87    41.62   0.10
-merge only  TT      0.14    6.23    6.16    12.52   0.14     30.1%
-idle        TT      0.16    1.81    0       1.97    0.14     4.7%
+full load   SS      21.71   8.57    4.87    35.15   1.02
+merge only  SS      1.13    4.98    6.16    12.27   1.27     34.9%  40%    5.1
+idle        SS      1.14    1.58    0       2.72    1.29     7.7%   15%    7.3
+full load   TT      26.16   10.58   4.87    41.61   0.10
+merge only  TT      0.13    6.07    6.16    12.35   0.13     29.7%
+idle        TT      0.15    1.77    0       1.91    0.13     4.6%
 ==========  ======  ======  ======  ======  ======  =======  =====  =====  ========
 
 The limits are judged at SS 0.63 V 100 C, the corner of the specification's
 targets, and TT 0.70 V 25 C is reported beside them. Tiles are the eight copies
 with their clock trees, and top is the top's own cells with the clock spine.
 
-- A tile at full load draws 3.315 mW at TT for ``u_tile_0``, and sign-off's
-  own power run of the tile gives 3.313 mW for the same netlist and window.
-- The merge pass keeps 4.6 points at SS and idle 6.9. The
+- A tile at full load draws 3.347 mW at TT for ``u_tile_0``, and sign-off's
+  own power run of the tile gives 3.345 mW for the same netlist and window.
+- The merge pass keeps 5.1 points at SS and idle 7.3. The
   merge pass is the top's warp, frame buffer and vector requests with the tiles
   stopped at their root gates, so the tiles add only their leakage.
 - Release 1.0 stated 28.6% and 6.8% at SS from a script that annotated only
@@ -135,22 +137,22 @@ at 1.25 times full load. The shares stand in each level's sign-off limits.
 
 Sign-off's IR run of each level takes the power of the workload's full-load
 window (4,337 to 12,018 ns of ``+test=workload``) at TT 0.70 V. The tile's run
-draws 3.31 mW. The top's draws 72.19 mW: each tile at that 3.31 mW, the SRAMs at
+draws 3.34 mW. The top's draws 72.22 mW: each tile at that 3.34 mW, the SRAMs at
 their Liberty power (about 35 mW, some seven times the rule's full-load
 figure), and the top's own cells. Percentages are of the 0.70 V supply, as
 sign-off gives them.
 
-=====  =====  ========  ======  ===============================================  =====
-Level  Rail   Drop      (mV)    Worst spot (um from the level's corner)          Limit
-=====  =====  ========  ======  ===============================================  =====
-tile   VDD    0.121%    0.85    ``clkbuf_leaf_95__05566_`` at (36.1, 36.5)       0.6%
-tile   VSS    0.135%    0.95    ``clkbuf_leaf_95__05566_`` at (36.1, 36.2)       0.6%
-top    VDD    1.002%    7.01    ``clk_sram_buffer_14`` at (208.5, 195.8)         1.8%
-top    VSS    1.084%    7.59    ``clk_sram_buffer_17`` at (124.7, 241.4)         1.8%
-=====  =====  ========  ======  ===============================================  =====
+=====  =====  ========  ======  =====
+Level  Rail   Drop      (mV)    Limit
+=====  =====  ========  ======  =====
+tile   VDD    0.089%    0.62    0.6%
+tile   VSS    0.103%    0.72    0.6%
+top    VDD    1.141%    7.99    1.8%
+top    VSS    1.037%    7.26    1.8%
+=====  =====  ========  ======  =====
 
 ``make ir_scaled`` adds the two levels and multiplies by 1.25, which gives
-1.40% (9.82 mV) on VDD and 1.52% (10.67 mV) on VSS, against 3%. Sign-off's tile
+1.54% (10.76 mV) on VDD and 1.42% (9.97 mV) on VSS, against 3%. Sign-off's tile
 power and the project's gate-level figure for ``u_tile_0`` agree (section
 Power), so the drop needs no allowance for a busier tile.
 

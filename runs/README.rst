@@ -70,6 +70,23 @@ a6acd84    qam_top, base         sign-off      +16.5     0           +5.2    -- 
 2ccd9ab    qam_tile              sign-off      +30.0     0           +7.2    --        0      6,871 die           Release 1.2
 2ccd9ab    qam_top_eco           sign-off      +16.4     0           +5.6    --        0      147,461 die         Release 1.2
 2ccd9ab    both, flat            flat timing   +20.0     0           +5.5    --        --     --                  Release 1.2
+(tree)     t1 qam_tile           routed        +32.5     --          +2.9    --        0      6,871 die           Hold and repair buffers
+(tree)     t1 qam_top            routed        +34.8     --          +6.0    --        0      147,461 die         Hold and repair buffers
+(tree)     t2 qam_tile           timing only   +32.4     0           +3.2    --        0      6,871 die           Hold and repair buffers
+(tree)     t3 qam_top            routed        +5.7      --          +9.7    --        0      147,461 die         Hold and repair buffers
+(tree)     t5 qam_top            routed        -9.2      --          +7.1    --        0      147,461 die         Hold and repair buffers
+(tree)     t6 qam_top            routed        -9.2      --          +7.1    --        0      147,461 die         Hold and repair buffers
+(tree)     t7 qam_top            timing only   +31.6     0           +1.9    --        0      147,461 die         Hold and repair buffers
+(tree)     t8 qam_top            routed        +29.4     --          +5.0    --        0      147,461 die         Hold and repair buffers
+(tree)     t9 qam_tile           timing only   +31.5     0           +3.2    --        0      6,871 die           Hold and repair buffers
+(tree)     t9 qam_top            timing only   +34.1     0           +8.1    --        0      147,461 die         Hold and repair buffers
+37d7d69    both, stopped         sign-off      --        --          --      --        0      --                  Hold and repair buffers
+(tree)     t10 qam_top           routed        +10.6     --          -0.8    --        0      147,461 die         Hold and repair buffers
+(tree)     t11 qam_top           stopped       +11.0     --          --      --        0      147,461 die         Hold and repair buffers
+(tree)     t12 qam_top           routed        +34.2     --          +5.9    --        0      147,461 die         Hold and repair buffers
+bfcefe5    qam_tile              sign-off      +32.2     0           +4.2    --        0      6,871 die           Release 1.3
+bfcefe5    qam_top               sign-off      +35.1     0           +5.9    --        0      147,461 die         Release 1.3
+bfcefe5    both, flat            flat timing   +26.5     0           +8.3    --        --     --                  Release 1.3
 =========  ====================  ============  ========  ==========  ======  ========  =====  ==================  =================================
 
 "(tree)" marks trial runs on the working tree between commits, whose figures are
@@ -89,6 +106,18 @@ DRC the router's violations left.
 "Timing only" rows are sign-off runs with ``--only`` parasitics, slack, electrical
 and a few more checks on trial layouts; their hold column is sign-off's worst over
 both modes and all corners, and their DRC column the router's violations left.
+
+The trial rows t1 to t12 are layouts of the release 1.3 work. Their "routed"
+figures are the flow's last timing on sign-off's extraction of the detailed
+route, the worst of both modes at SS and FF, and their DRC the router's
+violations left. t7's top failed sign-off's ``electrical`` (40 pins over the
+slew limit) and passed ``slack``, ``clocks`` and the rest that it ran. t11's top
+stopped in the threshold recovery, which left 11.0 ps. The row at 37d7d69 is
+the first release 1.3 run from a clean checkout, which gave t9's layouts and
+whose tile ended SIGNOFF OPEN on ``mutants`` alone. It was stopped in the top's
+sign-off once its pins were found moved against release 1.2. The flat timing
+row of release 1.3 met setup and hold and failed on clock skew, 115.5 ps at SS
+over every flop and SRAM against 100 ps (run record Release 1.3).
 
 The base row at a6acd84 is a whole sign-off run of the rebuilt release 1.1
 top without the tile's own run, so it failed ``levels`` and the power figure of

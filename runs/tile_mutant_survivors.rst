@@ -7,15 +7,29 @@ control draw passes at 17 of 20. We looked for a test from the interface
 specification that catches any of them.
 
 Each survivor was located in sign-off's mutated netlist and copied by hand into
-the RTL, outside the repository. The copies were run in the tile testbench,
-which prints every request, for 15 runs of 2,000 alignments each (random, ties,
-contention, reset and widest, seeds 1 to 3), and their request traces were
-compared with the unmutated RTL's. The same bench on sign-off's own mutated
-netlist gave the same traces as the hand copies.
+the RTL, outside the repository. The copies were run in the tile testbench in 15
+runs (random, ties, contention, reset and widest, seeds 1 to 3), and their
+request traces were compared with the unmutated RTL's. The same bench on
+sign-off's own mutated netlist gave the same traces as the hand copies. The
+length of those runs was not recorded, and an earlier version of this record
+gave it both as 2,000 alignments a run and as 15,000 alignments in all.
 
-Two facts hold in every state reached from reset with static radius inputs, and
-assertions for both held in those 15,000 alignments and in the top bench's
-twelve runs:
+We therefore ran the comparison again on sign-off's mutated netlist of the
+release 1.2 draw, which selects one mutant by a plusarg, with
+``+trials=1000`` in each of the same 15 runs. The tile testbench prints no
+request of its own, so a probe bound into it outside the repository printed
+every request (cycle, kind, patch, vector and hand-off) and a running checksum
+of every output port. Each design completed 15,000 alignments, and the three
+reset runs started 3,000 more that a reset cut short. The traces and checksums
+of all six survivors equalled those of the unmutated RTL and of the netlist
+with no mutant selected, cycle for cycle, and all 120 runs ended ``BENCH
+PASS``. Caught mutants 0, 1 and 9 failed the same bench, which shows that the
+selection takes effect.
+
+Two facts hold in every state reached from reset with static radius inputs.
+This record first stated that assertions for both held in the first runs and
+in the top bench's twelve runs. Those assertions are not in the repository, and
+the re-run did not check them.
 
 - a group's start column is always below the span (2 x radius + 1)
 - a group's first row starts at column 0 and row 0

@@ -13,54 +13,61 @@ eight tiles, 16 SRAMs and the stream, ring and merge logic.
 
 ![qam_top after routing](doc/images/qam_top_layout.png)
 
-The picture shows the routed `qam_top` of release 1.2 (`make pictures`): the
+The picture shows the routed `qam_top` of release 1.3 (`make pictures`): the
 north row of tiles, the mirrored south row, and the band of pyramid,
 frame-buffer and accumulator SRAMs between them, where almost all of the top's
-wiring runs. The ECO's 111 new cells sit in that band around the window fetch
-([picture](doc/images/qam_top_eco_cells.png)).
+wiring runs.
 
 **The design is not signed off.** Both levels route clean and pass DRC, LVS,
 timing, electrical rules, power, IR drop and every other sign-off check but one:
 the tile's mutant score is 24 of 30 against the 26 needed, so the tile's run is
-open on `mutants` and the top's on `levels`, which waits for the tile (see
-below). Release 1.2 is commit 6dd32de, the first that holds its figures, with that
-row open: the top of release 1.1 with one functional ECO, in which the window
-fetch refuses the requests of a tile being reset. Release 1.1 is commit 139a72b
-(run record Release 1.1). Release 1.0 is commit b2048e2, not 4e80363 as first stated (run record
-Release 1.0).
+open on `mutants` and the top's on `levels`, which waits for the tile. The
+project's flat timing also misses the 100 ps skew target at SS (115.5 ps) in
+release 1.3 (see below). Release 1.3 is the commit named at the end of this paragraph, the first that holds its figures,
+with that row open. It lays both levels out afresh from the RTL of release 1.2
+with fewer hold and repair buffers and with the steps after routing timed on
+sign-off's extraction. Release 1.2 is commit 6dd32de (run record Release 1.2),
+release 1.1 commit 139a72b (run record Release 1.1) and release 1.0 commit
+b2048e2 (run record Release 1.0).
 
 ## Targets and results
 
 Figures come from `make signoff SIGNOFF_ARGS=--record`, run once from a clean
-checkout of commit 2ccd9ab with an empty build folder, at 6 layout threads (run
-record Release 1.2). It rebuilt both levels of release 1.1 to GDS, ran the ECO
-on the top, ran a whole `signoff run` on the tile and then on the ECO's top,
-built the hand-off views and ran the project's own checks on the same layouts,
-and exited 0 after 1 h 57 min. Release 1.2 is the first commit that holds these
-figures in `runs/signoff.csv`, and it differs from 2ccd9ab in documents,
-records, pictures and scripts that `make signoff` does not call.
+checkout of commit bfcefe5 with an empty build folder, at 6 layout threads (run
+record Release 1.3). It laid out both levels from `rtl/`, ran a whole `signoff
+run` on the tile and then on the top, built the hand-off views and ran the
+project's own checks on the same layouts, in 1 h 45 min. It exited 2, because
+the flat timing failed on clock skew. Release 1.3 is the first commit that holds
+these figures in `runs/signoff.csv`, and it differs from bfcefe5 in documents,
+records, pictures and `signoff/pending`, which `make signoff` does not read.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| `clk` 1.0 GHz at SS with 5% OCV, 30 ps setup uncertainty | tile +30.0 ps, top +16.4 ps (both modes, SS, TT and FF); flat over both levels +20.0 ps at SS | sign-off, flat timing |
-| hold at SS, TT and FF, 8 ps uncertainty | tile +7.2 ps, top +5.6 ps worst (at FF, shift mode); flat +5.5 ps at FF | sign-off, flat timing |
+| `clk` 1.0 GHz at SS with 5% OCV, 30 ps setup uncertainty | tile +32.2 ps, top +35.1 ps (both modes, SS, TT and FF); flat over both levels +26.5 ps at SS | sign-off, flat timing |
+| hold at SS, TT and FF, 8 ps uncertainty | tile +4.2 ps, top +5.9 ps worst (at FF); flat +8.3 ps at FF | sign-off, flat timing |
 | `ring_clk` 50 MHz, scan shift 100 MHz on `clk` | timed in both modes at SS, TT and FF | sign-off |
 | frame input 400 ps, merged output 500 ps, ring 9 ns, from the mean clock arrival | met in the functional mode at every corner at both levels; port-register skew checks pass | sign-off, flat timing |
-| insertion delay at most 590 ps, skew within 100 ps, every mode | 509.8 ps insertion and 80.8 ps skew at SS over every flop and SRAM of both levels (321.7 and 59.5 ps at FF), in both modes | flat timing |
-| idle at most 15% of full load | 8.1% at SS, 4.7% at TT (every pin's activity simulated on the final netlists, extracted parasitics, SRAM rule) | power script |
-| merge pass alone at most 40% of full load | 35.4% at SS, 30.1% at TT (as above), of 35.25 mW at SS | power script |
-| static IR drop at most 3% per rail at 1.25 times full load | 1.40% on VDD and 1.52% on VSS (tile 0.135% and top 1.084% on VSS at full load, summed and scaled) | sign-off `ir`, IR script |
-| SLVT at most 28% of instances | tile 1.06%, top's own cells 0.21%, whole design 0.86% | Vt share script |
-| tile square at 58% utilization, signal on M1 to M6 | 82.89 um square (outline from 58% of the scan netlist), 63.5% after routing; routing clean on M2 to M6 | sign-off, floorplan script |
+| insertion delay at most 590 ps, skew within 100 ps, every mode | **missed**: 506.0 ps insertion and 115.5 ps skew at SS over every flop and SRAM of both levels (319.2 and 71.1 ps at FF), in both modes; the flops alone span 86.6 ps | flat timing |
+| idle at most 15% of full load | 7.7% at SS, 4.6% at TT (every pin's activity simulated on the final netlists, extracted parasitics, SRAM rule) | power script |
+| merge pass alone at most 40% of full load | 34.9% at SS, 29.7% at TT (as above), of 35.15 mW at SS | power script |
+| static IR drop at most 3% per rail at 1.25 times full load | 1.54% on VDD and 1.42% on VSS (tile 0.089% and top 1.141% on VDD at full load, summed and scaled) | sign-off `ir`, IR script |
+| SLVT at most 28% of instances | tile 1.21%, top's own cells 0.35%, whole design 1.02% | Vt share script |
+| tile square at 58% utilization, signal on M1 to M6 | 82.89 um square (outline from 58% of the scan netlist), 61.5% after routing; routing clean on M2 to M6 | sign-off, floorplan script |
 | top channels between tiles at most 12 um, signal on M1 to M7 | 11.72 um; routing clean on M2 to M7, 0 DRC markers | sign-off, floorplan script, layout check |
-| frame input west, merged output east, clock and ring south | both levels' pins on their edges, placed and routed | layout check (`make ci`, `make signoff`) |
+| frame input west, merged output east, clock and ring south | both levels' pins on their edges, each at its release 1.2 position | layout check, DEF comparison |
 | functional and scan shift modes, full scan, clock gating | 2 chains a tile (2,782 and 2,783 flops) and 16 top chains (3,160 to 3,162 flops); scan shift simulation passes at both levels; 6 clock gates at the top, 31 in each tile | scan shift script, layout check |
 | input never stalls in the sustained workload | `input_stall_cycles` 0 | bench `test=workload` |
 | alignment at most 1,400 cycles | 763 at CANDIDATES 4 | bench `test=workload` |
 | level hand-off at most 9 cycles without contention | 9 | bench `test=workload` |
-| tile about 21,000 instances, top about 16,000 | tile 20,422 synthesized and 24,257 placed at CANDIDATES 4; top 37,600 own cells synthesized and 58,718 placed (plan corrected) | sign-off `size` |
-| ECO: ports, pins, outline, placement and clock tree of release 1.1 kept | `frozen` passes; 115 cells added, 47 removed, 0 resized or moved; `equiv` and `rtl` prove the layout equal to the patched RTL | sign-off |
-| both levels signed off | tile SIGNOFF OPEN (`mutants`), top (`qam_top_eco`) SIGNOFF OPEN (`levels`) | sign-off |
+| tile about 21,000 instances, top about 16,000 | tile 20,422 synthesized and 22,173 placed at CANDIDATES 4; top 37,611 own cells synthesized and 50,799 placed (plan corrected) | sign-off `size` |
+| both levels signed off | tile SIGNOFF OPEN (`mutants`), top SIGNOFF OPEN (`levels`) | sign-off |
+
+Against release 1.2: placed cells fell from 24,257 to 22,173 a tile and from
+58,718 to 50,799 at the top (252,774 to 228,183 in all), hold buffers from
+2,081 to 293 a tile and from 5,542 to 2,355 at the top, and the power script's
+full load from 35.25 to 35.15 mW at SS and 41.62 to 41.61 mW at TT and its idle
+from 2.86 to 2.72 mW. Sign-off's power of the top rose from 72.19 to 72.22 mW,
+with each tile from 3.313 to 3.345 mW (run record Release 1.3).
 
 ## RTL freeze
 
@@ -73,15 +80,18 @@ unit and the warp's sum register have clock gates of their own.
 For release 1.2 the window fetch refuses a tile's request while that tile's
 reset register is low, so that no window or vector goes to a tile being reset
 after an abort (design review, DR-16; interface, section Cancel and tile
-reset). This change is an ECO. The RTL of release 1.1 stays in `rtl/` as the
-frozen design, from which make rebuilds the released layouts, and the change
-is the patch `eco/rtl.patch`, which make applies to a copy in `build/eco/rtl`.
-The ECO's own sign-off configuration, `signoff/qam_top_eco.toml`, has the same
-limits, a `[frozen]` table against the rebuilt top of release 1.1, and the new
-top bench. The tile's RTL has not changed, and the locked benches are
-unchanged. The outlines are
+reset). Release 1.2 made that change as an ECO on the routed top of release
+1.1. From release 1.3 on it is part of `rtl/`, from which the top is laid out
+afresh. The release 1.1 window fetch is rebuilt by the reverse patch in
+`tests/cases/fetch_reset`, on which `make fetch_reset_check` requires the unit
+bench to fail. The ECO stage (`make eco-qam_top ECO_PATCH=FILE`) stays for the
+next change on a released top. It was last run on the top of release 1.1, for
+release 1.2 (integration notes, section ECO and spare cells). The tile's RTL
+has not changed, and the locked benches are unchanged. The outlines are
 fixed numbers in the flow (`flow/qam_tile/floorplan.mk`,
-`flow/qam_top/floorplan.mk`) and goals of the sign-off limits:
+`flow/qam_top/floorplan.mk`) and goals of the sign-off limits, and every pin of
+both levels is placed at its release 1.2 position (`flow/qam_tile/pins.tcl`,
+`flow/qam_top/pins.tcl`):
 
 | Level | Width (um) | Height (um) | Area (um2) | Run |
 |---|---|---|---|---|
@@ -90,26 +100,30 @@ fixed numbers in the flow (`flow/qam_tile/floorplan.mk`,
 
 ## Closed and open
 
-Closed at release 1.2 (layouts of 2ccd9ab):
+Closed at release 1.3 (layouts of bfcefe5):
 
-- The window fetch refuses a tile's request while that tile's reset register is
-  low. The interface states the outcome in every cycle from the cancel to the
-  first cycle after the release, DR-16 records the case, and `make
-  fetch_reset_check` (in CI and `make signoff`) sees the unit bench fail on the
-  frozen RTL and pass on the patched one. The new top bench is an extra bench
-  of the ECO's sign-off.
-- The change is an ECO on the routed top of release 1.1, rebuilt from `rtl/`
-  and equal to it in sign-off's figures. The patch is found by simulation of
-  both synthesized netlists at every endpoint (40 registers), copied by query
-  and swept of dead gates, and the new cells are placed with every other cell
-  locked (run record ECO of the window fetch). `frozen`, `equiv` and `rtl` pass.
-- The flow-to-sign-off difference on the top's worst path is explained: 28.5 ps,
-  all of it in the extraction (plan, section Timing budgets; run record Window
-  bus slack, flow against sign-off). The ECO reads the slack before and after
-  on sign-off's extractions (`make eco_slack`): 28.6 ps lost on paths through
-  the nets it taps, which keep 11 ps more than the top's worst path.
+- Every hold buffer of release 1.2 and the top's repair buffers are traced to
+  the paths and nets that they serve, with a cause and a fix for each class and
+  the counts that the fixes left, predicted and measured (run record Hold and
+  repair buffers; `make hold_buffers`, `make repair_buffers`, `make
+  stage_cells`). Hold buffers fell from 2,081 to 293 a tile and from 5,542 to
+  2,355 at the top, and the top's timing and design repair from 14,885 to
+  10,061.
+- Every step after detailed routing times on sign-off's extraction of the
+  detailed route, and the flow's last timing agrees with sign-off's in each
+  mode at SS and FF to within 1.6 ps, against 6.4 ps before (run record Flow and sign-off slack by mode and
+  corner). The tile's Liberty views and the hand-off SPEF views are written on
+  sign-off's extraction.
+- The window fetch's refusal of a tile in reset is in `rtl/`, and the top is
+  laid out from it. `tb/` equals the lock and passes. The unit bench still fails
+  on release 1.1's fetch, rebuilt by a reverse patch.
+- Every pin of both levels is at its release 1.2 position, and the outlines and
+  tile placement are unchanged.
+- The run record Tile mutant survivors states what was run: the six survivors'
+  request traces equalled the unmutated RTL's in 15 runs of 1,000 alignments,
+  15,000 in all, run again for this release.
 
-Closed at release 1.1 (layouts of 4ffefdf), and again in release 1.2:
+Closed at release 1.1 and again in releases 1.2 and 1.3:
 
 - Full-size RTL of both levels, reference model, top testbench of twelve runs,
   a second top bench for aborts, resets and extreme radii at the tile ports,
@@ -120,27 +134,15 @@ Closed at release 1.1 (layouts of 4ffefdf), and again in release 1.2:
   recovery and fill. Both route with no violation left.
 - Power from the activity of every pin: the workload runs on both levels' final
   netlists and each window is read into the timer, and a pin without activity
-  fails the run. The tile's figure agrees with sign-off's (3.315 against
-  3.313 mW at TT). The release 1.0 script propagated activity from the flops and
-  gave a tile twice that, mostly in the SAD adder trees and the window shifter's
-  row selects (run records Power trace against sign-off and Power from every
+  fails the run (run records Power trace against sign-off and Power from every
   pin).
-- The merge pass within its limit with 4.6 points to spare at SS, and idle with
-  6.9, after the changes above. `make clock_gate_check` compares the gated vector
-  unit with a free-running copy in every test of both benches.
-- Threshold recovery: the tile keeps 20 ps of setup slack and the top 30 ps,
-  which costs no measurable power at the top (plan, section Power).
-- `make signoff` from a clean checkout: both levels rebuilt to GDS, a whole
-  sign-off run on each, the hand-off views and every own check passing (scan
-  shift at both levels, four-state reset run, clock gate check, flat timing at SS
-  and FF in both modes, power ratios, IR at 1.25 times full load, SLVT share,
-  floorplan figures, the layout check of both routed levels, views read back and
-  timed against the flat timing).
-- `qam_tile`: SIGNOFF OPEN, with only `mutants` open; the top (`qam_top` in
-  release 1.1, `qam_top_eco` in release 1.2): SIGNOFF OPEN, with only `levels`
-  open, because the tile is. Routing, DRC, LVS, slack,
-  electrical, clocks, IR, power, gate-level simulation, equivalence, crossings,
-  coverage and the top's mutants (26 of 30 and 17 of 20) pass.
+- `make signoff` from a clean checkout: both levels to GDS, a whole sign-off
+  run on each, the hand-off views and every own check (scan shift at both
+  levels, four-state reset run, clock gate check, fetch reset check, flat timing
+  at SS and FF in both modes, power ratios, IR at 1.25 times full load, SLVT
+  share, floorplan figures, the layout check of both routed levels, views read
+  back and timed against the flat timing). In release 1.3 every one passed but
+  the flat timing at SS, which failed on clock skew.
 - The layout check traces the scan enable and the chains through the buffers and
   inverters that the layout adds, and at the top through the tiles' scan ports,
   and checks pin edges and channels. It fails on seven edits of the placed top.
@@ -163,18 +165,30 @@ Open (each miss with its figure is in `signoff/pending`):
   while the tile searches, which the top never does (run record Tile mutant
   survivors). The draw and the RTL stay as they are, so the tile, and with it
   the top's `levels` check, stay open, and `signoff run --release` fails on
-  both levels (run record Release 1.0; not run again for releases 1.1 and
-  1.2). The draws of both levels did not move on the ECO's RTL.
+  both levels (run record Release 1.0; not run again since).
 - No crosstalk or noise analysis runs. Sign-off times none, and the layout
-  tool's crosstalk repairs are off in both flows. Nine port nets cross a whole
-  tile on M7, and the longest nets into the tiles are pattern-bus branches of
-  about 240 um with slews up to 228 ps at SS (`make nets_over_tiles`;
-  integration notes, section Crosstalk and noise).
-- Setup and hold margins at the top are thin: +16.4 ps of setup in sign-off, on
-  the window bus into `u_tile_3`, which sign-off reads 28.5 ps worse than the
-  flow, and +5.6 ps of hold at FF in shift mode. The flow's own timing of the top
-  is optimistic on long single-layer wires, and the threshold recovery of the
-  frozen flow still reads the flow's extraction.
+  tool's crosstalk repairs are off in both flows (integration notes, section
+  Crosstalk and noise).
+- Clock skew over every flop and SRAM of both levels is 115.5 ps at SS against
+  100 ps (`make flat_timing`; in `signoff/pending`). Two SRAMs fed one tree
+  level early land outside the flops' span, one 17 ps before it and one, on a
+  long wire, 12 ps after it (run record Release 1.3; design review, DR-21). The
+  fix, an early feed only where the SRAM lands inside that span, was not tried
+  before the release.
+- Sign-off's power of the top rose by 0.03 mW, because the scan chains, now
+  inside each clock branch, lengthened the tile's scan nets from 26 to 46 mm,
+  and those switch with the flops in the functional mode. The chains' order
+  inside a branch was not shortened.
+- Hold margins are thin: +4.2 ps at the tile and +5.9 ps at the top, in
+  sign-off. The tile's band inputs still take about 300 hold buffers a tile for
+  their 0 ps minimum input delay at the mean clock arrival, which the port
+  budget sets.
+- The band buses carry about twice the repeaters that a planned spacing needs,
+  and the scan enable's tree is built by repair. Neither was planned for this
+  release (run record Hold and repair buffers).
+- The ECO stage was last run on the top of release 1.1, and it repairs the nets
+  that it creates on placement estimates before it routes them (design review,
+  DR-18).
 - The released layouts hold no spare cells, so any later change places new
   cells on the base layers (integration notes, section ECO and spare cells).
 - The SRAM Liberty is typical only, so SRAM timing and power are estimates, and
@@ -184,43 +198,41 @@ Open (each miss with its figure is in `signoff/pending`):
 
 Noticed and left alone:
 
-- The frozen flow's comment in `flow/qam_top/route.mk` still says that sign-off
-  reads the window buses about 18 ps worse. It was left, since the frozen
-  design's scripts stay as they are.
-- The run record Tile mutant survivors gives both 15 runs of 2,000 alignments
-  and 15,000 alignments in all, which disagree.
-- The SPEF views of a level are one extraction written under each corner's name,
-  since the kit has one set of RC rules.
 - The top's functional Liberty views are written with the tile's functional
   views, and its flow repairs shift-mode hold with them too, so paths into the
   tiles' `scan_en` are timed there only by the flat timing and the shift views
   (integration notes, section Views).
+- The layout tool's setup repair pads hold for its own moves whatever hold
+  margin it is given, and its hold repair takes setup down to zero whatever
+  setup margin it is given (`tools/README.rst`). The flow works around both.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-command's source checks, testbench and coverage on the tile and on the ECO's
-top (patched RTL, with the new top bench), the mutant draws of both, the tile
+command's source checks, testbench and coverage on both levels (the top with
+the fetch's top bench as an extra bench), the mutant draws of both, the tile
 through global placement with its placement checks, equivalence of that netlist
-with the RTL, the sign-off command's early checks on the tile, the frozen top
-and the ECO's top, the frozen top through detailed placement, the layout check
-of both levels with its test cases, the clock gate check and the fetch's
-refusal test. The jobs run side by side on pinned cores. The top's mutant draw
+with the RTL, the sign-off command's early checks on both levels, the top
+through detailed placement, the layout check of both levels with its test
+cases, the clock gate check and the fetch's refusal test. The jobs run side by side on pinned cores. The top's mutant draw
 is the longest job and gets ten cores, the tile's draw gets two, and the other
 jobs take turns on the last three. For its early checks and its layout check the
 top is synthesized and placed on views of the placed tile, so CI does not route
 the tile. A failing job stops only the jobs that need its output, and the run
 ends with a list of the jobs that passed and failed. From a fresh checkout of
-b102513 with an empty HOME, `.ci/run` passed in 15 min 48 s with the top's draw
-on six cores, beside the release run (run record Release 1.2).
+bfcefe5 with an empty HOME, `.ci/run` passed all 14 jobs in 13 min 57 s, with
+the top's draw on six cores beside the release run (run record Release 1.3).
 
 | Target | What it makes |
 |---|---|
-| `make final-qam_tile`, `make final-qam_top` | each level to GDS, a database per stage (the top builds the tile and its views first); for the top this is the frozen base of release 1.1 |
-| `make eco-qam_top` | the ECO on the rebuilt base: the patched RTL synthesized, sign-off's extraction of the base, the patch, the ECO stage and the final steps, into `build/qam_top/results/asap7/qam_top/eco` |
-| `make fetch_reset_check` | the fetch's unit bench on the frozen RTL (must fail on its refusal check) and on the patched RTL (must pass), and the new top bench on both |
-| `make eco_slack` | setup and hold at the changed logic on sign-off's extraction of the base and of the ECO, both modes (a report, after `make signoff`) |
-| `make signoff` | both levels to GDS, the top's ECO, a whole sign-off run on the tile and on the ECO's top, and the own checks below (`SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv`) |
+| `make final-qam_tile`, `make final-qam_top` | each level to GDS, a database per stage (the top builds the tile and its views first), with sign-off's extraction of each detailed route for the steps after it |
+| `make eco-qam_top ECO_PATCH=FILE` | the ECO stage on the rebuilt top: the patched copy of `rtl/` synthesized, sign-off's extraction of the base, the patch, the ECO and the final steps, into `build/qam_top/results/asap7/qam_top/eco` |
+| `make eco_slack`, `make eco_picture` | setup and hold at an ECO's changed logic on sign-off's extraction of the base and of the ECO (a report, after that ECO's sign-off run), and a picture of its cells |
+| `make fetch_reset_check` | the fetch's unit bench on release 1.1's window fetch (must fail on its refusal check) and on the RTL (must pass), and the fetch's top bench on both |
+| `make signoff` | both levels to GDS, a whole sign-off run on each, and the own checks below (`SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv`) |
+| `make hold_buffers`, `make repair_buffers`, `make stage_cells` | every hold buffer traced to the paths that it serves, the top's repair buffers by net class, and each stage's cells by kind (reports, after `make signoff`) |
+| `make flow_extraction_slack` | each level's worst slack in each mode at SS and FF on the flow's own extraction (a report) |
+| `make pin_positions` | the pin files of both levels, written from the routed DEFs of a release (generated, committed) |
 | `make own_checks` | scan shift through every chain, four-state reset run, flat timing at SS and FF in both modes, power ratios, IR at 1.25 times full load, SLVT share, floorplan figures, layout check of both routed levels |
 | `make layout_check-qam_tile`, `make layout_check-qam_top`, `make layout_check_cases` | the layout check of the placed tile and top, and the seven edits of the placed top on which it must fail (`tests/cases/layout_check`) |
 | `make views`, `make views_check` | the hand-off views of both levels in `build/views` (GDS, LEF, Liberty of the functional and shift modes at SS, TT and FF, netlists, SPEF, SDC), and their check against the flat timing (integration notes, section Views) |
@@ -245,14 +257,13 @@ platform, OpenROAD, Verilator, Icarus Verilog and the tools listed in
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL of the frozen design, one module per file; `rtl/models/` holds the SRAM simulation models |
-| `eco/` | the RTL change of the ECO, as a patch on a copy of `rtl/` |
+| `rtl/` | SystemVerilog RTL, one module per file; `rtl/models/` holds the SRAM simulation models |
 | `tb/` | reference model, top and tile testbenches |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | floorplan, pin, macro, power-grid, scan, clock-tree and routing scripts and settings |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
 | `signoff/`, `designs/` | sign-off configurations with their locked limits, the bump plan, and design descriptions |
 | `scripts/` | the project's own checks and helpers |
-| `tests/` | benches of the own checks |
+| `tests/` | benches of the own checks, and their inputs in `tests/cases` |
 | `doc/` | plan, interface, integration notes, power and IR drop (`doc/power.rst`, with the workloads behind the figures) and design-review table |
 | `runs/` | table of runs and a record of each run that decided something |
