@@ -23,7 +23,7 @@ timing, electrical rules, power, IR drop and every other sign-off check but one:
 the tile's mutant score is 24 of 30 against the 26 needed, so the tile's run is
 open on `mutants` and the top's on `levels`, which waits for the tile. The
 project's flat timing also misses the 100 ps skew target at SS (115.5 ps) in
-release 1.3 (see below). Release 1.3 is the commit named at the end of this paragraph, the first that holds its figures,
+release 1.3 (see below). Release 1.3 is commit 3f6820f, the first that holds its figures,
 with that row open. It lays both levels out afresh from the RTL of release 1.2
 with fewer hold and repair buffers and with the steps after routing timed on
 sign-off's extraction. Release 1.2 is commit 6dd32de (run record Release 1.2),
