@@ -306,3 +306,34 @@ global route    2,355   6,821      3,240      293     50,823
 
 The 292 hold buffers after the clock tree are those that setup repair added for
 its own moves. They come out at global routing ahead of the hold repairs.
+
+Report lines
+------------
+
+From the top's ``5_1_grt.log`` of the release 1.3 run, the hold padding of the
+setup repair at global routing, its removal, and the one functional hold repair::
+
+  [INFO RSZ-0046] Found 247 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 967 hold buffers.
+  Hold buffers of the setup repairs taken out: 1517
+  [INFO RSZ-0046] Found 480 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 1883 hold buffers.
+
+From the tile's global placement log, the scan order::
+
+  Scan order: 5565 flops in 31 clock branches
+
+From ``make hold_buffers`` on the release 1.3 layouts (``qam_tile.txt``)::
+
+  qam_tile: 293 hold buffers in 262 chains, 262 chain endpoints, 0 endpoints untimed in all four runs
+
+Not checked
+-----------
+
+- Every "slack without" figure is an estimate that leaves the wires and loads
+  as they are. No layout was rebuilt with a class of buffers removed.
+- A hold repair on the routed layout, on sign-off's extraction, which the 1,054
+  top hold buffers still on chains with 5 ps or more to spare call for, was not
+  built.
+- The planned repeater spacing on the band buses and a planned scan enable tree
+  were estimated, not built.

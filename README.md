@@ -202,6 +202,13 @@ Noticed and left alone:
   views, and its flow repairs shift-mode hold with them too, so paths into the
   tiles' `scan_en` are timed there only by the flat timing and the shift views
   (integration notes, section Views).
+- Some new scripts repeat code that stands elsewhere: the slew repair with the
+  hold cells held appears in both `flow/grt_repair.tcl` and
+  `flow/grt_shift_hold.tcl`, and the trace scripts (`scripts/hold_buffers.tcl`,
+  `scripts/repair_buffers.tcl`) repeat the setting checks and Liberty loading of
+  `scripts/flat_timing.tcl` and `scripts/eco_slack.tcl`. They were left, since
+  the release was run on these scripts. The generated pin files repeat one
+  command shape by design.
 - The layout tool's setup repair pads hold for its own moves whatever hold
   margin it is given, and its hold repair takes setup down to zero whatever
   setup margin it is given (`tools/README.rst`). The flow works around both.
