@@ -476,6 +476,15 @@ stage_cells:
 	    $(PIN) $(TIMING_TOOL) -no_init -exit scripts/stage_cells.tcl || exit 1; \
 	done
 
+# SCAN HOP WIRE
+# Each level's scan hops in its final database: their nets' half-perimeter wire and the buffers on them (a report).
+.PHONY: scan_wire
+scan_wire:
+	for level in $(LEVELS); do \
+	  DATABASE=$(BUILD)/$$level/results/asap7/$$level/base/6_final.odb $(PIN) $(TIMING_TOOL) -no_init -exit \
+	    scripts/scan_wire.tcl | grep "^SCAN WIRE" || exit 1; \
+	done
+
 # SLACK ON THE FLOW'S EXTRACTION
 # Each level's final netlist timed on the flow's own extraction of the final layout (6_final.spef), in each mode at
 # SS and FF, with the constraints read as sign-off reads them, to set beside sign-off's figures (a report, which

@@ -1,12 +1,14 @@
 # SCAN CHAINS BY CLOCK BRANCH AND LOCATION
-# The flops are grouped by the clock gate or port that drives their clock pin, and ordered in a snake over
-# bands of rows from the first global placement within each group. The tree builder balances the branches
-# of different gates only coarsely, so a hop between two branches can see tens of ps of skew and then needs
-# hold buffers, while a hop inside one branch sees a few. The groups follow one another by the snake position
-# of their first flop, and the order is cut into SCAN_CHAINS chains of nearly equal length. SDFH has QN only,
-# so every chain inverts at each flop, which the scan shift simulation allows for.
+# The flops are grouped by the clock gate or port that drives their clock pin, and each group is ordered by
+# nearest neighbour on the first global placement. The tree builder balances the branches of different
+# gates only coarsely, so a hop between two branches can see tens of ps of skew and then needs hold
+# buffers, while a hop inside one branch sees a few. The order starts at the flop nearest the core's lower
+# left corner, and each group is followed by the group that holds the flop nearest the last one placed in
+# the order, so that the order crosses between groups once per group. A snake over bands of rows inside
+# each group, as before, drew the wire of a sparse group across the whole core once per band. The order is
+# cut into SCAN_CHAINS chains of nearly equal length. SDFH has QN only, so every chain inverts at each flop,
+# which the scan shift simulation allows for.
 set block [ord::get_db_block]
-set band [expr { 8 * [[[lindex [$block getRows] 0] getSite] getHeight] }]
 
 proc clock_branch { flop } {
   set net [[$flop findITerm CLK] getNet]
@@ -17,24 +19,73 @@ proc clock_branch { flop } {
   return [$net getName]
 }
 
-set flops {}
+# ENTRIES holds {x y instance group} for each flop; the result holds the same entries in chain order.
+proc scan_order { entries } {
+  set groups {}
+  foreach entry $entries {
+    dict lappend groups [lindex $entry 3] $entry
+  }
+  set first [lindex [lsort -integer -index 0 [lmap entry $entries {
+    list [expr { [lindex $entry 0] + [lindex $entry 1] }] $entry
+  }]] 0 1]
+  lassign $first x y
+  set group [lindex $first 3]
+  set left [lsearch -all -inline -not -exact [dict keys $groups] $group]
+  set order {}
+  while { 1 } {
+    set members [dict get $groups $group]
+    set count [llength $members]
+    set used [lrepeat $count 0]
+    for { set step 0 } { $step < $count } { incr step } {
+      set best -1
+      set best_distance 1e18
+      for { set index 0 } { $index < $count } { incr index } {
+        if { [lindex $used $index] } { continue }
+        lassign [lindex $members $index] member_x member_y
+        set distance [expr { abs($member_x - $x) + abs($member_y - $y) }]
+        if { $distance < $best_distance } {
+          set best_distance $distance
+          set best $index
+        }
+      }
+      lset used $best 1
+      lappend order [lindex $members $best]
+      lassign [lindex $members $best] x y
+    }
+    if { ![llength $left] } { break }
+    set best_distance 1e18
+    foreach candidate $left {
+      foreach entry [dict get $groups $candidate] {
+        set distance [expr { abs([lindex $entry 0] - $x) + abs([lindex $entry 1] - $y) }]
+        if { $distance < $best_distance } {
+          set best_distance $distance
+          set group $candidate
+        }
+      }
+    }
+    set left [lsearch -all -inline -not -exact $left $group]
+  }
+  return $order
+}
+
+set entries {}
 foreach inst [$block getInsts] {
   if { ![string match SDFH* [[$inst getMaster] getName]] } { continue }
-  set box [$inst getBBox]
-  set row [expr { [$box yMin] / $band }]
-  set x [expr { $row % 2 ? -[$box xMin] : [$box xMin] }]
-  lappend flops [list $row $x $inst [clock_branch $inst]]
+  lassign [$inst getLocation] x y
+  lappend entries [list $x $y $inst [clock_branch $inst]]
 }
-# lsort is a merge sort, so the second sort keeps the order of the first within a band
-set flops [lsort -integer -index 1 $flops]
-set flops [lsort -integer -index 0 $flops]
-
-set branches {}
-foreach entry $flops {
-  dict lappend branches [lindex $entry 3] $entry
+set flops [scan_order $entries]
+set branches [lsort -unique [lmap entry $flops { lindex $entry 3 }]]
+set length 0
+set crossings 0
+for { set index 1 } { $index < [llength $flops] } { incr index } {
+  lassign [lindex $flops [expr { $index - 1 }]] x0 y0 - group0
+  lassign [lindex $flops $index] x1 y1 - group1
+  set length [expr { $length + abs($x1 - $x0) + abs($y1 - $y0) }]
+  if { $group0 ne $group1 } { incr crossings }
 }
-set flops [concat {*}[dict values $branches]]
-puts "Scan order: [llength $flops] flops in [dict size $branches] clock branches"
+puts "Scan order: [llength $flops] flops in [llength $branches] clock branches, $crossings hops between branches,\
+  [format %.1f [expr { $length / double([$block getDbUnitsPerMicron]) / 1000 }]] mm between flop origins"
 
 proc port_net { block name } {
   set bterm [$block findBTerm $name]
@@ -48,7 +99,8 @@ proc port_net { block name } {
 
 # At the top, chain k enters chain k mod 2 of tile k div 2 by the RTL's own wiring, and the stitched part
 # starts at that tile's scan output with a lockup latch on the tile's clock. The latch holds the bit through
-# the high phase, so the top's first flop can see the tile's clock late without a hold race.
+# the high phase, so the top's first flop can see the tile's clock late without a hold race. The latch
+# starts at the chain's first flop, and the global placement that follows places it.
 set tiles {}
 if { [info exists ::env(SCAN_TILE_MASTER)] } {
   foreach inst [$block getInsts] {
@@ -67,6 +119,7 @@ proc chain_head { block tiles chain } {
     $output connect $net
   }
   set latch [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_LOCKUP)] scan_lockup_$chain]
+  set ::scan_latch $latch
   [$latch findITerm D] connect $net
   [$latch findITerm CLK] connect [[$tile findITerm clk] getNet]
   set net [odb::dbNet_create $block scan_lockup_${chain}_q]
@@ -116,8 +169,14 @@ set count [llength $flops]
 for { set chain 0 } { $chain < $chains } { incr chain } {
   set first [expr { $chain * $count / $chains }]
   set last [expr { ($chain + 1) * $count / $chains - 1 }]
+  set ::scan_latch ""
   set net [chain_head $block $tiles $chain]
-  foreach entry [not_last [lrange $flops $first $last]] {
+  set entries [not_last [lrange $flops $first $last]]
+  if { $::scan_latch ne "" } {
+    $::scan_latch setLocation {*}[[lindex $entries 0 2] getLocation]
+    $::scan_latch setPlacementStatus PLACED
+  }
+  foreach entry $entries {
     set flop [lindex $entry 2]
     [$flop findITerm SI] connect $net
     set output [$flop findITerm QN]

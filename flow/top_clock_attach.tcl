@@ -5,6 +5,7 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set count 0
+set early_buffers {}
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name pin_name root
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
@@ -55,8 +56,12 @@ foreach entry $::sram_clock_pins {
 
   # The pin's own wire and load clock an SRAM some 40 ps after the registers of its leaf, which the SRAM's
   # 50 ps hold then adds to every input. SRAMs with setup to spare on their inputs are fed from one level
-  # higher in the tree instead, through one of the tree builder's buffers. A clock gate, whose branch the SRAM
-  # must stay on, and the register root's own delay line are never passed.
+  # higher in the tree instead, through one of the tree builder's buffers, and only where a buffer of the
+  # tree builder drives that higher net too. A clock gate, whose branch the SRAM must stay on, and the
+  # register root's own delay line are never passed, and a clock gate's own output is never loaded: the
+  # frame buffer's eight clock buffers on one gate's output slowed that gate by 37 ps and every register
+  # behind it with it.
+  set leaf_feed $feed
   set early 0
   foreach pattern $::env(SRAM_EARLY_CLOCK) {
     if { [string match $pattern $inst_name] } { set early 1 }
@@ -67,9 +72,12 @@ foreach entry $::sram_clock_pins {
       set parent [$term getInst]
       if { ![$term isOutputSignal] || ![string match clkbuf_* [$parent getName]] } { continue }
       set above [[$parent findITerm A] getNet]
-      if { ![$above isDoNotTouch] } {
-        set feed $above
-        set early 1
+      if { [$above isDoNotTouch] } { continue }
+      foreach source [$above getITerms] {
+        if { [$source isOutputSignal] && [string match clkbuf_* [[$source getInst] getName]] } {
+          set feed $above
+          set early 1
+        }
       }
     }
   }
@@ -96,8 +104,63 @@ foreach entry $::sram_clock_pins {
   }
   $iterm connect $net
   puts "SRAM clock $inst_name/$pin_name fed beside leaf [$best getName], [expr { $best_distance / $dbu }] um away[expr { $early ? ", one level up" : "" }]"
+  if { $early } { lappend early_buffers [list $inst_name/$pin_name $buffer $leaf_feed] }
   incr count
 }
 detailed_placement
+
+# EARLY SRAM CLOCKS INSIDE THE REGISTERS' SPAN
+# Skew is judged over every flop and SRAM, so an SRAM fed one level early must not arrive before the earliest
+# register of its clock. Each early SRAM's arrival is read on placement parasitics at the slow corner against
+# the earliest of the top's own registers, and one that comes less than SRAM_EARLY_GUARD ps after it goes back
+# to its leaf's level. In release 1.3, one accumulator SRAM fed early came 17 ps before the earliest register.
+if { [llength $early_buffers] } {
+  set ::clock_tree_built 1
+  source $::env(LEVEL_SDC)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set macros {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if { [$master isBlock] } { lappend macros [$master getName] }
+    }
+  }
+  # A register that the mode clocks from another clock only (the ring's registers behind the test clock mux)
+  # is left out, since its arrival would be that clock's.
+  set clocks [lmap clock [get_property [get_pins [lindex $early_buffers 0 0]] clocks] { get_full_name $clock }]
+  set earliest 1e30
+  set earliest_pin ""
+  set latest -1e30
+  foreach pin [all_registers -clock_pins -edge_triggered -rise_clock [get_clocks $clocks]] {
+    if { [get_property [get_property $pin instance] ref_name] in $macros } { continue }
+    if { [lmap clock [get_property $pin clocks] { get_full_name $clock }] ne $clocks } { continue }
+    set arrival [get_property $pin arrival_max_rise]
+    set latest [expr { max($latest, $arrival) }]
+    if { $arrival < $earliest } {
+      set earliest $arrival
+      set earliest_pin [get_full_name $pin]
+    }
+  }
+  if { $earliest_pin eq "" } { error "SRAM clocks: no register of the SRAMs' clock found" }
+  puts [format "SRAM clocks: registers of %s from %.1f ps (%s) to %.1f ps" $clocks $earliest $earliest_pin $latest]
+  set moved 0
+  foreach entry $early_buffers {
+    lassign $entry pin_name buffer leaf_feed
+    set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+    if { $arrival < $earliest + $::env(SRAM_EARLY_GUARD) } {
+      foreach pin [$buffer getITerms] {
+        if { [$pin isInputSignal] } {
+          $pin disconnect
+          $pin connect $leaf_feed
+        }
+      }
+      incr moved
+      puts [format "SRAM clock %s at %.1f ps, back to its leaf's level" $pin_name $arrival]
+    } else {
+      puts [format "SRAM clock %s at %.1f ps, one level up" $pin_name $arrival]
+    }
+  }
+  puts "SRAM clocks: [expr { [llength $early_buffers] - $moved }] of [llength $early_buffers] early feeds kept"
+}
 
 source $::env(FLOW_DIR)/cts_repair.tcl

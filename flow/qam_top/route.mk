@@ -18,9 +18,12 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/top_clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/top_clock_attach.tcl
 # The accumulator and frame buffer SRAMs kept at least 94 ps of setup slack at SS on every input in a trial
-# layout, so they are clocked one tree level (about 40 ps at SS) early, which takes most of the 50 ps SRAM
-# hold off their inputs.
+# layout, so they may be clocked one tree level (about 40 ps at SS) early, which takes most of the 50 ps SRAM
+# hold off their inputs. An early SRAM that the placement's parasitics put less than SRAM_EARLY_GUARD ps after
+# the earliest register at SS goes back to its leaf's level, since skew counts over every flop and SRAM, and
+# the frame buffer's SRAMs stay at their leaf's level, since the level above is their clock gate's output.
 export SRAM_EARLY_CLOCK       = u_accumulator_banks.* u_frame_buffer.*
+export SRAM_EARLY_GUARD       = 10
 # Hold is repaired at global routing with 5 ps in hand for the routed wires, which took up to 4 ps of it.
 export HOLD_SLACK_MARGIN      = 5
 export SETUP_SLACK_MARGIN     = 0
