@@ -1,3 +1,5 @@
+# The capture of report output in the caller's scope (capture_output.tcl).
+source [file join [file dirname [file normalize [info script]]] capture_output.tcl]
 # LIMITS
 set top_module qam_top
 set tile_module qam_tile
@@ -155,7 +157,7 @@ elapsed constraints
 # ANNOTATION
 # A driver whose net reaches no other pin needs no parasitics.
 if {!$dry_run} {
-  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  capture_output annotation { report_parasitic_annotation -report_unannotated }
   set section ""
   set sections_found {}
   set unannotated {}
@@ -214,7 +216,7 @@ report_checks -path_delay max -group_path_count 1 -fields {slew capacitance fano
 report_checks -path_delay min -group_path_count 1 -fields {slew capacitance fanout} -digits 1
 
 # UNCONSTRAINED ENDPOINTS
-set clean [with_output_to_variable setup_text { check_setup -verbose -unconstrained_endpoints -no_clock }]
+set clean [capture_output setup_text { check_setup -verbose -unconstrained_endpoints -no_clock }]
 puts $setup_text
 # The first stages of the reset synchronizers take the asynchronous reset ports, which the SDC bounds by
 # set_max_delay alone, with no input delay, so the timer lists them as unconstrained. Such an endpoint is
@@ -357,7 +359,7 @@ foreach group [dict get $port_groups $mode] {
       fail "port group $name: [llength $untimed] ports without a timed $check path, such as [lindex $untimed 0]"
     }
 
-    with_output_to_variable text { report_checks $side $ports -path_delay $delay -group_path_count 1 -digits 1 }
+    capture_output text { report_checks $side $ports -path_delay $delay -group_path_count 1 -digits 1 }
     if {[catch {port_paths $text} paths]} {
       fail "port group $name, $check: $paths"
       continue
@@ -405,7 +407,7 @@ set group_arrivals {}
 set other_clock 0
 foreach pin [all_registers -clock_pins -edge_triggered -rise_clock $clock_name] {
   set name [get_full_name $pin]
-  with_output_to_variable text { report_arrival $pin }
+  capture_output text { report_arrival $pin }
   if {![regexp "\\($clock_name \\^\\) r (\\S+):(\\S+)" $text -> early arrival]} {
     incr other_clock
     continue

@@ -1,3 +1,5 @@
+# The capture of report output in the caller's scope (capture_output.tcl).
+source [file join [file dirname [file normalize [info script]]] capture_output.tcl]
 # SETTINGS
 proc stop {text} {
   puts "HOLD BUFFERS FAIL: $text"
@@ -184,7 +186,7 @@ set early_arrivals [dict create]
 proc early_arrival {pin} {
   set name [get_full_name $pin]
   if {![dict exists $::early_arrivals $name]} {
-    with_output_to_variable text { report_arrival $pin }
+    capture_output text { report_arrival $pin }
     if {![regexp {\(\S+ \^\) r (-?[0-9.]+):} $text -> arrival]} {
       stop "no rising clock arrival at $name: $text"
     }

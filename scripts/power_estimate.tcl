@@ -1,3 +1,5 @@
+# The capture of report output in the caller's scope (capture_output.tcl).
+source [file join [file dirname [file normalize [info script]]] capture_output.tcl]
 set start_time [clock milliseconds]
 set step_time $start_time
 set step_times {}
@@ -46,7 +48,7 @@ step_done parasitics
 
 # Up to 1,000 drivers may lack parasitics, because adder outputs that drive nothing are left out of some
 # extractions. A tile copy without its SPEF leaves about 20,000.
-with_output_to_variable annotation { report_parasitic_annotation }
+capture_output annotation { report_parasitic_annotation }
 if {![regexp {Found (\d+) unannotated drivers\.} $annotation -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers\.} $annotation -> partial]} {
   error "unread annotation report: $annotation"
@@ -93,7 +95,7 @@ foreach name $sram_instances {
 foreach file_name [list $::env(POWER_ACTIVITY)] {
   set label [file rootname [file tail $file_name]]
   read_saif -scope $::env(POWER_SCOPE) $file_name
-  with_output_to_variable annotation { report_activity_annotation -report_unannotated }
+  capture_output annotation { report_activity_annotation -report_unannotated }
   if {![regexp {(?n)^saif\s+(\d+)\s*$} $annotation -> annotated]
       || ![regexp {(?n)^unannotated\s+(\d+)\s*$} $annotation -> missing]} {
     error "unread activity annotation report: [string range $annotation 0 400]"

@@ -1,3 +1,5 @@
+# The capture of report output in the caller's scope (capture_output.tcl).
+source [file join [file dirname [file normalize [info script]]] capture_output.tcl]
 # LIBRARIES
 define_corners ss tt
 foreach lib $::env(POWER_LIBS_SS) {
@@ -26,7 +28,7 @@ read_spef $::env(POWER_TOP_SPEF)
 foreach tile $tiles {
   read_spef -path [get_full_name $tile] $::env(POWER_TILE_SPEF)
 }
-with_output_to_variable annotation { report_parasitic_annotation }
+capture_output annotation { report_parasitic_annotation }
 if {![regexp {Found (\d+) unannotated drivers\.} $annotation -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers\.} $annotation -> partial]} {
   error "unread annotation report: $annotation"
@@ -223,7 +225,7 @@ dump release
 # The same session then reads every pin's activity from the gate-level SAIF, which replaces what was set above.
 if {[info exists ::env(TRACE_SAIF)]} {
   read_saif -scope $::env(TRACE_SCOPE) $::env(TRACE_SAIF)
-  with_output_to_variable annotation { report_activity_annotation }
+  capture_output annotation { report_activity_annotation }
   if {![regexp {(?n)^saif\s+(\d+)\s*$} $annotation -> annotated]
       || ![regexp {(?n)^unannotated\s+(\d+)\s*$} $annotation -> missing]} {
     error "unread activity annotation report: [string range $annotation 0 400]"

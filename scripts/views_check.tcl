@@ -1,3 +1,5 @@
+# The capture of report output in the caller's scope (capture_output.tcl).
+source [file join [file dirname [file normalize [info script]]] capture_output.tcl]
 set failures {}
 
 proc fail {text} {
@@ -66,7 +68,7 @@ if {$check eq "liberty"} {
   if {[llength $cells] != 1} {
     stop "[file tail $lib_file] holds [llength $cells] cells named $level"
   }
-  with_output_to_variable text { report_lib_cell [get_full_name $cells] }
+  capture_output text { report_lib_cell [get_full_name $cells] }
 
   set ports {}
   set supplies {}
@@ -253,7 +255,7 @@ if {$check eq "timing"} {
 
   # ANNOTATION
   # A driver whose net reaches no other pin needs no parasitics.
-  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  capture_output annotation { report_parasitic_annotation -report_unannotated }
   set unannotated 0
   set counts 0
   foreach line [split $annotation \n] {
@@ -299,7 +301,7 @@ if {$check eq "timing"} {
   foreach block $blocks {
     set inputs [get_pins -of_objects [get_cells * -filter "ref_name == $block"] -filter "direction == input"]
     foreach {name side} {setup max hold min} {
-      with_output_to_variable text { report_checks -path_delay $side -to $inputs -format end -digits 1 }
+      capture_output text { report_checks -path_delay $side -to $inputs -format end -digits 1 }
       if {[regexp -line {^(\S+) \(\S+\) +-?[0-9.]+ +-?[0-9.]+ +(-?[0-9.]+) } $text -> pin slack]} {
         puts "block $block inputs: worst $name $slack ps at $pin"
       } else {
