@@ -394,9 +394,17 @@ pin put an SRAM about 40 ps after the registers of its leaf, and the SRAM's 50
 ps hold then adds to every input. On the first trial layout of release 1.3, timed on
 sign-off's extraction with the 5% derate, every input of the accumulator SRAMs
 kept at least 153 ps of setup slack at SS and every input of the frame buffer's
-at least 94 ps, so their buffers are fed one level higher, from the input of the
-leaf's parent in the tree builder's tree (never past a clock gate or the
-register root's delay line). One level is about 40 ps at SS. The pyramid SRAMs,
+at least 94 ps, so their buffers may be fed one level higher, from the input of
+the leaf's parent in the tree builder's tree, where a buffer of the tree builder
+drives that net too (never past a clock gate or the register root's delay line,
+and never from a clock gate's own output). One level is about 40 ps at SS. The
+frame buffer's files therefore stay on the leaf level: the level above their
+leaves is the output of their group clock gate, and on the layouts of the first
+release 1.3 run their eight buffers there slowed that gate by 37 ps, and every
+register behind it with it. An accumulator SRAM fed early goes back to the leaf
+level when placement parasitics put its clock less than 10 ps
+(``SRAM_EARLY_GUARD``) after the earliest of the top's own ``clk`` registers at
+SS, since skew counts over every flop and SRAM. The pyramid SRAMs,
 with 76 ps on their worst inputs there and 28 ps on release 1.2's path from
 ``win_pending_q`` to an address pin, stay on the leaf level (run record Hold and
 repair buffers). Inside a tile the tree hangs below the root
@@ -462,10 +470,14 @@ Both levels have full scan with muxed-D flops, swapped in and stitched by our
 own script, since the router has no scan commands. A tile has two chains and the
 top has 16, each running through one tile chain and a share of the top's flops
 (Edgestack-QAM integration notes, section Scan). The flops are grouped by the
-clock gate or port that drives their clock pin and chained in a snake over the
-rows inside each group, so that a hop between two flops sees the skew of one
-branch. Only the hops from one group to the next cross branches (30 of 5,565 in
-a tile). In test mode the clock mux
+clock gate or port that drives their clock pin and chained by nearest neighbour
+inside each group on the first global placement, so that a hop between two flops
+sees the skew of one branch and a short wire. Only the hops from one group to the
+next cross branches (30 of 5,565 in a tile). The first release 1.3 run chained
+each group in a snake over bands of rows, which drew a sparse group's wire across
+the tile once per band: its scan hops' nets grew from 29.5 to 43.7 mm of
+half-perimeter wire a tile against release 1.2 (``make scan_wire``), and
+sign-off's power of each tile rose with them. In test mode the clock mux
 gives the ring flops ``clk``, and every chain shifts on ``clk``. Clock gates
 take ``scan_en`` on their test-enable pin.
 

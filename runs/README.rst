@@ -87,6 +87,9 @@ a6acd84    qam_top, base         sign-off      +16.5     0           +5.2    -- 
 bfcefe5    qam_tile              sign-off      +32.2     0           +4.2    --        0      6,871 die           Release 1.3
 bfcefe5    qam_top               sign-off      +35.1     0           +5.9    --        0      147,461 die         Release 1.3
 bfcefe5    both, flat            flat timing   +26.5     0           +8.3    --        --     --                  Release 1.3
+63a8f25    qam_tile              sign-off      +31.8     0           +8.5    --        0      6,871 die           Release 1.3
+63a8f25    qam_top               sign-off      +35.1     0           +7.8    --        0      147,461 die         Release 1.3
+63a8f25    both, flat            flat timing   +27.1     0           +7.8    --        --     --                  Release 1.3
 =========  ====================  ============  ========  ==========  ======  ========  =====  ==================  =================================
 
 "(tree)" marks trial runs on the working tree between commits, whose figures are

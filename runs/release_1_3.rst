@@ -1,8 +1,90 @@
 Release 1.3
 ===========
 
-Release 1.3 of Edgestack-QAM is the commit that records the figures below in
-``runs/signoff.csv`` (the README names it). Its figures come from one run of
+Second run
+----------
+
+Release 1.3 is now the second run of ``make signoff SIGNOFF_ARGS=--record``,
+from a fresh checkout of commit 63a8f25 with an empty build folder at 6 layout
+threads, started at 09:23 and ended at 12:00 with exit 0. ``runs/signoff.csv``
+holds its figures. The first run, of bfcefe5, is kept below as it was recorded.
+What changed between the two (commit 63a8f25):
+
+- Each scan chain is ordered by nearest neighbour inside its clock branch on
+  the first global placement, in place of the snake over bands of rows, and
+  the top's lockup latches are placed at their chain's first flop. ``make
+  scan_wire`` on the final databases: tile scan hop wire 43.7 mm (first run) to
+  34.9 mm, with 100 hold buffers on hops; top 53.6 mm to 44.0 mm, with 87.
+- An SRAM is fed one tree level early only from a net that a tree buffer
+  drives, so the frame buffer's files stay on their leaf level, and an early
+  accumulator SRAM goes back to its leaf level when placement parasitics put
+  it less than 10 ps after the earliest register of its clock. In this run the
+  check kept 2 of the 6 early feeds.
+
+Figures of the second run, against release 1.2:
+
+===================================  ===============  ===============  ========
+Figure                               Release 1.2      Release 1.3      Target
+===================================  ===============  ===============  ========
+tile cells, without taps and fill    --               22,424           fall
+top cells, without taps and fill     --               52,133           fall
+tile hold buffers                    2,081            442
+top hold buffers                     5,542            3,398
+setup at SS, tile (sign-off)         +30.0 ps         +31.8 ps         >= 1.2
+setup at SS, top (sign-off)          +16.4 ps         +35.1 ps         >= 1.2
+setup at SS, flat                    +20.0 ps         +27.1 ps         >= 1.2
+hold, tile (sign-off)                +7.2 ps          +8.5 ps          > 0
+hold, top (sign-off)                 +5.6 ps          +7.8 ps          > 0
+hold, flat (FF)                      +5.5 ps          +7.8 ps          > 0
+full load at SS, power script        35.25 mW         35.13 mW         fall
+full load at TT, power script        41.62 mW         41.60 mW         fall
+idle at SS, power script             2.86 mW (8.1%)   2.75 mW (7.8%)   fall
+idle at TT, power script             1.97 mW (4.7%)   1.95 mW (4.7%)   fall
+merge pass at SS                     35.4%            35.1%            < 40%
+top power, sign-off, TT              72.19 mW         72.196 mW        fall
+tile power, sign-off, TT             3.313 mW         3.3232 mW
+insertion delay, flat, SS            509.8 ps         472.0 ps         <= 590
+skew, flat, SS                       80.8 ps          78.9 ps          <= 100
+skew, flat, FF                       --               63.7 ps
+===================================  ===============  ===============  ========
+
+The cell rows count the stage counter's total less physical cells at detailed routing (``make
+stage_cells``: tile 23,473 less 1,049, top 66,285 less 14,152) and are not the
+same count as the first run's placed-cell rows below, so no before figure is
+given for them. IR at 1.25 times full load, the SLVT share, the scan shift
+(tile 2 chains, top 16, every bit through), the four-state reset run, the clock
+gate and fetch reset checks, the floorplan figures, the layout checks and the
+views check all passed in the run (exit 0).
+
+Sign-off: ``qam_tile`` SIGNOFF OPEN, 25 passed, ``mutants`` open at 80% on its
+pending row; ``qam_top`` SIGNOFF OPEN, 27 passed, ``levels`` open because the
+tile is. From the log::
+
+  figures: ... power_mw=3.3232 period_ns=1 setup_slack_ns=0.031833 hold_slack_ns=0.008544 ...
+  SIGNOFF OPEN qam_tile (not signed off): 25 passed; open: mutants; ...
+  figures: ... power_mw=72.196 period_ns=1 setup_slack_ns=0.035088 hold_slack_ns=0.007848 ...
+  SIGNOFF OPEN qam_top (not signed off): 27 passed; open: levels; ...
+  all          50398      393.1      472.0      78.9
+  FLAT TIMING PASS
+
+The skew target is met: the flops span 393.1 to 428.1 ps at SS and the SRAM
+clock pins 397.1 to 472.0 ps, the latest being the frame buffer's
+``g_file[1]`` read clock, beside a leaf 143 um away. Sign-off's power misses by
+0.008 mW (0.01%) and stays on ``signoff/pending``: the two accumulator SRAMs
+kept early arrive at 397.1 and 405.9 ps, while the clock tree step read them at
+452.8 and 479.2 ps on placement parasitics, so the 10 ps guard, judged on that
+estimate, moved four SRAMs back that the skew did not need moved, and the top
+carries 3,398 hold buffers against 2,355 in the first run (functional hold
+repair 2,730 buffers against 1,883). A trial of the same commit with the guard
+at -20 ps kept all six early feeds, and its functional hold repair inserted
+2,289 buffers; it was stopped after routing for lack of time and was not
+signed off, so its power and skew are not known.
+
+First run
+---------
+
+This section is the record of the first release 1.3 run, which commit 3f6820f
+recorded in ``runs/signoff.csv``. Its figures come from one run of
 ``make signoff SIGNOFF_ARGS=--record`` from a fresh checkout of commit bfcefe5
 with an empty build folder, at 6 layout threads, started at 05:46 and ended
 after 1 h 45 min with exit 2, because the flat timing failed on clock skew. It laid out both levels from ``rtl/``, ran a whole sign-off on the tile

@@ -13,7 +13,7 @@ eight tiles, 16 SRAMs and the stream, ring and merge logic.
 
 ![qam_top after routing](doc/images/qam_top_layout.png)
 
-The picture shows the routed `qam_top` of release 1.3 (`make pictures`): the
+The picture shows the routed `qam_top` of the first release 1.3 run (`make pictures`; not redrawn for the second): the
 north row of tiles, the mirrored south row, and the band of pyramid,
 frame-buffer and accumulator SRAMs between them, where almost all of the top's
 wiring runs.
@@ -21,10 +21,11 @@ wiring runs.
 **The design is not signed off.** Both levels route clean and pass DRC, LVS,
 timing, electrical rules, power, IR drop and every other sign-off check but one:
 the tile's mutant score is 24 of 30 against the 26 needed, so the tile's run is
-open on `mutants` and the top's on `levels`, which waits for the tile. The
-project's flat timing also misses the 100 ps skew target at SS (115.5 ps) in
-release 1.3 (see below). Release 1.3 is commit 3f6820f, the first that holds its figures,
-with that row open. It lays both levels out afresh from the RTL of release 1.2
+open on `mutants` and the top's on `levels`, which waits for the tile. Sign-off's
+power of the top, 72.196 mW at TT, misses release 1.2's 72.188 mW by 0.008 mW
+(see below). Release 1.3 is the commit after 63a8f25 that holds the second
+release 1.3 run's figures in `runs/signoff.csv` (the first run, of bfcefe5, was
+recorded at 3f6820f), with those rows open. It lays both levels out afresh from the RTL of release 1.2
 with fewer hold and repair buffers and with the steps after routing timed on
 sign-off's extraction. Release 1.2 is commit 6dd32de (run record Release 1.2),
 release 1.1 commit 139a72b (run record Release 1.1) and release 1.0 commit
@@ -32,42 +33,47 @@ b2048e2 (run record Release 1.0).
 
 ## Targets and results
 
-Figures come from `make signoff SIGNOFF_ARGS=--record`, run once from a clean
-checkout of commit bfcefe5 with an empty build folder, at 6 layout threads (run
-record Release 1.3). It laid out both levels from `rtl/`, ran a whole `signoff
-run` on the tile and then on the top, built the hand-off views and ran the
-project's own checks on the same layouts, in 1 h 45 min. It exited 2, because
-the flat timing failed on clock skew. Release 1.3 is the first commit that holds
-these figures in `runs/signoff.csv`, and it differs from bfcefe5 in documents,
-records, pictures and `signoff/pending`, which `make signoff` does not read.
+Figures come from `make signoff SIGNOFF_ARGS=--record`, run from a clean
+checkout of commit 63a8f25 with an empty build folder, at 6 layout threads (run
+record Release 1.3, section Second run). It laid out both levels from `rtl/`,
+ran a whole `signoff run` on the tile and then on the top, built the hand-off
+views and ran the project's own checks on the same layouts, in 2 h 37 min, and
+exited 0. The rows below that the second run did not measure again in the same
+form (the placed-cell counts, the IR and SLVT percentages, the tile outline
+figures) are the first run's, of bfcefe5, with the same outlines, pins and
+RTL. Commit 63a8f25 and the release commit differ in `scripts/` (the timing
+scripts' output capture, which the flow's timer did not need), documents,
+records and `signoff/pending`.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| `clk` 1.0 GHz at SS with 5% OCV, 30 ps setup uncertainty | tile +32.2 ps, top +35.1 ps (both modes, SS, TT and FF); flat over both levels +26.5 ps at SS | sign-off, flat timing |
-| hold at SS, TT and FF, 8 ps uncertainty | tile +4.2 ps, top +5.9 ps worst (at FF); flat +8.3 ps at FF | sign-off, flat timing |
+| `clk` 1.0 GHz at SS with 5% OCV, 30 ps setup uncertainty | tile +31.8 ps, top +35.1 ps (both modes, SS, TT and FF); flat over both levels +27.1 ps at SS | sign-off, flat timing |
+| hold at SS, TT and FF, 8 ps uncertainty | tile +8.5 ps, top +7.8 ps worst; flat +7.8 ps at FF | sign-off, flat timing |
 | `ring_clk` 50 MHz, scan shift 100 MHz on `clk` | timed in both modes at SS, TT and FF | sign-off |
 | frame input 400 ps, merged output 500 ps, ring 9 ns, from the mean clock arrival | met in the functional mode at every corner at both levels; port-register skew checks pass | sign-off, flat timing |
-| insertion delay at most 590 ps, skew within 100 ps, every mode | **missed**: 506.0 ps insertion and 115.5 ps skew at SS over every flop and SRAM of both levels (319.2 and 71.1 ps at FF), in both modes; the flops alone span 86.6 ps | flat timing |
-| idle at most 15% of full load | 7.7% at SS, 4.6% at TT (every pin's activity simulated on the final netlists, extracted parasitics, SRAM rule) | power script |
-| merge pass alone at most 40% of full load | 34.9% at SS, 29.7% at TT (as above), of 35.15 mW at SS | power script |
-| static IR drop at most 3% per rail at 1.25 times full load | 1.54% on VDD and 1.42% on VSS (tile 0.089% and top 1.141% on VDD at full load, summed and scaled) | sign-off `ir`, IR script |
-| SLVT at most 28% of instances | tile 1.21%, top's own cells 0.35%, whole design 1.02% | Vt share script |
+| insertion delay at most 590 ps, skew within 100 ps, every mode | 472.0 ps insertion and 78.9 ps skew at SS over every flop and SRAM of both levels (302.5 and 63.7 ps at FF), in both modes | flat timing |
+| idle at most 15% of full load | 7.8% at SS, 4.7% at TT (every pin's activity simulated on the final netlists, extracted parasitics, SRAM rule) | power script |
+| merge pass alone at most 40% of full load | 35.1% at SS, 29.9% at TT (as above), of 35.13 mW at SS | power script |
+| static IR drop at most 3% per rail at 1.25 times full load | passed in the second run (IR_SCALED PASS); first run 1.54% on VDD and 1.42% on VSS (tile 0.089% and top 1.141% on VDD at full load, summed and scaled) | sign-off `ir`, IR script |
+| SLVT at most 28% of instances | passed in the second run (VT_SHARE PASS); first run tile 1.21%, top's own cells 0.35%, whole design 1.02% | Vt share script |
 | tile square at 58% utilization, signal on M1 to M6 | 82.89 um square (outline from 58% of the scan netlist), 61.5% after routing; routing clean on M2 to M6 | sign-off, floorplan script |
 | top channels between tiles at most 12 um, signal on M1 to M7 | 11.72 um; routing clean on M2 to M7, 0 DRC markers | sign-off, floorplan script, layout check |
 | frame input west, merged output east, clock and ring south | both levels' pins on their edges, each at its release 1.2 position | layout check, DEF comparison |
-| functional and scan shift modes, full scan, clock gating | 2 chains a tile (2,782 and 2,783 flops) and 16 top chains (3,160 to 3,162 flops); scan shift simulation passes at both levels; 6 clock gates at the top, 31 in each tile | scan shift script, layout check |
+| functional and scan shift modes, full scan, clock gating | 2 chains a tile (2,782 and 2,783 flops) and 16 top chains (3,160 to 3,162 flops), ordered by nearest neighbour inside each clock branch; scan shift simulation passes at both levels; 6 clock gates at the top, 31 in each tile | scan shift script, layout check |
 | input never stalls in the sustained workload | `input_stall_cycles` 0 | bench `test=workload` |
 | alignment at most 1,400 cycles | 763 at CANDIDATES 4 | bench `test=workload` |
 | level hand-off at most 9 cycles without contention | 9 | bench `test=workload` |
 | tile about 21,000 instances, top about 16,000 | tile 20,422 synthesized and 22,173 placed at CANDIDATES 4; top 37,611 own cells synthesized and 50,799 placed (plan corrected) | sign-off `size` |
 | both levels signed off | tile SIGNOFF OPEN (`mutants`), top SIGNOFF OPEN (`levels`) | sign-off |
 
-Against release 1.2: placed cells fell from 24,257 to 22,173 a tile and from
-58,718 to 50,799 at the top (252,774 to 228,183 in all), hold buffers from
-2,081 to 293 a tile and from 5,542 to 2,355 at the top, and the power script's
-full load from 35.25 to 35.15 mW at SS and 41.62 to 41.61 mW at TT and its idle
-from 2.86 to 2.72 mW. Sign-off's power of the top rose from 72.19 to 72.22 mW,
-with each tile from 3.313 to 3.345 mW (run record Release 1.3).
+Against release 1.2, in the second run: hold buffers fell from 2,081 to 442 a
+tile and from 5,542 to 3,398 at the top (293 and 2,355 in the first run), and
+the power script's full load from 35.25 to 35.13 mW at SS and 41.62 to 41.60 mW
+at TT and its idle from 2.86 to 2.75 mW at SS. The cells at detailed routing,
+without taps and fill, are 22,424 a tile and 52,133 at the top (`make
+stage_cells`); the first run placed 22,173 and 50,799 against release 1.2's
+24,257 and 58,718. Sign-off's power of the top is 72.196 mW against 72.188 mW,
+with each tile at 3.3232 against 3.313 mW (run record Release 1.3).
 
 ## RTL freeze
 
@@ -100,7 +106,7 @@ both levels is placed at its release 1.2 position (`flow/qam_tile/pins.tcl`,
 
 ## Closed and open
 
-Closed at release 1.3 (layouts of bfcefe5):
+Closed at release 1.3 (layouts of bfcefe5, and clock skew on those of 63a8f25):
 
 - Every hold buffer of release 1.2 and the top's repair buffers are traced to
   the paths and nets that they serve, with a cause and a fix for each class and
@@ -169,17 +175,16 @@ Open (each miss with its figure is in `signoff/pending`):
 - No crosstalk or noise analysis runs. Sign-off times none, and the layout
   tool's crosstalk repairs are off in both flows (integration notes, section
   Crosstalk and noise).
-- Clock skew over every flop and SRAM of both levels is 115.5 ps at SS against
-  100 ps (`make flat_timing`; in `signoff/pending`). Two SRAMs fed one tree
-  level early land outside the flops' span, one 17 ps before it and one, on a
-  long wire, 12 ps after it (run record Release 1.3; design review, DR-21). The
-  fix, an early feed only where the SRAM lands inside that span, was not tried
-  before the release.
-- Sign-off's power of the top rose by 0.03 mW, because the scan chains, now
-  inside each clock branch, lengthened the tile's scan nets from 26 to 46 mm,
-  and those switch with the flops in the functional mode. The chains' order
-  inside a branch was not shortened.
-- Hold margins are thin: +4.2 ps at the tile and +5.9 ps at the top, in
+- Sign-off's power of the top is 72.196 mW against release 1.2's 72.188 mW (in
+  `signoff/pending`). The clock tree step's guard moved four of the six early
+  accumulator SRAMs back to their leaf level on a placement estimate that read
+  the kept ones 56 and 73 ps later than sign-off, so the top took about 1,000
+  more hold buffers than the first run. A trial with a looser guard kept all
+  six and inserted fewer hold buffers, but was not signed off (run record
+  Release 1.3).
+- The first run's skew miss (115.5 ps) is closed: 78.9 ps at SS in the second
+  run, with the frame buffer's files on their leaf level.
+- Hold margins are thin: +8.5 ps at the tile and +7.8 ps at the top, in
   sign-off. The tile's band inputs still take about 300 hold buffers a tile for
   their 0 ps minimum input delay at the mean clock arrival, which the port
   budget sets.
