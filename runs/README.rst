@@ -90,6 +90,7 @@ bfcefe5    both, flat            flat timing   +26.5     0           +8.3    -- 
 63a8f25    qam_tile              sign-off      +31.8     0           +8.5    --        0      6,871 die           Release 1.3
 63a8f25    qam_top               sign-off      +35.1     0           +7.8    --        0      147,461 die         Release 1.3
 63a8f25    both, flat            flat timing   +27.1     0           +7.8    --        --     --                  Release 1.3
+(tree)     t19 qam_top           stopped       --        --          --      --        --     147,461 die         Release 1.3
 =========  ====================  ============  ========  ==========  ======  ========  =====  ==================  =================================
 
 "(tree)" marks trial runs on the working tree between commits, whose figures are
@@ -121,6 +122,10 @@ whose tile ended SIGNOFF OPEN on ``mutants`` alone. It was stopped in the top's
 sign-off once its pins were found moved against release 1.2. The flat timing
 row of release 1.3 met setup and hold and failed on clock skew, 115.5 ps at SS
 over every flop and SRAM against 100 ps (run record Release 1.3).
+The rows at 63a8f25 are the second release 1.3 run (exit 0; flat skew 78.9 ps
+at SS). t19 was 63a8f25 with the SRAM guard at -20 ps, rerun from the clock
+tree; it kept all six early feeds and was stopped after detailed routing, for
+lack of session time, before any sign-off check (run record Release 1.3).
 
 The base row at a6acd84 is a whole sign-off run of the rebuilt release 1.1
 top without the tile's own run, so it failed ``levels`` and the power figure of
