@@ -1,8 +1,8 @@
 # SCAN CHAINS BY CLOCK BRANCH AND LOCATION
-# The flops are grouped by the clock gate or port that drives their clock pin, and each group is ordered by
-# nearest neighbour on the first global placement. The tree builder balances the branches of different
-# gates only coarsely, so a hop between two branches can see tens of ps of skew and then needs hold
-# buffers, while a hop inside one branch sees a few. The order starts at the flop nearest the core's lower
+# The flops are grouped by the clock gate or port that drives their clock pin, and each group is ordered on
+# the first global placement by nearest neighbour and then shortened by 2-opt and Or-opt moves. The tree
+# builder balances the branches of different gates only coarsely, so a hop between two branches can see tens
+# of ps of skew and then needs hold buffers, while a hop inside one branch sees a few. The order starts at the flop nearest the core's lower
 # left corner, and each group is followed by the group that holds the flop nearest the last one placed in
 # the order, so that the order crosses between groups once per group. A snake over bands of rows inside
 # each group, as before, drew the wire of a sparse group across the whole core once per band. The order is
@@ -19,53 +19,30 @@ proc clock_branch { flop } {
   return [$net getName]
 }
 
-# ENTRIES holds {x y instance group} for each flop; the result holds the same entries in chain order.
+# ENTRIES holds {x y instance group} for each flop; the result holds the same entries in chain order, which
+# flow/scan_order.py finds: nearest neighbour inside each group, then 2-opt and Or-opt moves with the group's
+# first flop fixed, which shortened the nearest-neighbour hops inside the groups by 15% at both levels on the
+# second release 1.3 run's first global placements (tile 18.9 to 16.1 mm, top 12.8 to 10.8 mm).
 proc scan_order { entries } {
-  set groups {}
+  set input [file join $::env(RESULTS_DIR) scan_order.in]
+  set output [file join $::env(RESULTS_DIR) scan_order.out]
+  set stream [open $input w]
+  set by_name {}
   foreach entry $entries {
-    dict lappend groups [lindex $entry 3] $entry
+    lassign $entry x y inst group
+    set name [$inst getName]
+    if { [regexp {\s} $name$group] } { error "scan order: a name with white space: $name $group" }
+    if { $group eq "" } { set group "-" }
+    puts $stream "$name $x $y $group"
+    dict set by_name $name $entry
   }
-  set first [lindex [lsort -integer -index 0 [lmap entry $entries {
-    list [expr { [lindex $entry 0] + [lindex $entry 1] }] $entry
-  }]] 0 1]
-  lassign $first x y
-  set group [lindex $first 3]
-  set left [lsearch -all -inline -not -exact [dict keys $groups] $group]
-  set order {}
-  while { 1 } {
-    set members [dict get $groups $group]
-    set count [llength $members]
-    set used [lrepeat $count 0]
-    for { set step 0 } { $step < $count } { incr step } {
-      set best -1
-      set best_distance 1e18
-      for { set index 0 } { $index < $count } { incr index } {
-        if { [lindex $used $index] } { continue }
-        lassign [lindex $members $index] member_x member_y
-        set distance [expr { abs($member_x - $x) + abs($member_y - $y) }]
-        if { $distance < $best_distance } {
-          set best_distance $distance
-          set best $index
-        }
-      }
-      lset used $best 1
-      lappend order [lindex $members $best]
-      lassign [lindex $members $best] x y
-    }
-    if { ![llength $left] } { break }
-    set best_distance 1e18
-    foreach candidate $left {
-      foreach entry [dict get $groups $candidate] {
-        set distance [expr { abs([lindex $entry 0] - $x) + abs([lindex $entry 1] - $y) }]
-        if { $distance < $best_distance } {
-          set best_distance $distance
-          set group $candidate
-        }
-      }
-    }
-    set left [lsearch -all -inline -not -exact $left $group]
-  }
-  return $order
+  close $stream
+  puts [exec python3 [file join $::env(FLOW_DIR) scan_order.py] $input $output]
+  set stream [open $output]
+  set names [split [string trim [read $stream]] "\n"]
+  close $stream
+  if { [llength $names] != [dict size $by_name] } { error "scan order: [llength $names] names back for [dict size $by_name] flops" }
+  return [lmap name $names { dict get $by_name $name }]
 }
 
 set entries {}

@@ -109,11 +109,13 @@ foreach entry $::sram_clock_pins {
 }
 detailed_placement
 
-# EARLY SRAM CLOCKS INSIDE THE REGISTERS' SPAN
-# Skew is judged over every flop and SRAM, so an SRAM fed one level early must not arrive before the earliest
-# register of its clock. Each early SRAM's arrival is read on placement parasitics at the slow corner against
-# the earliest of the top's own registers, and one that comes less than SRAM_EARLY_GUARD ps after it goes back
-# to its leaf's level. In release 1.3, one accumulator SRAM fed early came 17 ps before the earliest register.
+# EARLY SRAM CLOCKS NEAR THE REGISTERS' SPAN
+# Skew is judged over every flop and SRAM, so an SRAM fed one level early must not arrive far before the
+# earliest register of its clock. Each early SRAM's arrival is read on placement parasitics at the slow corner
+# against the earliest of the top's own registers, and one that comes less than SRAM_EARLY_GUARD ps after it
+# (more than -SRAM_EARLY_GUARD ps before it, where the guard is negative) goes back to its leaf's level. In the
+# first release 1.3 run, with every early feed kept, one accumulator SRAM came 17 ps before the earliest
+# register at sign-off.
 if { [llength $early_buffers] } {
   set ::clock_tree_built 1
   source $::env(LEVEL_SDC)

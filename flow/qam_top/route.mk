@@ -19,11 +19,17 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/top_clock_attach.tcl
 # The accumulator and frame buffer SRAMs kept at least 94 ps of setup slack at SS on every input in a trial
 # layout, so they may be clocked one tree level (about 40 ps at SS) early, which takes most of the 50 ps SRAM
-# hold off their inputs. An early SRAM that the placement's parasitics put less than SRAM_EARLY_GUARD ps after
-# the earliest register at SS goes back to its leaf's level, since skew counts over every flop and SRAM, and
-# the frame buffer's SRAMs stay at their leaf's level, since the level above is their clock gate's output.
+# hold off their inputs. An early SRAM that the placement's parasitics put more than -SRAM_EARLY_GUARD ps
+# before the earliest register at SS goes back to its leaf's level, since skew counts over every flop and
+# SRAM, and the frame buffer's SRAMs stay at their leaf's level, since the level above is their clock gate's
+# output. The guard is negative because those parasitics read the SRAMs late: in the second release 1.3 run
+# the two early SRAMs read 452.8 and 479.2 ps at the tree step and 397.1 and 405.9 ps at sign-off, the
+# registers 412.8 ps against 393.1 ps at the earliest. With a guard of +10 ps, four SRAMs read at 396.3 to
+# 407.2 ps went back to their leaves (423 to 432 ps at sign-off), and the top needed about 1,000 more hold
+# buffers than with them early; one level early they would land near 385 ps, inside the 100 ps skew limit
+# of the latest sink, the frame buffer's read clock at 472 ps.
 export SRAM_EARLY_CLOCK       = u_accumulator_banks.* u_frame_buffer.*
-export SRAM_EARLY_GUARD       = 10
+export SRAM_EARLY_GUARD       = -20
 # Hold is repaired at global routing with 5 ps in hand for the routed wires, which took up to 4 ps of it.
 export HOLD_SLACK_MARGIN      = 5
 export SETUP_SLACK_MARGIN     = 0
