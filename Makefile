@@ -40,6 +40,9 @@ RTL_qam_tile     ?= $(call design_files,qam_tile)
 RTL_qam_top      ?= $(call design_files,qam_top)
 SDC_qam_tile     ?= constraints/qam_tile_func.sdc
 SDC_qam_top      ?= constraints/qam_top_func.sdc
+# Each level repairs hold under its shift constraints too, at global routing. The tile's scan_en input into
+# its flops' SE pins had been left to the tree's spread, and a tree with BUFx8 leaves missed it by 15 ps.
+SHIFT_SDC_qam_tile = constraints/qam_tile_shift.sdc
 SHIFT_SDC_qam_top = constraints/qam_top_shift.sdc
 SIGNOFF_SDC_DIR  ?= /opt/signoff
 TOP_TILE_VIEWS   ?= $(TILE_VIEWS)
@@ -87,7 +90,7 @@ FINAL_VARS_qam_top         = ADDITIONAL_GDS=$(abspath $(TILE_VIEWS))/6_final.gds
 CTS_SCRIPTS_qam_top        = flow/top_clock_tree.tcl flow/top_clock_attach.tcl
 ROUTE_SCRIPTS_qam_tile     = flow/route_def.tcl flow/vt_recovery.tcl flow/shift_constraints.tcl
 ROUTE_SCRIPTS_qam_top      = flow/route_def.tcl flow/route_again.tcl flow/vt_recovery.tcl flow/shift_constraints.tcl
-GRT_SCRIPTS_qam_tile       = flow/grt_repair.tcl
+GRT_SCRIPTS_qam_tile       = flow/grt_repair.tcl flow/grt_shift_hold.tcl flow/shift_constraints.tcl
 GRT_SCRIPTS_qam_top        = flow/grt_repair.tcl flow/grt_shift_hold.tcl flow/shift_constraints.tcl
 FLOORPLAN_DEPS_qam_top     = $(TOP_TILE_VIEWS)/qam_tile.lef $(TOP_TILE_VIEWS)/qam_tile_slow.lib
 SYNTH_DEPS_qam_top         = $(TOP_TILE_VIEWS)/qam_tile_slow.lib

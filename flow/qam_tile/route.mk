@@ -8,8 +8,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 # The tree hangs below the root clock gate at the clock pin. Hold is repaired at global routing with 5 ps in
 # hand, of which the routed wires took 2 to 3 ps.
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# The leaves drive their sink clusters with BUFx8. Left to size them by load, the tree builder put BUFx12 on
+# 80 of the 81 leaves of the free-running branch, and their internal power put the tree 17 uW above release
+# 1.2's, which had 78 of its 101 such leaves in BUFx8. In a trial layout, BUFx8 leaves took the tree's
+# internal power at TT from 217 to 142 uW and sign-off's power of the tile from 3.344 to 3.255 mW.
 # The tree builder spends skew on data paths unless a limit bounds it, and the clock budget leaves little.
-export CTS_ARGS               = -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -max_skew 40
+export CTS_ARGS               = -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -sink_clustering_buffer BUFx8_ASAP7_75t_L -max_skew 40
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_setup.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
