@@ -83,7 +83,7 @@ endef
 FLOORPLAN_SCRIPTS_qam_tile = flow/tile_size.tcl flow/scan_cells.tcl flow/scan_swap.tcl flow/tile_pdn.tcl
 FLOORPLAN_SCRIPTS_qam_top  = flow/scan_cells.tcl flow/scan_swap.tcl flow/top_size.tcl flow/top_macros.tcl flow/top_pdn.tcl
 PLACE_SCRIPTS_qam_tile     = flow/tile_clock_root.tcl flow/tile_pins.tcl flow/qam_tile/pins.tcl flow/scan_stitch.tcl flow/scan_order.py flow/placement_checks.tcl
-PLACE_SCRIPTS_qam_top      = flow/top_pins.tcl flow/qam_top/pins.tcl flow/scan_stitch.tcl flow/scan_order.py flow/placement_checks.tcl
+PLACE_SCRIPTS_qam_top      = flow/top_pins.tcl flow/qam_top/pins.tcl flow/scan_stitch.tcl flow/scan_order.py flow/scan_lockup_place.tcl flow/placement_checks.tcl
 # The GDS merge takes in the routed tile. The final step leaves out the flow's own drop analysis, which stops on
 # M8 and M9 because the kit gives them no resistance (PSM-0021). Sign-off analyses the drop with its own values.
 FINAL_VARS_qam_top         = ADDITIONAL_GDS=$(abspath $(TILE_VIEWS))/6_final.gds PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES=

@@ -12,6 +12,6 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 # CHECKS AND REPORTS
 export MACRO_ORIENTATIONS    = fakeram7_* {R0 MY} fakeregfile_* {R0 MY} qam_tile {R0 MX}
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/placement_checks.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_lockup_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/report_place.tcl
 export NETLIST_REMOVE_CELLS  = TAPCELL* FILLER* DECAP*
