@@ -143,10 +143,10 @@ tile whose inputs no path reaches, or a missing flat timing figure.
 The top's shift runs read the tile's shift views. Before these existed they read
 the tile's functional views, which time nothing at the tiles' ``scan_en``.
 
-The figures below come from ``make signoff`` of release 1.3 (commit bfcefe5,
+The figures below come from ``make signoff`` of release 1.3 (commit 6c1d77b,
 run record Release 1.3), whose views are written on sign-off's extraction.
 Every view read without error, and all 18 checks and the GDS check passed. The
-table of ports and arcs is that of release 1.2, whose ports are the same. A port may go without arcs
+ports and arc sets are those of every release since 1.2. A port may go without arcs
 only when the mode holds it, when no cell reads it, or when the mode's
 constraints time nothing at it.
 
@@ -166,29 +166,30 @@ Every loaded net of each SPEF view was annotated. Worst slack in ps:
 =============  ======  =====  ============  ===========  ===========  ==========
 Level          Corner  Mode   Setup, views  Setup, flat  Hold, views  Hold, flat
 =============  ======  =====  ============  ===========  ===========  ==========
-``qam_tile``   SS      func   32.1                       16.9
-``qam_tile``   FF      func   215.1                      5.2
-``qam_top``    SS      func   34.2          26.5         28.0         23.9
-``qam_top``    FF      func   239.5         231.7        8.3          8.3
-``qam_top``    SS      shift  900.0         900.0        28.0         23.9
-``qam_top``    FF      shift  949.6         949.6        4.3          8.3
+``qam_tile``   SS      func   31.8                       28.8
+``qam_tile``   FF      func   213.4                      9.0
+``qam_top``    SS      func   35.0          26.6         30.3         28.8
+``qam_top``    FF      func   228.0         227.7        8.5          8.5
+``qam_top``    SS      shift  776.2         776.2        30.3         28.8
+``qam_top``    FF      shift  892.8         892.8        6.7          7.0
 =============  ======  =====  ============  ===========  ===========  ==========
 
 On release 1.2's layouts the views read the flow's extraction, and the top's
 worst setup from its views at SS, func, was +6.3 ps on a path that sign-off
 read at +28.4 ps. On sign-off's extraction the views read the top's setup at
-SS within 1 ps of sign-off's own +35.1 ps, and the flat timing lower, since it
+SS within 1 ps of sign-off's own +35.1 ps (35.0 ps in the release 1.3
+run), and the flat timing lower, since it
 also times the tiles' inside and counts the port budgets from the mean over
 both levels' registers.
 
 In shift mode the worst setup path into the tiles runs from ``scan_en`` into
-``u_tile_3``. Its slack in ps:
+``u_tile_1`` (into ``u_tile_3`` on the first release 1.3 run's layouts). Its slack in ps:
 
 ==================================================  ==========  ==========
 Timed with                                          SS          FF
 ==================================================  ==========  ==========
 the tile's functional views                         not timed   not timed
-the tile's shift views                              3,683.8     4,729.1
+the tile's shift views                              4,173.9     4,961.3
 ==================================================  ==========  ==========
 
 On the layouts of 4e80363 this path ran into ``u_tile_1``, and sign-off's SPEF
@@ -199,8 +200,9 @@ The views and the flat timing differ for these reasons. The paths behind each
 difference were not traced on the rebuilt layouts.
 
 - The flat timing also sees the paths between two flops inside a tile, which
-  the tile's Liberty view does not show. The views' worst hold paths are on the
-  top's own flops, in ``u_ring_node`` at SS and in ``u_config_cdc`` at FF.
+  the tile's Liberty view does not show. On the first release 1.3 run's layouts
+  the views' worst hold paths were on the top's own flops, in ``u_ring_node`` at
+  SS and in ``u_config_cdc`` at FF; they were not read again on the release run's.
 - Up to release 1.2 the views were timed on the flow's extraction and the flat
   timing on sign-off's. From release 1.3 on both read sign-off's.
 - The views' SDC chooses the reference register among the top's own registers,

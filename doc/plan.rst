@@ -64,7 +64,8 @@ The layout adds buffers to the synthesized netlist. ``make cell_kinds``
 that the layout's steps give them, with taps, fillers and decaps left out and
 the 24 macros counted. The a6acd84 column is the run of ``make cell_kinds`` on the
 layouts of release 1.1, rebuilt from commit a6acd84, the ECO column that of the
-ECO's top on them, and the last column that of the release 1.3 run. The top came
+ECO's top on them, and the last column that of the release 1.3 run (commit
+6c1d77b). The top came
 to 87,901 cells on the layouts of commit b9b8461 (87,877 placed cells in
 sign-off) and to 53,649 on those of commit 4e80363, the layouts of release 1.0
 (run record Sign-off after leakage recovery; the reasons are in run record
@@ -74,15 +75,15 @@ Leakage and repair buffers).
 Kind                             b9b8461   4e80363        a6acd84        ECO            release 1.3
                                            (release 1.0)  (release 1.1)  (release 1.2)
 ===============================  ========  =============  =============  =============  =============
-synthesis, scan flops swapped    36,831    36,036         37,187         37,146         37,176
+synthesis, scan flops swapped    36,831    36,036         37,187         37,146         38,304
 SRAMs and tiles                  24        24             24             24             24
-design repair                    29,324    977            713            717            3,240
-timing repair                    12,422    10,739         14,172         14,168         6,821
-hold buffers                     8,343     5,260          5,542          5,542          2,355
-clock tree                       404       353            345            345            293
-port buffers and rebuilt cells   553       260            691            689            914
+design repair                    29,324    977            713            717            3,246
+timing repair                    12,422    10,739         14,172         14,168         6,854
+hold buffers                     8,343     5,260          5,542          5,542          3,580
+clock tree                       404       353            345            345            352
+port buffers and rebuilt cells   553       260            691            689            1,242
 ECO copies                       --        --             --             111            --
-total                            87,901    53,649         58,674         58,742         50,823
+total                            87,901    53,649         58,674         58,742         53,602
 ===============================  ========  =============  =============  =============  =============
 
 The kinds come from these steps:
@@ -128,10 +129,10 @@ repairs violating nets for up to four rounds after routing (run record Release
 1.1). The ECO of release 1.2 kept every cell of release 1.1 in place but 47,
 which it removed, and added 111 copies and 4 buffers of its own repair.
 
-The tile has 20,415 cells from synthesis and the scan swap in release 1.3
-(20,299 in releases 1.0 to 1.2, whose repairs took more of them out) and
-1,758 added (hold 293, design repair 542, timing repair 130, port buffers and
-rebuilt cells 409, clock tree 384), 22,173 in all, against 3,958 added and
+The tile has 20,391 cells from synthesis and the scan swap in the release 1.3
+run (20,299 in releases 1.0 to 1.2, whose repairs took more of them out) and
+1,921 added (hold 459, design repair 552, timing repair 143, port buffers and
+rebuilt cells 433, clock tree 334), 22,312 in all, against 3,958 added and
 24,257 in all in releases 1.0 to 1.2 (hold 2,081, timing repair 1,056, port
 buffers and rebuilt cells 467, clock tree 354) and
 6,096 added on b9b8461. The b9b8461 column comes from a count by instance name
@@ -386,8 +387,11 @@ later than the centre tap, so that they arrive with the tiles' flops. Below that
 root and below each group clock gate the tree builder builds the top's tree with
 a 40 ps skew bound. The SRAM clock pins are taken off before the tree, since the
 tree builder would put them on a tree of their own, and each gets a buffer of its
-own fed from the nearest leaf buffer's input net of its register tree
-(``flow/top_clock_attach.tcl``). The buffer stands at the pin, or, for a pin more
+own fed from the input net of the nearest leaf buffer of its register tree
+that clocks registers (``flow/top_clock_attach.tcl``). A buffer that drives
+only a clock gate is not such a leaf: it sits higher in the tree, and an SRAM
+fed beside one in the third release 1.3 run was clocked 115 ps before the
+earliest register. The buffer stands at the pin, or, for a pin more
 than 40 um from that leaf, is a BUFx12 beside the leaf that drives the long wire,
 so that the leaf's own feed does not carry it. That wire and the macro's clock
 pin put an SRAM about 40 ps after the registers of its leaf, and the SRAM's 50
@@ -402,13 +406,20 @@ frame buffer's files therefore stay on the leaf level: the level above their
 leaves is the output of their group clock gate, and on the layouts of the first
 release 1.3 run their eight buffers there slowed that gate by 37 ps, and every
 register behind it with it. An accumulator SRAM fed early goes back to the leaf
-level when placement parasitics put its clock less than 10 ps
-(``SRAM_EARLY_GUARD``) after the earliest of the top's own ``clk`` registers at
-SS, since skew counts over every flop and SRAM. The pyramid SRAMs,
+level when placement parasitics put its clock more than 20 ps
+(``SRAM_EARLY_GUARD`` = -20) before the earliest of the top's own ``clk``
+registers at SS, since skew counts over every flop and SRAM. The guard is
+negative because those parasitics read the early SRAMs late: 56 and 73 ps
+later than sign-off in the second release 1.3 run, whose +10 ps guard sent four
+SRAMs back that the skew did not need moved. The pyramid SRAMs,
 with 76 ps on their worst inputs there and 28 ps on release 1.2's path from
 ``win_pending_q`` to an address pin, stay on the leaf level (run record Hold and
 repair buffers). Inside a tile the tree hangs below the root
-gate at the clock pin.
+gate at the clock pin, and its leaves drive their sink clusters with BUFx8:
+sized by load, the tree builder had put BUFx12 on nearly every leaf of the
+free-running branch, whose internal power made the tile's tree the largest
+rise in its power against release 1.2 (run record Release 1.3, section Tile
+power by cell class).
 
 Flat timing over both levels (``make flat_timing``, on sign-off's parasitics of
 both levels, layouts of commit 4e80363) measures from the ``clk`` pin to every flop and
@@ -429,13 +440,14 @@ and gives the same insertion and skew at SS (494 and 80.3 ps). The SRAM pins are
 the latest sinks; their buffers drive the 25 fF clock pin of the macro. Each
 tile copy spans 19.0 ps at SS and 19.1 ps at FF.
 
-On the layouts of release 1.3 the flops of both levels span 407.6 to 494.2 ps
-at SS, but the SRAM clock pins span 390.6 to 506.0 ps, which takes the skew over
-every sink to 115.5 ps, over its 100 ps budget (71.1 ps at FF). Two SRAMs fed
-one tree level early land outside the flops' span: an accumulator SRAM 17 ps
-before it, and a frame buffer file, fed from beside a leaf 141 um away, 12 ps
-after it (design review, DR-21; run record Release 1.3). An early feed must
-therefore land inside the flops' span, which the flow does not yet check.
+On the layouts of the first release 1.3 run the SRAM clock pins spanned 390.6
+to 506.0 ps at SS against flops from 407.6 to 494.2 ps, 115.5 ps of skew over
+every sink (design review, DR-21). On those of the release 1.3 run (commit
+6c1d77b) the flops of both levels span 399.2 to 433.0 ps and the SRAM clock pins
+384.3 to 477.8 ps: 93.4 ps of skew at SS and 69.7 ps at FF, inside the 100 ps
+budget by 6.6 ps. The latest sink is the frame buffer's ``g_file[1]`` read
+clock, fed beside a leaf 145 um away, and the earliest an accumulator SRAM fed
+one level early (run record Release 1.3).
 
 Each tile's root clock gate (``clock_gate``) is the first cell after the tile's
 clock pin, and ``tile_en`` opens it from a tile's start until its last vector is
@@ -471,13 +483,21 @@ own script, since the router has no scan commands. A tile has two chains and the
 top has 16, each running through one tile chain and a share of the top's flops
 (Edgestack-QAM integration notes, section Scan). The flops are grouped by the
 clock gate or port that drives their clock pin and chained by nearest neighbour
-inside each group on the first global placement, so that a hop between two flops
-sees the skew of one branch and a short wire. Only the hops from one group to the
+inside each group on the first global placement, then shortened by 2-opt and
+Or-opt moves (``flow/scan_order.py``), so that a hop between two flops sees the
+skew of one branch and a short wire. Only the hops from one group to the
 next cross branches (30 of 5,565 in a tile). The first release 1.3 run chained
 each group in a snake over bands of rows, which drew a sparse group's wire across
 the tile once per band: its scan hops' nets grew from 29.5 to 43.7 mm of
 half-perimeter wire a tile against release 1.2 (``make scan_wire``), and
-sign-off's power of each tile rose with them. In test mode the clock mux
+sign-off's power of each tile rose with them. Kept inside their branch, the
+hops still cost a tile about 10 uW of switching power against chains laid
+without regard to branch, which is the price of the hold buffers that the
+crossing hops needed (run record Release 1.3). Each of the top's lockup latches
+is put at its tile's scan output after the global placement
+(``flow/scan_lockup_place.tcl``), since the path from the tile's last flop to
+the latch has half a cycle, less the tiles' later clock, while the path on
+from the latch has half a cycle plus that difference. In test mode the clock mux
 gives the ring flops ``clk``, and every chain shifts on ``clk``. Clock gates
 take ``scan_en`` on their test-enable pin.
 

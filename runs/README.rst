@@ -91,6 +91,23 @@ bfcefe5    both, flat            flat timing   +26.5     0           +8.3    -- 
 63a8f25    qam_top               sign-off      +35.1     0           +7.8    --        0      147,461 die         Release 1.3
 63a8f25    both, flat            flat timing   +27.1     0           +7.8    --        --     --                  Release 1.3
 (tree)     t19 qam_top           stopped       --        --          --      --        --     147,461 die         Release 1.3
+67d76c5    qam_tile              sign-off      +31.3     0           +3.5    --        0      6,871 die           Release 1.3
+67d76c5    qam_top               sign-off      +36.0     0           +6.0    --        0      147,461 die         Release 1.3
+67d76c5    both, flat            flat timing   +24.5     0           +2.2    --        --     skew fail           Release 1.3
+(tree)     r12 qam_tile          power only    --        --          --      --        --     6,871 die           Release 1.3
+(tree)     t20 qam_tile          timing only   +32.1     0           -15.4   --        0      6,871 die           Release 1.3
+(tree)     t21a both, flat       flat timing   +28.4     0           +9.0    --        --     skew fail           Release 1.3
+(tree)     t21b qam_top          timing only   +35.6     0           +2.9    --        0      147,461 die         Release 1.3
+48d8086    both, stopped         sign-off      --        --          --      --        --     --                  Release 1.3
+(tree)     t22 qam_tile          timing only   +31.8     0           +9.3    --        0      6,871 die           Release 1.3
+(tree)     t23 qam_top           timing only   +19.3     0           +6.2    --        0      147,461 die         Release 1.3
+(tree)     t23 both, flat        flat timing   +17.5     0           +8.6    --        --     --                  Release 1.3
+02bf482    both, stopped         sign-off      --        --          --      --        --     --                  Release 1.3
+(tree)     t24 qam_top           timing only   +35.1     0           +5.6    --        0      147,461 die         Release 1.3
+(tree)     t24 both, flat        flat timing   +26.6     0           +7.0    --        --     --                  Release 1.3
+6c1d77b    qam_tile              sign-off      +31.8     0           +9.3    --        0      6,871 die           Release 1.3
+6c1d77b    qam_top               sign-off      +35.1     0           +5.6    --        0      147,461 die         Release 1.3
+6c1d77b    both, flat            flat timing   +26.6     0           +7.0    --        --     --                  Release 1.3
 =========  ====================  ============  ========  ==========  ======  ========  =====  ==================  =================================
 
 "(tree)" marks trial runs on the working tree between commits, whose figures are
@@ -126,6 +143,14 @@ The rows at 63a8f25 are the second release 1.3 run (exit 0; flat skew 78.9 ps
 at SS). t19 was 63a8f25 with the SRAM guard at -20 ps, rerun from the clock
 tree; it kept all six early feeds and was stopped after detailed routing, for
 lack of session time, before any sign-off check (run record Release 1.3).
+The rows at 67d76c5 are the third release 1.3 run (exit 2; flat skew 193.9 ps
+at SS). r12 is release 1.2's tile rebuilt at 6dd32de, run only through
+sign-off's power check (3.3129 mW). t20 to t24 are the trials of run record
+Release 1.3, section Trials; their flat rows pair the trial's top with the
+tile of t20 (t21a) or t22 (t23, t24), and t21a's flat row failed on skew
+(175.5 ps). The release runs of 48d8086 and 02bf482 were stopped within half an
+hour, each when a trial on the same inputs showed a fault. The rows at 6c1d77b
+are the release 1.3 run (exit 0).
 
 The base row at a6acd84 is a whole sign-off run of the rebuilt release 1.1
 top without the tile's own run, so it failed ``levels`` and the power figure of

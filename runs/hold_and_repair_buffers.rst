@@ -31,22 +31,22 @@ level is needed at SS, where the data paths slow more than the skew grows (on
 one SRAM input the skew went from 88 to 123 ps from FF to SS and the data path
 from 228 to 480 ps). Medians in ps at the binding run:
 
-=============================  ===========  ======  ========  =======  ==============  ===============
-Class                          Level        Hold    Skew      Data     Slack without   Needed at FF
-                                            buffers                    (estimate)      (endpoints)
-=============================  ===========  ======  ========  =======  ==============  ===============
-scan hop, one clock branch     tile         47      22.2      53.8     8.1             4
-scan hop, across branches      tile         1,539   19.9      50.9     6.4             67
-input port to flop             tile         495     15.0      45.7     -9.1            329
-SRAM input (50 ps hold)        top          3,810   43.1      150.6    18.3            1,500
-scan hop, across branches      top          1,092   36.3      74.2     7.1             121
-scan hop, one clock branch     top          73      33.9      106.2    28.7            20
-flop to flop, one unit         top          142     35.1      79.9     36.2            31
-flop to flop, across units     top          288     39.9      129.4    41.9            10
-input port to flop             top          116     33.9      452.1    378.1           313
-ring_clk domain or crossing    top          15      17.8      46.5     7.8             1
-tile output into a top flop    top          6       142.1     208.3    43.4            0
-=============================  ===========  ======  ========  =======  ==============  ===============
+=============================  ===========  =======  ========  =======  ==============  ===============
+Class                          Level        Hold     Skew      Data     Slack without   Needed at FF
+                                            buffers                     (estimate)      (endpoints)
+=============================  ===========  =======  ========  =======  ==============  ===============
+scan hop, one clock branch     tile         47       22.2      53.8     8.1             4
+scan hop, across branches      tile         1,539    19.9      50.9     6.4             67
+input port to flop             tile         495      15.0      45.7     -9.1            329
+SRAM input (50 ps hold)        top          3,810    43.1      150.6    18.3            1,500
+scan hop, across branches      top          1,092    36.3      74.2     7.1             121
+scan hop, one clock branch     top          73       33.9      106.2    28.7            20
+flop to flop, one unit         top          142      35.1      79.9     36.2            31
+flop to flop, across units     top          288      39.9      129.4    41.9            10
+input port to flop             top          116      33.9      452.1    378.1           313
+ring_clk domain or crossing    top          15       17.8      46.5     7.8             1
+tile output into a top flop    top          6        142.1     208.3    43.4            0
+=============================  ===========  =======  ========  =======  ==============  ===============
 
 No top hold buffer feeds a tile pin, so the band buses into the tiles need none.
 Most top port buffers sit on the scan enable's tree and bind in the shift mode.
@@ -63,15 +63,15 @@ At the top, 2,671 hold buffers (48%) sit on chains that meet hold at every
 corner and mode without them, 1,827 of them by 10 ps or more. The stage counts
 show why:
 
-==============  ====  =========  ==============  =====
-Stage           Tile  Top        Top timing      Top
-                hold  hold       repair          design repair
-==============  ====  =========  ==============  =====
-global place    0     0          11,225          0
-placement       0     0          11,225          896
-clock tree      1,449 2,367      14,166          609
-global route    2,081 5,542      14,172          713
-==============  ====  =========  ==============  =====
+==============  =====  =========  ==============  ==============
+Stage           Tile   Top        Top timing      Top
+                hold   hold       repair          design repair
+==============  =====  =========  ==============  ==============
+global place    0      0          11,225          0
+placement       0      0          11,225          896
+clock tree      1,449  2,367      14,166          609
+global route    2,081  5,542      14,172          713
+==============  =====  =========  ==============  ==============
 
 Half of the top's hold buffers went in at the clock tree, on placement
 parasitics and before the SRAM clock pins and the routed wires set the final
@@ -176,13 +176,13 @@ t3    SRAM early clocks                                         358         3,63
 t5    the setup repairs' hold padding taken out ahead of the    352         2,189       -9.2       +7.1
       one hold repair
 t7    the top's port buffers kept through hold repair           642         1,859       +31.7      +1.6
-t9    port buffers kept at the top only, slew repaired after   352         2,113       +33.4      +8.1
-      hold repair, the SRAM feed never from the register
-      root's delay line
-t10   every pin at its release 1.2 position                    293         2,241       +10.6      -0.8
-t11   setup repaired again after the functional hold repair,   293         --          stopped    --
+t9    port buffers kept at the top only, slew repaired          352         2,113       +33.4      +8.1
+      after hold repair, the SRAM feed never from the
+      register root's delay line
+t10   every pin at its release 1.2 position                     293         2,241       +10.6      -0.8
+t11   setup repaired again after the functional hold repair,    293         --          stopped    --
       top hold margin 5 ps
-t12   setup repaired again after both hold repairs, hold       293         2,355       +34.2      +5.9
+t12   setup repaired again after both hold repairs, hold        293         2,355       +34.2      +5.9
       cells held through the slew repairs
 ====  ========================================================  ==========  ==========  =========  ==========
 
@@ -306,6 +306,65 @@ global route    2,355   6,821      3,240      293     50,823
 
 The 292 hold buffers after the clock tree are those that setup repair added for
 its own moves. They come out at global routing ahead of the hold repairs.
+
+Release run
+-----------
+
+The release 1.3 record now comes from a later run (commit 6c1d77b, run record
+Release 1.3), whose changes were aimed at power, the SRAM clock feed and the
+lockup latch path, not at these counts. ``make hold_buffers``, ``make
+repair_buffers``, ``make stage_cells`` and ``make scan_wire`` on its layouts,
+beside the first run's:
+
+=============================  ===========  ==========  =========  =========  =========
+Class                          Level        Release     Predicted  First run  Release
+                                            1.2                               run
+=============================  ===========  ==========  =========  =========  =========
+scan hops                      tile         1,586       about 100  34         98
+input port to flop             tile         495         about 330  259        361
+all hold buffers               tile         2,081       about 500  293        459
+SRAM input                     top          3,810       about      1,874      3,110
+                                                        1,100
+scan hops                      top          1,165       about 100  101        89
+flop to flop                   top          430         about 115  293        245
+input port to flop             top          116         about 117  84         103
+ring_clk domain, tile outputs  top          21          --         3          33
+all hold buffers               top          5,542       about      2,355      3,580
+                                                        1,400
+timing and design repair       top          14,885      about      10,061     10,100
+                                                        10,900
+=============================  ===========  ==========  =========  =========  =========
+
+- The tile's hold buffers rose from 293 to 459 with its shift-mode hold repair,
+  which the tile had not run before and which its ``scan_en`` input needed
+  once its clock leaves were BUFx8 (run record Release 1.3): the input ports,
+  ``scan_en`` among them, took 361.
+- The top's SRAM inputs took 3,110, against 1,874 in the first run and 3,810 in
+  release 1.2. Four of the six accumulator SRAMs were fed one level early (the
+  first run kept all six), and the SRAM clock pins span 384.3 to 477.8 ps at SS
+  against flops from 399.2 to 433.0 ps. 1,285 of these buffers sit on chains
+  that would keep 5 ps or more without them, which a hold repair on the routed
+  layout, on sign-off's extraction, would take out. It was not built.
+- The scan hops kept about 100 buffers at each level. A tile's scan hop nets
+  come to 33.9 mm of half-perimeter with the functional loads on them, and the
+  top's to 47.1 mm (``make scan_wire``).
+- The top's repair buffers are 6,854 timing and 3,246 design repair. The band
+  buses carry 4,369 of the timing repair, mostly INVx1 and INVx2, at 1.60
+  repeaters per 100 um on their farthest paths, so a planned repeater spacing
+  is still the largest saving left there.
+
+Stage counts of the release run (``make stage_cells``), without taps and
+fillers:
+
+==============  ======  =========  =========  ======  ======
+Stage           Hold    Timing     Design     Clock   Total
+                        repair     repair     tree    cells
+==============  ======  =========  =========  ======  ======
+tile, route     459     143        552        334     22,312
+top, place      0       39         5,357      0       44,878
+top, tree       1,649   6,361      2,816      352     50,795
+top, route      3,580   6,854      3,244      352     53,602
+==============  ======  =========  =========  ======  ======
 
 Report lines
 ------------

@@ -13,7 +13,7 @@ eight tiles, 16 SRAMs and the stream, ring and merge logic.
 
 ![qam_top after routing](doc/images/qam_top_layout.png)
 
-The picture shows the routed `qam_top` of the first release 1.3 run (`make pictures`; not redrawn for the second): the
+The picture shows the routed `qam_top` of the release 1.3 run, commit 6c1d77b (`make pictures`): the
 north row of tiles, the mirrored south row, and the band of pyramid,
 frame-buffer and accumulator SRAMs between them, where almost all of the top's
 wiring runs.
@@ -21,59 +21,59 @@ wiring runs.
 **The design is not signed off.** Both levels route clean and pass DRC, LVS,
 timing, electrical rules, power, IR drop and every other sign-off check but one:
 the tile's mutant score is 24 of 30 against the 26 needed, so the tile's run is
-open on `mutants` and the top's on `levels`, which waits for the tile. Sign-off's
-power of the top, 72.196 mW at TT, misses release 1.2's 72.188 mW by 0.008 mW
-(see below). Release 1.3 is the commit after 63a8f25 that holds the second
-release 1.3 run's figures in `runs/signoff.csv` (the first run, of bfcefe5, was
-recorded at 3f6820f), with those rows open. It lays both levels out afresh from the RTL of release 1.2
-with fewer hold and repair buffers and with the steps after routing timed on
-sign-off's extraction. Release 1.2 is commit 6dd32de (run record Release 1.2),
-release 1.1 commit 139a72b (run record Release 1.1) and release 1.0 commit
-b2048e2 (run record Release 1.0).
+open on `mutants` and the top's on `levels`, which waits for the tile. Release
+1.3 is the commit after 6c1d77b that holds the release run's figures in
+`runs/signoff.csv` (run record Release 1.3; three earlier release 1.3 runs, of
+bfcefe5, 63a8f25 and 67d76c5, are recorded there too). It lays both levels out
+afresh from the RTL of release 1.2 with fewer hold and repair buffers, the
+steps after routing timed on sign-off's extraction, and less power: sign-off's
+power of the top is 71.632 mW at TT against release 1.2's 72.188 mW. Release
+1.2 is commit 6dd32de (run record Release 1.2), release 1.1 commit 139a72b (run
+record Release 1.1) and release 1.0 commit b2048e2 (run record Release 1.0).
 
 ## Targets and results
 
 Figures come from `make signoff SIGNOFF_ARGS=--record`, run from a clean
-checkout of commit 63a8f25 with an empty build folder, at 6 layout threads (run
-record Release 1.3, section Second run). It laid out both levels from `rtl/`,
+checkout of commit 6c1d77b with an empty build folder, at 6 layout threads (run
+record Release 1.3, section Release run). It laid out both levels from `rtl/`,
 ran a whole `signoff run` on the tile and then on the top, built the hand-off
-views and ran the project's own checks on the same layouts, in 2 h 37 min, and
-exited 0. The rows below that the second run did not measure again in the same
-form (the placed-cell counts, the IR and SLVT percentages, the tile outline
-figures) are the first run's, of bfcefe5, with the same outlines, pins and
-RTL. Commit 63a8f25 and the release commit differ in `scripts/` (the timing
-scripts' output capture, which the flow's timer did not need), documents,
-records and `signoff/pending`.
+views and ran the project's own checks on the same layouts, in 2 h 13 min, and
+exited 0. The tile outline figures are the first release 1.3 run's, with the
+same outlines and pins. Commit 6c1d77b and the release commit differ only in
+documents, records, `scripts/power_classes.py` (a report) and
+`signoff/pending`.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| `clk` 1.0 GHz at SS with 5% OCV, 30 ps setup uncertainty | tile +31.8 ps, top +35.1 ps (both modes, SS, TT and FF); flat over both levels +27.1 ps at SS | sign-off, flat timing |
-| hold at SS, TT and FF, 8 ps uncertainty | tile +8.5 ps, top +7.8 ps worst; flat +7.8 ps at FF | sign-off, flat timing |
+| `clk` 1.0 GHz at SS with 5% OCV, 30 ps setup uncertainty | tile +31.8 ps, top +35.1 ps (both modes, SS, TT and FF); flat over both levels +26.6 ps at SS | sign-off, flat timing |
+| hold at SS, TT and FF, 8 ps uncertainty | tile +9.3 ps, top +5.6 ps worst; flat +7.0 ps at FF | sign-off, flat timing |
 | `ring_clk` 50 MHz, scan shift 100 MHz on `clk` | timed in both modes at SS, TT and FF | sign-off |
 | frame input 400 ps, merged output 500 ps, ring 9 ns, from the mean clock arrival | met in the functional mode at every corner at both levels; port-register skew checks pass | sign-off, flat timing |
-| insertion delay at most 590 ps, skew within 100 ps, every mode | 472.0 ps insertion and 78.9 ps skew at SS over every flop and SRAM of both levels (302.5 and 63.7 ps at FF), in both modes | flat timing |
-| idle at most 15% of full load | 7.8% at SS, 4.7% at TT (every pin's activity simulated on the final netlists, extracted parasitics, SRAM rule) | power script |
-| merge pass alone at most 40% of full load | 35.1% at SS, 29.9% at TT (as above), of 35.13 mW at SS | power script |
-| static IR drop at most 3% per rail at 1.25 times full load | passed in the second run (IR_SCALED PASS); first run 1.54% on VDD and 1.42% on VSS (tile 0.089% and top 1.141% on VDD at full load, summed and scaled) | sign-off `ir`, IR script |
-| SLVT at most 28% of instances | passed in the second run (VT_SHARE PASS); first run tile 1.21%, top's own cells 0.35%, whole design 1.02% | Vt share script |
-| tile square at 58% utilization, signal on M1 to M6 | 82.89 um square (outline from 58% of the scan netlist), 61.5% after routing; routing clean on M2 to M6 | sign-off, floorplan script |
+| insertion delay at most 590 ps, skew within 100 ps, every mode | 477.8 ps insertion and 93.4 ps skew at SS over every flop and SRAM of both levels (312.5 and 69.7 ps at FF), in both modes | flat timing |
+| idle at most 15% of full load | 8.4% at SS, 4.9% at TT (every pin's activity simulated on the final netlists, extracted parasitics, SRAM rule) | power script |
+| merge pass alone at most 40% of full load | 35.9% at SS, 30.4% at TT (as above), of 34.83 mW at SS | power script |
+| static IR drop at most 3% per rail at 1.25 times full load | 1.56% on VDD and 1.67% on VSS (tile 0.128% and top 1.119% on VDD at full load, summed and scaled) | sign-off `ir`, IR script |
+| SLVT at most 28% of instances | tile 1.98%, top's own cells 0.57%, whole design 1.65% | Vt share script |
+| tile square at 58% utilization, signal on M1 to M6 | 82.89 um square (outline from 58% of the scan netlist), 61.5% after routing (first release 1.3 run); routing clean on M2 to M6 | sign-off, floorplan script |
 | top channels between tiles at most 12 um, signal on M1 to M7 | 11.72 um; routing clean on M2 to M7, 0 DRC markers | sign-off, floorplan script, layout check |
-| frame input west, merged output east, clock and ring south | both levels' pins on their edges, each at its release 1.2 position | layout check, DEF comparison |
-| functional and scan shift modes, full scan, clock gating | 2 chains a tile (2,782 and 2,783 flops) and 16 top chains (3,160 to 3,162 flops), ordered by nearest neighbour inside each clock branch; scan shift simulation passes at both levels; 6 clock gates at the top, 31 in each tile | scan shift script, layout check |
+| frame input west, merged output east, clock and ring south | both levels' pins on their edges, each at its release 1.2 position | layout check, pin files |
+| functional and scan shift modes, full scan, clock gating | 2 chains a tile (2,782 and 2,783 flops) and 16 top chains (3,160 to 3,162 flops), ordered inside each clock branch; scan shift simulation passes at both levels; 6 clock gates at the top, 31 in each tile | scan shift script, layout check |
 | input never stalls in the sustained workload | `input_stall_cycles` 0 | bench `test=workload` |
 | alignment at most 1,400 cycles | 763 at CANDIDATES 4 | bench `test=workload` |
 | level hand-off at most 9 cycles without contention | 9 | bench `test=workload` |
-| tile about 21,000 instances, top about 16,000 | tile 20,422 synthesized and 22,173 placed at CANDIDATES 4; top 37,611 own cells synthesized and 50,799 placed (plan corrected) | sign-off `size` |
+| tile about 21,000 instances, top about 16,000 | tile 20,422 synthesized and 22,312 placed at CANDIDATES 4; top 39,064 cells synthesized with the 24 macros and 53,578 placed (plan corrected) | sign-off `size` |
 | both levels signed off | tile SIGNOFF OPEN (`mutants`), top SIGNOFF OPEN (`levels`) | sign-off |
 
-Against release 1.2, in the second run: hold buffers fell from 2,081 to 442 a
-tile and from 5,542 to 3,398 at the top (293 and 2,355 in the first run), and
-the power script's full load from 35.25 to 35.13 mW at SS and 41.62 to 41.60 mW
-at TT and its idle from 2.86 to 2.75 mW at SS. The cells at detailed routing,
-without taps and fill, are 22,424 a tile and 52,133 at the top (`make
-stage_cells`); the first run placed 22,173 and 50,799 against release 1.2's
-24,257 and 58,718. Sign-off's power of the top is 72.196 mW against 72.188 mW,
-with each tile at 3.3232 against 3.313 mW (run record Release 1.3).
+Against release 1.2: placed cells fell from 24,257 to 22,312 a tile, from
+58,718 to 53,578 at the top and from 252,774 to 232,074 over the whole design;
+hold buffers from 2,081 to 459 a tile and from 5,542 to 3,580 at the top.
+Sign-off's power fell from 3.313 to 3.2567 mW a tile and from 72.188 to 71.632
+mW at the top, and the power script's full load from 35.25 to 34.83 mW at
+SS and from 41.62 to 41.08 mW at TT, its idle rose from 2.86 to 2.92 mW at
+SS and from 1.97 to 2.02 mW at TT, a listed miss (below; run record Release 1.3). The tile's power fell because its clock leaves
+are now BUFx8: sized by load they had been BUFx12, whose internal power had put
+each earlier release 1.3 tile above release 1.2's (run record Release 1.3,
+section Tile power by cell class).
 
 ## RTL freeze
 
@@ -106,20 +106,27 @@ both levels is placed at its release 1.2 position (`flow/qam_tile/pins.tcl`,
 
 ## Closed and open
 
-Closed at release 1.3 (layouts of bfcefe5, and clock skew on those of 63a8f25):
+Closed at release 1.3 (layouts of 6c1d77b):
 
 - Every hold buffer of release 1.2 and the top's repair buffers are traced to
   the paths and nets that they serve, with a cause and a fix for each class and
   the counts that the fixes left, predicted and measured (run record Hold and
   repair buffers; `make hold_buffers`, `make repair_buffers`, `make
-  stage_cells`). Hold buffers fell from 2,081 to 293 a tile and from 5,542 to
-  2,355 at the top, and the top's timing and design repair from 14,885 to
-  10,061.
+  stage_cells`). Hold buffers fell from 2,081 to 459 a tile and from 5,542 to
+  3,580 at the top (293 and 2,355 in the first release 1.3 run), and the top's
+  timing and design repair from 14,885 to 10,100.
+- Placed cells and power fell at each level with no setup margin given away:
+  sign-off's setup at SS is +31.8 ps at the tile, +35.1 ps at the top and
+  +26.6 ps flat, against +30.0, +16.4 and +20.0 ps, and hold is positive at
+  every corner, mode and level. Sign-off's power of the top is 71.632 mW against
+  72.188 mW. The earlier release 1.3 runs had missed it because the tile's
+  clock leaves were BUFx12 (run record Release 1.3, section Tile power by cell
+  class).
 - Every step after detailed routing times on sign-off's extraction of the
   detailed route, and the flow's last timing agrees with sign-off's in each
-  mode at SS and FF to within 1.6 ps, against 6.4 ps before (run record Flow and sign-off slack by mode and
-  corner). The tile's Liberty views and the hand-off SPEF views are written on
-  sign-off's extraction.
+  mode at SS and FF to within 1.6 ps, against 6.4 ps before (run record Flow and
+  sign-off slack by mode and corner; first release 1.3 run). The tile's Liberty
+  views and the hand-off SPEF views are written on sign-off's extraction.
 - The window fetch's refusal of a tile in reset is in `rtl/`, and the top is
   laid out from it. `tb/` equals the lock and passes. The unit bench still fails
   on release 1.1's fetch, rebuilt by a reverse patch.
@@ -127,7 +134,7 @@ Closed at release 1.3 (layouts of bfcefe5, and clock skew on those of 63a8f25):
   tile placement are unchanged.
 - The run record Tile mutant survivors states what was run: the six survivors'
   request traces equalled the unmutated RTL's in 15 runs of 1,000 alignments,
-  15,000 in all, run again for this release.
+  15,000 in all.
 
 Closed at release 1.1 and again in releases 1.2 and 1.3:
 
@@ -147,8 +154,8 @@ Closed at release 1.1 and again in releases 1.2 and 1.3:
   levels, four-state reset run, clock gate check, fetch reset check, flat timing
   at SS and FF in both modes, power ratios, IR at 1.25 times full load, SLVT
   share, floorplan figures, the layout check of both routed levels, views read
-  back and timed against the flat timing). In release 1.3 every one passed but
-  the flat timing at SS, which failed on clock skew.
+  back and timed against the flat timing). In the release 1.3 run every one
+  passed.
 - The layout check traces the scan enable and the chains through the buffers and
   inverters that the layout adds, and at the top through the tiles' scan ports,
   and checks pin edges and channels. It fails on seven edits of the placed top.
@@ -175,19 +182,25 @@ Open (each miss with its figure is in `signoff/pending`):
 - No crosstalk or noise analysis runs. Sign-off times none, and the layout
   tool's crosstalk repairs are off in both flows (integration notes, section
   Crosstalk and noise).
-- Sign-off's power of the top is 72.196 mW against release 1.2's 72.188 mW (in
-  `signoff/pending`). The clock tree step's guard moved four of the six early
-  accumulator SRAMs back to their leaf level on a placement estimate that read
-  the kept ones 56 and 73 ps later than sign-off, so the top took about 1,000
-  more hold buffers than the first run. A trial with a looser guard kept all
-  six and inserted fewer hold buffers, but was not signed off (run record
-  Release 1.3).
-- The first run's skew miss (115.5 ps) is closed: 78.9 ps at SS in the second
-  run, with the frame buffer's files on their leaf level.
-- Hold margins are thin: +8.5 ps at the tile and +7.8 ps at the top, in
-  sign-off. The tile's band inputs still take about 300 hold buffers a tile for
-  their 0 ps minimum input delay at the mean clock arrival, which the port
-  budget sets.
+- Idle power, from the power script on every pin's activity, rose: 2.92 mW at
+  SS against release 1.2's 2.86 mW, and 2.02 against 1.97 mW at TT (in
+  `signoff/pending`). In idle the tiles are stopped at their root gates, so
+  their share is leakage, and the tile's leakage at TT in sign-off's power is
+  11.80 uW against 11.35 uW in release 1.2, most of the rise in its logic
+  (5.62 against 4.95 uW). Why the threshold recovery left more logic leaking on
+  this layout was not traced. The first two release 1.3 runs had met this
+  target (2.72 and 2.75 mW) and missed sign-off's power; the release run meets
+  sign-off's power, full load and the ratios.
+- Margins are thin: hold +9.3 ps at the tile and +5.6 ps at the top in
+  sign-off, +7.0 ps flat, and the flat skew at SS is 93.4 ps against 100 ps.
+  The skew is set by the SRAMs: an accumulator SRAM fed one level early at 384.3
+  ps and a frame buffer read clock, fed beside a leaf 145 um away, at 477.8 ps,
+  while the flops span 399.2 to 433.0 ps. The clock tree step judges the early
+  feeds on placement parasitics, which read them up to 73 ps late.
+- The tile's band inputs still take about 360 hold buffers a tile for their 0 ps
+  minimum input delay at the mean clock arrival, which the port budget sets,
+  and 1,285 of the top's SRAM-input hold buffers sit on chains that would keep 5
+  ps or more without them (run record Hold and repair buffers).
 - The band buses carry about twice the repeaters that a planned spacing needs,
   and the scan enable's tree is built by repair. Neither was planned for this
   release (run record Hold and repair buffers).
@@ -203,6 +216,18 @@ Open (each miss with its figure is in `signoff/pending`):
 
 Noticed and left alone:
 
+- The tile's power moves by up to 20 uW between layouts of the same flow on
+  placement alone (3.323 and 3.344 mW in the second and third release 1.3
+  runs), mostly in the logic's switching power; a target at release 1.2's
+  figure is inside that spread.
+- The top's hold buffers rose from 2,355 (first release 1.3 run) to 3,580, most
+  on SRAM inputs, as the clock tree and its early SRAM feeds changed with the
+  placement; they draw about 0.17 mW, and 1,285 of them would keep 5 ps or more
+  without them.
+- The scan hop nets of a tile come to 33.9 mm of half-perimeter with their
+  functional loads, against 4.8 mm between flop origins for chains laid without
+  regard to clock branch: keeping hops inside their branch costs about 10 uW a
+  tile in flop switching power (run record Release 1.3).
 - The top's functional Liberty views are written with the tile's functional
   views, and its flow repairs shift-mode hold with them too, so paths into the
   tiles' `scan_en` are timed there only by the flat timing and the shift views
@@ -232,7 +257,7 @@ jobs take turns on the last three. For its early checks and its layout check the
 top is synthesized and placed on views of the placed tile, so CI does not route
 the tile. A failing job stops only the jobs that need its output, and the run
 ends with a list of the jobs that passed and failed. From a fresh checkout of
-bfcefe5 with an empty HOME, `.ci/run` passed all 14 jobs in 13 min 57 s, with
+6c1d77b with an empty HOME, `.ci/run` passed all 14 jobs in 23 min 19 s, with
 the top's draw on six cores beside the release run (run record Release 1.3).
 
 | Target | What it makes |
