@@ -115,7 +115,9 @@ Closed at release 1.3 (layouts of 6c1d77b):
   stage_cells`). Hold buffers fell from 2,081 to 459 a tile and from 5,542 to
   3,580 at the top (293 and 2,355 in the first release 1.3 run), and the top's
   timing and design repair from 14,885 to 10,100.
-- Placed cells and power fell at each level with no setup margin given away:
+- Placed cells and sign-off's power fell at each level, with the power
+  script's full load at SS and TT and no setup margin given away (idle did not
+  fall; see Open):
   sign-off's setup at SS is +31.8 ps at the tile, +35.1 ps at the top and
   +26.6 ps flat, against +30.0, +16.4 and +20.0 ps, and hold is positive at
   every corner, mode and level. Sign-off's power of the top is 71.632 mW against
