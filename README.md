@@ -121,9 +121,10 @@ Closed at release 1.3 (layouts of 6c1d77b):
   sign-off's setup at SS is +31.8 ps at the tile, +35.1 ps at the top and
   +26.6 ps flat, against +30.0, +16.4 and +20.0 ps, and hold is positive at
   every corner, mode and level. Sign-off's power of the top is 71.632 mW against
-  72.188 mW. The earlier release 1.3 runs had missed it because the tile's
-  clock leaves were BUFx12 (run record Release 1.3, section Tile power by cell
-  class).
+  72.188 mW. The earlier release 1.3 runs had missed it, each tile 10 to 31 uW
+  over release 1.2's: its clock tree drew 14 to 17 uW more with BUFx12 leaves,
+  and its flops 8 to 13 uW more with scan hops kept inside their clock branch
+  (run record Release 1.3, section Tile power by cell class).
 - Every step after detailed routing times on sign-off's extraction of the
   detailed route, and the flow's last timing agrees with sign-off's in each
   mode at SS and FF to within 1.6 ps, against 6.4 ps before (run record Flow and
