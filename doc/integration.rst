@@ -392,23 +392,27 @@ Resets
 synchronized in its own domain by three stages, after which every flop resets
 synchronously. The exact edges are in Edgestack-QAM interface, section Reset.
 
-==============  ===================================================================  ================================================
+==============  ===================================================================  ==================================================
 Reset alone     What it does                                                         What the chip must do
-==============  ===================================================================  ================================================
+==============  ===================================================================  ==================================================
 ``rst_n``       resets the datapath and all eight tiles, drops the beat in flight,   hold it low for at least four ``clk`` cycles with
                 holds ``s_axis_frame_tready`` and ``m_axis_merge_tvalid`` low from   ``clk`` running, and keep ``ring_clk`` running so
                 the third edge, and keeps the ring registers. After release          that the settings can be reloaded
                 ``tready`` stays low until the committed settings are reloaded
-                from the ring domain, at most about 10 ``ring_clk`` cycles
-``ring_rst_n``  returns the staged and committed settings to their reset values,     keep ``ring_clk`` running while it is low, and
-                holds ``ring_in_ready`` and ``ring_out_valid`` low from the second   write and commit the settings again afterwards
-                stage, and drops the node's accesses in flight. The datapath keeps
-                running on the settings that it has
-==============  ===================================================================  ================================================
+                from the ring domain, at most 10 ``ring_clk`` cycles
+``ring_rst_n``  returns the staged and committed settings to their reset values,     hold it low for at least four ``ring_clk`` cycles
+                holds ``ring_in_ready`` and ``ring_out_valid`` low from the second   with ``ring_clk`` running, and write and commit
+                stage, and drops the node's accesses in flight. The datapath keeps   the settings again afterwards
+                running on the settings that it has, and the ``clk`` domain takes
+                no settings or status while ``ring_rst_n`` is low
+==============  ===================================================================  ==================================================
 
-At power-up both resets are asserted and may be released in either order. The
-engine takes no frames until ``ring_clk`` runs and ``ring_rst_n`` is released,
-and then runs on the registers' reset values unless software commits new
+At power-up both resets are asserted and may be released in either order, and
+``ring_clk`` may start late. ``ring_rst_n`` must stay low for at least four
+``ring_clk`` cycles after ``ring_clk`` starts. Whatever state the flops power up
+in, the engine takes no frames until ``ring_rst_n`` has been released and the
+ring domain's reset values (4 blocks, radii 5, 3 and 3) have been loaded into
+the ``clk`` domain. The first burst runs on them unless software commits new
 settings before the DMA starts. After ``ring_rst_n`` alone the registers read
 their reset values while the datapath runs on older settings, until software
 commits again.
@@ -456,7 +460,7 @@ write without a commit              only the staged settings change, and reads r
 commit during a burst               the burst keeps its own settings and the next align pass takes the new ones
 commit near a burst's first beat    which burst takes it is not defined, so commit with the DMA stopped between bursts
 commit while ``rst_n`` is low       the ``clk`` domain takes it after the reset, and ``COMMIT_PENDING`` stays set until then
-``rst_n`` alone                     the committed settings are reloaded, and ``LOADED`` is set once the ``clk`` domain has them
+``rst_n`` alone                     the committed settings are reloaded, and ``LOADED`` is set once the ``clk`` domain has them, but ``STATUS`` and the cycle registers show their values from before the reset, ``LOADED`` = 1 included, until 0.25 us after the reset ends, so poll ``LOADED`` only after that
 ``ring_rst_n`` alone                write and commit again, as described under Resets
 status reads                        ``STATUS`` bits 0 to 2 and the two cycle registers lag the ``clk`` domain as the interface states, so read them once the tile's last beat has left and that time has passed
 maxima                              ``ALIGN_CYCLES`` and ``HANDOFF_CYCLES`` hold the largest value since the last clear

@@ -85,13 +85,16 @@ arrives during a burst therefore applies from the next align pass on.
   use is still being read out,
 - after the first beat of a merge-pass frame whose frame-buffer slot still holds
   a frame that the warp has not finished,
-- while an abort completes.
+- after the first beat that follows an error beat, until the abort completes.
 
-A first beat that must wait is taken into the input register and waits there,
-and ``tready`` falls after it. An abort takes about 6 cycles. After an abort in
-a merge pass it also waits until the merge side is idle, so it can take longer
-than 8 cycles. In the sustained workload none of these occurs after the
-configuration load, and ``tready`` stays high.
+A first beat that must wait is taken into the input register and waits there.
+``tready`` falls at the next edge, so one more beat can be taken, and it waits
+behind the first beat. After an error beat that aborts a burst, ``tready`` falls
+at the edge after the next beat is taken, so at most two beats are taken behind
+the error beat, and they wait until the abort completes. An abort takes about 6
+cycles. After an abort in a merge pass it also waits until the merge side is
+idle, so it can take longer than 8 cycles. In the sustained workload none of
+these occurs after the configuration load, and ``tready`` stays high.
 
 Framing errors and abort
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -108,6 +111,16 @@ denoiser's tile count stays correct. A burst that meets a framing error in
 either pass is aborted. Its alignment, vectors, warp and accumulation are
 cancelled, status bit ``ABORTED`` is set, and its output tile is 1,024 beats of
 zero counts, sent in its normal place in the output order.
+
+The first beat of an align pass with ``tlast`` = 1 waits as the head of the
+input like any first beat, until the align side is idle and the merge side owes
+fewer than three zero tiles. It then starts a burst that is aborted at once.
+``FRAME_ERROR`` and ``ABORTED`` are set, the burst's tile is 1,024 beats of zero
+counts in its normal place, the beat and the rest of its align pass are dropped,
+and its merge pass is dropped whole (``MERGE_DROPPED``). Such a beat that arrives
+during a burst first ends that burst, which is aborted as by any first beat of
+an align pass, and then starts and aborts its own burst, so two zero tiles
+result.
 
 Merged output
 -------------
@@ -176,11 +189,13 @@ Register ring
 The ring is a chain of nodes that passes accesses from ``ring_in_*`` to
 ``ring_out_*`` with a valid/ready handshake on each hop, and returns them to the
 ring master. An access with ``done`` = 0 and ``hops`` = 0 is executed by the
-node that receives it, and leaves with ``done`` = 1 (and the read data). Any
-other access leaves unchanged except that ``hops`` is decremented while
-``done`` = 0 and ``hops`` > 0. An access takes at least two ``ring_clk`` cycles
-through the node, and at most one access is taken per cycle. ``ring_in_ready``
-and every ``ring_out_*`` output are registers.
+node that receives it, and leaves with ``done`` = 1. A read leaves with the
+read data, and a write with its data unchanged. Any other access leaves
+unchanged except that ``hops`` is decremented while ``done`` = 0 and
+``hops`` > 0. An access takes at least two ``ring_clk`` cycles through the
+node, and at most one access is taken per cycle. The node passes accesses on in
+the order in which it takes them. ``ring_in_ready`` and every ``ring_out_*``
+output are registers.
 
 =======  ====================  ======  =========  ===============================================
 Address  Register              Access  Reset      Fields
@@ -188,7 +203,10 @@ Address  Register              Access  Reset      Fields
 0x0      ``CONTROL``           W       0          bit 0 ``COMMIT`` copies the staged settings to the committed set and sends them to the ``clk`` domain, reads 0
 0x1      ``BURST_BLOCKS``      RW      4          bits 5:0 blocks per burst, 1 to 48
 0x2      ``SEARCH_RADIUS``     RW      0x0335     bits 2:0 ``RADIUS_L2`` (0 to 5), bits 5:4 ``RADIUS_L1`` (0 to 3), bits 9:8 ``RADIUS_L0`` (0 to 3)
-0x3      ``STATUS``            R/W1C   0          bit 0 ``FRAME_ERROR``, bit 1 ``MERGE_DROPPED``, bit 2 ``ABORTED``, bit 3 ``REFUSED``, bit 4 ``COMMIT_PENDING`` (read only), bit 5 ``LOADED`` (read only)
+0x3      ``STATUS``            R/W1C   0          bit 0 ``FRAME_ERROR``, bit 1 ``MERGE_DROPPED``, bit 2 ``ABORTED``, bit 3 ``REFUSED``, bit 4 ``COMMIT_PENDING`` (read only), bit 5 ``LOADED`` (read only).
+                                                  ``FRAME_ERROR`` is set by every framing error, but not by the beats dropped after one up to the next first beat of an align pass.
+                                                  ``MERGE_DROPPED`` is set when a merge pass is dropped whole.
+                                                  ``LOADED`` is 1 while the ``clk`` domain holds a configuration, which after ``ring_rst_n`` alone can be older than the committed set.
 0x4      ``ALIGN_CYCLES``      R/W1C   0          bits 15:0 longest block alignment since the last clear, in ``clk`` cycles
 0x5      ``HANDOFF_CYCLES``    R/W1C   0          bits 3:0 longest level hand-off without contention since the last clear, in ``clk`` cycles
 =======  ====================  ======  =========  ===============================================
@@ -199,21 +217,25 @@ is set. ``COMMIT`` copies the staged settings into the committed set in the ring
 domain and sends the committed set to the ``clk`` domain by handshake.
 ``COMMIT_PENDING`` is high until the ``clk`` domain has taken it. Reads of
 ``BURST_BLOCKS`` and ``SEARCH_RADIUS`` return the staged settings. Only the
-fields are range-checked, and bits outside them are ignored. Addresses 0x6 to 0xF
-read 0, and writes to them have no effect. A ``COMMIT`` while ``COMMIT_PENDING``
-is high updates the committed set at once, and that set is sent when the transfer
-in flight has ended. A write of 1 to a W1C bit clears it (any non-zero write
-clears ``ALIGN_CYCLES`` and ``HANDOFF_CYCLES``). The clear reaches the ``clk``
-domain about 0.2 us later, so an event recorded in that time can be cleared too. ``STATUS`` bits 0 to 2 and the two cycle registers are kept
-in the ``clk`` domain and copied to the ring domain continuously by handshake,
-so a read can show a value up to about 0.2 us old.
+fields are range-checked, and bits outside them are ignored. Bits outside the
+fields read 0. Addresses 0x6 to 0xF read 0, and writes to them have no effect. A
+``COMMIT`` while ``COMMIT_PENDING`` is high updates the committed set at once,
+and that set is sent when the transfer in flight has ended. A write of 1 to a
+W1C bit clears it (any non-zero write clears ``ALIGN_CYCLES`` and
+``HANDOFF_CYCLES``). The clear reaches the ``clk`` domain at most 0.25 us later,
+so an event recorded in that time can be cleared too. ``STATUS`` bits 0 to 2 and the two cycle registers are kept in the ``clk``
+domain and copied to the ring domain continuously by handshake, so a read can
+show a value up to 0.25 us old. The copy stops while ``rst_n`` holds the ``clk``
+domain in reset, so these fields and ``LOADED`` show their values from before
+the reset until at most 0.25 us after R3 (section Reset).
 
 ``ALIGN_CYCLES`` counts from the cycle in which the tiles are started on a
-block to the cycle in which its last vector is written. ``HANDOFF_CYCLES``
-counts, for one tile, from its last SAD cycle of a level to its first SAD cycle
-of the next, for every hand-off whose window request was served without waiting
-for another tile. When every window request since the last clear has waited
-behind another tile, no hand-off is recorded and ``HANDOFF_CYCLES`` reads 0.
+block to the cycle in which its last vector is written. Every block aligns
+within 1,400 cycles. ``HANDOFF_CYCLES`` counts, for one tile, from its last SAD
+cycle of a level to its first SAD cycle of the next, for every hand-off whose
+window request was served without waiting for another tile. When every window
+request since the last clear has waited behind another tile, no hand-off is
+recorded and ``HANDOFF_CYCLES`` reads 0.
 
 Reset
 -----
@@ -222,7 +244,8 @@ Reset
 domain and then reset every flop synchronously, apart from the synchronizer
 stages themselves and the data registers that a crossing holds stable (their
 values are used only once their handshake has completed). ``rst_n`` must stay low
-for at least four ``clk`` cycles.
+for at least four ``clk`` cycles, and ``ring_rst_n`` must stay low for at least
+four ``ring_clk`` cycles with ``ring_clk`` running.
 
 Let E1 be the first rising ``clk`` edge after ``rst_n`` falls, and E2, E3, E4 the
 edges after it. The synchronizer stages go low at E1, E2 and E3. The handshake
@@ -232,8 +255,8 @@ and is lost at E4, when every other flop takes its reset from the third stage. O
 release, let R1 be the first rising edge after ``rst_n`` rises. The stages go high
 at R1, R2 and R3, and the datapath runs from R3 on. ``tready`` then stays low
 until the configuration has been reloaded from the ring domain, and the first
-beat is taken at least one edge after it rises. The reload takes at most about
-10 ``ring_clk`` cycles. When the ring domain's request is already waiting at the
+beat is taken at least one edge after it rises. The reload takes at most 10
+``ring_clk`` cycles. When the ring domain's request is already waiting at the
 release, it can complete in the first cycle after the release.
 
 ``rst_n`` alone leaves the ring registers, staged and committed, as they are. The
@@ -245,11 +268,20 @@ see the reset.
 ``ring_rst_n`` alone returns the staged and committed settings to their reset
 values, holds ``ring_in_ready`` and ``ring_out_valid`` low from the second
 synchronizer stage on, and drops the node's accesses in flight. The ``clk``
-domain keeps its configuration until the ring commits a new one. A handshake in
+domain keeps its configuration until the ring commits a new one, and ``LOADED``
+reads 1 again from the first status copy after the release. A handshake in
 flight when either domain is reset ends cleanly. A transfer whose data the
 ``clk`` domain has not taken is lost, and the ring domain raises
-``COMMIT_PENDING`` again only for a new commit. A commit is taken by the ``clk``
-domain only while it is out of reset.
+``COMMIT_PENDING`` again only for a new commit.
+
+The ``clk`` domain also synchronizes ``ring_rst_n`` by a three-stage
+synchronizer of its own. It takes no configuration or status transfer while it
+is in reset or while that copy of ``ring_rst_n`` reads low. At power-up,
+whatever state the flops power up in, ``s_axis_frame_tready`` therefore stays
+low until ``ring_clk`` runs, ``ring_rst_n`` has been released and the ring
+domain's reset values (4 blocks, radii 5, 3 and 3) have been loaded into the
+``clk`` domain. The first burst runs on them unless software commits new
+settings first.
 
 Ordering where requests meet
 ----------------------------
@@ -264,7 +296,7 @@ accumulator row                         the warp reads, adds and writes one row 
 accumulator buffer switch               a merge pass starts in the buffer whose readout has finished, and until then ``tready`` stays low
 warp and vector store word              the warp waits until the word of every block that it needs is marked valid
 ring write and ``clk`` commit           a write changes only the staged set, and the committed set changes on ``COMMIT`` alone
-transfer against a reset                no handshake completes into logic in reset (see Reset)
+transfer against a reset                no handshake completes into logic in reset, and the ``clk`` domain takes none while ``ring_rst_n`` is low (see Reset)
 tile request against a cancel           refused from the cancel cycle until the tile's ``rst_n`` rises (see Cancel and tile reset)
 ======================================  =============================================================================
 
@@ -283,7 +315,7 @@ Port                 Dir   Width  Function
 ``test_mode``        in    1      scan test mode
 ``scan_en``          in    1      scan shift enable, also on the clock gate's test pin
 ``scan_in``          in    2      chain inputs
-``scan_out``         out   2      chain outputs
+``scan_out``         out   2      chain outputs, 0 in the RTL
 ``cfg_patch_row``    in    2      patch row of this tile's two patches
 ``cfg_patch_half``   in    1      0 for patch columns 0 and 1, 1 for columns 2 and 3
 ``cfg_radius_l2``    in    3      L2 radius
@@ -304,7 +336,7 @@ Port                 Dir   Width  Function
 ``req_patch``        out   1      0 for the first patch, 1 for the second
 ``req_dx``           out   8      vector x of the finished level (two's complement)
 ``req_dy``           out   8      vector y of the finished level
-``req_handoff``      out   4      cycles of this tile's previous hand-off (0 if none)
+``req_handoff``      out   4      cycles of the L2-to-L1 hand-off with the L0 window request, of the L1-to-L0 hand-off with the final vector, 0 with the other requests
 ===================  ====  =====  ================================================================
 
 The cfg inputs are static while the tile is enabled. A tile aligns patch
@@ -324,7 +356,9 @@ increasing order on each bus. The patch comes on ``pat``. At L2 it is one beat w
 patch row r in bits ``[32r+31:32r]``. At L1 it is four and at L0 eight beats, beat k
 with patch row 2k in bits ``[63:0]`` and row 2k+1 in bits ``[127:64]``, pixels
 packed from bit 0 as for the window. A tile takes every beat offered, with no
-backpressure.
+backpressure. Under contention the rows and beats can come later and with gaps,
+the two window buses and the patch bus each at its own time, and the tile takes
+them as they come. Bits outside the window's or the patch's pixels are ignored.
 
 Without contention the top serves a request as follows. ``req_valid`` high in
 the cycle after edge t gives the first window rows and the first patch beat on
@@ -345,6 +379,9 @@ Radius of the next level  L2 to L1    L1 to L0
 0                         11          10
 ========================  ==========  ==========
 
+When the first window rows and the first patch beat come d cycles later than
+the cycle after edge t+3, the hand-off takes d cycles more.
+
 Cancel and tile reset
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -352,8 +389,11 @@ An abort or a reset of the ``clk`` domain cancels the alignment. Call the cycle
 in which the top's abort pulse is high, or the cycle that ends at E4 of a reset
 (see Reset), the cancel cycle. Each tile's ``rst_n`` comes from a top register,
 which is low from the cycle after the cancel cycle. After an abort it stays low
-for 3 cycles. After a reset it rises at R4. The window fetch takes a tile's
-request only while that tile's ``rst_n`` is high.
+for 3 cycles. After a reset it rises at R4. The tile registers ``rst_n`` like its
+other inputs, so its reset acts one cycle after ``rst_n`` falls and ends one
+cycle after it rises. The tile takes ``cmd_start`` from the second cycle of
+``rst_n`` high, and a start in the first cycle is lost. The window fetch takes a
+tile's request only while that tile's ``rst_n`` is high.
 
 ================================================  ============================================
 ``req_valid`` high in                             Outcome
@@ -364,9 +404,10 @@ the first cycle after the tile's ``rst_n`` rises  taken and served as any other 
 ================================================  ============================================
 
 A refused request gets no window row, patch beat or final vector, and it sets
-no tile's done flag and records no hand-off. A tile in reset raises no request,
-so only a request that the tile raised before its ``rst_n`` fell can be refused.
-The window rows and patch beat on the buses in the cancel cycle are the last of
-the window in service. From the next cycle on, no row, beat or vector reaches
+no tile's done flag and records no hand-off. Because the tile's reset acts one
+cycle late, a request can still appear in the first two cycles of ``rst_n`` low,
+and none appears after that until ``rst_n`` rises again. The window rows and
+patch beat on the buses in the cancel cycle are the last of the window in
+service. From the next cycle on, no row, beat or vector reaches
 any tile until a new request is taken, and a final vector that was requested
 before the cancel and has not left the fetch is dropped.
