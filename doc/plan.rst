@@ -256,8 +256,10 @@ and 400 reference rows on the patch bus (16, 128 and 256 at L2, L1 and L0). The
 cycle model above adds this bus contention to the SAD cycles, with all tiles
 starting together.
 
-The bench reports the worst block alignment as ``FIGURE align_cycles_max``, and
-it must stay at or under 1,400 cycles. Two limits set that gate:
+The specification expects a block to align in about 650 cycles at four
+candidates. The bench reports the worst block alignment as
+``FIGURE align_cycles_max``, and our own bound holds it at or under 1,400
+cycles. Two limits set that bound:
 
 - Block n+2 cannot start filling block n's buffer until block n is aligned.
   Block n's pyramid is ready about 100 cycles after its last beat, and block n+2
@@ -268,9 +270,12 @@ it must stay at or under 1,400 cycles. Two limits set that gate:
   9), and the frame buffer absorbs about 640 cycles of lag (section Merge pass).
   After the pyramid's 100 cycles, alignment has about 1,750 cycles.
 
-The gate leaves about 350 cycles against the nearer limit. The sustained
+The bound leaves about 350 cycles against the nearer limit. The sustained
 workload measures 763 cycles at C = 4 (``align_cycles_max`` at commits 51f4d97
-and 57d8fb8), about 990 cycles inside that limit.
+and 57d8fb8), about 990 cycles inside that limit but 17% above the
+specification's figure, and it is listed as a miss. The tile alone
+takes 634 cycles at the top's minimum latency, and the contention of eight tiles
+on the window and patch buses adds the rest.
 
 Level hand-off
 ~~~~~~~~~~~~~~

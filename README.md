@@ -59,7 +59,7 @@ documents, records, `scripts/power_classes.py` (a report) and
 | frame input west, merged output east, clock and ring south | both levels' pins on their edges, each at its release 1.2 position | layout check, pin files |
 | functional and scan shift modes, full scan, clock gating | 2 chains a tile (2,782 and 2,783 flops) and 16 top chains (3,160 to 3,162 flops), ordered inside each clock branch; scan shift simulation passes at both levels; 6 clock gates at the top, 31 in each tile | scan shift script, layout check |
 | input never stalls in the sustained workload | `input_stall_cycles` 0 | bench `test=workload` |
-| alignment at most 1,400 cycles | 763 at CANDIDATES 4 | bench `test=workload` |
+| a block aligned in about 650 cycles at four candidates | 763 at CANDIDATES 4, missed because the contention of eight tiles on the window and patch buses adds 129 to the tile's own 634; within the project's own bound of 1,400 cycles (design plan, section Align schedule) | bench `test=workload` |
 | level hand-off at most 9 cycles without contention | 9 | bench `test=workload` |
 | tile about 21,000 instances, top about 16,000 | tile 20,422 synthesized and 22,312 placed at CANDIDATES 4; top 39,064 cells synthesized with the 24 macros and 53,578 placed (plan corrected) | sign-off `size` |
 | both levels signed off | tile SIGNOFF OPEN (`mutants`), top SIGNOFF OPEN (`levels`) | sign-off |
@@ -182,6 +182,12 @@ Open (each miss with its figure is in `signoff/pending`):
   survivors). The draw and the RTL stay as they are, so the tile, and with it
   the top's `levels` check, stay open, and `signoff run --release` fails on
   both levels (run record Release 1.0; not run again since).
+- The worst block alignment in the sustained workload is 763 cycles at
+  CANDIDATES 4, against the specification's about 650 (in `signoff/pending`).
+  The tile alone takes 634 cycles at the top's minimum latency, and the
+  contention of eight tiles on the window and patch buses adds the rest. The
+  project's own bound of 1,400 cycles, which the buffers set, is met (design
+  plan, section Align schedule).
 - No crosstalk or noise analysis runs. Sign-off times none, and the layout
   tool's crosstalk repairs are off in both flows (integration notes, section
   Crosstalk and noise).
