@@ -73,7 +73,8 @@ set_output_delay {*}$chains -min 0 [get_ports scan_out*]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 # No hold check applies to an asynchronous reset at a synchronizer's first stage.
 set_false_path -hold -from [get_ports rst_n]
-# ring_rst_n is asynchronous and enters only the first stage of the ring domain's synchronizer. Bound it like rst_n.
+# ring_rst_n is asynchronous and enters only first synchronizer stages, the ring domain's and a second one on clk that
+# holds off the clk side of both handshakes. Bound it like rst_n.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports ring_rst_n]
 # No hold check applies to an asynchronous reset at a synchronizer's first stage.
 set_false_path -hold -from [get_ports ring_rst_n]

@@ -45,7 +45,8 @@ set_output_delay {*}$tester -min 0 $tester_outputs
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 # No hold check applies to an asynchronous reset at a synchronizer's first stage.
 set_false_path -hold -from [get_ports rst_n]
-# ring_rst_n enters only the first stage of the ring domain's synchronizer, which runs on clk here. Bound it like rst_n.
+# ring_rst_n enters only first synchronizer stages, the ring domain's, which runs on clk here, and the one on clk that
+# holds off the handshakes. Bound it like rst_n.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports ring_rst_n]
 # No hold check applies to an asynchronous reset at a synchronizer's first stage.
 set_false_path -hold -from [get_ports ring_rst_n]

@@ -481,7 +481,10 @@ Reset.
 
 Configuration crosses from ``ring_clk`` to ``clk`` by a synchronized handshake
 on an explicit commit, and status crosses back the same way. The ``clk`` domain
-takes new settings at the first beat of an align pass.
+takes new settings at the first beat of an align pass. Until ``ring_clk`` has run
+with ``ring_rst_n`` low, the ring flops hold their power-up state, requests
+included, so the ``clk`` side takes neither transfer while its own three-stage
+synchronizer of ``ring_rst_n`` reads low.
 
 Both levels have full scan with muxed-D flops, swapped in and stitched by our
 own script, since the router has no scan commands. A tile has two chains and the

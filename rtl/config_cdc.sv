@@ -4,6 +4,7 @@ module config_cdc (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
   input  logic        ring_rst_early_n,       // second reset stage, for the request flops
+  input  logic        ring_rst_pin_n,         // reset pin, before the ring domain's synchronizer
   input  logic        commit,
   input  logic [5:0]  staged_blocks,
   input  logic [2:0]  staged_radius_l2,
@@ -36,6 +37,7 @@ module config_cdc (
   //              transfer_*         qualified by the synchronized request
   //              status_request_q   synchronizer
   //              clear_transfer_q   qualified by the synchronized request
+  //              ring_rst_n pin     synchronizer, gates both takes
   // clk to ring  commit_ack_q       synchronizer
   //              cfg_loaded         synchronizer
   //              status_ack_q       synchronizer
@@ -53,6 +55,7 @@ module config_cdc (
   logic        status_ack_sync;
   logic        commit_request_sync;
   logic        status_request_sync;
+  logic        ring_out_of_reset;
 
   logic        commit_start;
   logic        status_start;
@@ -126,6 +129,15 @@ module config_cdc (
     .q     (status_request_sync)
   );
 
+  // Until ring_clk has run with its reset low, the ring flops hold their power-up state, requests included.
+  // The clk side therefore takes no transfer while the ring reset pin, seen through its own synchronizer, is low.
+  sync_cell #(.WIDTH(1), .STAGES(3)) u_ring_reset_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (ring_rst_pin_n),
+    .q     (ring_out_of_reset)
+  );
+
   // COMMITTED SET, RING SIDE
   // A commit during a transfer is kept in commit_wanted_q and sent when the
   // transfer ends. A clk domain that has lost its set (cfg_loaded low) gets
@@ -190,9 +202,9 @@ module config_cdc (
   end
 
   // COMMITTED SET, CLK SIDE
-  // Under reset the acknowledge can fall but never rise, so a request already
-  // taken completes and a new one waits until the reset ends.
-  assign commit_take = rst_n & commit_request_sync & ~commit_ack_q;
+  // Under either reset the acknowledge can fall but never rise, so a request
+  // already taken completes and a new one waits until both resets end.
+  assign commit_take = rst_n & ring_out_of_reset & commit_request_sync & ~commit_ack_q;
 
   always_ff @(posedge clk) begin
     commit_ack_q <= commit_take | (commit_ack_q & commit_request_sync);
@@ -265,7 +277,7 @@ module config_cdc (
   end
 
   // STATUS, CLK SIDE
-  assign status_take = rst_n & status_request_sync & ~status_ack_q;
+  assign status_take = rst_n & ring_out_of_reset & status_request_sync & ~status_ack_q;
   assign take_clear = status_take ? clear_transfer_q : 5'd0;
 
   always_ff @(posedge clk) begin

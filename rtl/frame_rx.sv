@@ -103,6 +103,7 @@ module frame_rx (
   logic        stall;
   logic        error;
   logic        start_burst;
+  logic        start_error;   // align first beat with tlast set
   logic        start_merge;
   logic        data_beat;
   logic        issue_skip;
@@ -182,6 +183,7 @@ module frame_rx (
     stall = 1'b0;
     error = 1'b0;
     start_burst = 1'b0;
+    start_error = 1'b0;
     start_merge = 1'b0;
     set_dropped = 1'b0;
     next_mode = mode_q;
@@ -204,10 +206,12 @@ module frame_rx (
     endcase
 
     // A first beat of an align pass ends the burst in progress and waits as the head until the abort is over.
+    // One with tlast set starts its burst and aborts it at once, so the burst still gets its zero tile.
     if (first_align) begin
       if (mode_q == IDLE || mode_q == DROP) begin
-        start_burst = 1'b1;
         stall = ~align_idle | (skip_owed_q == 2'd3);
+        start_burst = ~head_last;
+        start_error = head_last & ~stall;
       end else begin
         error = 1'b1;
         stall = 1'b1;
@@ -221,7 +225,7 @@ module frame_rx (
       set_dropped = first_merge;
     end
 
-    if (error) begin
+    if (error || start_error) begin
       next_mode = DROP;
     end else if (start_burst) begin
       next_mode = ALIGN;
@@ -238,10 +242,11 @@ module frame_rx (
   assign data_beat = take & ~error & (start_burst | start_merge | (mode_q == ALIGN) | (mode_q == MERGE));
   assign beat_odd = beat_q[0] & ~start_burst & ~start_merge;
 
-  // An error in a burst aborts it. Before its merge pass the merge side owes it a zero tile.
-  assign set_error = head_valid & ~aborting & cfg_loaded & error;
-  assign set_aborted = set_error & (mode_q != IDLE) & (mode_q != DROP);
-  assign do_align_abort = set_aborted;
+  // An error in a burst aborts it. Before its merge pass the merge side owes it a zero tile. A burst aborted on
+  // its first beat has started nothing on the align side, which is left alone.
+  assign set_error = head_valid & ~aborting & cfg_loaded & (error | start_error);
+  assign set_aborted = set_error & (start_error | ((mode_q != IDLE) & (mode_q != DROP)));
+  assign do_align_abort = set_aborted & ~start_error;
   assign do_merge_abort = set_aborted & (mode_q == MERGE);
   assign owe_skip = set_aborted & (mode_q != MERGE);
 

@@ -307,6 +307,7 @@ module qam_top (
     .ring_clk              (ring_clk_muxed),
     .ring_rst_n            (ring_rst_n_sync),
     .ring_rst_early_n      (ring_rst_early_n),
+    .ring_rst_pin_n        (ring_rst_n),
     .commit                (commit),
     .staged_blocks         (staged_blocks),
     .staged_radius_l2      (staged_radius_l2),

@@ -58,7 +58,7 @@ load_ff = 4.0
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset pins, each into a three-stage synchronizer of its own domain"
+reason = "asynchronous reset pins, each into a three-stage synchronizer of its own domain, and ring_rst_n also into a three-stage synchronizer on clk that holds off both handshakes while the ring domain is in reset"
 
 [[crossing]]
 scheme = "other"
