@@ -338,12 +338,13 @@ $(MUTANTS): mutants-%:
 # Sign-off's source checks and coverage on both levels, the mutant draws, the tile through global placement
 # with its checks, equivalence of that netlist with the RTL, sign-off's early run on both levels, the top
 # through detailed placement on the placed tile's views, the layout check of both levels with its cases, the
-# clock gate check and the fetch's refusal test on the RTL and on release 1.1's window fetch.
+# clock gate check, the fetch's refusal test on the RTL and on release 1.1's window fetch, and the framing and
+# power-up checks.
 # The jobs run side by side, and a failing job stops only the jobs that need its output, so that one run
 # shows every failure. The list at the end counts a job that could not run as failed.
 CI_JOBS = tools_check $(LOCK_DESIGN_BENCH) $(MUTANTS) global_place-qam_tile equivalence-qam_tile \
 	  layout_check-qam_tile early-qam_tile early-qam_top layout_check-qam_top layout_check_cases \
-	  clock_gate_check fetch_reset_check
+	  clock_gate_check fetch_reset_check framing_check power_up_check
 CI_DONE = $(addprefix $(BUILD)/ci/,$(CI_JOBS))
 ci:
 	rm -rf $(BUILD)/ci && mkdir -p $(BUILD)/ci
@@ -370,6 +371,13 @@ fetch_reset_check:
 # Each test of both benches with a shadow of the vector unit on the free-running clock beside the gated one
 clock_gate_check:
 	DESIGN=$(TOP_CONFIG) $(PIN) scripts/clock_gate_check.sh $(BUILD)/clock_gate_check
+.PHONY: framing_check power_up_check
+# An align pass's first beat with tlast set, from idle and inside a burst
+framing_check:
+	$(CHECK_PIN) scripts/framing_check.sh . $(BUILD)/framing_check
+# rst_n released first, four-state from a waiting crossing request and two-state from random power-up states
+power_up_check:
+	$(CHECK_PIN) scripts/power_up_check.sh . $(BUILD)/power_up_check
 
 # OWN LAYOUT CHECKS
 # Scan shift through every chain of the final netlists, SLVT share, floorplan figures, the bump plan that
