@@ -681,7 +681,7 @@ views_check-%:
 # when one before it fails, so that one run shows every miss. The scan shift simulations read only the flow's
 # netlists, so they run beside the sign-off runs on cores of their own. The views check compares with the flat
 # timing, so it comes after it.
-LATE_CHECKS = reset_x clock_gate_check fetch_reset_check flat_timing power ir_scaled vt_share floorplan_figures-qam_tile \
+LATE_CHECKS = reset_x clock_gate_check fetch_reset_check framing_check power_up_check flat_timing power ir_scaled vt_share floorplan_figures-qam_tile \
 	      floorplan_figures-qam_top $(LAYOUT_CHECKS_FINAL) views_check
 OWN_CHECKS  = scan_shift-qam_tile scan_shift-qam_top $(LATE_CHECKS)
 SCAN_SHIFT_CPUS ?= 12-14

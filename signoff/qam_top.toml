@@ -146,3 +146,10 @@ reason = "a window request carries a vector whose patch lies inside the image at
 top = "fetch_reset_top_tb"
 files = ["tb/qam_model.sv", "tb/fetch_reset_top_tb.sv"]
 plusargs = ["+test=abort", "+test=reset"]
+
+# An align pass's first beat with tlast set, from idle and on the last beat of an align-pass and a merge-pass frame,
+# every output tile against the model.
+[[extra_bench]]
+top = "framing_tb"
+files = ["tb/qam_model.sv", "tests/framing/framing_tb.sv"]
+plusargs = ["+test=idle", "+test=in_align", "+test=in_merge"]
