@@ -276,7 +276,11 @@ flight when either domain is reset ends cleanly. A transfer whose data the
 
 The ``clk`` domain also synchronizes ``ring_rst_n`` by a three-stage
 synchronizer of its own. It takes no configuration or status transfer while it
-is in reset or while that copy of ``ring_rst_n`` reads low. At power-up,
+is in reset or while that copy of ``ring_rst_n`` reads low. Let F1, F2 and F3
+be the first three rising ``clk`` edges after ``ring_rst_n`` falls. A transfer
+can still be taken at F3, and none is taken after it until the fourth rising
+``clk`` edge after ``ring_rst_n`` rises. ``tready`` rises at the ``clk`` edge
+after the one at which the settings are taken. At power-up,
 whatever state the flops power up in, ``s_axis_frame_tready`` therefore stays
 low until ``ring_clk`` runs, ``ring_rst_n`` has been released and the ring
 domain's reset values (4 blocks, radii 5, 3 and 3) have been loaded into the
