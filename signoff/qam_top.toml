@@ -153,3 +153,10 @@ plusargs = ["+test=abort", "+test=reset"]
 top = "framing_tb"
 files = ["tb/qam_model.sv", "tests/framing/framing_tb.sv"]
 plusargs = ["+test=idle", "+test=in_align", "+test=in_merge"]
+
+# The clk edges at which ring_rst_n stops the clk side's transfers, against a reload after rst_n alone. The bench
+# reads no plusarg of its own, so its one run is named after the period that it is given.
+[[extra_bench]]
+top = "ring_reset_edge_tb"
+files = ["tests/power_up/ring_reset_edge_tb.sv"]
+plusargs = ["+period_ns=1.0"]
