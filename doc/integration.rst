@@ -143,10 +143,11 @@ tile whose inputs no path reaches, or a missing flat timing figure.
 The top's shift runs read the tile's shift views. Before these existed they read
 the tile's functional views, which time nothing at the tiles' ``scan_en``.
 
-The figures below come from ``make signoff`` of release 1.3 (commit 6c1d77b,
-run record Release 1.3), whose views are written on sign-off's extraction.
+The figures below come from ``make signoff`` of release 1.4 (commit bc24459,
+run record Release 1.4), whose views are written on sign-off's extraction.
 Every view read without error, and all 18 checks and the GDS check passed. The
-ports and arc sets are those of every release since 1.2. A port may go without arcs
+ports and arc sets are those of every release since 1.2, but for one more arc
+set of the top's functional views in release 1.4. A port may go without arcs
 only when the mode holds it, when no cell reads it, or when the mode's
 constraints time nothing at it.
 
@@ -157,7 +158,7 @@ Level          Mode   Corners       Ports   Arc sets  Ports without arcs
                                                       and ``win1_data`` bits 127 to 112 (unread)
 ``qam_tile``   shift  SS, TT, FF    444     824       ``test_mode`` (held), ``win0_data`` and
                                                       ``win1_data`` bits 127 to 112 (unread)
-``qam_top``    func   SS, TT, FF    183     364       ``scan_en`` and ``test_mode`` (held)
+``qam_top``    func   SS, TT, FF    183     365       ``scan_en`` and ``test_mode`` (held)
 ``qam_top``    shift  SS, TT, FF    183     362       ``test_mode`` (held), ``ring_clk`` (not timed)
 =============  =====  ============  ======  ========  ===================================================
 
@@ -168,28 +169,28 @@ Level          Corner  Mode   Setup, views  Setup, flat  Hold, views  Hold, flat
 =============  ======  =====  ============  ===========  ===========  ==========
 ``qam_tile``   SS      func   31.8                       28.8
 ``qam_tile``   FF      func   213.4                      9.0
-``qam_top``    SS      func   35.0          26.6         30.3         28.8
-``qam_top``    FF      func   228.0         227.7        8.5          8.5
-``qam_top``    SS      shift  776.2         776.2        30.3         28.8
-``qam_top``    FF      shift  892.8         892.8        6.7          7.0
+``qam_top``    SS      func   35.2          26.6         30.7         28.8
+``qam_top``    FF      func   233.8         220.8        9.1          9.1
+``qam_top``    SS      shift  838.5         838.5        30.7         28.8
+``qam_top``    FF      shift  909.9         909.9        9.1          9.1
 =============  ======  =====  ============  ===========  ===========  ==========
 
 On release 1.2's layouts the views read the flow's extraction, and the top's
 worst setup from its views at SS, func, was +6.3 ps on a path that sign-off
 read at +28.4 ps. On sign-off's extraction the views read the top's setup at
-SS within 1 ps of sign-off's own +35.1 ps (35.0 ps in the release 1.3
+SS within 1 ps of sign-off's own +35.3 ps (35.2 ps in the release 1.4
 run), and the flat timing lower, since it
 also times the tiles' inside and counts the port budgets from the mean over
 both levels' registers.
 
 In shift mode the worst setup path into the tiles runs from ``scan_en`` into
-``u_tile_1`` (into ``u_tile_3`` on the first release 1.3 run's layouts). Its slack in ps:
+``u_tile_0`` (into ``u_tile_3`` on the first release 1.3 run's layouts). Its slack in ps:
 
 ==================================================  ==========  ==========
 Timed with                                          SS          FF
 ==================================================  ==========  ==========
 the tile's functional views                         not timed   not timed
-the tile's shift views                              4,173.9     4,961.3
+the tile's shift views                              4,018.6     4,876.9
 ==================================================  ==========  ==========
 
 On the layouts of 4e80363 this path ran into ``u_tile_1``, and sign-off's SPEF
@@ -520,7 +521,8 @@ its own with a ``[frozen]`` table that lists the cells that the ECO removes
 (``ECO_CONFIG``, by default ``signoff/qam_top_eco.toml``, which each ECO
 writes), and ``make eco_slack`` reads that configuration's sign-off run. The
 stage was last run on the top of release 1.1 for release 1.2 (commit 6dd32de
-holds that configuration), not on the top of release 1.3.
+holds that configuration), not on the tops of releases 1.3 and 1.4, which were
+laid out afresh.
 
 - A released top's ports, pins, pin order, outline, clock tree and the place of
   every cell stay as they are under an ECO, as the ``frozen`` check shows. The

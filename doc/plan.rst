@@ -64,27 +64,27 @@ The layout adds buffers to the synthesized netlist. ``make cell_kinds``
 that the layout's steps give them, with taps, fillers and decaps left out and
 the 24 macros counted. The a6acd84 column is the run of ``make cell_kinds`` on the
 layouts of release 1.1, rebuilt from commit a6acd84, the ECO column that of the
-ECO's top on them, and the last column that of the release 1.3 run (commit
-6c1d77b). The top came
+ECO's top on them, and the last two columns those of the release 1.3 run (commit
+6c1d77b) and the release 1.4 run (commit bc24459). The top came
 to 87,901 cells on the layouts of commit b9b8461 (87,877 placed cells in
 sign-off) and to 53,649 on those of commit 4e80363, the layouts of release 1.0
 (run record Sign-off after leakage recovery; the reasons are in run record
 Leakage and repair buffers).
 
-===============================  ========  =============  =============  =============  =============
-Kind                             b9b8461   4e80363        a6acd84        ECO            release 1.3
+===============================  ========  =============  =============  =============  =============  =============
+Kind                             b9b8461   4e80363        a6acd84        ECO            release 1.3    release 1.4
                                            (release 1.0)  (release 1.1)  (release 1.2)
-===============================  ========  =============  =============  =============  =============
-synthesis, scan flops swapped    36,831    36,036         37,187         37,146         38,304
-SRAMs and tiles                  24        24             24             24             24
-design repair                    29,324    977            713            717            3,246
-timing repair                    12,422    10,739         14,172         14,168         6,854
-hold buffers                     8,343     5,260          5,542          5,542          3,580
-clock tree                       404       353            345            345            352
-port buffers and rebuilt cells   553       260            691            689            1,242
-ECO copies                       --        --             --             111            --
-total                            87,901    53,649         58,674         58,742         53,602
-===============================  ========  =============  =============  =============  =============
+===============================  ========  =============  =============  =============  =============  =============
+synthesis, scan flops swapped    36,831    36,036         37,187         37,146         38,304         37,255
+SRAMs and tiles                  24        24             24             24             24             24
+design repair                    29,324    977            713            717            3,246          3,225
+timing repair                    12,422    10,739         14,172         14,168         6,854          6,206
+hold buffers                     8,343     5,260          5,542          5,542          3,580          3,244
+clock tree                       404       353            345            345            352            394
+port buffers and rebuilt cells   553       260            691            689            1,242          838
+ECO copies                       --        --             --             111            --             --
+total                            87,901    53,649         58,674         58,742         53,602         51,186
+===============================  ========  =============  =============  =============  =============  =============
 
 The kinds come from these steps:
 
@@ -448,11 +448,12 @@ tile copy spans 19.0 ps at SS and 19.1 ps at FF.
 On the layouts of the first release 1.3 run the SRAM clock pins spanned 390.6
 to 506.0 ps at SS against flops from 407.6 to 494.2 ps, 115.5 ps of skew over
 every sink (design review, DR-21). On those of the release 1.3 run (commit
-6c1d77b) the flops of both levels span 399.2 to 433.0 ps and the SRAM clock pins
-384.3 to 477.8 ps: 93.4 ps of skew at SS and 69.7 ps at FF, inside the 100 ps
-budget by 6.6 ps. The latest sink is the frame buffer's ``g_file[1]`` read
-clock, fed beside a leaf 145 um away, and the earliest an accumulator SRAM fed
-one level early (run record Release 1.3).
+6c1d77b) the skew was 93.4 ps at SS. On those of the release 1.4 run (commit
+bc24459) the flops of both levels span 403.1 to 458.4 ps and the SRAM clock
+pins 395.6 to 479.4 ps: 83.8 ps of skew at SS and 67.8 ps at FF, inside the
+100 ps budget by 16.2 ps. The latest sink is the frame buffer's ``g_file[1]``
+read clock and the earliest the accumulator SRAM ``g_buffer[1].g_bank[0]``
+(run record Release 1.4).
 
 Each tile's root clock gate (``clock_gate``) is the first cell after the tile's
 clock pin, and ``tile_en`` opens it from a tile's start until its last vector is

@@ -9,8 +9,8 @@ units, the clock spine and leakage are left. The specification limits idle
 power to 15% and the merge pass alone to 40% of full load, and the static drop
 of both levels together to 3% per rail at 1.25 times full-load power.
 
-Every figure below comes from the routed layouts of commit 6c1d77b, the
-clean-checkout sign-off run of release 1.3 (run record Release 1.3), but the
+Every figure below comes from the routed layouts of commit bc24459, the
+clean-checkout sign-off run of release 1.4 (run record Release 1.4), but the
 SRAM table and the IR grid description, which come from release 1.1 (commit
 4ffefdf) and whose SRAM activities do not depend on the layout. The SRAM figures follow the specification's rule and the SRAM views
 are typical only, so every power and IR figure here is an estimate.
@@ -45,7 +45,7 @@ window is dumped as SAIF and cut to the window (``scripts/saif_window.py``),
 and the timer reads it with ``read_saif``, so every pin of both levels takes
 its own simulated activity and nothing is propagated. Each window is read in a
 timer session of its own. A pin that the file does not name is counted, listed
-in ``WINDOW.unannotated`` and fails the run. In the run below all 1,081,003 pins
+in ``WINDOW.unannotated`` and fails the run. In the run below all 1,075,982 pins
 took their activity in each window.
 
 The SRAMs count by the specification's rule, 3.0 mW for each 64x256 SRAM and
@@ -81,12 +81,12 @@ own Liberty power is left out and the rule's figure is added.
 Workload    Corner  Tiles   Top     SRAMs   Total   Leakage  Ratio  Limit  Margin
                     (mW)    (mW)    (mW)    (mW)    (mW)                   (points)
 ==========  ======  ======  ======  ======  ======  =======  =====  =====  ========
-full load   SS      21.27   8.69    4.87    34.83   1.07
-merge only  SS      1.25    5.08    6.16    12.49   1.41     35.9%  40%    4.1
-idle        SS      1.27    1.65    0       2.92    1.43     8.4%   15%    6.6
-full load   TT      25.49   10.72   4.87    41.08   0.11
-merge only  TT      0.15    6.18    6.16    12.49   0.15     30.4%
-idle        TT      0.17    1.85    0       2.02    0.15     4.9%
+full load   SS      21.27   8.75    4.87    34.89   1.07
+merge only  SS      1.25    5.16    6.16    12.57   1.40     36.0%  40%    4.0
+idle        SS      1.27    1.69    0       2.96    1.42     8.5%   15%    6.5
+full load   TT      25.49   10.80   4.87    41.16   0.11
+merge only  TT      0.15    6.28    6.16    12.59   0.15     30.6%
+idle        TT      0.17    1.91    0       2.08    0.15     5.0%
 ==========  ======  ======  ======  ======  ======  =======  =====  =====  ========
 
 The limits are judged at SS 0.63 V 100 C, the corner of the specification's
@@ -95,9 +95,9 @@ with their clock trees, and top is the top's own cells with the clock spine.
 
 - A tile at full load draws 3.259 mW at TT for ``u_tile_0``, and sign-off's
   own power run of the tile gives 3.257 mW for the same netlist and window.
-- The merge pass keeps 4.1 points at SS and idle 6.6. Idle is 0.06 mW above
-  release 1.2's 2.86 mW at SS, most of it the tiles' leakage (run record
-  Release 1.3). The
+- The merge pass keeps 4.0 points at SS and idle 6.5. Idle is 0.10 mW above
+  release 1.2's 2.86 mW at SS, in the tiles' leakage and the top's own cells
+  (run records Release 1.3 and Release 1.4). The
   merge pass is the top's warp, frame buffer and vector requests with the tiles
   stopped at their root gates, so the tiles add only their leakage.
 - Release 1.0 stated 28.6% and 6.8% at SS from a script that annotated only
@@ -139,7 +139,7 @@ at 1.25 times full load. The shares stand in each level's sign-off limits.
 
 Sign-off's IR run of each level takes the power of the workload's full-load
 window (4,337 to 12,018 ns of ``+test=workload``) at TT 0.70 V. The tile's run
-draws 3.26 mW. The top's draws 71.63 mW: each tile at that 3.26 mW, the SRAMs at
+draws 3.26 mW. The top's draws 71.71 mW: each tile at that 3.26 mW, the SRAMs at
 their Liberty power (about 35 mW, some seven times the rule's full-load
 figure), and the top's own cells. Percentages are of the 0.70 V supply, as
 sign-off gives them.
@@ -149,12 +149,12 @@ Level  Rail   Drop      (mV)    Limit
 =====  =====  ========  ======  =====
 tile   VDD    0.128%    0.90    0.6%
 tile   VSS    0.146%    1.02    0.6%
-top    VDD    1.119%    7.83    1.8%
-top    VSS    1.188%    8.32    1.8%
+top    VDD    1.060%    7.42    1.8%
+top    VSS    1.044%    7.31    1.8%
 =====  =====  ========  ======  =====
 
 ``make ir_scaled`` adds the two levels and multiplies by 1.25, which gives
-1.56% (10.91 mV) on VDD and 1.67% (11.68 mV) on VSS, against 3%. Sign-off's tile
+1.48% (10.39 mV) on VDD and 1.49% (10.41 mV) on VSS, against 3%. Sign-off's tile
 power and the project's gate-level figure for ``u_tile_0`` agree (section
 Power), so the drop needs no allowance for a busier tile.
 

@@ -31,16 +31,16 @@ qam_top,bench_input_stall_cycles,0
 qam_top,bench_merge_only_end_ns,23538
 qam_top,bench_merge_only_start_ns,13081
 qam_top,bench_vector_max,29
-qam_top,cell_area_um2,6773.07
+qam_top,cell_area_um2,6682.06
 qam_top,core_area_um2,145800
 qam_top,die_area_um2,147461
-qam_top,excepted_endpoints,188
+qam_top,excepted_endpoints,192
 qam_top,exceptions,15
-qam_top,hold_slack_ns,0.00563
+qam_top,hold_slack_ns,0.009117
 qam_top,max_delays_ns,1
 qam_top,period_ns,1
-qam_top,power_mw,71.632
-qam_top,setup_slack_ns,0.035122
-qam_top,synth_cells,39064
-qam_top,timed_endpoints,43586
-qam_top,wire_length_um,1.29967e+06
+qam_top,power_mw,71.715
+qam_top,setup_slack_ns,0.03527
+qam_top,synth_cells,37602
+qam_top,timed_endpoints,43601
+qam_top,wire_length_um,1.30464e+06
