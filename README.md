@@ -31,7 +31,7 @@ ring's reset values are loaded. The top is laid out afresh from that RTL; the
 tile is release 1.3's. Release 1.3 is the commit after 6c1d77b (run record
 Release 1.3), release 1.2 commit 6dd32de (run record Release 1.2), release 1.1
 commit 139a72b (run record Release 1.1) and release 1.0 commit b2048e2 (run
-run record Release 1.0).
+record Release 1.0).
 
 ## Targets and results
 
