@@ -121,9 +121,9 @@ Closed at release 1.4 (layouts of bc24459):
   with `MERGE_DROPPED`, from idle and when it ends a burst in progress
   (`make framing_check`, also an extra bench of the top's sign-off).
 - The `clk` domain synchronizes `ring_rst_n` by three stages of its own and
-  takes no configuration or status transfer while it reads low. From any
-  power-up state, `tready` stays low until `ring_rst_n` is released and the
-  reset values are loaded (`make power_up_check`: 5 four-state runs from a
+  takes no configuration or status transfer while it reads low. In every
+  power-up run `tready` stays low until `ring_rst_n` is released and the reset
+  values are loaded (`make power_up_check`: 5 four-state runs from a
   waiting request, 24 from random two-state power-up states, and a port-level
   bench of the edges at which `ring_rst_n` stops the transfers, also an extra
   bench). Both checks fail on the RTL before the mend (run record Release 1.4).
