@@ -166,6 +166,20 @@ beside this run. The flat skew has 16.2 ps left: the accumulator SRAM
 ``g_buffer[1].g_bank[0]`` arrives at 395.6 ps and the frame buffer's
 ``g_file[1]`` read clock at 479.4 ps.
 
+Alignment time
+--------------
+
+The specification expects a block to align in about 650 cycles at four
+candidates. The README had set the project's own bound of 1,400 cycles in that
+row, with 763 cycles measured in the sustained workload, and named the
+specification's figure nowhere. The release run measured 763 cycles again
+(``bench_align_cycles_max``). The tile alone takes 634 cycles at the top's
+minimum latency, and the contention of eight tiles on the window and patch
+buses adds the rest. No RTL change was made for it: the figure is listed as a
+miss in the README, the design plan (section Align schedule) and
+``signoff/pending`` (commit 48e20fb), and the 1,400-cycle bound stays as the
+project's own.
+
 Not run: ``signoff run --release``, the ECO stage, and any crosstalk analysis.
 The top was laid out afresh rather than patched, so the ECO stage was last run
 on release 1.1's top (commit 139a72b) for release 1.2.
