@@ -108,6 +108,8 @@ bfcefe5    both, flat            flat timing   +26.5     0           +8.3    -- 
 6c1d77b    qam_tile              sign-off      +31.8     0           +9.3    --        0      6,871 die           Release 1.3
 6c1d77b    qam_top               sign-off      +35.1     0           +5.6    --        0      147,461 die         Release 1.3
 6c1d77b    both, flat            flat timing   +26.6     0           +7.0    --        --     --                  Release 1.3
+21b2a04    top mutants, failed   mutants       --        --          --      --        --     --                  Release 1.4
+bc24459    top mutants           mutants       --        --          --      --        --     --                  Release 1.4
 (tree)     t30 qam_tile          timing only   +31.8     0           +9.3    --        --     6,871 die           Release 1.4
 (tree)     t30 qam_top           timing only   +35.3     0           +9.1    --        --     147,461 die         Release 1.4
 (tree)     t30 both, flat        flat timing   +26.6     0           +9.1    --        --     --                  Release 1.4
@@ -157,7 +159,13 @@ tile of t20 (t21a) or t22 (t23, t24), and t21a's flat row failed on skew
 (175.5 ps). The release runs of 48d8086 and 02bf482 were stopped within half an
 hour, each when a trial on the same inputs showed a fault. The rows at 6c1d77b
 are the release 1.3 run (exit 0).
-t30 is the top laid out from the RTL of 21b2a04 on the release 1.3 tile,
+The mutant rows are sign-off's top draw alone (``--only mutants``): at 21b2a04,
+without the framing and ring reset edge benches, the draw over all modules
+caught 25 of 30 against 26 and failed; with both benches (the configuration of
+bc24459) it caught 26 of 30 and 17 of 20. A run between them, with the framing
+bench alone, was stopped once the edge bench was written, and a rebuild of
+37992bf's layouts on the new machine was stopped in the top's detailed route to
+free its cores; neither decided anything. t30 is the top laid out from the RTL of 21b2a04 on the release 1.3 tile,
 rebuilt on a new machine from 37992bf, with sign-off's power, slack, clocks and
 electrical checks; its DRC column is empty because the router's count was not
 read. The rows at bc24459 are the release 1.4 run (exit 0), whose layouts
